@@ -1,0 +1,344 @@
+.. ===========================================================================
+.. interface.rst : ports, formats, registers and ordering of Gwalior-RFD
+.. ===========================================================================
+
+=====================================
+Gwalior-RFD Interface Specification
+=====================================
+
+1 Overview
+==========
+
+Gwalior-RFD returns windows of decoded reference-frame samples to the
+motion-compensation (MC) arbiter of a four-core video decoder. It reads
+compressed 256-bit row segments from the memory fabric, decodes them and
+packs the requested window into 256-bit beats. Everything in this document
+is visible at the ports of ``rfd_top`` and is enough to verify the block
+without its RTL.
+
+All ports are synchronous to the rising edge of ``clk`` (0.9374 ns). A
+*cycle* is the interval between two rising edges, and a signal's value in
+cycle *t* is the value that the registers sample at the end of cycle *t*.
+Every interface uses valid/ready: a transfer happens in a cycle in which
+valid and ready are both high. A sender holds valid and its data stable until
+the transfer, except on the MC request port (section 4.2).
+
+2 Data formats
+==============
+
+2.1 Segment
+-----------
+
+A segment holds 64 consecutive 10-bit samples of one row of one plane. Bits
+not listed are reserved and ignored. Every bit pattern is a legal segment.
+
+.. table:: Segment fields
+
+   =========== ========================= ==========================================
+   Bits        Field                     Meaning
+   =========== ========================= ==========================================
+   [9:0]       first                     sample 0, raw
+   [41:10]     step[g], g = 0..7         4 bits each, step[0] at [13:10]
+   [230:42]    res[i], i = 1..63         3 bits each, two's complement, res[1] at [44:42]
+   [255:231]   reserved                  ignored
+   =========== ========================= ==========================================
+
+Sample *i* (1 to 63) belongs to group *i* / 8 (integer division), and is
+reconstructed as::
+
+   recon[0] = first
+   recon[i] = clip(recon[i-1] + res[i] * 2^step[i/8], 0, 1023)
+
+The product is computed without overflow (a step of 15 gives a term of
+-131072 to +98304), so a large step saturates at 0 or 1023.
+
+2.2 Request
+-----------
+
+A request is 64 bits on ``mc_req_data``. Height and width are encoded minus
+one, so every window is between 1 x 1 and 256 x 256 samples.
+
+.. table:: Request fields
+
+   =========== ============ =====================================================
+   Bits        Field        Meaning
+   =========== ============ =====================================================
+   [7:0]       tag          returned with the data, tag[7:6] is the core (0..3)
+   [11:8]      slot         frame slot (0..15)
+   [12]        plane        0 luma, 1 chroma (interleaved 4:2:0 Cb/Cr)
+   [25:13]     x0           first sample column
+   [38:26]     y0           first row of the plane
+   [46:39]     width - 1    window width minus one
+   [54:47]     height - 1   window height minus one
+   [63:55]     reserved     ignored
+   =========== ============ =====================================================
+
+Rows are counted in the plane's own rows, so a chroma row *y* is luma rows
+2y and 2y + 1.
+
+2.3 Segment list and address
+----------------------------
+
+A window covers rows y0 to y0 + height - 1, and in each row the segment
+columns ``s = x0 / 64`` to ``(x0 + width - 1) / 64``, so 1 to 5 segments a row.
+Its reads are issued row by row, and from left to right within a row. The
+byte address of the segment of row *y* and column *s* is::
+
+   address = (base[slot][plane] + y * pitch[slot] + s * 32) mod 2^40
+
+with ``base`` and ``pitch`` from the frame table (section 5). Column and row
+arithmetic is not limited to the frame: a window past the frame's right or
+bottom edge reads whatever the addresses hold.
+
+2.4 Output beat
+---------------
+
+Each beat carries up to 25 samples. Sample *k* (0 to 24) lies at bits
+[10k+9:10k], and bits [255:250] are zero. Every window row starts a new
+beat, so a row of width *w* takes ceil(w / 25) beats. Beat *j* of a row
+holds the window's columns x0 + 25j to x0 + 25j + 24. Positions past the
+window's last column are zero. The beats of a window's rows follow in row
+order, and the window's last beat asserts ``mc_rsp_last``. ``mc_rsp_tag``
+carries the request's tag in every beat of the window.
+
+3 Ports
+=======
+
+The ports are listed below by interface. Directions are those of
+``rfd_top``.
+
+.. table:: Ports of ``rfd_top``
+
+   ==================== ===== ====== ============================================
+   Port                 Dir   Width  Function
+   ==================== ===== ====== ============================================
+   clk                  in    1      the only clock, 1.0667 GHz
+   rst_n                in    1      synchronous reset, active low
+   fab_req_valid        out   1      segment read request valid
+   fab_req_ready        in    1      fabric accepts the read
+   fab_req_addr         out   40     segment byte address, bits [4:0] zero
+   fab_req_tag          out   9      read tag
+   fab_rsp_valid        in    1      segment data valid
+   fab_rsp_ready        out   1      block accepts the data
+   fab_rsp_data         in    256    segment
+   fab_rsp_tag          in    9      tag of the read answered
+   mc_req_valid         in    1      window request valid
+   mc_req_data          in    64     request (section 2.2)
+   mc_req_ready         out   4      one ready bit a core, indexed by mc_req_data[7:6]
+   mc_rsp_valid         out   1      output beat valid
+   mc_rsp_ready         in    1      arbiter accepts the beat
+   mc_rsp_data          out   256    output beat (section 2.4)
+   mc_rsp_tag           out   8      request tag
+   mc_rsp_last          out   1      last beat of the window
+   cfg_in_valid         in    1      configuration word valid
+   cfg_in_ready         out   1      block accepts the word
+   cfg_in_data          in    32     configuration word
+   cfg_out_valid        out   1      read response valid
+   cfg_out_ready        in    1      host accepts the response
+   cfg_out_data         out   32     read response
+   scan_en              in    1      scan shift enable, 0 in functional mode
+   scan_in              in    20     scan chain inputs
+   scan_out             out   20     scan chain outputs
+   ==================== ===== ====== ============================================
+
+In functional mode ``scan_en`` and ``scan_in`` are held at 0 and
+``scan_out`` carries no function.
+
+4 Interfaces
+============
+
+4.1 Fabric
+----------
+
+The block issues one read for each segment of a window (section 2.3). Tags
+are allocated in order, 0, 1, ..., 511, 0, ... from the end of each reset. A
+tag is *outstanding* from the transfer of its read until the transfer of its
+response, and is not issued again until its segment has left the staging
+buffer, so at most 512 reads are outstanding or staged. The fabric answers
+every read exactly once, within 4,096 cycles, in any order.
+
+``fab_rsp_ready`` is high in every cycle outside reset, so the fabric never
+waits. A response whose tag is not outstanding is accepted and dropped. Outside
+the drain window (section 6) it also increments the DROPPED register.
+
+4.2 MC request
+--------------
+
+A request transfers in a cycle in which ``mc_req_valid`` is high and
+``mc_req_ready[c]`` is high, with *c* = ``mc_req_data[7:6]``. The arbiter
+asserts ``mc_req_valid`` only in a cycle in which the ready bit of the
+request's core is high. It samples the ready bits early in the cycle and may
+present a different core's request in the next cycle, so a request that
+finds its core's ready low is never held on the port. A valid request with
+its core's ready low is a protocol error; the block ignores it.
+
+Each core has its own queue of four requests. ``mc_req_ready[c]`` comes from
+a register and is low while core *c*'s queue can take no further request,
+so a core held on its watermark stops only its own requests. A queue entry
+is freed when its request begins to issue reads; the ready bit may rise up to
+three cycles later.
+
+Requests of one core are issued in the order of their transfer. A request
+issues when it is at the head of its core's queue, its watermark condition
+holds (section 5.2), and no other request is issuing. Among cores whose heads
+are ready the choice is round robin, and the order is free. Once a request
+begins to issue, its reads follow one another with consecutive tags, and no
+other request's read is issued between them.
+
+4.3 MC data
+-----------
+
+Windows are returned whole, in the order in which they began to issue, so the
+beats of two windows never interleave. The windows of one core therefore
+return in the order of its requests. Two windows that cover the same segments
+read and decode them separately, and both return correct data.
+
+``mc_rsp_ready`` may be held low for any number of cycles. The block then
+holds the beat, and reads, decoding and acceptance of new requests continue
+until the internal buffers are full.
+
+4.4 Configuration
+-----------------
+
+Configuration words arrive on ``cfg_in`` and form packets. The first word of
+a packet is a header.
+
+.. table:: Header word
+
+   ========== ========= ==========================================================
+   Bits       Field     Meaning
+   ========== ========= ==========================================================
+   [31:28]    opcode    1 write, 2 read, any other value is malformed
+   [27:24]    slot      frame slot, ignored for registers 8 and 9
+   [23:20]    register  register index (section 5)
+   [19:0]     reserved  ignored
+   ========== ========= ==========================================================
+
+A write is two words: the header and the data word. The word after a write
+header is always taken as its data, whatever it holds. A read is one word,
+and its response is one word on ``cfg_out``, returned in the order of the
+reads. Packets take effect in the order of their words, so a read after a
+write to the same register returns the written value.
+
+A malformed word is dropped and increments MALFORMED. A header with opcode 1
+or 2 and an undefined register, or a write to a read-only register, is also
+counted as malformed. Such a write still consumes its data word, and such a
+read returns 0.
+
+``cfg_in_ready`` is high outside reset, except while a read response waits on
+``cfg_out`` and a further read could not be answered.
+
+5 Registers
+===========
+
+5.1 Register map
+----------------
+
+The frame table has 16 slots. Each slot has the registers below, and the two
+status registers are global. All registers reset to 0.
+
+.. table:: Registers
+
+   ===== =========== ====== ======================================================
+   Index Name        Access Contents
+   ===== =========== ====== ======================================================
+   0     LUMA_LO     RW     luma base address [31:0], bits [4:0] read as zero
+   1     LUMA_HI     RW     luma base address [39:32] in bits [7:0]
+   2     CHROMA_LO   RW     chroma base address [31:0], bits [4:0] read as zero
+   3     CHROMA_HI   RW     chroma base address [39:32] in bits [7:0]
+   4     PITCH       RW     bytes from one row to the next, bits [23:0], [4:0] read as zero
+   5     WATERMARK   RW     luma rows completed by the frame's writer, bits [15:0]
+   8     DROPPED     RO     fabric responses dropped outside the drain window, 16 bits, saturating
+   9     MALFORMED   RO     malformed configuration words, 16 bits, saturating
+   ===== =========== ====== ======================================================
+
+Unused bits read as zero.
+
+5.2 Watermark release
+---------------------
+
+A request for a window of rows y0 to y0 + height - 1 may issue once the
+slot's watermark covers its last row::
+
+   luma:    y0 + height <= WATERMARK[slot]
+   chroma:  2 * (y0 + height) <= WATERMARK[slot]
+
+The comparison is unsigned and uses the full width of each side. A
+watermark can be written to any value, lower ones included.
+
+5.3 When a configuration write takes effect
+-------------------------------------------
+
+A write governs every request that transfers on the MC port in a cycle after
+the cycle in which the write's data word transfers on ``cfg_in``. For a
+request that transfers in that same cycle, old or new values may apply. To
+achieve this the block issues no request while a write is still on its way
+to the frame table.
+
+A request takes its slot's base and pitch when it begins to issue, and uses
+them for all its reads. Writing the base or pitch of a slot while a request
+for that slot is queued is therefore safe, and that request uses the values
+present when it begins to issue. A slot is reused by software in this order:
+wait for the windows of the old frame, write WATERMARK to 0, write the bases
+and the pitch, then advance WATERMARK as rows are written.
+
+6 Reset
+=======
+
+``rst_n`` is sampled by two registers and the internal reset is stretched, so
+that a reset of any length, one cycle included, clears all internal state.
+Let cycle *L* be the last cycle of a reset in which ``rst_n`` is low. Then:
+
+* every ready output (``mc_req_ready``, ``fab_rsp_ready``, ``cfg_in_ready``)
+  and every valid output (``fab_req_valid``, ``mc_rsp_valid``,
+  ``cfg_out_valid``) is low in every cycle from the first cycle with
+  ``rst_n`` low to cycle L + 11;
+* the reset ends with cycle L + 11. In cycle L + 12 ``mc_req_ready[3:0]``,
+  ``cfg_in_ready`` and ``fab_rsp_ready`` are high, and a transfer on those
+  ports in that cycle is accepted;
+* cycles L + 12 to L + 4107 are the drain window. Every fabric response in it
+  is accepted and dropped without being counted, and no read is issued;
+  requests and configuration packets are accepted and queued;
+* no state survives: the frame table, the counters, the queues, the tag ring
+  and every window in flight are cleared, and no beat of a window accepted
+  before the reset is returned after it.
+
+The fabric must answer every read within 4,096 cycles, so no response to a
+read issued before a reset arrives after the drain window.
+
+7 Performance
+=============
+
+The block decodes 4 x LANES samples a cycle at its peak, 16 at LANES = 4.
+With 64-aligned windows, mc_rsp_ready held high and reads answered promptly,
+the steady-state rate of window samples delivered is at least 15.5 a cycle.
+
+Latency is counted from the cycle in which a segment's response transfers at
+the fabric port to the cycle in which the last output beat carrying any of its
+samples transfers. With no other traffic and ``mc_rsp_ready`` high it is at
+most 83 cycles for any window of one row, the widest included.
+
+8 Ordering cases
+================
+
+The cases below can meet on one address or resource. Each has a defined
+outcome or is stated to be free.
+
+.. table:: Ordering cases
+
+   ================================================ ================================================
+   Case                                             Outcome
+   ================================================ ================================================
+   two windows over the same segment                each issues its own reads; both return correct data
+   WATERMARK write while the slot's requests queue  governs requests after the write (section 5.3); held requests see it
+   base or pitch write while a request is queued    the request uses the values present when it begins to issue
+   base or pitch write while a request is issuing   that request keeps the values it started with
+   configuration read and write in flight together  processed in packet order
+   fabric response in the drain window              accepted, dropped, not counted
+   fabric response for a tag that is not outstanding accepted, dropped, DROPPED incremented
+   second response for one tag                      the tag is no longer outstanding: dropped and counted
+   staging bank written and read in one cycle       the write proceeds; the read waits one cycle; no data is lost
+   mc_rsp_ready held low                            beats held, upstream buffers fill, then requests stall by core
+   requests of different cores ready together       round robin, order free
+   request whose core's ready is low                protocol error, ignored
+   ================================================ ================================================

@@ -1,0 +1,29 @@
+// ============================================================================
+// fakeram7_64x256.sv : simulation model of the 64x256 SRAM macro
+// ============================================================================
+
+module fakeram7_64x256 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [5:0]   addr_in,
+  input  logic [255:0] wd_in,
+  output logic [255:0] rd_out
+);
+
+  logic [255:0] memory [0:63];
+
+  // Same conventions as the 256x128 model: write replaces, read data lives
+  // for one cycle only.
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+      rd_out <= ~rd_out;
+    end else if (ce_in) begin
+      rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= ~rd_out;
+    end
+  end
+
+endmodule

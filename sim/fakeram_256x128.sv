@@ -1,0 +1,30 @@
+// ============================================================================
+// fakeram_256x128.sv : simulation model of the 256x128 SRAM macro
+// ============================================================================
+
+module fakeram_256x128 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [127:0] wd_in,
+  output logic [127:0] rd_out
+);
+
+  logic [127:0] memory [0:255];
+
+  // A write replaces the word. Read data is valid only in the cycle after the
+  // read; in any other cycle the output is inverted so that a design which
+  // relies on held read data fails in simulation.
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+      rd_out <= ~rd_out;
+    end else if (ce_in) begin
+      rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= ~rd_out;
+    end
+  end
+
+endmodule
