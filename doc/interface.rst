@@ -315,8 +315,10 @@ the steady-state rate of window samples delivered is at least 15.5 a cycle.
 
 Latency is counted from the cycle in which a segment's response transfers at
 the fabric port to the cycle in which the last output beat carrying any of its
-samples transfers. With no other traffic and ``mc_rsp_ready`` high it is at
-most 83 cycles for any window of one row, the widest included.
+samples transfers. With no other traffic, ``mc_rsp_ready`` high and the fabric answering a
+window's reads in tag order, it is at most 83 cycles for any window of one
+row, the widest included. A segment answered ahead of an older tag waits in
+the staging buffer for that tag, and the wait is added to its latency.
 
 8 Ordering cases
 ================
@@ -326,19 +328,19 @@ outcome or is stated to be free.
 
 .. table:: Ordering cases
 
-   ================================================ ================================================
-   Case                                             Outcome
-   ================================================ ================================================
-   two windows over the same segment                each issues its own reads; both return correct data
-   WATERMARK write while the slot's requests queue  governs requests after the write (section 5.3); held requests see it
-   base or pitch write while a request is queued    the request uses the values present when it begins to issue
-   base or pitch write while a request is issuing   that request keeps the values it started with
-   configuration read and write in flight together  processed in packet order
-   fabric response in the drain window              accepted, dropped, not counted
-   fabric response for a tag that is not outstanding accepted, dropped, DROPPED incremented
-   second response for one tag                      the tag is no longer outstanding: dropped and counted
-   staging bank written and read in one cycle       the write proceeds; the read waits one cycle; no data is lost
-   mc_rsp_ready held low                            beats held, upstream buffers fill, then requests stall by core
-   requests of different cores ready together       round robin, order free
-   request whose core's ready is low                protocol error, ignored
-   ================================================ ================================================
+   ================================================== ====================================================================
+   Case                                               Outcome
+   ================================================== ====================================================================
+   two windows over the same segment                  each issues its own reads; both return correct data
+   WATERMARK write while the slot's requests queue    governs requests after the write (section 5.3); held requests see it
+   base or pitch write while a request is queued      the request uses the values present when it begins to issue
+   base or pitch write while a request is issuing     that request keeps the values it started with
+   configuration read and write in flight together    processed in packet order
+   fabric response in the drain window                accepted, dropped, not counted
+   fabric response for a tag that is not outstanding  accepted, dropped, DROPPED incremented
+   second response for one tag                        the tag is no longer outstanding: dropped and counted
+   staging bank written and read in one cycle         the write proceeds; the read waits one cycle; no data is lost
+   mc_rsp_ready held low                              beats held, upstream buffers fill, then requests stall by core
+   requests of different cores ready together         round robin, order free
+   request whose core's ready is low                  protocol error, ignored
+   ================================================== ====================================================================

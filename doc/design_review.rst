@@ -1,0 +1,206 @@
+.. ===========================================================================
+.. design_review.rst : review findings of Gwalior-RFD and their fixes
+.. ===========================================================================
+
+=========================
+Gwalior-RFD Design Review
+=========================
+
+1 Scope
+=======
+
+The architecture of Gwalior-RFD was reviewed before design work against
+its requirements, by working concrete cases through it and recomputing its
+budgets. Each finding was shown with a failing case. The fixes are now
+part of the design specification, the interface specification or the
+floorplan document, and no target was relaxed.
+
+A finding is critical when it breaks function or a target in normal
+operation, major when it does so in a reachable case or leaves a target
+without margin, and minor when it costs margin, test time or clarity.
+
+2 Findings
+==========
+
+The findings, their fixes and the runs that cover them are listed below.
+Section numbers refer to the design specification unless another document
+is named.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Resolution
+     - Covered by
+   * - DR-1
+     - Reset in mid-traffic with tags 0 to 299 outstanding. After reset the
+       ring restarts at tag 0 and reissues tag 17 within 50 cycles, and the
+       late response to the old tag 17 is stored as the new segment.
+     - critical
+     - The fabric answers within 4,096 cycles. For 4,096 cycles after reset
+       every fabric response is dropped and no read is issued. Later, a
+       response for a tag that is not outstanding is dropped and counted
+       (section 5.2).
+     - test=stale, test=reset
+   * - DR-2
+     - The PDK's model of ``fakeram_256x128`` ORs a write into the old word
+       and drives X while idle. Tag 517 reads a mix of its own segment and
+       that of tag 5, and a reconstruction bank wraps after 51 segments, so
+       a workload run fails after about 400 segments.
+     - major
+     - The project keeps its own models of both macros. A write replaces the
+       word and read data is valid for one cycle only (section 4).
+     - test=wrap, test=workload
+   * - DR-3
+     - The latency table returned one word per segment instead of five.
+       Returning a segment after its last word puts the last beat at 81 to
+       83 cycles, and at 85 without the queue bypass. The widest row
+       reaches 83 cycles with no margin.
+     - major
+     - Words 0 to 3 return while the lane finishes, so only word 4 is on
+       the latency path. The queue bypass is required, and two more cycles
+       are to be won with a staging bypass (section 3.2).
+     - test=latency
+   * - DR-4
+     - With one segment slot per partition in the assembler, the credit
+       round trip at LANES = 5 leaves one idle cycle in 13, or 19.7 samples
+       a cycle against 20. On the widest row the fifth segment waits for
+       the first one's slot in partition 0.
+     - major
+     - The assembler holds two segments per partition (section 2.4).
+     - test=workload, test=latency
+   * - DR-5
+     - Core 0 sends tag 9 and is held on its watermark. Core 1 sends tag 9
+       and is released. The first response with tag 9 belongs to core 1,
+       and nothing on the port shows it.
+     - major
+     - Tag bits [7:6] carry the core, so tags are unique across cores, and
+       ``mc_req_ready[3:0]`` is indexed by them (section 2.1).
+     - test=watermark
+   * - DR-6
+     - A clock-gated pointer is not clocked during reset because its enable
+       is low. After reset the read pointer waits for tag 250, which is not
+       requested again, and the ring stalls. In a four-state run the
+       pointer stays unknown.
+     - major
+     - Every clock gate is forced open while the internal reset is asserted
+       (section 5.2).
+     - four-state simulation, test=reset
+   * - DR-7
+     - Ready follows the second reset stage one cycle late, so a transfer
+       in the first cycle of reset is accepted into logic that is being
+       cleared.
+     - minor
+     - Every ready output is low in any cycle in which ``rst_n`` or any
+       stage of its pipeline is asserted (section 5.2).
+     - test=reset, test=reset_short
+   * - DR-8
+     - A partition draws more than 2 W/mm2 against about 1.8 for the die.
+       Scaled from the sign-off closing notes, the top's drop over a
+       partition at 50 um bump pitch is 1.9 to 2.3%, which leaves nothing
+       for the partition's drop. A top grid that starts at M6 does not
+       reach the staging macros' M4 pins.
+     - critical
+     - Bumps at 40 um pitch for each rail, given to sign-off over each
+       pad's footprint. The limit is shared as 0.3% in the partition and
+       1.7% at the top. The spine has its own rails and M5 straps over the
+       staging macros (section 7).
+     - sign-off IR drop at both levels, IR-drop sum script
+   * - DR-9
+     - The segment queue (46.8 um) and the two reconstruction macros
+       (84 um each) cannot all stand at the 98 um pin edge. A fakeram blocks
+       M1 to M4, so macros at the pin edge wall off the dispatch pins, with
+       650 to 790 wires for about 650 tracks in the band left.
+     - major
+     - The queue stands at the pin edge, flush north. The reconstruction
+       macros stand away from the pin edge, and the return crosses the
+       partition in one cycle (section 6.3).
+     - floorplan check script, partition placement, global route
+   * - DR-10
+     - The top's named registers come to about 8,000 flops. With hold
+       repair on the 552 staging macro inputs and scan, the top is near
+       20,000 cells, not 15,000. At 25,000 cells the partition outline
+       first planned (130 x 98 um) leaves too little room for the cells
+       once the macros' keep-outs are taken off.
+     - major
+     - The top is planned at about 20,000 cells. The partition outline is
+       set from its synthesized area at RTL freeze. The first estimate is
+       146 x 98 um per partition and about 452 x 226 um for the die
+       (section 8.6).
+     - first synthesis of both levels, floorplan check script
+   * - DR-11
+     - Choosing the reconstruction bank by lane parity puts lanes 0, 2 and
+       4 on one bank at LANES = 5, 47% busy against 39%. At LANES = 3 the
+       split is 2 to 1 and usable capacity falls to about 76 segments.
+     - minor
+     - The bank is the parity of the segment's index within the partition
+       (section 2.3).
+     - test=backpressure, test=workload
+   * - DR-12
+     - With four chains per partition (about 780 flops each) and four at
+       the top (about 2,000 each), a load takes 20 us on a top chain
+       against 7.8 us on a partition chain.
+     - minor
+     - Three chains per partition and eight at the top, about 1,000 flops
+       each, on the same 20 scan pins (section 5.3).
+     - scan shift simulation
+   * - DR-13
+     - A slot is being reused. The data word of a WATERMARK write is
+       accepted at the west edge in cycle 0, and a request for that slot at
+       the south edge in cycle 1. The write has not reached the frame
+       table, so the request could be released on the old frame's
+       watermark.
+     - major
+     - A write governs every request transferred after the cycle of its
+       data word. The front end releases no request while a write is on its
+       way, and the order of slot reuse is stated (interface specification,
+       section 5.3).
+     - test=watermark
+   * - DR-14
+     - The arbiter holds a request on the shared request port while that
+       core's ready bit is low. The other cores' requests cannot pass it,
+       which brings back the watermark deadlock.
+     - critical
+     - The arbiter raises ``mc_req_valid`` only for a core whose ready bit
+       is high, and a testbench assertion checks this (interface
+       specification, section 4.2).
+     - test=watermark (full held queue while another core's reads
+       proceed), ``make model`` (deadlock variant)
+   * - DR-15
+     - A reset of one cycle. The partition's extra reset register lags the
+       top by a cycle, so a return word or credit could reach the top after
+       the top has left reset.
+     - major
+     - The internal reset is stretched to at least eight cycles for any
+       length of ``rst_n``, and every ready output stays low throughout
+       (interface specification, section 6).
+     - test=reset_short
+   * - DR-16
+     - The 299 ps budget of ``mc_req_ready`` leaves out clock insertion
+       delay.
+     - minor
+     - Port budgets count from the mean clock arrival at the registers,
+       the sign-off convention of this project, so insertion delay cancels
+       except for the skew of the ready flops against the mean.
+       Insertion-delay targets for both levels and an early branch for the
+       ready flops are set at clock tree synthesis (section 6.5).
+     - sign-off timing at the routed stage
+   * - DR-17
+     - The two reconstruction macros cannot both face the lanes in the
+       planned partition outline, 98 um high.
+     - major
+     - Addressed in the partition floorplan. See the floorplan document.
+     - floorplan check script, partition placement
+
+3 Status
+========
+
+The resolutions above are written into the specifications. None of the
+covering runs has passed yet, because the RTL, the testbench and the flow
+are still being written. The cell counts that close DR-10 come from the
+first synthesis of both levels and will be added to this table. DR-16
+waits for clock tree synthesis, which is the next stage of the flow, and
+DR-17 for the partition floorplan and its placement.

@@ -1,0 +1,704 @@
+.. ===========================================================================
+.. specification.rst : design specification of Gwalior-RFD
+.. ===========================================================================
+
+=================================
+Gwalior-RFD Design Specification
+=================================
+
+1 Design
+========
+
+Gwalior-RFD is the reference-frame decompressor of a four-core 8K video
+decoder. The decoder cores keep their reference frames in DRAM as
+fixed-ratio compressed row segments of 64 samples. The block takes window
+requests from the motion-compensation (MC) arbiter, waits until the
+frame's writer has finished the rows that a window covers, reads the
+segments from the memory fabric, decodes them in 4 x LANES serial lanes and
+returns the window's samples.
+
+The block is built in ASAP7 on a single clock of 1.0667 GHz (0.9374 ns),
+which is one eighth of the LPDDR5X-8533 data rate used by the fabric. It
+has two levels of hierarchy. The top ``rfd_top`` holds the spine logic and
+four placements of the hardened decode partition ``rfd_decode``. LANES is
+a parameter of ``rfd_pkg``, planned at 4, and values from 3 to 5 are
+allowed once synthesis results are in.
+
+1.1 Targets
+-----------
+
+The targets that the block is signed off against are listed below.
+
+.. table:: Targets
+
+   ======================== ===================================================
+   Item                     Target
+   ======================== ===================================================
+   Clock                    1.0667 GHz, period 0.9374 ns, the only clock
+   Peak throughput          4 x LANES samples a cycle, 16 at LANES = 4
+   Sustained throughput     as given in the interface specification, section 7
+   Latency                  at most 83 cycles, fabric beat to last output beat
+   Setup corner             SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty
+   Hold corners             SS and FF, 8 ps uncertainty
+   Modes                    functional, scan shift at 100 MHz
+   Size                     about 25,000 cells per partition, 20,000 at the top
+   Macros                   16 SRAM macros as placed
+   Outline                  2:1 rectangle, long edges north and south
+   Partition utilization    52% at the start
+   Channels                 at most 12 um between partition instances
+   Routing layers           M1 to M5 in a partition, M1 to M7 at the top
+   Power layers             M8 and M9
+   SLVT share               at most 28% of the cells at each level
+   Static IR drop           at most 2% per rail, each SRAM at 6 mW when active
+   ======================== ===================================================
+
+1.2 Formats
+-----------
+
+The segment, request, segment address and output beat formats are defined
+in the Gwalior-RFD Interface Specification, sections 2.1 to 2.4, and the
+configuration packets and registers in its sections 4.4 and 5. This
+document does not repeat them. Every bit pattern is a legal segment, so
+random segments are valid test data.
+
+2 Units and Pipeline
+====================
+
+The block contains six units. Segments keep one order through all units,
+the order of their tags, so the staging buffer is the only place where
+data is reordered.
+
+.. table:: Units
+
+   ================== ================= ========= =========================================
+   Unit               Module            Level     Contents
+   ================== ================= ========= =========================================
+   Request front end  ``rfd_req_fe``    top       capture registers, four queues of four
+                                                  requests, watermark check, tag ring,
+                                                  segment address generation
+   Staging buffer     ``rfd_stage``     top       four 256x128 macros in two banks, a valid
+                                                  bit per tag, fabric port registers
+   Dispatcher         ``rfd_dispatch``  top       one credit counter of 64 per partition
+   Decode partition   ``rfd_decode``    partition segment queue, LANES lanes, two
+                                                  reconstruction banks, return stream
+   Block assembler    ``rfd_assemble``  top       two segment slots per partition, cropping
+                                                  and packing, output register
+   Packet decoder     ``rfd_cfg_dec``   top       configuration parser, frame table of
+                                                  16 slots, status counters
+   ================== ================= ========= =========================================
+
+2.1 Request front end
+---------------------
+
+Requests are captured in registers at the south pins. Each core has a
+queue of four requests and a ready bit of its own, ``mc_req_ready[c]`` with *c*
+= tag[7:6]. A request held on its watermark therefore stalls only the core
+that sent it. A single shared ready would let a core that waits on a frame
+fill the queue and block the reference reads of the core that is writing
+that frame, which is a deadlock.
+
+A request at the head of its queue is released when the slot's watermark
+covers its last row. Among released heads the choice is round robin. The
+request takes its slot's base and pitch when it starts to issue and keeps
+them for all its reads. Its reads follow one another with consecutive
+tags, row by row and left to right. No request is released while a configuration
+write is still on its way to the frame table, so that a write governs every
+request transferred after it.
+
+Tags come in order from a ring of 512, the capacity of the staging buffer.
+A tag is free again only after its segment has left the staging buffer. The
+read requests travel north through two skid registers in the spine, and the
+freed tags travel south through two registers. At issue the front end
+passes a window descriptor (tag, offset, width, height and segments per
+row) to the assembler through a queue of 32 windows.
+
+2.2 Staging buffer and dispatcher
+---------------------------------
+
+The staging buffer is two banks selected by tag[0], each made of two
+256x128 macros side by side for 256 bits, addressed by tag[8:1]. A valid
+bit per tag records which segments have arrived. Segments are read out in
+tag order. When a bank is written and read in the same cycle the write
+proceeds and the read waits one cycle, because ``fab_rsp_ready`` is high
+outside reset and a fabric beat cannot be held.
+
+The dispatcher deals segment *n* to partition *n* mod 4 on one 256-bit bus
+with a valid bit per partition. It holds a credit counter of 64 per
+partition, one credit for each entry of the partition's segment queue.
+
+2.3 Decode partition
+--------------------
+
+A partition receives segments into its 64 x 256 segment queue. When the
+next lane is idle an arriving segment bypasses the queue and goes straight
+to the lane. Segments go to the lanes in round-robin order. Each lane
+holds the next segment while it decodes the current one, so it starts a
+new segment without a bubble. The add, clip and feedback of one sample
+take one cycle.
+
+A lane packs its reconstructed samples into 128-bit words, five to a
+segment (640 bits). The words of a segment go to the reconstruction bank
+given by the parity of the segment's index within the partition, so the two
+banks carry equal load at any LANES. The partition returns segments in
+arrival order on its 128-bit return bus, under credits from the assembler.
+Words 0 to 3 of a segment are read out while its lane finishes, so only the
+write and read of word 4 lie on the latency path.
+
+The partition's ports are listed below. Their budgets and pin order are
+fixed before partition closure and are given in the floorplan document.
+
+.. table:: Ports of ``rfd_decode``
+
+   ============== ===== ====== ==========================================
+   Port           Dir   Width  Function
+   ============== ===== ====== ==========================================
+   clk            in    1      clock
+   rst_n          in    1      registered reset from the top, active low
+   dsp_valid      in    1      segment valid on the dispatch bus
+   dsp_data       in    256    segment
+   dsp_credit     out   1      one segment queue entry freed
+   ret_valid      out   1      return word valid
+   ret_data       out   128    reconstructed word
+   ret_credit     in    1      one word credit from the assembler
+   scan_en        in    1      scan shift enable
+   scan_in        in    3      scan chain inputs
+   scan_out       out   3      scan chain outputs
+   ============== ===== ====== ==========================================
+
+2.4 Block assembler
+-------------------
+
+The assembler takes segments from the four return streams in dispatch
+order. It holds two segments (ten words) per partition and returns one
+credit for each word that it frees. It crops each row to the window, packs the
+samples into 25-sample beats and sends a beat as soon as the words that it
+needs are present. Windows leave whole and in issue order.
+
+2.5 Packet decoder
+------------------
+
+The packet decoder parses configuration packets into the frame table (luma
+base, chroma base, pitch and watermark for each of 16 slots) and answers
+register reads on ``cfg_out``. It keeps the MALFORMED counter, returns the
+DROPPED counter kept by the staging buffer, and signals the front end while
+a write is in flight.
+
+3 Throughput and Latency
+========================
+
+3.1 Throughput
+--------------
+
+Peak throughput is 4 x LANES samples a cycle, which is 16 samples a cycle
+or 17.1 Gsamples/s at LANES = 4. It is set by the lanes, because all other
+stages has more capacity, as section 8 shows. The workload run prints the
+sustained rate as ``FIGURE samples_per_cycle N``.
+
+3.2 Latency
+-----------
+
+Latency is counted from the cycle in which a segment's fabric beat is
+accepted to the cycle in which its last output beat is accepted. The
+budget below is for an idle block and a single-segment window.
+
+.. table:: Latency of a single-segment window
+
+   ========== ====================================================
+   Cycle      Step
+   ========== ====================================================
+   0          fabric beat taken into the north port register
+   1          write into the staging bank
+   2 to 3     staging read in tag order, dispatcher register
+   4          spine register at the partition's pin edge
+   5          partition input register
+   6          queue bypass into the idle lane
+   7 to 70    samples 0 to 63 reconstructed, one a cycle
+   67 to 70   words 0 to 3 leave on the return bus
+   71         word 4 written to its reconstruction bank
+   72 to 73   word 4 read, partition return register
+   74         spine return register
+   75         assembler segment slot
+   76         output register
+   77         last output beat accepted
+   ========== ====================================================
+
+A single-segment window therefore takes 77 cycles against the limit of 83.
+The queue bypass is required to reach this figure.
+
+The widest row is the worst case. A row 256 samples wide that starts at
+x0 mod 64 of 51 or more covers five segments, and its first beat needs the
+last word of its first segment. If the five segments arrive in consecutive
+cycles, the first beat leaves in cycle 77 and the eleventh in cycle 87,
+which is 83 cycles after the fifth segment's beat. The widest row thus has
+no margin. The RTL should win back two cycles, preferably with a staging
+bypass in which a segment whose tag is the next to dispatch is written
+straight into the dispatcher register.
+
+The bound holds when the fabric answers a window's reads in tag order. A
+segment that arrives ahead of an earlier tag waits in the staging buffer,
+and that wait adds to its latency. The latency run answers in tag order and
+prints its worst segment as ``FIGURE latency_cycles N``. No other run prints
+that figure.
+
+4 Memories
+==========
+
+The design contains 16 macros, listed below. They are instantiated only
+through the wrappers ``rfd_sram_256x128`` and ``rfd_sram_64x256``.
+
+.. table:: SRAM macros
+
+   ======================= ===================== =========== ============== =====
+   Use                     Macro                 Level       Size (um)      Count
+   ======================= ===================== =========== ============== =====
+   Staging buffer          ``fakeram_256x128``   top         16.72 x 84.0   4
+   Segment queue           ``fakeram7_64x256``   partition   33.25 x 46.8   1 x 4
+   Reconstruction bank     ``fakeram_256x128``   partition   16.72 x 84.0   2 x 4
+   ======================= ===================== =========== ============== =====
+
+Both macros come from the PDK's fakeram set with a typical Liberty only.
+Their timing is therefore derated by 10%, their setup and hold are taken as
+50 ps at all corners, and figures that depend on them are
+estimates. Each macro input needs about 50 ps of hold repair, so room for
+buffers is kept near the pins.
+
+The project keeps a simulation model of both macros. The PDK ships no
+model of ``fakeram7_64x256``, and its model of ``fakeram_256x128`` ORs a
+write into the old word and drives X while idle, which would corrupt the
+staging buffer after 512 segments and a reconstruction bank after 51. In
+the project's models a write replaces the word, and read data is valid only
+in the cycle after the read. In any other cycle the model inverts its
+output, so logic that relies on held read data fails in simulation.
+
+All macro pins are on M4 at the macro's west edge. Macros are placed R0 or
+MY and are not rotated.
+
+5 Clocking, Reset and Modes
+===========================
+
+5.1 Clock and modes
+-------------------
+
+``clk`` is the only clock, with the SDC name ``clk`` in both modes. There
+are no asynchronous crossings.
+
+.. table:: Modes
+
+   ========== ========== ===================
+   Mode       Period     Case analysis
+   ========== ========== ===================
+   ``func``   0.9374 ns  ``scan_en`` = 0
+   ``shift``  10.0 ns    ``scan_en`` = 1
+   ========== ========== ===================
+
+5.2 Reset
+---------
+
+``rst_n`` is synchronous and active low. It is registered twice near its
+pin, and the internal reset is then stretched by eight cycles, so a reset
+of any length, one cycle included, clears the top and the partitions. The
+partitions receive the internal reset through one register at the top and
+one at their edge, two cycles after the top. A partition's outputs can
+therefore still carry a return word or credit for up to three cycles after
+the top has entered reset. The
+stretch holds the top in reset well past those cycles, so the spine
+registers clear them and nothing stale reaches the top after its reset
+ends.
+
+Every ready output is low in any cycle in which ``rst_n`` or any stage of
+its pipeline is asserted, so no port accepts a transfer while the logic
+behind it is in reset. Every clock gate is forced open while the internal
+reset is asserted, so gated registers are reset too. No internal state
+survives a reset. The port-visible timing of a reset is given in the
+interface specification, section 6.
+
+After a reset the block drops all fabric responses for 4,096 cycles and
+issues no read, because the fabric may still answer reads issued before
+the reset and a stale response must not be taken for a new read with the
+same tag. The fabric answers each read within 4,096 cycles, so no stale
+response arrives later. MC requests and configuration packets are accepted
+and queued during that window.
+
+5.3 Scan, clock gating and threshold voltage
+--------------------------------------------
+
+Scan is full scan with the PDK's ``SDFH`` flops. Their only output is QN,
+so chains invert between flops. Scan flops are swapped in after the
+floorplan and stitched by location after the first global placement. Each
+partition has three chains and the top has eight. Chain *j* of partition
+*i* runs from ``scan_in[3i+j]`` to ``scan_out[3i+j]``, and chains 12 to 19
+hold the top's flops.
+
+Clock gates are ``ICGx*`` cells behind ``rfd_clock_gate``, with the test
+enable on ``scan_en``. Flops and clock buffers are RVT, logic is LVT, and
+SLVT is kept below 28% of the cells at each level.
+
+6 Floorplan and Clocking Summary
+================================
+
+The floorplan is given in full in the floorplan document. This section
+gives the arrangement that the data flow sets.
+
+6.1 Die
+-------
+
+The die is a 2:1 rectangle with its long edges north and south. A spine of
+top-level logic runs from the north edge to the south edge, and the four
+partitions sit two on each side of it as listed below. Each partition's
+pin edge faces the spine. The plain channel between the two partitions on
+one side is at most 12 um wide.
+
+.. table:: Partition placement
+
+   ============= ============ ===========
+   Instance      Position     Orientation
+   ============= ============ ===========
+   ``u_decode0`` north-west   R0
+   ``u_decode1`` south-west   R0
+   ``u_decode2`` north-east   MY
+   ``u_decode3`` south-east   MY
+   ============= ============ ===========
+
+The interfaces enter at the edges and with the budgets below. Port names
+are given in the interface specification, section 3.
+
+.. table:: Pin edges and port budgets
+
+   ======================== ====== =====================================
+   Interface                Edge   Input and output delay (ns)
+   ======================== ====== =====================================
+   Fabric, ``fab_*``        north  0.420
+   MC request, ``mc_req_*`` south  0.610
+   MC data, ``mc_rsp_*``    south  0.470
+   Configuration, ``cfg_*`` west   0.375
+   ``clk``, ``rst_n``       south  set by the project
+   Scan                     west   set by the project, shift mode only
+   ======================== ====== =====================================
+
+6.2 Spine
+---------
+
+The spine follows the data flow from north to south. The staging macros
+stand at its north end under the fabric pins, in two facing pairs with
+their pins toward a logic column between them, and the dispatcher sits
+below them. Segment reads travel north inside the spine. The request
+front end's capture registers, the assembler and its output register sit
+at the south end above the MC pins. The dispatch bus leaves the spine at
+the upper half of each partition's pin edge and the return buses enter it
+at the lower half. No top-level bus crosses a partition, and each
+pipeline register of a crossing sits in area that the top owns. The
+configuration and scan pins enter at the west end of the channel between
+``u_decode0`` and ``u_decode1``.
+
+6.3 Partition
+-------------
+
+A fakeram blocks M1 to M4, and M5 is the only other layer that a partition
+routes on, so no wire can cross a macro from east to west. The segment
+queue therefore stands at the pin edge, flush with the partition's north
+edge. The reconstruction macros stand away from the pin edge so that they
+do not wall off the dispatch pins, and their placement and orientation are
+given in the floorplan document. The return register sits at the lower
+half of the pin edge, within one cycle of the reconstruction macros. Any
+strip narrower than 14 um beside a macro gets a placement blockage,
+because its rows would get no tap cells.
+
+6.4 Routing layers
+------------------
+
+Layers are assigned to the two levels as follows.
+
+.. table:: Routing layers
+
+   =========== ======================================== =================
+   Level       Signals                                  Supplies
+   =========== ======================================== =================
+   Partition   M1 to M5, pins on M4 at the pin edge     M1, M2 and M5
+   Top         M1 to M7                                 M1, M2, M5 to M9
+   =========== ======================================== =================
+
+6.5 Clock tree
+--------------
+
+``clk`` enters at the south edge. The top's tree runs up the spine and
+feeds each partition at its pin edge, and each partition has a tree
+below its clock pin. Port budgets count from the mean clock arrival at the
+registers, so insertion delay cancels out of a port path and only the skew
+of the port registers against the mean remains. Insertion-delay targets
+for both levels are set at clock tree synthesis, and the flops behind
+``mc_req_ready`` are given an early branch of the tree to help the tightest
+port.
+
+7 Power
+=======
+
+7.1 Grid
+--------
+
+The grid is built per level, as listed below.
+
+.. table:: Power grid
+
+   ========== ================ ===============================================
+   Level      Layers           Function
+   ========== ================ ===============================================
+   Partition  M1, M2           followpin rails
+   Partition  M5               straps, which are the partition's supply pins
+                               and reach the macros' M4 pins
+   Spine      M1, M2, M5       own rails and straps, reaching the staging
+                               macros' M4 pins
+   Top        M6, M7           straps over the whole die
+   Top        M8, M9           mesh, connected down to the partitions' M5 pins
+   Bumps      M9               one array per rail at 40 um pitch
+   ========== ================ ===============================================
+
+Each bump is given to sign-off as source points spread over its pad's
+footprint on the M9 straps. A single source point per bump on the thin M9
+straps reads about twice the drop, as the figures below show.
+
+7.2 IR-drop budget
+------------------
+
+The drops of the two levels add, so the limit of 2% per rail is shared out
+as 0.3% in the partition and 1.7% at the top. Sign-off of each level holds
+it to its share, with each SRAM taken at 6 mW.
+
+The die is estimated to draw 150 to 180 mW, of which a partition draws 30
+to 36 mW on about 14,300 um2. The density over a partition is therefore
+2.1 to 2.5 W/mm2, against at most 1.8 W/mm2 for the die as a whole. The
+top's drop grows with the square of the bump pitch and in proportion to the
+density. The sign-off command's closing notes, section "asap7, at 20,000
+cells and more", report 1.3% at 1.6 W/mm2 for bumps 50 um apart fed over
+the pad footprints, and 2.7% for one source point per bump. Scaled to the
+partition's worst density at 40 um this gives::
+
+   1.3% x (40 / 50)^2 x (2.5 / 1.6) = 1.3%
+
+which leaves 0.4% of the top's 1.7%. At 50 um pitch the same scaling gives
+2.0% over a partition, which is why the pitch is 40 um. The same notes put
+a block's own drop near 0.2%, inside the partition's 0.3%.
+
+8 Sizes and Margins
+===================
+
+8.1 MC request port
+-------------------
+
+The MC request port has 610 ps of outside delay in each direction. With
+28 ps of setup uncertainty the block's side of the path gets::
+
+   937.4 - 610 - 28 = 299 ps
+
+This must cover the wire, the input buffering and the setup time of a
+capture register, or the clock-to-output time of a ready flop and its wire
+to the pin. The capture registers and the flops that drive ``mc_req_ready``
+must therefore sit within a few microns of the south pins.
+
+``mc_req_ready`` is driven by a flop through one gate that forces it low
+while ``rst_n`` is low. That gate makes ``rst_n`` to ``mc_req_ready`` a
+path from pin to pin, which must fit in the same 299 ps together with the
+input delay of ``rst_n``, so ``rst_n`` enters beside the MC pins. The same
+gate on ``fab_rsp_ready`` at the north edge leaves 489 ps for ``rst_n`` to
+cross the die, and the one on ``cfg_in_ready`` leaves 534 ps.
+
+8.2 Lane and spine paths
+------------------------
+
+A lane's add, clip and feedback take about 500 ps of the 909 ps left after
+setup uncertainty. A spine crossing from the dispatcher to a partition edge
+or back is about 230 um and fits in one cycle with repeaters, which is why
+each crossing has one register stage at the partition edge.
+
+8.3 Tag ring reach
+------------------
+
+A tag is held from the issue of its read until its segment leaves the
+staging buffer. At 16 samples a cycle the block consumes a segment every 4
+cycles, so the ring of 512 tags covers 512 x 4 = 2,048 cycles (1.9 us) of
+fabric round trip and staging wait at full rate. At LANES = 5 it covers
+1,638 cycles. Any longer round trip limits the rate to 512 x 64 samples per
+round trip. At the fabric's worst case of 4,096 cycles this is 8 samples a
+cycle.
+
+8.4 Memory busy fractions
+-------------------------
+
+A segment takes one write and one read in a staging bank, at most one
+write and one read in a segment queue (none with the bypass), and five
+writes and five reads in a reconstruction bank. With *s* = 4 x LANES / 64
+segments a cycle into the block, the fractions below follow. Each bank of
+a pair carries half its level's segments, and each partition a quarter of
+the block's.
+
+.. table:: Busy fraction of each single-port memory
+
+   ====================== ===================== =========== ===========
+   Memory                 Accesses a cycle      LANES = 4   LANES = 5
+   ====================== ===================== =========== ===========
+   Staging bank           2 x *s* / 2           25%         31%
+   Segment queue          2 x *s* / 4           12.5%       16%
+   Reconstruction bank    10 x *s* / 8          31%         39%
+   ====================== ===================== =========== ===========
+
+No memory is more than 39% busy. Choosing the reconstruction bank by lane
+instead of segment parity would put three of five lanes on one bank, 47%
+busy at LANES = 5.
+
+8.5 Return buses and the assembler
+----------------------------------
+
+A return bus carries one 128-bit word a cycle, and a segment of 64 samples
+takes five words, so one bus delivers 12.8 samples a cycle. The lanes
+produce 16 samples a cycle at LANES = 4 and 20 at LANES = 5. The assembler
+therefore draws from two partitions at once, which gives 25.6 samples a
+cycle. This works because consecutive segments of a row are dealt to
+consecutive partitions. A partition produces a segment every
+64 / LANES cycles, 12.8 cycles at LANES = 5. With one slot per partition
+the credit round trip would leave one idle cycle in about 13 there, and
+the second slot hides it.
+
+On the output side a beat carries 25 samples. A row of a 64-aligned window
+takes ceil(w / 25) beats, which is at least 21.3 samples a beat (w = 64 or
+128), above 4 x LANES for any allowed LANES.
+
+8.6 Partition and die size
+--------------------------
+
+The partition outline is set from its synthesized area with scan at 52%
+utilization, macros included, and is fixed at RTL freeze. The first
+estimate is derived below with 0.09 um2 as the average cell area.
+
+.. table:: Partition area estimate
+
+   ========================================================= ===========
+   Item                                                      Area (um2)
+   ========================================================= ===========
+   Cells, 25,000 x 0.09                                      2,250
+   Segment queue, 33.25 x 46.8                               1,556
+   Reconstruction banks, 2 x 16.72 x 84.0                    2,809
+   Cells and macros at 52% utilization                       12,720
+   Allowance for keep-outs, blocked strips and hold repair   1,590
+   Outline, 146 x 98 um                                      14,308
+   ========================================================= ===========
+
+The top holds about 8,000 named flops. With hold repair on the 552 inputs
+of the staging macros and with scan, it comes to about 20,000 cells rather
+than the 15,000 first assumed.
+
+The first estimate of the die is about 452 x 226 um, which keeps the 2:1
+ratio. Its height holds two partitions and the channel between them
+(2 x 98 + 12 = 208 um) with about 9 um to spare at the north and south
+edges. Its width holds two partitions and a spine of about 150 um with
+about 5 um to spare at the east and west edges. The four staging macros and
+20,000 cells fill about 7,400 um2 of the spine's 34,000 um2, so the spine's
+width is set by the aspect ratio and not by its contents.
+
+8.7 Scan load time
+------------------
+
+A partition holds about 3,100 flops in three chains and the top about
+8,000 in eight chains, so each chain holds about 1,000 flops. One load
+takes about 1,000 x 10 ns = 10 us at 100 MHz.
+
+9 Sign-off Names
+================
+
+The locked limits use the names below, so they must not change.
+
+.. table:: Names used by sign-off
+
+   ==================== ================================================================
+   Item                 Name
+   ==================== ================================================================
+   Levels               ``rfd_top``, ``rfd_decode``
+   Limits               ``signoff/rfd_top.limits.toml``, ``signoff/rfd_decode.limits.toml``
+   Partition instances  ``u_decode0`` to ``u_decode3``
+   Sizing parameter     ``LANES`` in ``rfd_pkg``
+   Modes                ``func``, ``shift``
+   Port prefixes        ``fab_``, ``mc_req_``, ``mc_rsp_``, ``cfg_``
+   Bench figures        ``samples_per_cycle`` (workload run), ``latency_cycles`` (latency run)
+   ==================== ================================================================
+
+10 Verification
+===============
+
+10.1 Testbench
+--------------
+
+The specification and a reference model come before the RTL. The
+self-checking testbench of ``rfd_top`` is written from this specification
+and the interface specification, separately from the RTL. It uses no DPI
+and runs both in the simulator and under sign-off. A memory model in the
+testbench derives each segment's data from its address, so no large data
+file is needed. Assertions in the testbench check that no handshake occurs
+on any port during reset, and that the arbiter model raises
+``mc_req_valid`` only for a core whose ready bit is high.
+
+The runs are listed below.
+
+.. table:: Testbench runs
+
+   ==================== ==========================================================
+   Run                  Purpose
+   ==================== ==========================================================
+   test=workload        sustained 64-aligned windows, prints ``samples_per_cycle``
+                        and records the activity for power analysis
+   test=latency         idle single-segment windows and widest rows, responses
+                        in tag order, prints ``latency_cycles``
+   test=random          random windows, slots, fabric order and delay, and output
+                        stalls against the reference model, seeds 1 and 2
+   test=watermark       held requests, per-core ready, equal low tag bits on two
+                        cores, a full held queue beside another core's reads,
+                        slot reuse with a write one cycle before a request
+   test=config          register writes and reads, malformed words, read-only
+                        and undefined registers, ``cfg_out`` held off
+   test=backpressure    ``mc_rsp_ready`` held low until requests stall by core,
+                        then released
+   test=wrap            the tag ring and each reconstruction bank wrapped at
+                        least twice
+   test=reset           reset in mid-traffic with 512 tags outstanding, then
+                        requests and configuration words in the first cycle
+                        after reset
+   test=reset_short     one-cycle resets in mid-traffic
+   test=stale           late responses in the drain window, responses for tags
+                        not outstanding and second responses, with DROPPED checked
+   test=golden          fixed segments checked against hand-computed samples,
+                        clipping at 0 and 1023 and a step of 15 included
+   ==================== ==========================================================
+
+10.2 Protocol models
+--------------------
+
+The request, tag and watermark protocol and the staging pipeline are
+model-checked in Murphi before their RTL is written. ``make model`` runs
+the models outside CI. What they cover and leave out is given in the
+protocol model document, and each counterexample they found is a testbench
+run.
+
+10.3 Implementation checks
+--------------------------
+
+Sign-off of each level runs the testbench on the RTL and the netlists,
+coverage, mutants, equivalence, timing in both modes at both corners with
+extracted parasitics, port budgets, electrical rules, the layout and power
+grid checks, static IR drop, DRC and LVS. CI runs the lock, design and
+testbench checks, the flow of the partition through global placement with
+an equivalence proof of its netlist, and the early checks of each level.
+Scripts of the project cover the checks listed below.
+
+.. table:: Project checks
+
+   ========================== ===================================================
+   Script                     Check
+   ========================== ===================================================
+   Scan shift simulation      a pattern shifted through every chain, chain
+                              lengths reported
+   Four-state simulation      no control output unknown after reset, starting
+                              from all flops unknown
+   Flat timing                both levels with extracted parasitics at both
+                              corners, budgeted against flat slack per port
+   IR-drop sum                the two levels' drops added against 2% per rail
+   Floorplan check            utilization, channel width, aspect ratio, keep-outs,
+                              pin sides, macro orientation, chains, routing layers
+   Vt mix                     SLVT share at each level
+   ========================== ===================================================
