@@ -1,0 +1,958 @@
+// ============================================================================
+// rfd_tb.sv : self-checking top-level testbench of Gwalior-RFD
+// ============================================================================
+
+module rfd_tb;
+
+  // The clock is built from real delays, so the unit must not depend on the
+  // simulator's default.
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import rfd_tb_pkg::*;
+
+  localparam int STALL_LIMIT = 6000;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+
+  logic         clk   = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         fab_req_valid;
+  logic         fab_req_ready;
+  logic [39:0]  fab_req_addr;
+  logic [8:0]   fab_req_tag;
+  logic         fab_rsp_valid;
+  logic         fab_rsp_ready;
+  logic [255:0] fab_rsp_data;
+  logic [8:0]   fab_rsp_tag;
+  logic         mc_req_valid;
+  logic [63:0]  mc_req_data;
+  logic [3:0]   mc_req_ready;
+  logic         mc_rsp_valid;
+  logic         mc_rsp_ready;
+  logic [255:0] mc_rsp_data;
+  logic [7:0]   mc_rsp_tag;
+  logic         mc_rsp_last;
+  logic         cfg_in_valid;
+  logic         cfg_in_ready;
+  logic [31:0]  cfg_in_data;
+  logic         cfg_out_valid;
+  logic         cfg_out_ready;
+  logic [31:0]  cfg_out_data;
+  logic [19:0]  scan_out;
+
+  rfd_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .fab_req_valid (fab_req_valid),
+    .fab_req_ready (fab_req_ready),
+    .fab_req_addr  (fab_req_addr),
+    .fab_req_tag   (fab_req_tag),
+    .fab_rsp_valid (fab_rsp_valid),
+    .fab_rsp_ready (fab_rsp_ready),
+    .fab_rsp_data  (fab_rsp_data),
+    .fab_rsp_tag   (fab_rsp_tag),
+    .mc_req_valid  (mc_req_valid),
+    .mc_req_data   (mc_req_data),
+    .mc_req_ready  (mc_req_ready),
+    .mc_rsp_valid  (mc_rsp_valid),
+    .mc_rsp_ready  (mc_rsp_ready),
+    .mc_rsp_data   (mc_rsp_data),
+    .mc_rsp_tag    (mc_rsp_tag),
+    .mc_rsp_last   (mc_rsp_last),
+    .cfg_in_valid  (cfg_in_valid),
+    .cfg_in_ready  (cfg_in_ready),
+    .cfg_in_data   (cfg_in_data),
+    .cfg_out_valid (cfg_out_valid),
+    .cfg_out_ready (cfg_out_ready),
+    .cfg_out_data  (cfg_out_data),
+    .scan_en       (1'b0),
+    .scan_in       (20'h0),
+    .scan_out      (scan_out)
+  );
+
+  // ==========================================================================
+  // Bench units
+  // ==========================================================================
+
+  rfd_tb_fabric u_fabric (
+    .clk           (clk),
+    .fab_req_valid (fab_req_valid),
+    .fab_req_ready (fab_req_ready),
+    .fab_req_addr  (fab_req_addr),
+    .fab_req_tag   (fab_req_tag),
+    .fab_rsp_valid (fab_rsp_valid),
+    .fab_rsp_ready (fab_rsp_ready),
+    .fab_rsp_data  (fab_rsp_data),
+    .fab_rsp_tag   (fab_rsp_tag)
+  );
+
+  rfd_tb_arbiter u_arbiter (
+    .clk          (clk),
+    .mc_req_valid (mc_req_valid),
+    .mc_req_data  (mc_req_data),
+    .mc_req_ready (mc_req_ready)
+  );
+
+  rfd_tb_config u_config (
+    .clk           (clk),
+    .cfg_in_valid  (cfg_in_valid),
+    .cfg_in_ready  (cfg_in_ready),
+    .cfg_in_data   (cfg_in_data),
+    .cfg_out_valid (cfg_out_valid),
+    .cfg_out_ready (cfg_out_ready)
+  );
+
+  rfd_tb_sink u_sink (
+    .clk          (clk),
+    .mc_rsp_ready (mc_rsp_ready)
+  );
+
+  rfd_tb_monitor u_monitor (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .fab_req_valid (fab_req_valid),
+    .fab_req_ready (fab_req_ready),
+    .fab_req_addr  (fab_req_addr),
+    .fab_req_tag   (fab_req_tag),
+    .fab_rsp_valid (fab_rsp_valid),
+    .fab_rsp_ready (fab_rsp_ready),
+    .fab_rsp_tag   (fab_rsp_tag),
+    .mc_req_valid  (mc_req_valid),
+    .mc_req_data   (mc_req_data),
+    .mc_req_ready  (mc_req_ready),
+    .mc_rsp_valid  (mc_rsp_valid),
+    .mc_rsp_ready  (mc_rsp_ready),
+    .mc_rsp_data   (mc_rsp_data),
+    .mc_rsp_tag    (mc_rsp_tag),
+    .mc_rsp_last   (mc_rsp_last),
+    .cfg_in_valid  (cfg_in_valid),
+    .cfg_in_ready  (cfg_in_ready),
+    .cfg_in_data   (cfg_in_data),
+    .cfg_out_valid (cfg_out_valid),
+    .cfg_out_ready (cfg_out_ready),
+    .cfg_out_data  (cfg_out_data)
+  );
+
+  rfd_tb_protocol u_protocol (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .fab_req_valid (fab_req_valid),
+    .fab_req_ready (fab_req_ready),
+    .fab_req_addr  (fab_req_addr),
+    .fab_req_tag   (fab_req_tag),
+    .fab_rsp_valid (fab_rsp_valid),
+    .fab_rsp_ready (fab_rsp_ready),
+    .fab_rsp_data  (fab_rsp_data),
+    .fab_rsp_tag   (fab_rsp_tag),
+    .mc_req_valid  (mc_req_valid),
+    .mc_req_data   (mc_req_data),
+    .mc_req_ready  (mc_req_ready),
+    .mc_rsp_valid  (mc_rsp_valid),
+    .mc_rsp_ready  (mc_rsp_ready),
+    .mc_rsp_data   (mc_rsp_data),
+    .mc_rsp_tag    (mc_rsp_tag),
+    .mc_rsp_last   (mc_rsp_last),
+    .cfg_in_valid  (cfg_in_valid),
+    .cfg_in_ready  (cfg_in_ready),
+    .cfg_in_data   (cfg_in_data),
+    .cfg_out_valid (cfg_out_valid),
+    .cfg_out_ready (cfg_out_ready),
+    .cfg_out_data  (cfg_out_data)
+  );
+
+  // ==========================================================================
+  // Run options, clock and watchdog
+  // ==========================================================================
+
+  real         period_ns = 0.9374;
+  string       test      = "workload";
+  int unsigned seed      = 1;
+  int unsigned limit     = 150000;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_cycles=%d", limit));
+    random_seed(seed);
+    data_salt = mix64(64'(seed) ^ 64'h5EED);
+    forever begin
+      #(period_ns / 2.0) clk = 1'b1;
+      #(period_ns / 2.0);
+      cycle++;
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    wait (cycle >= limit);
+    $display("BENCH FAIL watchdog: %0d cycles", limit);
+    $finish;
+  end
+
+  // ==========================================================================
+  // Common steps
+  // ==========================================================================
+
+  int tag_count [4] = '{0, 0, 0, 0};
+
+  task automatic step(int unsigned count = 1);
+    repeat (count) @(negedge clk);
+  endtask
+
+  function automatic void stop(string reason);
+    if (errors == 0) fail(reason);
+    $display("BENCH FAIL %s", first_error);
+    $finish;
+  endfunction
+
+  // Returns L, the last cycle with rst_n low
+  task automatic reset_block(int unsigned length);
+    @(negedge clk);
+    for (int unsigned i = 0; i < length; i++) begin
+      rst_n   <= 1'b0;
+      last_low = cycle;
+      if (i == 0) u_fabric.mark_reset();
+      @(negedge clk);
+    end
+    rst_n <= 1'b1;
+  endtask
+
+  function automatic int next_tag_of(int core);
+    int tag;
+    tag = core * 64 + tag_count[core];
+    tag_count[core] = (tag_count[core] + 1) % 64;
+    return tag;
+  endfunction
+
+  function automatic void send(logic [63:0] request, int unsigned not_before = 0,
+                               int unsigned after_config = 0);
+    core_queue[request[7:6]].push_back('{request: request, not_before: not_before,
+                                         after_config: after_config});
+  endfunction
+
+  function automatic void send_window(int core, int slot, int plane, int x0, int y0,
+                                      int width, int height);
+    send(make_request(next_tag_of(core), slot, plane, x0, y0, width, height));
+  endfunction
+
+  function automatic void config_word(logic [31:0] word, int unsigned not_before = 0);
+    config_queue.push_back('{word: word, not_before: not_before});
+  endfunction
+
+  function automatic void config_write(int slot, int index, logic [31:0] data);
+    config_word({4'd1, 4'(slot), 4'(index), 20'(random_word())});
+    config_word(data);
+  endfunction
+
+  function automatic void config_read(int slot, int index);
+    config_word({4'd2, 4'(slot), 4'(index), 20'(random_word())});
+  endfunction
+
+  function automatic logic [39:0] bench_base(int slot, int plane);
+    return (40'(2 * slot + plane + 1) << 34) | (40'(random_word()) & 40'h0F_FFFF_FFE0);
+  endfunction
+
+  function automatic void setup_slot(int slot, logic [15:0] level,
+                                     logic [23:0] row_pitch = 24'h0);
+    logic [39:0] luma;
+    logic [39:0] chroma;
+    luma   = bench_base(slot, 0);
+    chroma = bench_base(slot, 1);
+    if (row_pitch == 0) row_pitch = 24'h1000 + 24'(32 * random_range(0, 255));
+    config_write(slot, 0, luma[31:0] | 32'(random_range(0, 31)));
+    config_write(slot, 1, {24'(random_word()), luma[39:32]});
+    config_write(slot, 2, chroma[31:0]);
+    config_write(slot, 3, {24'h0, chroma[39:32]});
+    config_write(slot, 4, {8'(random_word()), row_pitch});
+    config_write(slot, 5, {16'(random_word()), level});
+  endfunction
+
+  function automatic void setup_all(logic [15:0] level);
+    for (int s = 0; s < 16; s++) setup_slot(s, level);
+  endfunction
+
+  task automatic wait_until_done(string what);
+    while (!all_done()) begin
+      step();
+      if (cycle - last_progress > STALL_LIMIT) begin
+        stop($sformatf("%s: no transfer for %0d cycles, %0d windows and %0d reads pending",
+                       what, STALL_LIMIT, pending_windows(), live_reads()));
+      end
+    end
+  endtask
+
+  // Every core's slots are its own, so no two core heads share a first read
+  int slot_groups = 4;
+
+  function automatic int core_slot(int core);
+    return core + 4 * random_range(0, slot_groups - 1);
+  endfunction
+
+  function automatic void random_window(int core, int largest);
+    int width;
+    int height;
+    case (random_below(4))
+      0:       begin width = random_range(1, 32);      height = random_range(1, 8);  end
+      1:       begin width = random_range(1, 100);     height = random_range(1, 16); end
+      2:       begin width = random_range(1, largest); height = random_range(1, 4);  end
+      default: begin width = random_range(1, 64);      height = random_range(1, largest / 8 + 1); end
+    endcase
+    send_window(core, core_slot(core), random_range(0, 1), random_range(0, 8191),
+                random_range(0, 8191), width, height);
+  endfunction
+
+  function automatic int window_segments(logic [63:0] request);
+    int x0;
+    int width;
+    x0    = int'(request[25:13]);
+    width = int'(request[46:39]) + 1;
+    return ((x0 + width - 1) / 64 - x0 / 64 + 1) * (int'(request[54:47]) + 1);
+  endfunction
+
+  // ==========================================================================
+  // workload: 64-aligned windows from four cores, prompt fabric
+  // ==========================================================================
+
+  task automatic run_workload();
+    int segments;
+    int first;
+    int last;
+    longint samples;
+    real rate;
+
+    fabric_latency_min = 4;
+    fabric_latency_max = 12;
+    setup_all(16'hFFFF);
+    segments = 0;
+    while (segments < 2600) begin
+      for (int c = 0; c < 4; c++) begin
+        int columns;
+        int height;
+        columns = random_range(1, 4);
+        height  = random_range(4, 12);
+        send_window(c, core_slot(c), random_range(0, 1), 64 * random_range(0, 124),
+                    random_range(0, 8000), 64 * columns, height);
+        segments += columns * height;
+      end
+    end
+    wait_until_done("workload");
+
+    first = done_cycle.size() / 10;
+    last  = done_cycle.size() * 9 / 10;
+    samples = 0;
+    for (int i = first + 1; i <= last; i++) samples += done_samples[i];
+    rate = real'(samples) / real'(done_cycle[last] - done_cycle[first]);
+    $display("workload: %0d windows, %0d reads, %0d beats", windows_done, reads_total,
+             beats_total);
+    $display("FIGURE samples_per_cycle %.2f", rate);
+  endtask
+
+  // ==========================================================================
+  // latency: one window at a time, idle design
+  // ==========================================================================
+
+  task automatic run_latency();
+    int x0;
+    int offset;
+
+    fabric_latency_min = 1;
+    fabric_latency_max = 1;
+    fabric_in_order    = 1;
+    setup_all(16'hFFFF);
+    wait_until_done("latency setup");
+
+    for (int n = 0; n < 40; n++) begin
+      if (n % 2 == 0) begin
+        offset = random_range(0, 63);
+        x0 = 64 * random_range(0, 127) + offset;
+        send_window(n % 4, core_slot(n % 4), random_range(0, 1), x0,
+                    random_range(0, 8191), random_range(1, 64 - offset), 1);
+      end else begin
+        x0 = 64 * random_range(0, 120) + random_range(51, 63);
+        send_window(n % 4, core_slot(n % 4), random_range(0, 1), x0,
+                    random_range(0, 8191), 256, 1);
+      end
+
+      // Every other widest row gets its five segments back to back, which
+      // leaves its last segment the least time
+      if (n % 4 == 3) begin
+        fabric_hold = 1;
+        while (outstanding_count() < 5) step();
+        fabric_hold = 0;
+        foreach (fabric_pending[i]) fabric_pending[i].due = cycle;
+      end
+      wait_until_done("latency");
+      step(20);
+    end
+
+    $display("FIGURE latency_cycles %0d", worst_latency);
+    if (worst_latency > LATENCY_LIMIT) begin
+      fail($sformatf("latency %0d cycles over the limit of %0d", worst_latency,
+                     LATENCY_LIMIT));
+    end
+  endtask
+
+  // ==========================================================================
+  // random: every window size, out-of-order fabric, back-pressure
+  // ==========================================================================
+
+  task automatic run_random();
+    int segments;
+    logic [63:0] request;
+
+    fabric_latency_min = 1;
+    fabric_latency_max = 300;
+    fabric_ready_pct   = 80;
+    response_ready_pct = 70;
+    config_ready_pct   = 60;
+    setup_all(16'hFFFF);
+
+    send_window(0, core_slot(0), 0, random_range(0, 8191), random_range(0, 8191), 1, 1);
+    send_window(1, core_slot(1), random_range(0, 1), random_range(0, 8191),
+                random_range(0, 8191), 256, 256);
+    segments = 1300;
+    while (segments < 3600) begin
+      int core;
+      core = random_range(0, 3);
+      random_window(core, 256);
+      request = core_queue[core][$].request;
+      segments += window_segments(request);
+    end
+    wait_until_done("random");
+    $display("random: %0d windows, %0d reads, %0d beats", windows_done, reads_total,
+             beats_total);
+  endtask
+
+  // ==========================================================================
+  // watermark: holds per core, shared tags, slot reuse, decrease
+  // ==========================================================================
+
+  task automatic expect_held(int core, int count, string what);
+    if (waiting[core].size() != count) begin
+      fail($sformatf("%s: core %0d has %0d windows waiting, expected %0d", what, core,
+                     waiting[core].size(), count));
+    end
+  endtask
+
+  task automatic wait_windows(int unsigned count, string what);
+    int unsigned start;
+    start = cycle;
+    while (windows_done < count) begin
+      step();
+      if (cycle - start > STALL_LIMIT) stop($sformatf("%s: windows not returned", what));
+    end
+  endtask
+
+  task automatic run_watermark();
+    int unsigned done;
+    int unsigned after;
+
+    fabric_latency_min = 2;
+    fabric_latency_max = 40;
+    setup_all(16'hFFFF);
+    config_write(1, 5, 100);
+    config_write(2, 5, 50);
+    wait_until_done("watermark setup");
+
+    // Equal low tag bits on two cores, core 0 held
+    send(make_request(8'h09, 1, 0, 300, 120, 40, 8));
+    send(make_request(8'h49, 1, 0, 300, 10, 40, 8));
+    done = windows_done;
+    wait_windows(done + 1, "released core");
+    step(300);
+    expect_held(0, 1, "shared tag");
+    config_write(1, 5, 200);
+    wait_until_done("shared tag release");
+
+    // Core 0 fills its queue on a frame that core 1 keeps reading
+    for (int i = 0; i < 5; i++) send_window(0, 2, 0, 64 * i, 60 + i, 64, 4);
+    for (int i = 0; i < 12; i++) send_window(1, 2, i % 2, 64 * i + 7, i, 100, 8 - i % 2 * 4);
+    done = windows_done;
+    wait_windows(done + 12, "core 1 beside a held core 0");
+    step(200);
+    expect_held(0, 4, "full queue");
+    if (core_queue[0].size() != 1) fail("core 0 queue took a fifth held request");
+    if (mc_req_ready[0] !== 1'b0) fail("mc_req_ready[0] high with four requests held");
+    config_write(2, 5, 16'hFFFF);
+    wait_until_done("full queue release");
+
+    // Slot reuse: watermark 0 first, bases after, request in the next cycle
+    config_write(3, 5, 4320);
+    for (int i = 0; i < 4; i++) send_window(2, 3, 0, 128 * i, 4000 + i, 128, 8);
+    wait_until_done("old frame");
+    config_write(3, 5, 0);
+    config_write(3, 0, 32'h4000_0000);
+    config_write(3, 1, 32'h0000_00A5);
+    config_write(3, 4, 32'h0000_2000);
+    after = config_words + 8;
+    send(make_request(next_tag_of(2), 3, 0, 64, 0, 64, 8), 0, after);
+    wait_reuse_request(2, after, "reuse, bases last");
+    config_write(3, 5, 8);
+    wait_until_done("reuse release");
+
+    // Slot reuse: bases first, watermark 0 as the last word
+    config_write(3, 0, 32'h5000_0000);
+    config_write(3, 4, 32'h0000_3000);
+    config_write(3, 5, 0);
+    after = config_words + 6;
+    send(make_request(next_tag_of(2), 3, 0, 0, 2, 200, 6), 0, after);
+    wait_reuse_request(2, after, "reuse, watermark last");
+    config_write(3, 5, 8);
+    wait_until_done("reuse release, watermark last");
+
+    // Decrease, with the boundaries of both planes
+    config_write(4, 5, 200);
+    config_write(4, 5, 20);
+    wait_until_done("decrease");
+    send(make_request(next_tag_of(0), 4, 0, 10, 30, 20, 10));
+    send(make_request(next_tag_of(1), 4, 1, 10, 5, 20, 6));
+    send(make_request(next_tag_of(2), 4, 1, 10, 6, 20, 4));
+    send(make_request(next_tag_of(3), 4, 0, 10, 10, 20, 10));
+    done = windows_done;
+    wait_windows(done + 2, "decrease, windows at the boundary");
+    step(300);
+    expect_held(0, 1, "decrease, luma");
+    expect_held(1, 1, "decrease, chroma");
+    config_write(4, 5, 22);
+    wait_windows(done + 3, "decrease, chroma release");
+    step(200);
+    expect_held(0, 1, "decrease, luma after chroma release");
+    config_write(4, 5, 40);
+    wait_until_done("decrease release");
+  endtask
+
+  // The request goes in the cycle after the last word and must then wait
+  task automatic wait_reuse_request(int core, int unsigned after, string what);
+    int unsigned start;
+    start = cycle;
+    while (waiting[core].size() == 0) begin
+      step();
+      if (cycle - start > 2000) stop($sformatf("%s: request never sent", what));
+    end
+    if (waiting[core][0].transfer_cycle != config_last_cycle + 1 || config_words != after) begin
+      fail($sformatf("%s: request sent in cycle %0d, last word in %0d", what,
+                     waiting[core][0].transfer_cycle, config_last_cycle));
+    end
+    step(300);
+    expect_held(core, 1, what);
+  endtask
+
+  // ==========================================================================
+  // config: packets in mid-traffic, malformed words, read back-pressure
+  // ==========================================================================
+
+  task automatic run_config();
+    fabric_latency_min = 2;
+    fabric_latency_max = 60;
+    response_ready_pct = 80;
+    config_ready_pct   = 50;
+    config_gap_pct     = 20;
+    slot_groups        = 2;
+    for (int s = 0; s < 8; s++) setup_slot(s, 16'hFFFF);
+    for (int i = 0; i < 40; i++) random_window(i % 4, 96);
+
+    // Random packets on the slots that carry no traffic
+    for (int i = 0; i < 80; i++) begin
+      if (chance(50)) config_write(random_range(8, 15), random_range(0, 5), random_word());
+      else config_read(random_range(0, 15), random_range(0, 5));
+    end
+
+    // Read after write in one burst
+    config_write(9, 4, 32'hFFFF_FFFF);
+    config_read(9, 4);
+    config_write(9, 0, 32'h1234_567F);
+    config_read(9, 0);
+    config_write(10, 5, 32'hABCD_1234);
+    config_read(10, 5);
+
+    // Malformed words, each followed by a status read
+    config_word(32'h0123_4567);
+    config_read(0, 9);
+    config_word(32'h3000_0000);
+    config_word(32'hF5A0_0000);
+    config_read(3, 9);
+    config_write(4, 6, 32'h2090_0000);
+    config_read(0, 9);
+    config_write(4, 9, 32'h1050_0000);
+    config_write(4, 8, 32'h2080_0000);
+    config_read(0, 9);
+    config_read(0, 8);
+    for (int index = 6; index < 16; index++) begin
+      if (index != 8 && index != 9) config_read(random_range(0, 15), index);
+    end
+    config_read(7, 9);
+    config_read(4, 5);
+    wait_until_done("config");
+
+    // Reads against a held response port
+    config_ready_pct = 0;
+    config_gap_pct   = 0;
+    for (int i = 0; i < 24; i++) config_read(random_range(0, 15), random_range(0, 9));
+    for (int i = 0; i < 12; i++) random_window(i % 4, 64);
+    step(600);
+    if (config_queue.size() == 0) fail("config: reads all taken while cfg_out was held");
+    config_ready_pct = 30;
+    wait_until_done("config read back-pressure");
+
+    // Watermark raise in mid-traffic releases held windows
+    config_ready_pct = 100;
+    config_write(5, 5, 10);
+    wait_until_done("config watermark lowered");
+    for (int i = 0; i < 4; i++) send_window(1, 5, 0, 64 * i, 20 + i, 64, 4);
+    for (int i = 0; i < 8; i++) random_window(i % 4 == 1 ? 0 : i % 4, 64);
+    step(300);
+    config_write(5, 5, 100);
+    config_read(5, 5);
+    config_read(0, 9);
+    wait_until_done("config watermark raise");
+  endtask
+
+  // ==========================================================================
+  // backpressure: output held for thousands of cycles
+  // ==========================================================================
+
+  task automatic run_backpressure();
+    fabric_latency_min = 2;
+    fabric_latency_max = 80;
+    setup_all(16'hFFFF);
+    wait_until_done("backpressure setup");
+    response_ready_pct = 0;
+    for (int i = 0; i < 48; i++) random_window(i % 4, 128);
+    step(4000);
+    if (queued_requests() == 0) fail("backpressure: every request taken with the output held");
+    response_ready_pct = 100;
+    wait_until_done("backpressure drain");
+
+    // Short stalls
+    response_ready_pct = 40;
+    for (int i = 0; i < 40; i++) random_window(i % 4, 128);
+    wait_until_done("backpressure bursts");
+  endtask
+
+  // ==========================================================================
+  // wrap: the tag ring and every reconstruction bank wrap twice
+  // ==========================================================================
+
+  task automatic run_wrap();
+    int segments;
+    fabric_latency_min = 1;
+    fabric_latency_max = 200;
+    response_ready_pct = 90;
+    setup_all(16'hFFFF);
+    segments = 0;
+    while (segments < 1250) begin
+      int core;
+      core = random_range(0, 3);
+      random_window(core, 128);
+      segments += window_segments(core_queue[core][$].request);
+    end
+    wait_until_done("wrap");
+    $display("wrap: %0d reads, %0d ring wraps", reads_total, tag_wraps);
+    if (reads_total < 1100 || tag_wraps < 2) fail("wrap: fewer than 1,100 reads");
+  endtask
+
+  // ==========================================================================
+  // reset: 512 tags outstanding, stale responses in the drain window
+  // ==========================================================================
+
+  task automatic run_reset();
+    int unsigned start;
+    int unsigned low;
+    int          spread;
+
+    fabric_latency_min = 2;
+    fabric_latency_max = 40;
+    setup_all(16'hFFFF);
+    for (int i = 0; i < 24; i++) random_window(i % 4, 128);
+    wait_until_done("reset, first traffic");
+
+    // Every new read held, until the ring is full
+    fabric_hold = 1;
+    response_ready_pct = 50;
+    for (int i = 0; i < 12; i++) begin
+      send_window(i % 4, core_slot(i % 4), random_range(0, 1), random_range(0, 8191),
+                  random_range(0, 8191), random_range(193, 256), random_range(24, 40));
+    end
+    start = cycle;
+    while (outstanding_count() < TAGS) begin
+      step();
+      if (cycle - start > 3000) begin
+        stop($sformatf("reset: only %0d tags outstanding, %0d windows issued, %0d queued",
+                       outstanding_count(), issued.size(), pending_windows() - issued.size()));
+      end
+    end
+    $display("reset: %0d tags outstanding in cycle %0d", outstanding_count(), cycle);
+
+    // Reset, with the fabric and configuration words offered throughout
+    @(negedge clk);
+    rst_n   <= 1'b0;
+    last_low = cycle;
+    u_fabric.mark_reset();
+    fabric_hold = 0;
+    for (int c = 0; c < 4; c++) core_queue[c].delete();
+    u_config.flush();
+    config_write(0, 5, 16'h0100);
+    config_read(0, 5);
+
+    // Stale answers spread over the drain window, the latest ones at the
+    // last moment that the 4,096-cycle rule allows
+    low = cycle + 2;
+    foreach (fabric_pending[i]) begin
+      spread = int'(fabric_pending[i].issue_cycle + FABRIC_LIMIT - 40) - int'(low + 13);
+      fabric_pending[i].due = low + 13 + random_below(spread > 1 ? spread : 1);
+    end
+    fabric_pending[0].due = cycle;
+    for (int i = fabric_pending.size() - 4; i < fabric_pending.size(); i++) begin
+      if (i > 0) fabric_pending[i].due = fabric_pending[i].issue_cycle + FABRIC_LIMIT - 8;
+    end
+
+    step();
+    last_low = cycle;
+    step();
+    last_low = cycle;
+    step();
+    rst_n <= 1'b1;
+
+    fabric_latency_min = 1;
+    fabric_latency_max = 60;
+    response_ready_pct = 100;
+    fabric_ready_pct   = 100;
+    config_ready_pct   = 100;
+
+    // Every input port is used in cycle L+12
+    send(make_request(next_tag_of(0), 0, 0, 5, 3, 70, 2), low + RESET_CYCLES + 1);
+    step(RESET_CYCLES + 2);
+    if (first_request_cycle != low + RESET_CYCLES + 1) fail("reset: no request in cycle L+12");
+    if (first_config_cycle != low + RESET_CYCLES + 1) fail("reset: no word in cycle L+12");
+    if (first_response_cycle != low + RESET_CYCLES + 1) fail("reset: no response in cycle L+12");
+
+    // Traffic after the reset, queued in the drain window
+    setup_all(16'hFFFF);
+    for (int i = 0; i < 40; i++) random_window(i % 4, 96);
+    wait_until_done("reset");
+    step(20);
+    config_read(0, 8);
+    wait_until_done("reset status");
+    $display("reset: last stale response in cycle L+%0d", last_stale_cycle - low);
+    if (dropped != 0) fail("reset: a stale response came after the drain window");
+  endtask
+
+  // ==========================================================================
+  // reset_short: one-cycle reset, and a reset with the output held
+  // ==========================================================================
+
+  task automatic run_reset_short();
+    int unsigned start;
+
+    fabric_latency_min = 5;
+    fabric_latency_max = 200;
+    response_ready_pct = 80;
+    setup_all(16'hFFFF);
+    for (int i = 0; i < 60; i++) random_window(i % 4, 128);
+    start = cycle;
+    while (reads_total < 400) begin
+      step();
+      if (cycle - start > 20000) stop("reset_short: traffic did not start");
+    end
+    reset_block(1);
+    setup_all(16'hFFFF);
+    for (int i = 0; i < 40; i++) random_window(i % 4, 96);
+    wait_until_done("after the one-cycle reset");
+
+    // Output held through the reset
+    response_ready_pct = 0;
+    for (int i = 0; i < 40; i++) random_window(i % 4, 96);
+    step(1500);
+    reset_block(3);
+    for (int c = 0; c < 4; c++) core_queue[c].delete();
+    step(40);
+    response_ready_pct = 100;
+    setup_all(16'hFFFF);
+    for (int i = 0; i < 60; i++) random_window(i % 4, 128);
+    wait_until_done("after the reset with the output held");
+  endtask
+
+  // ==========================================================================
+  // stale: responses for tags that are not outstanding
+  // ==========================================================================
+
+  task automatic run_stale();
+    fabric_latency_min = 2;
+    fabric_latency_max = 100;
+    response_ready_pct = 90;
+    setup_all(16'hFFFF);
+    config_read(0, 8);
+    wait_until_done("stale setup");
+    stale_requests = 64;
+    for (int i = 0; i < 80; i++) random_window(i % 4, 96);
+    wait_until_done("stale");
+    step(40);
+    config_read(0, 8);
+    config_read(0, 9);
+    wait_until_done("stale status");
+    $display("stale: %0d injected, DROPPED %0d", stale_sent, dropped);
+    if (int'(dropped) != stale_sent || stale_sent < 64) begin
+      fail($sformatf("stale: %0d injected, %0d counted", stale_sent, dropped));
+    end
+  endtask
+
+  // ==========================================================================
+  // golden: the bench model against the Python model, then directed windows
+  // ==========================================================================
+
+  logic [255:0] golden_segments [0:255];
+  logic [639:0] golden_samples [0:255];
+  logic [639:0] golden_rows [0:127];
+  logic [255:0] golden_encoded [0:127];
+  logic [255:0] golden_windows [0:1023];
+  logic [127:0] golden_requests [$];
+
+  task automatic run_golden();
+    int count;
+    int line;
+    int checked;
+    logic [255:0] header;
+    logic [255:0] row [$];
+    logic [255:0] expected;
+    window_c      w;
+
+    for (int i = 0; i < 256; i++) golden_segments[i] = '0;
+    for (int i = 0; i < 1024; i++) golden_windows[i] = '0;
+    for (int i = 0; i < 128; i++) golden_rows[i] = '0;
+    $readmemh("tests/cases/segments.hex", golden_segments);
+    $readmemh("tests/cases/samples.hex", golden_samples);
+    $readmemh("tests/cases/rows.hex", golden_rows);
+    $readmemh("tests/cases/encoded.hex", golden_encoded);
+    $readmemh("tests/cases/windows.hex", golden_windows);
+
+    // Decode and encode
+    count = int'(golden_segments[0]);
+    if (count == 0 || count > 255) stop("golden: segments.hex missing or empty");
+    for (int i = 1; i <= count; i++) begin
+      if (decode_segment(golden_segments[i]) !== golden_samples[i]) begin
+        fail($sformatf("golden: segment %0d decodes differently", i - 1));
+      end
+    end
+    checked = count;
+    count = int'(golden_rows[0]);
+    if (count == 0 || count > 127) stop("golden: rows.hex missing or empty");
+    for (int i = 1; i <= count; i++) begin
+      if (encode_row(golden_rows[i]) !== golden_encoded[i]) begin
+        fail($sformatf("golden: row %0d encodes differently", i - 1));
+      end
+    end
+    checked += count;
+
+    // Addresses and beats of each window
+    count = int'(golden_windows[0]);
+    if (count == 0) stop("golden: windows.hex missing or empty");
+    line = 1;
+    for (int n = 0; n < count; n++) begin
+      int reads;
+      int beats;
+      header = golden_windows[line++];
+      reads = int'(header[143:128]);
+      beats = int'(header[159:144]);
+      w = new(header[63:0]);
+      w.attach(header[103:64], header[127:104]);
+      if (w.addresses.size() != reads) fail($sformatf("golden: window %0d read count", n));
+      for (int k = 0; k < reads; k++) begin
+        if (w.addresses[k] !== golden_windows[line][39:0]) begin
+          fail($sformatf("golden: window %0d read %0d address", n, k));
+        end
+        data_override[golden_windows[line][39:0]] = golden_windows[line + 1];
+        line += 2;
+      end
+      if (beats != w.height * w.beats_per_row) fail($sformatf("golden: window %0d beats", n));
+      for (int r = 0; r < w.height; r++) begin
+        row.delete();
+        for (int s = 0; s < w.columns; s++) begin
+          row.push_back(data_override[w.addresses[r * w.columns + s]]);
+        end
+        for (int j = 0; j < w.beats_per_row; j++) begin
+          expected = assemble_beat(w.x0, w.width, row, j);
+          if (expected !== golden_windows[line++]) begin
+            fail($sformatf("golden: window %0d row %0d beat %0d", n, r, j));
+          end
+          checked++;
+        end
+      end
+      golden_requests.push_back(header[127:0]);
+    end
+    $display("golden: %0d values checked against the Python model", checked);
+    if (errors != 0) stop("golden: bench model differs from the Python model");
+
+    // The golden windows through the block, one at a time
+    fabric_latency_min = 1;
+    fabric_latency_max = 30;
+    foreach (golden_requests[n]) begin
+      int slot;
+      slot = int'(golden_requests[n][11:8]);
+      config_write(slot, 0, {golden_requests[n][95:69], 5'h0});
+      config_write(slot, 1, {24'h0, golden_requests[n][103:96]});
+      config_write(slot, 2, {golden_requests[n][95:69], 5'h0});
+      config_write(slot, 3, {24'h0, golden_requests[n][103:96]});
+      config_write(slot, 4, {8'h0, golden_requests[n][127:104]});
+      config_write(slot, 5, 32'hFFFF);
+      send(golden_requests[n][63:0]);
+      wait_until_done("golden window");
+    end
+
+    // Directed windows on hashed data
+    setup_all(16'hFFFF);
+    send_window(0, 0, 0, 0, 0, 1, 1);
+    send_window(1, 1, 1, 8191, 8191, 256, 2);
+    send_window(2, 2, 0, 63, 100, 256, 3);
+    send_window(3, 3, 0, 64, 7, 25, 4);
+    send_window(0, 4, 1, 50, 8000, 26, 5);
+    send_window(1, 5, 0, 4000, 12, 64, 1);
+    wait_until_done("golden directed");
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin
+    clear_scoreboard();
+    last_low = 0;
+    step(1);
+    reset_block(4);
+    $display("test %s, seed %0d, period %.4f ns", test, seed, period_ns);
+
+    case (test)
+      "workload":     run_workload();
+      "latency":      run_latency();
+      "random":       run_random();
+      "watermark":    run_watermark();
+      "config":       run_config();
+      "backpressure": run_backpressure();
+      "wrap":         run_wrap();
+      "reset":        run_reset();
+      "reset_short":  run_reset_short();
+      "stale":        run_stale();
+      "golden":       run_golden();
+      default:        stop($sformatf("unknown test %s", test));
+    endcase
+
+    // Nothing lost and nothing left
+    step(50);
+    if (!all_done()) fail("work left at the end of the run");
+    if (outstanding_count() != 0) fail($sformatf("%0d reads never answered", outstanding_count()));
+    if (mc_rsp_valid !== 1'b0) fail("a beat is offered after the last window");
+    if (cfg_out_valid !== 1'b0) fail("a configuration response is offered after the last read");
+    $display("%s: %0d windows, %0d beats, %0d reads in %0d cycles", test, windows_done,
+             beats_total, reads_total, cycle);
+    if (errors != 0) begin
+      $display("BENCH FAIL %s", first_error);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
