@@ -1,0 +1,17 @@
+# ============================================================================
+# rfd_decode.flow.sdc : decode partition, layout constraints of both modes
+# ============================================================================
+
+create_clock -name clk -period 937.4 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold  8  [get_clocks clk]
+
+source constraints/rfd_common.sdc
+source constraints/rfd_decode.ports.sdc
+source constraints/rfd_decode.scan.sdc
+
+# The scan enable is left free here, so that layout times shift paths at the
+# functional period and repairs their hold. Its tree to every scan flop and
+# clock gate gets the period less this budget.
+set_input_delay {*}$outside -max 300 [get_ports scan_en]
+set_input_delay {*}$outside -min 0   [get_ports scan_en]

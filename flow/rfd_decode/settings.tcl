@@ -1,0 +1,73 @@
+# ============================================================================
+# settings.tcl : floorplan, power and placement settings of rfd_decode
+# ============================================================================
+
+set macro_masters {fakeram_256x128 fakeram7_64x256}
+set block_lefs    {}
+set block_libs    {}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Outline at 52% of the synthesized area with scan, macros included
+set core_sites      2136
+set core_rows       392
+set site_width      0.054
+set row_height      0.27
+set target_util     0.52
+
+# Macro places by role: lower-left corner, orientation
+set macro_roles {
+  recon_bank0 {match {u_recon.g_bank\[0\]*} x 0.0    y 0.0   orient MY}
+  recon_bank1 {match {u_recon.g_bank\[1\]*} x 36.72  y 0.0   orient R0}
+  queue       {match {u_queue.*}          x 65.448 y 59.04 orient MY}
+}
+set macro_halo      1.0
+set narrow_strip    14.0
+
+# Pins on the spine-facing edge
+set pin_edge        east
+set pin_layer       M4
+set pin_track       0.048
+set pin_spacing     3
+set dispatch_pins   {dsp_valid dsp_data dsp_credit}
+set return_pins     {ret_valid ret_data ret_credit}
+set service_pins    {clk rst_n scan_en scan_in scan_out}
+
+# Taps, within 25 um of every cell along the rows
+set tap_master      TAPCELL_ASAP7_75t_R
+set tap_distance    25
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+set supply_layer    M5
+set rail_width      0.018
+set rail_pitch      0.54
+set strap_width     0.12
+set strap_spacing   0.072
+set strap_pitch     5.4
+set strap_offset    1.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_pairs {
+  DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+  DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+  DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+}
+set scan_chains     {0 1 2}
+
+# ----------------------------------------------------------------------------
+# Placement and repair
+# ----------------------------------------------------------------------------
+
+set min_layer       M2
+set max_layer       M5
+set place_density   0.60
+set place_seed      1
+set setup_margin    0

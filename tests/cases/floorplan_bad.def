@@ -1,0 +1,70 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN rfd_decode ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 115344 105840 ) ;
+COMPONENTS 3 ;
+    - u_queue.u_queue_ram.u_macro fakeram7_64x256 + FIXED ( 63440 59040 ) FN ;
+    - u_recon.g_bank\[0\].u_bank.u_macro fakeram_256x128 + FIXED ( 0 0 ) E ;
+    - u_recon.g_bank\[1\].u_bank.u_macro fakeram_256x128 + FIXED ( 36720 0 ) N ;
+END COMPONENTS
+PINS 14 ;
+    - clk + NET clk + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -96 -12 ) ( 96 12 )
+        + FIXED ( 115248 52332 ) N ;
+    - dsp_credit + NET dsp_credit + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -96 -12 ) ( 96 12 )
+        + FIXED ( 115248 97884 ) N ;
+    - dsp_data[0] + NET dsp_data[0] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -96 -12 ) ( 96 12 )
+        + FIXED ( 115248 61020 ) N ;
+    - dsp_data[1] + NET dsp_data[1] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -96 -12 ) ( 96 12 )
+        + FIXED ( 115248 61164 ) N ;
+    - dsp_data[2] + NET dsp_data[2] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -96 -12 ) ( 96 12 )
+        + FIXED ( 115248 20004 ) N ;
+    - dsp_data[3] + NET dsp_data[3] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -96 -12 ) ( 96 12 )
+        + FIXED ( 115248 61452 ) N ;
+    - dsp_valid + NET dsp_valid + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -96 -12 ) ( 96 12 )
+        + FIXED ( 115248 60876 ) N ;
+    - ret_credit + NET ret_credit + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -96 -12 ) ( 96 12 )
+        + FIXED ( 115248 35724 ) N ;
+    - ret_data[0] + NET ret_data[0] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -96 -12 ) ( 96 12 )
+        + FIXED ( 115248 17292 ) N ;
+    - ret_data[1] + NET ret_data[1] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -96 -12 ) ( 96 12 )
+        + FIXED ( 115248 17436 ) N ;
+    - ret_data[2] + NET ret_data[2] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -96 -12 ) ( 96 12 )
+        + FIXED ( 115248 17580 ) N ;
+    - ret_data[3] + NET ret_data[3] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -96 -12 ) ( 96 12 )
+        + FIXED ( 115248 17724 ) N ;
+    - ret_valid + NET ret_valid + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -96 -12 ) ( 96 12 )
+        + FIXED ( 115248 17196 ) N ;
+    - rst_n + NET rst_n + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -96 -12 ) ( 96 12 )
+        + FIXED ( 115248 52476 ) N ;
+END PINS
+END DESIGN
