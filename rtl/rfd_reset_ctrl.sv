@@ -8,14 +8,19 @@ module rfd_reset_ctrl
   input  logic clk,
   input  logic rst_n,
   output logic reset,
-  output logic port_block,
+  output logic port_block_north,
+  output logic port_block_south,
+  output logic port_block_west,
   output logic drain_active
 );
 
-  logic       stage1_n;
-  logic       stage2_n;
-  logic [3:0] stretch_count;
+  logic        stage1_n;
+  logic        stage2_n;
+  logic [3:0]  stretch_count;
   logic [12:0] drain_count;
+  logic        block_north;
+  logic        block_south;
+  logic        block_west;
 
   // Input pipeline
   always_ff @(posedge clk) begin
@@ -36,9 +41,20 @@ module rfd_reset_ctrl
     reset <= !stage2_n || (stretch_count != '0);
   end
 
-  // Ready outputs are cut from the raw pin on, so no transfer is taken while
-  // any stage of the pipeline is still asserted.
-  assign port_block = !rst_n || !stage1_n || !stage2_n || reset;
+  // Ready and valid outputs are cut from the raw pin on, so no transfer is
+  // taken while any stage of the pipeline is still asserted. Each edge has
+  // its own register holding the next cycle's "stage or reset asserted", so
+  // the port path is one flop and one gate from the pin, never the reset
+  // tree.
+  always_ff @(posedge clk) begin
+    block_north <= !rst_n || !stage1_n || !stage2_n || (stretch_count != '0);
+    block_south <= !rst_n || !stage1_n || !stage2_n || (stretch_count != '0);
+    block_west  <= !rst_n || !stage1_n || !stage2_n || (stretch_count != '0);
+  end
+
+  assign port_block_north = !rst_n || block_north;
+  assign port_block_south = !rst_n || block_south;
+  assign port_block_west  = !rst_n || block_west;
 
   // Fabric drain window
   always_ff @(posedge clk) begin

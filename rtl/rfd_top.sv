@@ -47,16 +47,20 @@ module rfd_top
   // ==========================================================================
 
   logic reset;
-  logic port_block;
+  logic port_block_north;
+  logic port_block_south;
+  logic port_block_west;
   logic drain_active;
   logic partition_rst_n;
 
   rfd_reset_ctrl u_reset (
     .clk          (clk),
     .rst_n        (rst_n),
-    .reset        (reset),
-    .port_block   (port_block),
-    .drain_active (drain_active)
+    .reset            (reset),
+    .port_block_north (port_block_north),
+    .port_block_south (port_block_south),
+    .port_block_west  (port_block_west),
+    .drain_active     (drain_active)
   );
 
   always_ff @(posedge clk) begin
@@ -74,7 +78,7 @@ module rfd_top
   rfd_cfg_dec u_cfg_dec (
     .clk           (clk),
     .reset         (reset),
-    .port_block    (port_block),
+    .port_block    (port_block_west),
     .cfg_in_valid  (cfg_in_valid),
     .cfg_in_ready  (cfg_in_ready),
     .cfg_in_data   (cfg_in_data),
@@ -102,7 +106,7 @@ module rfd_top
   rfd_req_fe u_req_fe (
     .clk          (clk),
     .reset        (reset),
-    .port_block   (port_block),
+    .port_block   (port_block_south),
     .drain_active (drain_active),
     .mc_req_valid (mc_req_valid),
     .mc_req_data  (mc_req_data),
@@ -164,7 +168,7 @@ module rfd_top
   rfd_stage u_stage (
     .clk           (clk),
     .reset         (reset),
-    .port_block    (port_block),
+    .port_block    (port_block_north),
     .drain_active  (drain_active),
     .scan_en       (scan_en),
     .read_valid    (read_north_valid),
@@ -328,7 +332,7 @@ module rfd_top
   rfd_assemble u_assemble (
     .clk          (clk),
     .reset        (reset),
-    .port_block   (port_block),
+    .port_block   (port_block_south),
     .scan_en      (scan_en),
     .window_valid (window_valid),
     .window_ready (window_ready),
