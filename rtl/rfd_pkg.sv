@@ -5,7 +5,7 @@
 package rfd_pkg;
 
   // Sizing
-  localparam int LANES          = 4;
+  localparam int LANES          = 5;
   localparam int PARTITIONS     = 4;
   localparam int CORES          = 4;
   localparam int CORE_QUEUE     = 4;
