@@ -31,6 +31,7 @@ module rfd_cfg_dec
 
   assign cfg_in_ready = accept_ready && !port_block;
 
+  // word_valid needs no reset, since cfg_in_ready is low throughout reset
   always_ff @(posedge clk) begin
     word_valid <= cfg_in_valid && cfg_in_ready;
     word       <= cfg_in_data;
@@ -119,28 +120,35 @@ module rfd_cfg_dec
   // Frame table
   // ==========================================================================
 
-  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+  // The table takes its reset from a local register, which shortens the
+  // reset tree of its 1,680 bits. The first write after a reset reaches the
+  // table two cycles after this copy falls.
+  logic table_reset;
 
+  always_ff @(posedge clk) begin
+    table_reset <= reset;
+  end
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic selected;
 
     assign selected = update_valid && (update_slot == 4'(s));
 
     always_ff @(posedge clk) begin
-      if (reset) begin
+      if (table_reset) begin
         frame_table[s] <= '0;
       end else if (selected) begin
         case (update_register)
-          CFG_REG_LUMA_LO:   frame_table[s].luma_base[31:5]   <= update_data[31:5];
-          CFG_REG_LUMA_HI:   frame_table[s].luma_base[39:32]  <= update_data[7:0];
-          CFG_REG_CHROMA_LO: frame_table[s].chroma_base[31:5] <= update_data[31:5];
+          CFG_REG_LUMA_LO:   frame_table[s].luma_base[31:5]    <= update_data[31:5];
+          CFG_REG_LUMA_HI:   frame_table[s].luma_base[39:32]   <= update_data[7:0];
+          CFG_REG_CHROMA_LO: frame_table[s].chroma_base[31:5]  <= update_data[31:5];
           CFG_REG_CHROMA_HI: frame_table[s].chroma_base[39:32] <= update_data[7:0];
-          CFG_REG_PITCH:     frame_table[s].pitch             <= update_data[23:5];
-          CFG_REG_WATERMARK: frame_table[s].watermark         <= update_data[15:0];
+          CFG_REG_PITCH:     frame_table[s].pitch              <= update_data[23:5];
+          CFG_REG_WATERMARK: frame_table[s].watermark          <= update_data[15:0];
           default: ;
         endcase
       end
     end
-
   end
 
   // ==========================================================================
@@ -256,7 +264,11 @@ module rfd_cfg_dec
       if (out_load) begin
         response_read <= response_read + 2'd1;
       end
-      response_count <= response_count + 3'(lookup_valid) - 3'(out_load);
+      if (lookup_valid && !out_load) begin
+        response_count <= response_count + 3'd1;
+      end else if (!lookup_valid && out_load) begin
+        response_count <= response_count - 3'd1;
+      end
       if (out_load) begin
         out_valid <= 1'b1;
       end else if (cfg_out_valid && cfg_out_ready) begin
@@ -268,6 +280,13 @@ module rfd_cfg_dec
   always_ff @(posedge clk) begin
     if (out_load) begin
       cfg_out_data <= response[response_read];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!lookup_valid || out_load || (response_count < 3'(RESPONSE_QUEUE)))
+        else $error("response queue overflow");
     end
   end
 

@@ -36,6 +36,7 @@ module rfd_req_fe
 
   // The request port leaves no time for logic ahead of these registers, so
   // the transfer is qualified one cycle later with the ready bits as sent.
+  // capture_ready is zero after any reset, so capture_valid needs none.
   always_ff @(posedge clk) begin
     capture_valid <= mc_req_valid;
     capture_data  <= mc_req_data[54:0];

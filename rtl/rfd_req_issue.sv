@@ -63,7 +63,9 @@ module rfd_req_issue
     pick_segs_m1   <= start_segs_m1;
   end
 
-  // Base and pitch of the slot
+  // Base and pitch of the slot. They are sampled one cycle after start, which
+  // is safe because start needs cfg_pending low and the table changes only
+  // at the end of a cycle with cfg_pending high.
   logic               frame_valid;
   logic [UNIT_W-1:0]  frame_base;
   logic [STEP_W-1:0]  frame_pitch;
@@ -91,14 +93,16 @@ module rfd_req_issue
     end
   end
 
-  // Row offset as two partial products
-  logic               product_valid;
-  logic [22:0]        product_low;
-  logic [21:0]        product_high;
-  logic [UNIT_W-1:0]  product_base;
-  logic [STEP_W-1:0]  product_pitch;
-  logic [7:0]         product_height_m1;
-  logic [2:0]         product_segs_m1;
+  // Row offset as four partial products of five pitch bits each
+  logic                    product_valid;
+  logic [3:0][ROW_W+4:0]   product;
+  logic [UNIT_W-1:0]       product_base;
+  logic [STEP_W-1:0]       product_pitch;
+  logic [7:0]              product_height_m1;
+  logic [2:0]              product_segs_m1;
+  logic [19:0]             pitch_digits;
+
+  assign pitch_digits = 20'(frame_pitch);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -110,8 +114,9 @@ module rfd_req_issue
 
   always_ff @(posedge clk) begin
     if (frame_valid) begin
-      product_low       <= 23'(frame_row) * 23'(frame_pitch[9:0]);
-      product_high      <= 22'(frame_row) * 22'(frame_pitch[18:10]);
+      for (int k = 0; k < 4; k++) begin
+        product[k] <= (ROW_W+5)'(frame_row) * (ROW_W+5)'(pitch_digits[5*k +: 5]);
+      end
       product_base      <= frame_base + UNIT_W'(frame_column);
       product_pitch     <= frame_pitch;
       product_height_m1 <= frame_height_m1;
@@ -123,8 +128,10 @@ module rfd_req_issue
   logic [UNIT_W-1:0]  first_addr;
 
   assign first_addr = product_base
-                    + UNIT_W'(product_low)
-                    + (UNIT_W'(product_high) << 10);
+                    + UNIT_W'(product[0])
+                    + (UNIT_W'(product[1]) << 5)
+                    + (UNIT_W'(product[2]) << 10)
+                    + (UNIT_W'(product[3]) << 15);
 
   // ==========================================================================
   // Job buffer
@@ -209,17 +216,24 @@ module rfd_req_issue
     end
   end
 
+  logic [UNIT_W-1:0]  job_second_addr;
+  logic [UNIT_W-1:0]  row_step_addr;
+
+  // Two adders, so that the job load does not select the operands of one
+  assign job_second_addr = job_addr + UNIT_W'(job_pitch);
+  assign row_step_addr   = next_row_addr + UNIT_W'(row_pitch);
+
   always_ff @(posedge clk) begin
     if (job_valid && job_take) begin
       segment_addr  <= job_addr;
-      next_row_addr <= job_addr + UNIT_W'(job_pitch);
+      next_row_addr <= job_second_addr;
       row_pitch     <= job_pitch;
       rows_left     <= job_height_m1;
       segment       <= '0;
       segs_m1       <= job_segs_m1;
     end else if (fire && row_done) begin
       segment_addr  <= next_row_addr;
-      next_row_addr <= next_row_addr + UNIT_W'(row_pitch);
+      next_row_addr <= row_step_addr;
       rows_left     <= rows_left - 8'd1;
       segment       <= '0;
     end else if (fire) begin
