@@ -72,7 +72,8 @@
   "model": "model/segment.py",
   "macros": [
     "fakeram_256x128",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "rfd_decode"
   ],
   "platform": "asap7",
   "flow": {
