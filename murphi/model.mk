@@ -20,9 +20,11 @@ MODEL_FAULTS := \
   rfd_protocol:DRAIN_WINDOW:false:stale+response+after+the+drain+window \
   rfd_protocol:CFG_BLOCKS_ISSUE:false:request+released+on+a+watermark \
   rfd_protocol:FREE_AT_DISPATCH:false:every+tag+is+free \
-  rfd_staging:BYPASS_YIELDS_READ:false:bypass+and+bank+read+data+load+the+dispatcher \
   rfd_staging:WRITE_WINS:false:bank+written+and+read+in+one+cycle \
-  rfd_staging:DRAIN_WINDOW:false:tag+allocated+while+still+owned
+  rfd_staging:STAGED_CLEAR_WINS:false:tag+allocated+while+its+segment+is+still+in+the+staging+buffer \
+  rfd_staging:FREE_AT_TAKE:false:tag+allocated+while+its+read+is+still+outstanding \
+  rfd_staging:READY_LOOKS_AHEAD:false:segment+dispatched+to+a+partition+without+a+credit \
+  rfd_staging:DRAIN_WINDOW:false:tag+allocated+while+the+fabric+still+owes+its+response
 
 .PHONY: model model-fault model-tool
 
