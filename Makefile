@@ -27,14 +27,18 @@ SDC_rfd_top    := $(wildcard constraints/rfd_common.sdc constraints/rfd_top.*.sd
 
 # A stage runs again only when the content of its inputs changes. Each
 # stamp holds the sha256 of its inputs and is rewritten only when that sum
-# changes, so that make sees a new date exactly then.
+# changes, so that make sees a new date exactly then. The scratch file
+# carries the shell's id, so that two make runs never share it.
 define content_stamp
 	@mkdir -p $(dir $@)
-	@sha256sum $(sort $(filter-out FORCE,$^)) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(sort $(filter-out FORCE,$^)) | sha256sum > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
 .PHONY: FORCE
+
+# Stage checkpoints stay, so that a later stage reruns alone
+.SECONDARY:
 FORCE:
 
 # ----------------------------------------------------------------------------
@@ -44,8 +48,11 @@ FORCE:
 .PHONY: pictures
 pictures: $(foreach level,$(LEVELS),$(if $(wildcard $(BUILD)/$(level)/place.def),runs/$(level)_placed.png))
 
+PARTITION_LEF := $(BUILD)/rfd_decode/views/rfd_decode.lef
+
 runs/%_placed.png: $(BUILD)/%/place.def scripts/picture.tcl
 	LEVEL=$* BUILD_DIR=$(BUILD)/$* PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+	  BLOCK_LEFS="$(if $(filter rfd_top,$*),$(PARTITION_LEF))" \
 	  openroad -exit -no_init scripts/picture.tcl > $(BUILD)/$*/picture.log 2>&1
 	@mv $(BUILD)/$*/placed.png $@
 	@ls -l $@
@@ -54,19 +61,34 @@ runs/%_placed.png: $(BUILD)/%/place.def scripts/picture.tcl
 # Floorplan checks
 # ----------------------------------------------------------------------------
 
-.PHONY: check-floorplan-rfd_decode check-floorplan-bad
+.PHONY: check-floorplan-rfd_decode check-floorplan-rfd_top check-floorplan-bad check-floorplan-bad-top
 check-floorplan-rfd_decode: $(BUILD)/rfd_decode/place.def
 	python3 scripts/check_floorplan.py --settings flow/rfd_decode/settings.tcl \
 	  --def $< --lef-dir $(PLATFORM_DIR)/lef --stage placed
 
-# The kept bad case must be refused, or the check has lost its teeth
-check-floorplan-bad:
-	@if python3 scripts/check_floorplan.py --settings flow/rfd_decode/settings.tcl \
-	    --def tests/cases/floorplan_bad.def --lef-dir $(PLATFORM_DIR)/lef --stage floorplan \
-	    > $(BUILD)/check_floorplan_bad.log 2>&1; then \
-	  echo "check_floorplan accepted tests/cases/floorplan_bad.def"; exit 1; \
+check-floorplan-rfd_top: $(BUILD)/rfd_top/place.def
+	python3 scripts/check_floorplan.py --settings flow/rfd_top/settings.tcl \
+	  --def $< --lef-dir $(PLATFORM_DIR)/lef --lef $(PARTITION_LEF) --stage placed
+
+# A kept bad case must be refused, or the check has lost its teeth. The top's
+# case reads the partition outline from a LEF of its own, so it needs no build.
+define refuse_floorplan
+	@mkdir -p $(BUILD)
+	@log=$(BUILD)/$(notdir $(basename $(2))).log; \
+	if python3 scripts/check_floorplan.py --settings $(1) --def $(2) --lef-dir $(PLATFORM_DIR)/lef \
+	    $(3) --stage floorplan > $$log 2>&1; then \
+	  echo "check_floorplan accepted $(2)"; exit 1; \
+	elif grep -q Traceback $$log || ! grep -q '^FAIL' $$log; then \
+	  cat $$log; echo "check_floorplan failed to run on $(2)"; exit 1; \
 	else \
-	  grep '^FAIL' $(BUILD)/check_floorplan_bad.log; echo "bad floorplan refused, as expected"; \
+	  grep '^FAIL' $$log; echo "$(2) refused, as expected"; \
 	fi
+endef
+
+check-floorplan-bad: check-floorplan-bad-top
+	$(call refuse_floorplan,flow/rfd_decode/settings.tcl,tests/cases/floorplan_bad.def,)
+
+check-floorplan-bad-top:
+	$(call refuse_floorplan,flow/rfd_top/settings.tcl,tests/cases/floorplan_bad_top.def,--lef tests/cases/partition_outline.lef)
 
 -include tools/*.mk murphi/model.mk

@@ -18,7 +18,7 @@ set_load $output_load [all_outputs]
 # Views of the placed partition are written without drivers, which would
 # otherwise be counted into every arc of the model.
 if {![info exists ::rfd_view_mode]} {
-  set_driving_cell -lib_cell $input_driver -pin Y [all_inputs -no_clocks]
+  set_driving_cell -lib_cell $input_driver -pin Y [all_inputs]
 }
 
 set outside [at_mean_arrival clk]

@@ -6,7 +6,7 @@ set input_driver BUFx2_ASAP7_75t_R
 set output_load  5
 
 set_load $output_load [all_outputs]
-set_driving_cell -lib_cell $input_driver -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell $input_driver -pin Y [all_inputs]
 
 set outside [at_mean_arrival clk]
 

@@ -2,10 +2,11 @@
 # rfd_top.scan.sdc : scan port budgets of the top level
 # ============================================================================
 
-# The tester's scan pins sit at the west end of the partition channel and
-# reach the first and last flop of each chain within a few hundred um, so
-# they get the partitions' share.
-set scan_share 562
+# Scan pins 0 to 11 run straight to the partitions' scan pins, which
+# already give the outside 562 ps, and the east partitions lie about 330 um
+# from the west pins. The tester therefore gets 300 ps at the functional
+# period, which leaves the wire about 230 ps and the partition its 375.
+set scan_share 300
 
 set_input_delay  {*}$outside -max $scan_share [get_ports {scan_in[*]}]
 set_input_delay  {*}$outside -min 0           [get_ports {scan_in[*]}]

@@ -9,6 +9,47 @@ link_design $level
 read_constraints
 
 # ----------------------------------------------------------------------------
+# Outline against the netlist
+# ----------------------------------------------------------------------------
+
+# Area of cells, macros and partitions, with every flop counted as its scan
+# twin. A netlist that moves the starting utilization more than two points
+# off the target stops the run, because the outline was derived from it.
+set db [ord::get_db]
+set tech_dbu [[$db getTech] getDbUnitsPerMicron]
+proc master_area {master} {
+  global tech_dbu
+  expr {double([$master getWidth]) * [$master getHeight] / $tech_dbu / $tech_dbu}
+}
+set netlist_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[dict exists $scan_pairs $name]} {
+    set master [$db findMaster [dict get $scan_pairs $name]]
+  }
+  set netlist_area [expr {$netlist_area + [master_area $master]}]
+}
+set start_util [expr {$netlist_area / ($core_sites * $site_width * $core_rows * $row_height)}]
+puts [format "netlist area with scan: %.0f um2, starting utilization %.1f%%" \
+  $netlist_area [expr {100 * $start_util}]]
+if {abs($start_util - $target_util) > 0.02} {
+  error [format "starting utilization %.1f%% is off the target %.0f%%: derive the outline again" \
+    [expr {100 * $start_util}] [expr {100 * $target_util}]]
+}
+
+# A level built around partitions was laid out for one partition size
+if {[info exists partition_master]} {
+  set master [$db findMaster $partition_master]
+  if {$master eq "NULL"} { error "no abstract of $partition_master" }
+  set size [list [expr {[$master getWidth] / double($tech_dbu)}] [expr {[$master getHeight] / double($tech_dbu)}]]
+  lassign $partition_size planned_width planned_height
+  if {abs([lindex $size 0] - $planned_width) > 0.001 || abs([lindex $size 1] - $planned_height) > 0.001} {
+    error "$partition_master is [join $size { x }] um, the floorplan was derived for $planned_width x $planned_height"
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Outline and rows
 # ----------------------------------------------------------------------------
 
@@ -85,6 +126,7 @@ proc side_strip {box side boxes core} {
   return $strip
 }
 
+set blocked_strips {}
 set core_box [list 0 0 [expr {round($width * $dbu)}] [expr {round($height * $dbu)}]]
 set strip_limit [expr {round($narrow_strip * $dbu)}]
 foreach box $macro_boxes {
@@ -94,7 +136,71 @@ foreach box $macro_boxes {
     if {$gap <= 0 || $gap >= $strip_limit} continue
     set region [lmap value [list $sx0 $sy0 $sx1 $sy1] { expr {$value / double($dbu)} }]
     create_blockage -region $region
+    lappend blocked_strips [list $sx0 $sy0 $sx1 $sy1]
     puts "blockage on the $side strip of [expr {$gap / double($dbu)}] um at $region"
+  }
+}
+
+# Rows are cut out of the blocked strips, which then hold neither taps nor
+# rows that a tap would have to cover
+proc cut_row {block row x0 x1} {
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  lassign [$row getOrigin] origin_x origin_y
+  set sites [$row getSiteCount]
+  set row_end [expr {$origin_x + $sites * $site_width}]
+  set orient [$row getOrient]
+  set name [$row getName]
+  odb::dbRow_destroy $row
+  set left [expr {max(0, ($x0 - $origin_x) / $site_width)}]
+  if {$left > 0} {
+    odb::dbRow_create $block ${name}_w $site $origin_x $origin_y $orient HORIZONTAL $left $site_width
+  }
+  set right_start [expr {$origin_x + int(ceil(double($x1 - $origin_x) / $site_width)) * $site_width}]
+  set right [expr {($row_end - $right_start) / $site_width}]
+  if {$right > 0} {
+    odb::dbRow_create $block ${name}_e $site $right_start $origin_y $orient HORIZONTAL $right $site_width
+  }
+}
+
+set blocked_strips [lsort -unique $blocked_strips]
+foreach strip $blocked_strips {
+  lassign $strip sx0 sy0 sx1 sy1
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] < $sx1 && [$box xMax] > $sx0 && [$box yMin] < $sy1 && [$box yMax] > $sy0} {
+      cut_row $block $row $sx0 $sx1
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Register regions
+# ----------------------------------------------------------------------------
+
+# Registers that meet a port or a partition pin are fenced beside it, so
+# that the placer does not draw them towards the logic on their far side.
+# Other cells may share a region.
+if {[info exists register_regions]} {
+  dict for {name place} $register_regions {
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    lassign [lmap value [dict get $place box] { expr {round($value * $dbu)} }] x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set group [odb::dbGroup_create $region $name]
+    set members 0
+    foreach inst [$block getInsts] {
+      set plain [string map {\\ ""} [$inst getName]]
+      foreach pattern [dict get $place match] {
+        if {[string match $pattern $plain]} {
+          $group addInst $inst
+          incr members
+          break
+        }
+      }
+    }
+    if {$members == 0} { error "region $name matches no instance" }
+    puts "region $name: $members instances in [dict get $place box]"
   }
 }
 
@@ -120,24 +226,36 @@ proc group_bits {block names} {
   return $bits
 }
 
-# Places a group centred on a height, one pin every few tracks
-proc place_group {bits centre} {
-  global pin_edge pin_layer pin_track pin_spacing width height
-  set step [expr {$pin_track * $pin_spacing}]
+# Places a group centred at a point along one edge, every few tracks
+proc place_group {bits edge layer centre spacing} {
+  global pin_tracks width height
+  lassign [dict get $pin_tracks $layer] offset pitch
+  set step [expr {$pitch * $spacing}]
   set start [expr {$centre - $step * ([llength $bits] - 1) / 2.0}]
-  set x [expr {$pin_edge eq "east" ? $width : 0.0}]
   foreach bit $bits {
-    set track [expr {round(($start - 0.012) / $pin_track)}]
-    set y [expr {0.012 + $track * $pin_track}]
-    place_pin -pin_name $bit -layer $pin_layer -location [list $x $y] \
-      -pin_size {0.192 0.024} -force_to_die_boundary
+    set along [expr {$offset + round(($start - $offset) / $pitch) * $pitch}]
+    switch $edge {
+      east  { set location [list $width $along]; set size {0.192 0.024} }
+      west  { set location [list 0.0 $along];    set size {0.192 0.024} }
+      north { set location [list $along $height]; set size {0.018 0.192} }
+      south { set location [list $along 0.0];    set size {0.018 0.192} }
+    }
+    place_pin -pin_name $bit -layer $layer -location $location -pin_size $size -force_to_die_boundary
     set start [expr {$start + $step}]
   }
 }
 
-place_group [group_bits $block $dispatch_pins] [expr {0.75 * $height}]
-place_group [group_bits $block $return_pins]   [expr {0.25 * $height}]
-place_group [group_bits $block $service_pins]  [expr {0.50 * $height}]
+if {[info exists pin_groups]} {
+  foreach group $pin_groups {
+    lassign $group edge layer centre spacing names
+    place_group [group_bits $block $names] $edge $layer $centre $spacing
+  }
+} else {
+  set pin_tracks [dict create $pin_layer [list 0.012 $pin_track]]
+  place_group [group_bits $block $dispatch_pins] $pin_edge $pin_layer [expr {0.75 * $height}] $pin_spacing
+  place_group [group_bits $block $return_pins]   $pin_edge $pin_layer [expr {0.25 * $height}] $pin_spacing
+  place_group [group_bits $block $service_pins]  $pin_edge $pin_layer [expr {0.50 * $height}] $pin_spacing
+}
 
 # ----------------------------------------------------------------------------
 # Taps
@@ -145,19 +263,6 @@ place_group [group_bits $block $service_pins]  [expr {0.50 * $height}]
 
 tapcell -distance $tap_distance -tapcell_master $tap_master \
   -endcap_master $tap_master -halo_width_x $macro_halo -halo_width_y $macro_halo
-
-# tapcell fills the rows of the blocked strips too, which hold no cells
-foreach blockage [$block getBlockages] {
-  set region [$blockage getBBox]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $tap_master} continue
-    set box [$inst getBBox]
-    if {[$box xMin] < [$region xMax] && [$box xMax] > [$region xMin] &&
-        [$box yMin] < [$region yMax] && [$box yMax] > [$region yMin]} {
-      odb::dbInst_destroy $inst
-    }
-  }
-}
 
 check_macros {R0 MY}
 save_stage floorplan

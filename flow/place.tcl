@@ -14,11 +14,13 @@ file mkdir $reports
 # Repair
 # ----------------------------------------------------------------------------
 
+# The annealer runs ahead of the repairs, so that no net is stretched
+# after its last repair.
+detailed_placement
+improve_placement
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-detailed_placement
-improve_placement
 detailed_placement
 check_placement -verbose
 
@@ -52,5 +54,7 @@ dict for {flavor number} $counts {
 }
 close $report
 
-# Congestion of a first global route, for the record only
+# Congestion of a first global route, for the record only. The report is
+# written only when a tile overflows, so an old one must not stay behind.
+file delete -force $reports/place.congestion.rpt
 global_route -allow_congestion -congestion_report_file $reports/place.congestion.rpt

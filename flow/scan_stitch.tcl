@@ -71,8 +71,10 @@ proc output_buffer {block name} {
 }
 
 set tie_nets {}
+set position 0
 foreach chain $scan_chains {
-  set first [expr {$chain * $per_chain}]
+  set first [expr {$position * $per_chain}]
+  incr position
   set last  [expr {min($count, $first + $per_chain) - 1}]
   set members [serpentine [lrange $by_height $first $last] $strip]
 

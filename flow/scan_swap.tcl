@@ -21,6 +21,7 @@ foreach inst [$block getInsts] {
   if {![dict exists $scan_pairs $master]} continue
   set scan_master [$db findMaster [dict get $scan_pairs $master]]
   set name [$inst getName]
+  set group [$inst getGroup]
   set nets {}
   foreach pin {CLK D QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
@@ -31,6 +32,7 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL"} { [$flop findITerm $pin] connect $net }
   }
   [$flop findITerm SE] connect $scan_enable
+  if {$group ne "NULL"} { $group addInst $flop }
   incr swapped
 }
 

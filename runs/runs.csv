@@ -3,3 +3,14 @@ rfd_decode,synth,1,-12,0,,,,5990,9703,synthesis estimate; 3594 registers
 rfd_decode,place,1,121.4,0,-2.9,10% of die over capacity (249% peak),not routed,6515,,queue R0; congestion at queue pins
 rfd_decode,place,2,95.2,0,-5.9,0,not routed,6483,,queue MY; ideal clocks
 rfd_top,synth,1,-74,,,,,37408,40825,synthesis estimate; 12788 registers; partitions as black boxes with their slow view
+rfd_decode,synth,2,-26,-60,,,,6352,11723,LANES = 5; 4377 registers
+rfd_decode,place,3,-36.4,-36.4,-5.9,0,not routed,6952,,LANES = 5; outline 122.958 x 105.84; return register drawn to the banks
+rfd_decode,place,4,85.8,0,-5.9,0,not routed,6940,,return register fenced at the pin edge; annealing ahead of the repairs
+rfd_decode,place,5,59.6,0,-5.9,0,not routed,6935,13085,rows cut from blocked strips
+rfd_decode,place,6,62.0,0,-5.9,0,not routed,6941,13082,clk driven; macro hold checks derated up
+rfd_top,synth,2,-41,-3414,,,,39320,41308,LANES = 5 views; 12872 registers; partitions as black boxes
+rfd_top,place,1,-152.5,-2213.3,-5.3,0,not routed,66076,,scan ports at 562 ps; rst_n pin 70 um from mc_req_ready
+rfd_top,place,2,12.3,0,-5.4,0,not routed,66151,46903,scan ports at 300 ps; rst_n beside mc_req_ready
+rfd_top,synth,3,-195,-21352,,,,39248,39765,clk driven; macro hold checks derated up; 12873 registers
+rfd_top,place,3,29.8,0,-5.7,0,not routed,65956,45471,rows cut from blocked strips
+rfd_top,place,4,19.2,0,-5.8,0,not routed,65903,44774,synthesis 3

@@ -10,5 +10,14 @@ foreach flavor {R L SL} {
 foreach macro {fakeram_256x128 fakeram7_64x256} {
   read_lef $platform/lef/$macro.lef
 }
-read_def $::env(BUILD_DIR)/place.def
-save_image -width 560 $::env(BUILD_DIR)/placed.png
+foreach view [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) : ""}] {
+  read_lef $view
+}
+
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
+read_def $::env(BUILD_DIR)/$stage.def
+
+# Cells and macros without the supply grid over them, at 0.2 um a pixel,
+# since smaller scales leave the cells out
+save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Layers/M5 false} $::env(BUILD_DIR)/placed.png

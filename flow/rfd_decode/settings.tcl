@@ -10,19 +10,31 @@ set block_libs    {}
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Outline at 52% of the synthesized area with scan, macros included
-set core_sites      2136
+# Outline at 52% of the synthesized area with scan, macros included. At
+# LANES = 5 that is 2,083 um2 of cells, 319 um2 more for 4,377 scan flops
+# and 4,365 um2 of macros, so 13,014 um2 of core. The 392 rows are the bank
+# and its channel, and the width follows: 13,014 / 105.84 = 122.96 um.
+# floorplan.tcl fails when the netlist drifts more than two points off.
+set core_sites      2277
 set core_rows       392
 set site_width      0.054
 set row_height      0.27
 set target_util     0.52
 
-# Macro places by role: lower-left corner, orientation
+# Macro places by role: lower-left corner, orientation. The width gained
+# at LANES = 5 (7.614 um) goes to the lane gap between the banks, so the
+# queue keeps its 16.65 um pin column and its 12 um strip to bank 1.
 set macro_roles {
   recon_bank0 {match {u_recon.g_bank\[0\]*} x 0.0    y 0.0   orient MY}
-  recon_bank1 {match {u_recon.g_bank\[1\]*} x 36.72  y 0.0   orient R0}
-  queue       {match {u_queue.*}          x 65.448 y 59.04 orient MY}
+  recon_bank1 {match {u_recon.g_bank\[1\]*} x 44.334 y 0.0   orient R0}
+  queue       {match {u_queue.*}          x 73.062 y 59.04 orient MY}
 }
+# The return register stands at the lower half of the pin edge, and the
+# bank reads cross the partition to it in one cycle
+set register_regions {
+  return_register {match {u_return.ret_data* u_return.ret_valid*} box {110.958 0.0 122.958 52.92}}
+}
+
 set macro_halo      1.0
 set narrow_strip    14.0
 

@@ -1,0 +1,131 @@
+# ============================================================================
+# settings.tcl : floorplan, power and placement settings of rfd_top
+# ============================================================================
+
+set macro_masters {fakeram_256x128}
+set block_lefs    $::env(BLOCK_LEFS)
+set block_libs    $::env(BLOCK_LIBS)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Two partitions and an 11.88 um channel stack to 223.56 um, and the 2:1
+# die follows. floorplan.tcl fails when the partition's abstract has
+# another size, because every place below was derived from it.
+set partition_master rfd_decode
+set partition_size   {122.958 105.84}
+set channel_width    11.88
+set core_sites       8280
+set core_rows        828
+set site_width       0.054
+set row_height       0.27
+set target_util      0.653
+
+# Places by role: lower-left corner, orientation. Partitions face the
+# spine with their pin edge, and the staging pairs face their own logic
+# column under the fabric pins.
+set macro_roles {
+  decode0   {match u_decode0                  x 0.0     y 117.72 orient R0}
+  decode1   {match u_decode1                  x 0.0     y 0.0    orient R0}
+  decode2   {match u_decode2                  x 324.162 y 117.72 orient MY}
+  decode3   {match u_decode3                  x 324.162 y 0.0    orient MY}
+  stage0_lo {match {u_stage.g_bank\[0\].u_lo*} x 151.74  y 124.2  orient MY}
+  stage0_hi {match {u_stage.g_bank\[0\].u_hi*} x 192.456 y 124.2  orient R0}
+  stage1_lo {match {u_stage.g_bank\[1\].u_lo*} x 237.944 y 124.2  orient MY}
+  stage1_hi {match {u_stage.g_bank\[1\].u_hi*} x 278.66  y 124.2  orient R0}
+}
+set macro_halo      1.0
+set narrow_strip    14.0
+
+# Registers of every crossing and port, fenced beside their pins
+set register_regions {
+  dispatch0   {match {{g_spine\[0\].u_dsp_spine.*} {dispatch_credit\[0\]*}} box {122.958 174.0 136.958 220.0}}
+  return0     {match {{g_spine\[0\].u_ret_spine.*} {edge_ret_credit\[0\]*}} box {122.958 130.2 136.958 158.2}}
+  dispatch1   {match {{g_spine\[1\].u_dsp_spine.*} {dispatch_credit\[1\]*}} box {122.958 57.4 136.958 101.4}}
+  return1     {match {{g_spine\[1\].u_ret_spine.*} {edge_ret_credit\[1\]*}} box {122.958 12.5 136.958 40.5}}
+  dispatch2   {match {{g_spine\[2\].u_dsp_spine.*} {dispatch_credit\[2\]*}} box {310.162 174.0 324.162 220.0}}
+  return2     {match {{g_spine\[2\].u_ret_spine.*} {edge_ret_credit\[2\]*}} box {310.162 130.2 324.162 158.2}}
+  dispatch3   {match {{g_spine\[3\].u_dsp_spine.*} {dispatch_credit\[3\]*}} box {310.162 57.4 324.162 101.4}}
+  return3     {match {{g_spine\[3\].u_ret_spine.*} {edge_ret_credit\[3\]*}} box {310.162 12.5 324.162 40.5}}
+  mc_request  {match {u_req_fe.capture_* u_reset.block_south*}      box {180.0 0.0 200.0 6.0}}
+  mc_response {match {u_assemble.out_data* u_assemble.out_valid*}   box {203.0 0.0 244.0 8.0}}
+  fab_response {match {u_stage.response_* u_reset.block_north*}     box {203.0 215.56 244.0 223.56}}
+  fab_request {match {u_stage.fab_req_* u_stage.request_valid*}     box {183.0 214.0 203.0 223.56}}
+  config      {match {u_cfg_dec.word* u_cfg_dec.cfg_out_data* u_cfg_dec.out_valid* u_reset.block_west*} \
+               box {122.958 104.0 134.958 126.0}}
+}
+
+# Pins by group: edge, layer, centre along the edge (um), tracks apart.
+# rst_n reaches every ready and valid output through one gate, so it
+# stands beside mc_req_ready, and the north ready and valid pins stand
+# straight above it.
+set pin_tracks {M3 {0.009 0.036} M4 {0.012 0.048}}
+set pin_groups {
+  {north M3 223.56 4 {fab_rsp_valid fab_rsp_ready fab_rsp_tag fab_rsp_data}}
+  {north M3 196.0  4 {fab_req_tag fab_req_addr fab_req_ready fab_req_valid}}
+  {south M3 223.56 4 {mc_rsp_valid mc_rsp_ready mc_rsp_last mc_rsp_tag mc_rsp_data}}
+  {south M3 190.0  4 {mc_req_data mc_req_valid mc_req_ready rst_n}}
+  {south M3 250.0  4 {clk}}
+  {west  M4 111.78 2 {cfg_in_valid cfg_in_ready cfg_in_data cfg_out_valid cfg_out_ready cfg_out_data
+                      scan_en scan_in scan_out}}
+}
+
+# Taps, within 25 um of every cell along the rows
+set tap_master      TAPCELL_ASAP7_75t_R
+set tap_distance    25
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Spine rails and M5 straps as in the partition. The partitions block M1
+# to M5, so the M5 straps stop at their edges and the M6 straps take
+# their M5 supply pins from above.
+set supply_layer    M5
+set supply_pins     {}
+set rail_width      0.018
+set rail_pitch      0.54
+set strap_width     0.12
+set strap_spacing   0.072
+set strap_pitch     5.4
+set strap_offset    1.0
+set block_connect   {M5 M6}
+
+# Straps over the whole die: layer, width, spacing, pitch, offset. M9 at
+# 20 um puts every second strap of a rail under its bumps of 40 um pitch.
+set upper_straps {
+  {M6 0.288 0.096 10.8 2.0}
+  {M7 0.544 0.128 10.8 2.0}
+  {M8 1.6   1.0   20.0 5.0}
+  {M9 1.6   1.0   20.0 5.0}
+}
+
+# Via cut pitches above M5 keep the deck's V6 and V8 spacing
+set upper_connects {
+  {M5 M6 {}}
+  {M6 M7 0.078}
+  {M7 M8 {}}
+  {M8 M9 0.114}
+}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_pairs {
+  DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+  DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+  DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+}
+set scan_chains     {12 13 14 15 16 17 18 19}
+
+# ----------------------------------------------------------------------------
+# Placement and repair
+# ----------------------------------------------------------------------------
+
+set min_layer       M2
+set max_layer       M7
+set place_density   0.60
+set place_seed      1
+set setup_margin    0
