@@ -50,6 +50,11 @@ pictures: $(foreach level,$(LEVELS),$(if $(wildcard $(BUILD)/$(level)/place.def)
 
 PARTITION_LEF := $(BUILD)/rfd_decode/views/rfd_decode.lef
 
+# The README's picture, a reduced copy of the top's (ImageMagick)
+pictures: runs/rfd_top_small.png
+runs/rfd_top_small.png: runs/rfd_top_placed.png
+	convert $< -resize 800x $@
+
 runs/%_placed.png: $(BUILD)/%/place.def scripts/picture.tcl
 	LEVEL=$* BUILD_DIR=$(BUILD)/$* PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
 	  BLOCK_LEFS="$(if $(filter rfd_top,$*),$(PARTITION_LEF))" \

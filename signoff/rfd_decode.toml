@@ -35,3 +35,35 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Port budgets, the partition's own (doc/partition_budget.rst): the top's
+# spine registers get 60% of the period on every data port
+[[timing.port]]
+name      = "dsp_*"
+input_ns  = [0.0, 0.562]
+output_ns = [0.0, 0.562]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "ret_*"
+input_ns  = [0.0, 0.562]
+output_ns = [0.0, 0.562]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "rst_n"
+input_ns  = [0.0, 0.562]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 0.562]
+output_ns = [0.0, 0.562]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "clk"
+driver    = "BUFx2_ASAP7_75t_R"
