@@ -252,6 +252,12 @@ module rfd_tb;
     config_word({4'd2, 4'(slot), 4'(index), 20'(random_word())});
   endfunction
 
+  // Offered only in cycles in which the core's ready is low
+  function automatic void refuse(logic [63:0] request, int unsigned first,
+                                 int unsigned last);
+    refused_queue.push_back('{request: request, first: first, last: last});
+  endfunction
+
   function automatic logic [39:0] bench_base(int slot, int plane);
     return (40'(2 * slot + plane + 1) << 34) | (40'(random_word()) & 40'h0F_FFFF_FFE0);
   endfunction
@@ -523,6 +529,8 @@ module rfd_tb;
     expect_held(0, 1, "decrease, luma after chroma release");
     config_write(4, 5, 40);
     wait_until_done("decrease release");
+
+    run_refused();
   endtask
 
   // The request goes in the cycle after the last word and must then wait
@@ -542,10 +550,76 @@ module rfd_tb;
   endtask
 
   // ==========================================================================
+  // Protocol error: requests offered to cores whose ready is low
+  // ==========================================================================
+
+  task automatic run_refused();
+    slot_groups = 3;
+    for (int s = 0; s < 15; s++) config_write(s, 5, 16'hFFFF);
+    config_write(15, 5, 0);
+    wait_until_done("refused requests, set-up");
+
+    // The protocol checker's arbiter rule is off from here to the release
+    refused_phase = 1;
+    for (int c = 0; c < 4; c++) refuse_on_core(c);
+    refused_phase = 0;
+    config_write(15, 5, 16'hFFFF);
+    wait_until_done("refused requests, release");
+    if (refused_offered < 16) begin
+      fail($sformatf("watermark: %0d refused requests offered, expected 16", refused_offered));
+    end
+  endtask
+
+  task automatic wait_held(int core, int count, string what);
+    int unsigned start;
+    start = cycle;
+    while (waiting[core].size() < count) begin
+      step();
+      if (cycle - start > 2000) stop($sformatf("%s: core %0d holds %0d requests, expected %0d",
+                                               what, core, waiting[core].size(), count));
+    end
+  endtask
+
+  task automatic wait_refused(string what);
+    int unsigned start;
+    start = cycle;
+    while (refused_queue.size() > 0) begin
+      step();
+      if (cycle - start > 2000) stop($sformatf("%s: refused request never offered", what));
+    end
+  endtask
+
+  // Three held requests leave the ready bit low in every other cycle, and
+  // four leave it low throughout. The other cores carry traffic meanwhile.
+  task automatic refuse_on_core(int core);
+    for (int i = 0; i < 3; i++) send_window(core, 15, 0, 1024 * core + 64 * i, 10 + i, 64, 2);
+    for (int i = 0; i < 6; i++) random_window((core + 1 + i % 3) % 4, 64);
+    wait_held(core, 3, "refused, three held");
+    for (int i = 0; i < 2; i++) begin
+      refuse(make_request(64 * core + 48 + i, 14, 0, 512 + 64 * i, 0, 8, 1), cycle, cycle + 500);
+    end
+    wait_refused("refused, three held");
+    step(20);
+
+    send_window(core, 15, 0, 1024 * core + 192, 13, 64, 2);
+    wait_held(core, 4, "refused, four held");
+    step(10);
+    if (mc_req_ready[core] !== 1'b0) fail($sformatf("mc_req_ready[%0d] high with four held", core));
+    for (int i = 0; i < 2; i++) begin
+      refuse(make_request(64 * core + 56 + i, 14, 0, 1024 + 64 * i, 0, 8, 1), cycle, cycle + 500);
+    end
+    wait_refused("refused, four held");
+    step(20);
+    expect_held(core, 4, "refused requests");
+  endtask
+
+  // ==========================================================================
   // config: packets in mid-traffic, malformed words, read back-pressure
   // ==========================================================================
 
   task automatic run_config();
+    int unsigned done;
+
     fabric_latency_min = 2;
     fabric_latency_max = 60;
     response_ready_pct = 80;
@@ -609,6 +683,50 @@ module rfd_tb;
     config_read(5, 5);
     config_read(0, 9);
     wait_until_done("config watermark raise");
+
+    // Writes that are counted as malformed never reach the frame table, so
+    // a long run of them holds no window back
+    config_write(5, 5, 16'hFFFF);
+    wait_until_done("config watermark restored");
+    done = windows_done;
+    for (int i = 0; i < 8; i++) random_window(i % 4, 64);
+    for (int i = 0; i < 1500; i++) begin
+      config_write(random_range(0, 15), random_range(6, 15), random_word());
+    end
+    while (config_queue.size() > 0) step();
+    if (windows_done < done + 8) begin
+      fail($sformatf("config: %0d of 8 windows returned during 3,000 words of malformed writes",
+                     windows_done - done));
+    end
+    wait_until_done("config malformed writes");
+
+    // Every register of every slot
+    for (int s = 0; s < 16; s++) begin
+      for (int index = 0; index < 6; index++) config_read(s, index);
+    end
+    wait_until_done("config read-back");
+
+    // MALFORMED past 4,096 and into saturation
+    malformed_to(int'(malformed) + 1);
+    malformed_to(4095);
+    malformed_to(4096);
+    malformed_to(4097);
+    malformed_to(65534);
+    malformed_to(65535);
+    malformed_to(65538);
+    $display("config: MALFORMED %0d", malformed);
+  endtask
+
+  // Malformed words up to a count, then a read of MALFORMED
+  task automatic malformed_to(int target);
+    for (int i = int'(malformed); i < target; i++) begin
+      config_word({4'(random_range(3, 16)), 28'(random_word())});
+    end
+    config_read(random_range(0, 15), 9);
+    wait_until_done("config malformed count");
+    if (int'(malformed) != (target > 65535 ? 65535 : target)) begin
+      fail($sformatf("config: bench counted %0d malformed words, expected %0d", malformed, target));
+    end
   endtask
 
   // ==========================================================================
@@ -663,6 +781,7 @@ module rfd_tb;
     int unsigned start;
     int unsigned low;
     int          spread;
+    int unsigned reads_before;
 
     fabric_latency_min = 2;
     fabric_latency_max = 40;
@@ -687,6 +806,13 @@ module rfd_tb;
     end
     $display("reset: %0d tags outstanding in cycle %0d", outstanding_count(), cycle);
 
+    // A full ring issues nothing more, though windows are still queued
+    reads_before = reads_total;
+    step(200);
+    if (reads_total != reads_before || outstanding_count() != TAGS) begin
+      fail($sformatf("reset: %0d reads issued with the tag ring full", reads_total - reads_before));
+    end
+
     // Reset, with the fabric and configuration words offered throughout
     @(negedge clk);
     rst_n   <= 1'b0;
@@ -710,6 +836,13 @@ module rfd_tb;
       if (i > 0) fabric_pending[i].due = fabric_pending[i].issue_cycle + FABRIC_LIMIT - 8;
     end
 
+    // A request for each core while every ready is still low, core 3 in
+    // cycle L+11
+    refused_phase = 1;
+    for (int c = 0; c < 4; c++) begin
+      refuse(make_request(64 * c + 60, 0, 0, 64 * c, 1, 16, 1), low + 8 + c, low + 8 + c);
+    end
+
     step();
     last_low = cycle;
     step();
@@ -729,6 +862,8 @@ module rfd_tb;
     if (first_request_cycle != low + RESET_CYCLES + 1) fail("reset: no request in cycle L+12");
     if (first_config_cycle != low + RESET_CYCLES + 1) fail("reset: no word in cycle L+12");
     if (first_response_cycle != low + RESET_CYCLES + 1) fail("reset: no response in cycle L+12");
+    refused_phase = 0;
+    if (refused_offered != 4) fail("reset: refused requests not offered in cycles L+8 to L+11");
 
     // Traffic after the reset, queued in the drain window
     setup_all(16'hFFFF);
@@ -797,6 +932,37 @@ module rfd_tb;
     $display("stale: %0d injected, DROPPED %0d", stale_sent, dropped);
     if (int'(dropped) != stale_sent || stale_sent < 64) begin
       fail($sformatf("stale: %0d injected, %0d counted", stale_sent, dropped));
+    end
+
+    // DROPPED after an odd count, past 4,096 and into saturation, one stale
+    // response a cycle
+    stale_flood = 1;
+    dropped_to(int'(dropped) + 1);
+    dropped_to(4095);
+    dropped_to(4096);
+    dropped_to(4097);
+    dropped_to(65534);
+    dropped_to(65535);
+    dropped_to(65538);
+    stale_flood = 0;
+    $display("stale: DROPPED %0d after %0d stale responses", dropped, stale_sent);
+  endtask
+
+  // Stale responses up to a count, then a read of DROPPED
+  task automatic dropped_to(int target);
+    int unsigned sent;
+    int          start_count;
+    sent        = stale_sent;
+    start_count = int'(dropped);
+    stale_requests = target - start_count;
+    wait_until_done("stale flood");
+    step(20);
+    config_read(random_range(0, 15), 8);
+    wait_until_done("stale count");
+    if (int'(stale_sent - sent) != target - start_count
+        || int'(dropped) != (target > 65535 ? 65535 : target)) begin
+      fail($sformatf("stale: %0d injected, bench counted %0d, expected %0d",
+                     stale_sent - sent, dropped, target));
     end
   endtask
 
@@ -911,6 +1077,15 @@ module rfd_tb;
     send_window(0, 4, 1, 50, 8000, 26, 5);
     send_window(1, 5, 0, 4000, 12, 64, 1);
     wait_until_done("golden directed");
+
+    // Rows that wrap past the top of the 40-bit address space, sent in the
+    // cycle after the last base word
+    config_write(6, 0, 32'hFFFF_F000);
+    config_write(6, 1, 32'h0000_00FF);
+    config_write(6, 4, 32'h00FF_FFE0);
+    send(make_request(next_tag_of(2), 6, 0, 100, 3, 200, 4), 0,
+         config_words + config_queue.size());
+    wait_until_done("golden address wrap");
   endtask
 
   // ==========================================================================
@@ -947,6 +1122,7 @@ module rfd_tb;
     if (cfg_out_valid !== 1'b0) fail("a configuration response is offered after the last read");
     $display("%s: %0d windows, %0d beats, %0d reads in %0d cycles", test, windows_done,
              beats_total, reads_total, cycle);
+    $display("%s: ready rise checked at %0d window starts", test, ready_checked);
     if (errors != 0) begin
       $display("BENCH FAIL %s", first_error);
     end else begin

@@ -11,6 +11,8 @@ module rfd_tb_arbiter
   input  logic [3:0]  mc_req_ready
 );
 
+  bit offered_refused = 0;
+
   initial begin
     mc_req_valid = 1'b0;
     mc_req_data  = '0;
@@ -28,6 +30,16 @@ module rfd_tb_arbiter
   always @(negedge clk) begin
     int eligible [$];
     int core;
+    bit refused;
+
+    // Refused requests past their last cycle are given up
+    while (refused_queue.size() > 0 && refused_queue[0].last < cycle) begin
+      void'(refused_queue.pop_front());
+    end
+    refused = refused_phase && refused_queue.size() > 0
+           && refused_queue[0].first <= cycle
+           && mc_req_ready[refused_queue[0].request[7:6]] === 1'b0;
+    offered_refused <= refused;
 
     eligible.delete();
     for (int c = 0; c < 4; c++) begin
@@ -37,7 +49,10 @@ module rfd_tb_arbiter
       end
     end
 
-    if (eligible.size() > 0) begin
+    if (refused) begin
+      mc_req_valid <= 1'b1;
+      mc_req_data  <= refused_queue[0].request;
+    end else if (eligible.size() > 0) begin
       core = eligible[random_below(eligible.size())];
       mc_req_valid <= 1'b1;
       mc_req_data  <= core_queue[core][0].request;
@@ -49,7 +64,10 @@ module rfd_tb_arbiter
 
   always @(posedge clk) begin
     int core;
-    if (mc_req_valid) begin
+    if (mc_req_valid && offered_refused) begin
+      refused_offered++;
+      void'(refused_queue.pop_front());
+    end else if (mc_req_valid) begin
       core = int'(mc_req_data[7:6]);
       if (mc_req_ready[core] === 1'b1) begin
         void'(core_queue[core].pop_front());

@@ -107,7 +107,7 @@ module rfd_tb_fabric
     data          = response_data;
 
     if (!presenting && stale_requests > 0 && !in_reset() && !in_drain()
-        && random_below(8) == 0) begin
+        && (stale_flood || random_below(8) == 0)) begin
       if (recent.size() > 0 && random_below(2) == 0) begin
         tag = recent[random_below(recent.size())];
       end else begin

@@ -33,6 +33,8 @@ module rfd_tb_monitor
   int           row  = 0;
   int           beat = 0;
   logic [255:0] row_segments [$];
+  bit           read_waiting = 0;
+  int unsigned  read_shown   = 0;
 
   function automatic string window_name(window_c w);
     return $sformatf("tag %02h (slot %0d plane %0d x0 %0d y0 %0d %0dx%0d)",
@@ -99,6 +101,7 @@ module rfd_tb_monitor
         fail($sformatf("bench stimulus: core heads share first read %010h", fab_req_addr));
       end
       issuing = waiting[candidates[0]].pop_front();
+      expect_ready_rise(issuing);
       issuing.attach(plane_base(issuing.slot, issuing.plane), pitch[issuing.slot]);
       issuing_index = 0;
       issuing.first_tag = tag;
@@ -117,6 +120,44 @@ module rfd_tb_monitor
     tag_index[tag]  = issuing_index;
     issuing_index++;
     if (issuing_index == issuing.addresses.size()) issuing = null;
+  endfunction
+
+  // ==========================================================================
+  // Ready rise after an entry is freed
+  // ==========================================================================
+
+  // The entry of a window is freed when it begins to issue, which is no
+  // earlier than the cycle after its transfer or its release by a watermark
+  // write, and no later than the first cycle in which its first read is
+  // offered. The core's ready must then be high in some cycle from the
+  // earliest start to three cycles after that first offer.
+  function automatic void expect_ready_rise(window_c w);
+    int unsigned earliest;
+    earliest = w.transfer_cycle + 1;
+    if (w.release_cycle > earliest) earliest = w.release_cycle;
+    ready_checks.push_back('{core: w.core, earliest: earliest, deadline: read_shown + 3});
+  endfunction
+
+  function automatic void track_ready();
+    for (int c = 0; c < 4; c++) begin
+      if (mc_req_ready[c] === 1'b1) ready_high_cycle[c] = cycle;
+    end
+    if (fab_req_valid && !read_waiting) read_shown = cycle;
+    read_waiting = fab_req_valid && !fab_req_ready;
+  endfunction
+
+  function automatic void check_ready_rise();
+    while (ready_checks.size() > 0) begin
+      if (ready_high_cycle[ready_checks[0].core] >= ready_checks[0].earliest) begin
+        ready_checked++;
+      end else if (cycle >= ready_checks[0].deadline) begin
+        fail($sformatf("mc_req_ready[%0d] still low three cycles after a window began to issue",
+                       ready_checks[0].core));
+      end else begin
+        return;
+      end
+      void'(ready_checks.pop_front());
+    end
   endfunction
 
   // ==========================================================================
@@ -142,6 +183,7 @@ module rfd_tb_monitor
     w = new(mc_req_data);
     w.transfer_cycle = cycle;
     w.released = w.release_holds(watermark[w.slot]);
+    w.release_cycle = cycle;
     waiting[core].push_back(w);
   endfunction
 
@@ -151,6 +193,7 @@ module rfd_tb_monitor
         if (!waiting[c][i].released
             && waiting[c][i].release_holds(watermark[waiting[c][i].slot])) begin
           waiting[c][i].released = 1;
+          waiting[c][i].release_cycle = cycle;
         end
       end
     end
@@ -323,7 +366,9 @@ module rfd_tb_monitor
       first_request_cycle  = 0;
       first_config_cycle   = 0;
       first_response_cycle = 0;
+      read_waiting = 0;
     end else if (!in_reset()) begin
+      track_ready();
       fabric_response();
       fabric_request();
       mc_request();
@@ -331,6 +376,7 @@ module rfd_tb_monitor
       config_out();
       update_release();
       mc_response();
+      check_ready_rise();
     end
   end
 

@@ -93,6 +93,7 @@ package rfd_tb_pkg;
   bit          fabric_hold        = 0;
   bit          fabric_in_order    = 0;
   int          stale_requests     = 0;
+  bit          stale_flood        = 0;
   int          stale_sent         = 0;
   int unsigned last_stale_cycle   = 0;
   int          response_ready_pct = 100;
@@ -227,6 +228,7 @@ package rfd_tb_pkg;
     request[38:26] = 13'(y0);
     request[46:39] = 8'(width - 1);
     request[54:47] = 8'(height - 1);
+    request[63:55] = 9'(mix64(request));
     return request;
   endfunction
 
@@ -256,6 +258,7 @@ package rfd_tb_pkg;
     logic [39:0] addresses [$];
     int          response_cycle [$];
     bit          released;
+    int unsigned release_cycle;
     int          first_tag;
     int unsigned transfer_cycle;
 
@@ -340,6 +343,14 @@ package rfd_tb_pkg;
     int unsigned not_before;
   } config_item_t;
 
+  // A request offered only while its core's ready is low, in cycles first
+  // to last
+  typedef struct {
+    logic [63:0] request;
+    int unsigned first;
+    int unsigned last;
+  } refused_item_t;
+
   typedef struct {
     int          tag;
     logic [39:0] address;
@@ -353,8 +364,11 @@ package rfd_tb_pkg;
   localparam int READ_PRE_RESET = 1;
   localparam int READ_INJECTED  = 2;
 
-  mc_item_t     core_queue [4][$];
-  config_item_t config_queue [$];
+  mc_item_t      core_queue [4][$];
+  refused_item_t refused_queue [$];
+  bit            refused_phase = 0;
+  int unsigned   refused_offered = 0;
+  config_item_t  config_queue [$];
   fabric_item_t fabric_pending [$];
 
   // ==========================================================================
@@ -377,6 +391,17 @@ package rfd_tb_pkg;
   int          worst_latency = 0;
   int unsigned done_cycle [$];
   int unsigned done_samples [$];
+
+  // Ready rise after a queue entry is freed
+  typedef struct {
+    int          core;
+    int unsigned earliest;
+    int unsigned deadline;
+  } ready_check_t;
+
+  ready_check_t ready_checks [$];
+  int unsigned  ready_high_cycle [4];
+  int unsigned  ready_checked = 0;
 
   // Transfers in the first cycle after each reset
   int unsigned first_request_cycle  = 0;
@@ -431,6 +456,7 @@ package rfd_tb_pkg;
       tag_window[t]  = null;
       tag_index[t]   = 0;
     end
+    ready_checks.delete();
     clear_frame_table();
   endfunction
 
@@ -467,7 +493,7 @@ package rfd_tb_pkg;
   function automatic bit all_done();
     return queued_requests() == 0 && pending_windows() == 0
         && config_queue.size() == 0 && config_expect.size() == 0
-        && live_reads() == 0 && stale_requests == 0;
+        && live_reads() == 0 && stale_requests == 0 && refused_queue.size() == 0;
   endfunction
 
 endpackage

@@ -79,8 +79,10 @@ module rfd_tb_protocol
         check(cfg_in_ready === 1'b1, "cfg_in_ready low with no read response waiting");
       end
 
-      // Arbiter rule on the request port
-      if (mc_req_valid === 1'b1) begin
+      // Arbiter rule on the request port. The protocol-error phases offer
+      // requests to cores whose ready is low on purpose, so the rule is off
+      // while one runs.
+      if (mc_req_valid === 1'b1 && !refused_phase) begin
         check(mc_req_ready[mc_req_data[7:6]] === 1'b1,
               "mc_req_valid with the core's ready low");
       end
