@@ -192,15 +192,40 @@ is named.
      - The two reconstruction macros cannot both face the lanes in the
        planned partition outline, 98 um high.
      - major
-     - Addressed in the partition floorplan. See the floorplan document.
+     - The banks stand as a facing pair at the far edge, flush south, with
+       a 22 um routing channel north of them (floorplan document).
      - floorplan check script, partition placement
 
 3 Status
 ========
 
-The resolutions above are written into the specifications. None of the
-covering runs has passed yet, because the RTL, the testbench and the flow
-are still being written. The cell counts that close DR-10 come from the
-first synthesis of both levels and will be added to this table. DR-16
-waits for clock tree synthesis, which is the next stage of the flow, and
-DR-17 for the partition floorplan and its placement.
+The table below gives the state of each covering run. Figures come from
+the runs named, at LANES = 5.
+
+.. table:: Covering runs
+
+   ============= ================================================================
+   Finding       State
+   ============= ================================================================
+   DR-1, DR-7    test=reset and test=stale pass; no handshake during reset
+   DR-2          test=wrap passes, 1,276 reads, ring and every bank wrapped twice
+   DR-3, DR-4    test=latency passes at 79 cycles, the widest rows included
+   DR-5, DR-14   test=watermark passes; ``make model`` shows the deadlock variants
+   DR-6          test=reset passes; the four-state check is not written yet
+   DR-8          grid built at both levels; static drop not yet analysed
+   DR-9, DR-17   partition placed with no overflow at global route
+   DR-10         first synthesis: 11,723 cells a partition, 39,765 at the top
+   DR-11         test=backpressure passes
+   DR-12         eight top chains of about 1,600 flops, three of about 1,460
+                 a partition; the scan shift simulation is not written yet
+   DR-13         test=watermark passes; at this RTL's timing it also passes
+                 without the explicit hold, which therefore has no test of
+                 its own
+   DR-15         test=reset_short passes
+   DR-16         waits for the clock tree
+   ============= ================================================================
+
+DR-17 is resolved by standing the two reconstruction banks as a facing
+pair at the far edge, with a 22 um channel north of them for the feed and
+return buses (floorplan document, sections 2 and 3). The partition is
+105.84 um high instead of the planned 98 um.

@@ -174,14 +174,17 @@ its core's ready low is a protocol error; the block ignores it.
 
 Each core has its own queue of four requests. ``mc_req_ready[c]`` comes from
 a register and is low while core *c*'s queue can take no further request,
-so a core held on its watermark stops only its own requests. A queue entry
-is freed when its request begins to issue reads; the ready bit may rise up to
-three cycles later.
+so a core held on its watermark stops only its own requests. The bit is
+computed from registered state alone, counting a request that may be
+transferring in the same cycle, so with three requests queued it can also
+be low in alternate cycles. A queue entry is freed when its request begins
+to issue reads; the ready bit may rise up to three cycles later.
 
 Requests of one core are issued in the order of their transfer. A request
 issues when it is at the head of its core's queue, its watermark condition
 holds (section 5.2), and no other request is issuing. Among cores whose heads
-are ready the choice is round robin, and the order is free. Once a request
+are ready the block chooses round robin, and no order between cores is
+promised to the user. Once a request
 begins to issue, its reads follow one another with consecutive tags, and no
 other request's read is issued between them.
 
@@ -222,8 +225,9 @@ write to the same register returns the written value.
 
 A malformed word is dropped and increments MALFORMED. A header with opcode 1
 or 2 and an undefined register, or a write to a read-only register, is also
-counted as malformed. Such a write still consumes its data word, and such a
-read returns 0.
+counted as malformed, once for the packet. Such a write still consumes its
+data word, changes no register and does not hold the issue of requests
+(section 5.3), and such a read returns 0.
 
 ``cfg_in_ready`` is high outside reset, except while a read response waits on
 ``cfg_out`` and a further read could not be answered.
@@ -252,7 +256,8 @@ status registers are global. All registers reset to 0.
    9     MALFORMED   RO     malformed configuration words, 16 bits, saturating
    ===== =========== ====== ======================================================
 
-Unused bits read as zero.
+Unused bits read as zero. A read of DROPPED counts every response dropped
+at least 16 cycles before the read's header transfers.
 
 5.2 Watermark release
 ---------------------
