@@ -5,6 +5,7 @@
 # Every run uses four threads, so that results repeat exactly
 THREADS      ?= 4
 BUILD        ?= build
+FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LEVELS       := rfd_decode rfd_top
 

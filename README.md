@@ -14,7 +14,45 @@ partition `rfd_decode`; there are 16 SRAM macros.
 
 ## Status
 
-STATUS_TABLE
+Figures below come from commit `0029992` (layout, runs/runs.csv) and
+commit `d1524e9` (bench), at LANES = 5. Layout figures are at placement,
+SS corner, with scan flops, clock gates, 5% OCV (10% on the SRAMs) and
+28 ps uncertainty, but ideal clocks and placement parasitics: no level is
+routed or signed off yet.
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Clock, partition | 0.9374 ns at SS | WNS +62.0 ps, TNS 0, placed | `rfd_decode` place run 6 |
+| Clock, top | 0.9374 ns at SS | WNS +19.2 ps, TNS 0, placed | `rfd_top` place run 4 |
+| Hold at SS and FF | 8 ps uncertainty | not judged: no clock tree yet | |
+| Sustained throughput | at least 15.5 samples a cycle | 19.99 (peak 4 x LANES = 20) | bench, test=workload |
+| Latency | at most 83 cycles | 79 | bench, test=latency |
+| Size | about 115,000 cells as placed | 97,102 cells (4 x 13,082 + 44,774), 111,752 with taps | place runs above |
+| Macros | 16 | 16 (3 per partition, 4 at the top) | |
+| Outline | 2:1, long edges north and south | 447.12 x 223.56 um | `rfd_top` floorplan |
+| Partition start utilization | 52% | 52% by construction, 53% placed | `rfd_decode` place run 6 |
+| Channels | at most 12 um | 11.88 um | `rfd_top` floorplan |
+| Layers | M1-M5 partition, M1-M7 top | set in the flow; not routed | |
+| SLVT share | at most 28% per level | not yet measured at LANES = 5 | |
+| Static IR drop | at most 2% per rail | not analysed | |
+| Sign-off | SIGNOFF PASS at every level | early and function checks only (SIGNOFF PARTIAL) | CI |
+
+## Closed and open
+
+Closed: the specification and interface, the design review table, the
+protocol models, the full RTL at LANES = 5, the self-checking bench with
+twelve runs (mutation check passing on both levels, every top-level
+survivor answered by a test), the constraints of both levels and modes,
+and the flow of both levels through placement on designed floorplans,
+with the partition's stitched netlist proved equal to its RTL.
+
+Open: clock trees, routing, GDS and the whole sign-off at both levels;
+flat timing across the levels; the scan shift and four-state simulations;
+the target script for SLVT share and IR drop; coverage in CI; RTL freeze.
+The decode partition's mutation check still reports survivors that need
+better tests. The explicit hold of request issue while a configuration
+write is on its way has no test that fails without it, because at this
+RTL's timing the front end's own pipeline delay already covers it.
 
 ## Running
 
