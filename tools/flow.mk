@@ -84,11 +84,19 @@ $(BUILD)/%/stamps/scan_stitch.sha: $(BUILD)/%/global_place.odb flow/scan_stitch.
 	$(content_stamp)
 $(BUILD)/%/stamps/place.sha: $(BUILD)/%/scan_stitch.odb flow/place.tcl FORCE
 	$(content_stamp)
-$(BUILD)/%/stamps/views.sha: $(BUILD)/%/place.odb flow/views.tcl constraints/%.func.sdc FORCE
+$(BUILD)/%/stamps/cts.sha: $(BUILD)/%/place.odb flow/cts.tcl FORCE
+	$(content_stamp)
+$(BUILD)/%/stamps/route.sha: $(BUILD)/%/cts.odb flow/route.tcl FORCE
+	$(content_stamp)
+$(BUILD)/%/stamps/final.sha: $(BUILD)/%/route.odb flow/final.tcl FORCE
+	$(content_stamp)
+$(BUILD)/%/stamps/report.sha: $(BUILD)/%/final.odb flow/report.tcl constraints/%.func.sdc FORCE
+	$(content_stamp)
+$(BUILD)/%/stamps/views.sha: $(BUILD)/%/final.odb flow/views.tcl constraints/%.func.sdc FORCE
 	$(content_stamp)
 
 # Every stamp also covers the shared scripts and the level's settings
-$(foreach level,$(LEVELS),$(foreach stage,floorplan pdn scan_swap global_place scan_stitch place views,\
+$(foreach level,$(LEVELS),$(foreach stage,floorplan pdn scan_swap global_place scan_stitch place cts route final report views,\
   $(eval $(BUILD)/$(level)/stamps/$(stage).sha: flow/common.tcl flow/$(level)/settings.tcl \
     constraints/$(level).flow.sdc constraints/rfd_common.sdc)))
 
@@ -104,6 +112,12 @@ $(BUILD)/%/scan_stitch.odb: $(BUILD)/%/stamps/scan_stitch.sha
 	$(call layout_stage,$*,scan_stitch)
 $(BUILD)/%/place.odb: $(BUILD)/%/stamps/place.sha
 	$(call layout_stage,$*,place)
+$(BUILD)/%/cts.odb: $(BUILD)/%/stamps/cts.sha
+	$(call layout_stage,$*,cts)
+$(BUILD)/%/route.odb: $(BUILD)/%/stamps/route.sha
+	$(call layout_stage,$*,route)
+$(BUILD)/%/final.odb: $(BUILD)/%/stamps/final.sha
+	$(call layout_stage,$*,final)
 # One session a corner, so that each view has its own clock-to-output
 $(BUILD)/%/views/stamp: $(BUILD)/%/stamps/views.sha
 	@for corner in slow fast typical; do \
@@ -111,21 +125,57 @@ $(BUILD)/%/views/stamp: $(BUILD)/%/stamps/views.sha
 	done
 	@touch $@
 
+# Extracted timing of the routed level, one session a corner
+$(BUILD)/%/reports/final.stamp: $(BUILD)/%/stamps/report.sha
+	@for corner in slow fast typical; do \
+	  CORNER=$$corner $(MAKE) --no-print-directory report-stage LEVEL=$* CORNER=$$corner || exit 1; \
+	done
+	@touch $@
+
+.PHONY: report-stage
+report-stage:
+	$(call layout_stage,$(LEVEL),report)
+	@mv $(BUILD)/$(LEVEL)/report.log $(BUILD)/$(LEVEL)/report.$(CORNER).log
+
 .PHONY: view-stage
 view-stage:
 	$(call layout_stage,$(LEVEL),views)
 	@mv $(BUILD)/$(LEVEL)/views.log $(BUILD)/$(LEVEL)/views.$(CORNER).log
 
 $(BUILD)/%/place.def: $(BUILD)/%/place.odb ;
+$(BUILD)/%/final.def $(BUILD)/%/final.v: $(BUILD)/%/final.odb ;
+
+# ----------------------------------------------------------------------------
+# Layout stream and picture of the routed level (KLayout)
+# ----------------------------------------------------------------------------
+
+CELL_GDS := $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+GDS_LEFS  = $(SYNTH_LEFS) $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(BOX_LEFS_$*)
+
+$(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/gds.py
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< GDS=$@ LEFS="$(abspath $(GDS_LEFS))" CELL_GDS="$(CELL_GDS)" \
+	  klayout -b -zz -r flow/gds.py > $(BUILD)/$*/gds.log 2>&1 || { tail -20 $(BUILD)/$*/gds.log; exit 1; }
+	@tail -1 $(BUILD)/$*/gds.log
+
+runs/%_routed.png: $(BUILD)/%/final.gds flow/picture.py
+	PLATFORM_DIR=$(PLATFORM_DIR) GDS=$< PNG=$@ klayout -b -zz -r flow/picture.py > $(BUILD)/$*/routed_picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/routed_picture.log; exit 1; }
+	@ls -l $@
 
 .PHONY: $(foreach level,$(LEVELS),floorplan-$(level) pdn-$(level) global-place-$(level) place-$(level)) views-rfd_decode
+.PHONY: $(foreach level,$(LEVELS),cts-$(level) route-$(level) final-$(level)) report-rfd_decode gds-rfd_decode
 $(addprefix floorplan-,$(LEVELS)):    floorplan-%:    $(BUILD)/%/floorplan.odb
 $(addprefix pdn-,$(LEVELS)):          pdn-%:          $(BUILD)/%/pdn.odb
 $(addprefix global-place-,$(LEVELS)): global-place-%: $(BUILD)/%/scan_stitch.odb
 $(addprefix place-,$(LEVELS)):        place-%:        $(BUILD)/%/place.odb
+$(addprefix cts-,$(LEVELS)):          cts-%:          $(BUILD)/%/cts.odb
+$(addprefix route-,$(LEVELS)):        route-%:        $(BUILD)/%/route.odb
+$(addprefix final-,$(LEVELS)):        final-%:        $(BUILD)/%/final.odb
 views-rfd_decode: $(BUILD)/rfd_decode/views/stamp
+report-rfd_decode: $(BUILD)/rfd_decode/reports/final.stamp
+gds-rfd_decode: $(BUILD)/rfd_decode/final.gds runs/rfd_decode_routed.png
 
-# The top's views of the partition come from its placed database
+# The top's views of the partition come from its routed database
 $(BUILD)/rfd_decode/views/rfd_decode_slow.lib $(BUILD)/rfd_decode/views/rfd_decode.lef: $(BUILD)/rfd_decode/views/stamp ;
 
 # ----------------------------------------------------------------------------
