@@ -26,32 +26,43 @@ foreach view $block_lefs {
 }
 
 # ----------------------------------------------------------------------------
-# Timing views of one corner, slow unless named
+# Timing views, one corner unless the stage names several
 # ----------------------------------------------------------------------------
 
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-set tag [dict get {slow SS fast FF typical TT} $corner]
+set stage_corners [expr {[info exists repair_stage] ? $repair_corners : [list $corner]}]
+if {[llength $stage_corners] > 1} { define_corners {*}$stage_corners }
+
 set lib_dir $platform/lib/NLDM
-set corner_libs [list \
-  $lib_dir/asap7sc7p5t_SEQ_RVT_${tag}_nldm_220123.lib \
-  $lib_dir/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_220122.lib.gz \
-  $lib_dir/asap7sc7p5t_INVBUF_LVT_${tag}_nldm_220122.lib.gz \
-  $lib_dir/asap7sc7p5t_AO_LVT_${tag}_nldm_211120.lib.gz \
-  $lib_dir/asap7sc7p5t_OA_LVT_${tag}_nldm_211120.lib.gz \
-  $lib_dir/asap7sc7p5t_SIMPLE_LVT_${tag}_nldm_211120.lib.gz \
-  $lib_dir/asap7sc7p5t_INVBUF_SLVT_${tag}_nldm_220122.lib.gz \
-  $lib_dir/asap7sc7p5t_AO_SLVT_${tag}_nldm_211120.lib.gz \
-  $lib_dir/asap7sc7p5t_OA_SLVT_${tag}_nldm_211120.lib.gz \
-  $lib_dir/asap7sc7p5t_SIMPLE_SLVT_${tag}_nldm_211120.lib.gz]
-foreach lib $corner_libs {
-  read_liberty $lib
+proc corner_libs {tag} {
+  global lib_dir
+  list \
+    $lib_dir/asap7sc7p5t_SEQ_RVT_${tag}_nldm_220123.lib \
+    $lib_dir/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_LVT_${tag}_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_AO_LVT_${tag}_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_LVT_${tag}_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_LVT_${tag}_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_SLVT_${tag}_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_AO_SLVT_${tag}_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_SLVT_${tag}_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_SLVT_${tag}_nldm_211120.lib.gz
 }
-foreach macro $macro_masters {
-  read_liberty $lib_dir/$macro.lib
+
+# The macros have a typical view only, which serves every corner. A
+# partition's view of the slow corner is named *_slow.lib.
+foreach stage_corner $stage_corners {
+  set corner_option [expr {[llength $stage_corners] > 1 ? [list -corner $stage_corner] : {}}]
+  set tag [dict get {slow SS fast FF typical TT} $stage_corner]
+  set views [concat [corner_libs $tag] [lmap macro $macro_masters { string cat $lib_dir/$macro.lib }]]
+  foreach view $block_libs {
+    lappend views [string map [list _slow.lib _$stage_corner.lib] $view]
+  }
+  foreach lib $views {
+    read_liberty {*}$corner_option $lib
+  }
 }
-foreach view $block_libs {
-  read_liberty $view
-}
+set tag [dict get {slow SS fast FF typical TT} $corner]
 
 # Same cell bars as synthesis
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDF* DHL* DLL*}

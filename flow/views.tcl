@@ -1,16 +1,18 @@
 # ============================================================================
-# views.tcl : abstract and timing view of the placed partition, one corner
+# views.tcl : abstract and timing view of the routed partition, one corner
 # ============================================================================
 
 source flow/common.tcl
-read_stage place
+read_stage final
+
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing
 
 # The functional constraints without port drivers, which the model would
 # otherwise count into every arc
+set ::clock_tree_built 1
 set rfd_view_mode 1
 read_sdc constraints/$level.func.sdc
-source $platform/setRC.tcl
-estimate_parasitics -placement
 
 file mkdir $build/views
 write_timing_model -library_name ${level}_$corner -cell_name $level $build/views/${level}_$corner.lib

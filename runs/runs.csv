@@ -14,3 +14,7 @@ rfd_top,place,2,12.3,0,-5.4,0,not routed,66151,46903,scan ports at 300 ps; rst_n
 rfd_top,synth,3,-195,-21352,,,,39248,39765,clk driven; macro hold checks derated up; 12873 registers
 rfd_top,place,3,29.8,0,-5.7,0,not routed,65956,45471,rows cut from blocked strips
 rfd_top,place,4,19.2,0,-5.8,0,not routed,65903,44774,synthesis 3
+rfd_decode,cts,1,18.1,0,-0.6,,not routed,,,tree timed; input register 83 ps after the mean; hold repair at its buffer limit
+rfd_decode,cts,2,14.3,0,10.0,,not routed,7253,,tree without timing; SRAM clock buffers at their pin faces; both corners
+rfd_decode,route,1,11.3,0,3.6,0,0,,,global route after repair; -43.2 ps before it; detailed route clean
+rfd_decode,route,2,11.9,0,10.4,0,0,2907,17232,extracted; WNS slow and hold fast; routed hold repair; ir 0.446% over 0.3%

@@ -36,6 +36,18 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# Reserved segment bits
+[[allow]]
+what   = "unread_input"
+names  = [
+  "dsp_data[231]", "dsp_data[232]", "dsp_data[233]", "dsp_data[234]", "dsp_data[235]",
+  "dsp_data[236]", "dsp_data[237]", "dsp_data[238]", "dsp_data[239]", "dsp_data[240]",
+  "dsp_data[241]", "dsp_data[242]", "dsp_data[243]", "dsp_data[244]", "dsp_data[245]",
+  "dsp_data[246]", "dsp_data[247]", "dsp_data[248]", "dsp_data[249]", "dsp_data[250]",
+  "dsp_data[251]", "dsp_data[252]", "dsp_data[253]", "dsp_data[254]", "dsp_data[255]",
+]
+reason = "bits 255 to 231 of a segment are reserved and ignored (Interface Specification, section 2.1 Segment)"
+
 # Port budgets, the partition's own (doc/partition_budget.rst): the top's
 # spine registers get 60% of the period on every data port
 [[timing.port]]

@@ -83,3 +83,29 @@ set max_layer       M5
 set place_density   0.60
 set place_seed      1
 set setup_margin    0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Stages from the clock tree on repair the slow and the fast corner together
+set repair_corners  {slow fast}
+
+# The tree is held to 30 ps of skew, because registers on port paths must
+# lie within 30 ps or 5% of the period of the mean arrival. The slew aim at
+# the slow corner keeps the typical corner under its 60 ps limit.
+set cts_max_skew    30
+set cts_max_slew    60
+set cts_buffers     {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set clock_layer     M5
+set clock_layers    M4-M5
+
+# Every SRAM input needs about 50 ps of hold. The margin covers the 4 to
+# 6 ps by which flat timing of the top reads hold inside a partition worse.
+set hold_margin     10
+
+# ----------------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------------
+
+set fill_masters    {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -129,3 +129,29 @@ set max_layer       M7
 set place_density   0.60
 set place_seed      1
 set setup_margin    0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set repair_corners  {slow fast}
+
+# The partitions stay on the tree, and their Liberty views carry some
+# 350 ps of internal insertion at the slow corner. The tree builder balances
+# the top's registers against that, so the whole tree is about as deep as
+# the partition's own.
+set cts_max_skew    30
+set cts_max_slew    60
+set cts_buffers     {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set clock_layer     M5
+set clock_layers    M4-M7
+
+# Extracted wires read hold some 5 ps worse than global routes, and the
+# routed repair takes up the rest
+set hold_margin     5
+
+# ----------------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------------
+
+set fill_masters    {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,185 @@
+# ============================================================================
+# cts.tcl : clock tree, then setup and hold repair at both corners
+# ============================================================================
+
+set repair_stage 1
+source flow/common.tcl
+read_stage place
+read_constraints
+
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
+set_wire_rc -clock -layer $clock_layer
+set reports $build/reports
+file mkdir $reports
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ----------------------------------------------------------------------------
+
+# The tree builder would give the SRAMs a macro tree of their own, clocked
+# well ahead of the registers. Their clock pins are taken off the net now
+# and hung on the register tree once it stands.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+# Hardened partitions are blocks too, but stay on the tree, which balances
+# their internal insertion delay against the registers
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $macro_masters} continue
+  set iterm [$inst findITerm clk]
+  lappend sram_clocks $iterm
+  $iterm disconnect
+}
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+
+# Built without regard to the data paths, so that no skew is spent on
+# purpose and the registers on port paths stay near the mean
+clock_tree_synthesis -max_skew $cts_max_skew -max_slew $cts_max_slew -no_timing \
+  -buf_list $cts_buffers -root_buf [lindex $cts_buffers end]
+
+# Buffers of the free-running clock, ahead of every gate, each with the net
+# that the SRAM buffer would take: a register leaf's parent net, so that
+# the SRAM is clocked with the registers, or another buffer's own output
+proc free_buffers {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+    set stage [net_driver [[$inst findITerm A] getNet]]
+    while {$stage ne "" && [string match BUF* [[$stage getMaster] getName]]} {
+      set stage [net_driver [[$stage findITerm A] getNet]]
+    }
+    if {$stage ne ""} continue
+    set leaf 0
+    foreach iterm [$output getITerms] {
+      if {[regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} { set leaf 1 }
+    }
+    lappend found [list $inst [expr {$leaf ? [[$inst findITerm A] getNet] : $output}]]
+  }
+  return $found
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+# Each SRAM gets a strong buffer of its own at its pin face, fed from the
+# nearest free-running buffer on that side. On a leaf net its 25 fF clock
+# pin would slow that leaf's registers by some 35 ps, and a wire from the
+# far side runs round the macro, which blocks M1 to M4. Where only clock
+# gates are near, the SRAM is clocked early, which eases its 50 ps of hold.
+set candidates [free_buffers]
+set db [ord::get_db]
+foreach iterm $sram_clocks {
+  set macro [$iterm getInst]
+  set box [$macro getBBox]
+  set pins_east [expr {[$macro getOrient] eq "MY"}]
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 1e18
+  foreach candidate $candidates {
+    lassign $candidate driver feed
+    lassign [$driver getLocation] dx dy
+    if {$pins_east ? $dx < [$box xMax] : $dx > [$box xMin]} continue
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$distance < $best_distance} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "no free-running clock buffer on the pin side of [$macro getName]" }
+  lassign $best driver feed
+
+  set name sram_clock_[lsearch $sram_clocks $iterm]
+  set buffer [odb::dbInst_create $block [$db findMaster [lindex $cts_buffers end]] ${name}_buffer]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+
+  # Just off the pin face, legalized below
+  set face [expr {$pins_east ? [$box xMax] + $dbu : [$box xMin] - 3 * $dbu}]
+  $buffer setLocation $face [expr {min($y, [$box yMax] - 2 * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "%s clk on %s, fed from %s, %.1f um from %s" [$macro getName] $name [$feed getName] \
+    [expr {$best_distance / double($dbu)}] [$driver getName]]
+}
+global_connect
+detailed_placement
+
+# Register clock arrivals by corner, and those of the SRAMs
+proc report_latencies {file} {
+  global repair_corners
+  set latency [open $file w]
+  dict for {corner pins} [::clock_arrival::sinks clk] {
+    set times {}
+    dict for {pin time} $pins {
+      if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} { lappend times $time }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts $latency [format "%-6s registers %5d  min %6.1f  mean %6.1f  max %6.1f ps" $corner \
+      [llength $times] [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
+    dict for {pin time} $pins {
+      if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+        puts $latency [format "%-6s %s %6.1f ps" $corner [get_full_name $pin] $time]
+      }
+    }
+  }
+  close $latency
+}
+
+# ----------------------------------------------------------------------------
+# Port budgets against the built tree
+# ----------------------------------------------------------------------------
+
+# The reference register is picked by its arrival, so the wires are
+# estimated ahead of the constraints, as sign-off extracts them ahead
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_sdc constraints/$level.flow.sdc
+estimate_parasitics -placement
+
+report_latencies $reports/cts.tree.latency.rpt
+write_db $build/cts_tree.odb
+report_clock_skew -digits 1 > $reports/cts.pre_repair.skew.rpt
+report_worst_slack -max -digits 1 >> $reports/cts.pre_repair.skew.rpt
+report_worst_slack -min -digits 1 >> $reports/cts.pre_repair.skew.rpt
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+save_stage cts
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+report_worst_slack -max -digits 1        > $reports/cts.wns.rpt
+report_tns -digits 1                     >> $reports/cts.wns.rpt
+report_worst_slack -min -digits 1        >> $reports/cts.wns.rpt
+report_clock_skew -digits 1              > $reports/cts.skew.rpt
+report_clock_skew -hold -digits 1        >> $reports/cts.skew.rpt
+report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} \
+  -digits 1 > $reports/cts.paths.rpt
+report_checks -path_delay min -group_path_count 5 -fields {fanout capacitance slew} \
+  -digits 1 > $reports/cts.hold.rpt
+report_check_types -max_slew -max_capacitance -violators
+report_design_area                       > $reports/cts.area.rpt
+
+report_latencies $reports/cts.latency.rpt

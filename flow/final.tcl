@@ -1,0 +1,25 @@
+# ============================================================================
+# final.tcl : routed partition checked and written for sign-off
+# ============================================================================
+
+source flow/common.tcl
+read_stage route
+set reports $build/reports
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+check_placement -verbose
+check_supplies
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+set faults [check_wiring]
+if {$faults} { error "$faults wiring faults in the routed partition" }
+
+# The database and DEF are written ahead of any extraction, which would
+# drop the router's patches
+write_db  $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v

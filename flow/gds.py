@@ -1,0 +1,70 @@
+# ============================================================================
+# gds.py : routed DEF merged with the kit's cell layouts
+# ============================================================================
+
+import os
+import sys
+
+import klayout.db as db
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+platform = os.environ["PLATFORM_DIR"]
+def_file = os.environ["DEF"]
+gds_file = os.environ["GDS"]
+lef_files = os.environ["LEFS"].split()
+cell_gds = os.environ["CELL_GDS"].split()
+
+# Macros whose kit ships no layout stay empty cells, black boxes to the checks
+empty_allowed = ("fakeram",)
+
+# ----------------------------------------------------------------------------
+# DEF with the platform's layer map
+# ----------------------------------------------------------------------------
+
+# The LEF paths are given whole, because the technology file counts them
+# from the DEF's folder, where a streamed layout would lose its vias.
+technology = db.Technology()
+technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+options = technology.load_layout_options
+config = options.lefdef_config
+config.lef_files = lef_files
+config.macro_resolution_mode = 2
+
+layout = db.Layout()
+layout.read(def_file, options)
+top = layout.top_cell()
+masters = {layout.cell(index).name for index in top.called_cells()}
+
+# ----------------------------------------------------------------------------
+# Cell layouts
+# ----------------------------------------------------------------------------
+
+for path in cell_gds:
+    library = db.Layout()
+    library.read(path)
+    for cell in library.each_cell():
+        if cell.name not in masters:
+            continue
+        target = layout.cell(cell.name)
+        target.clear()
+        target.copy_tree(cell)
+
+missing = []
+for name in sorted(masters):
+    cell = layout.cell(name)
+    if cell.is_empty() and not name.startswith(empty_allowed):
+        missing.append(name)
+if missing:
+    sys.exit("no layout for: " + " ".join(missing))
+
+# ----------------------------------------------------------------------------
+# Output, the design's own tree only
+# ----------------------------------------------------------------------------
+
+save = db.SaveLayoutOptions()
+save.select_cell(top.cell_index())
+layout.write(gds_file, save)
+print("wrote %s: %d masters, top %s" % (gds_file, len(masters), top.name))

@@ -1,0 +1,74 @@
+# ============================================================================
+# route.tcl : global and detailed routing, repair between, then fill
+# ============================================================================
+
+set repair_stage 1
+source flow/common.tcl
+read_stage cts
+
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_layer
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_sdc constraints/$level.flow.sdc
+
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
+set reports $build/reports
+file mkdir $reports
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# Without -allow_congestion an overflow stops the run here
+file delete -force $reports/route.congestion.rpt
+global_route -congestion_report_file $reports/route.congestion.rpt
+estimate_parasitics -global_routing
+
+report_worst_slack -max -digits 1        > $reports/route.global.wns.rpt
+report_tns -digits 1                     >> $reports/route.global.wns.rpt
+report_worst_slack -min -digits 1        >> $reports/route.global.wns.rpt
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# Routes of moved and new cells
+global_route -congestion_report_file $reports/route.congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1        >> $reports/route.global.wns.rpt
+report_tns -digits 1                     >> $reports/route.global.wns.rpt
+report_worst_slack -min -digits 1        >> $reports/route.global.wns.rpt
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
+  -output_drc $reports/route.drc.rpt -verbose 1
+
+# Hold read some 5 ps worse on extracted wires than on the global routes,
+# so the margin is repaired once more on the routed wires
+set_extraction_rules_file $platform/rcx_patterns.rules
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_route -check_only -output_drc $reports/route.drc.rpt
+
+set drc [open $reports/route.drc.rpt]
+set markers [regexp -all -line {^\s*violation type} [read $drc]]
+close $drc
+puts "router violations: $markers"
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Plain fillers of each threshold only. Decaps placed after routing can break spacing to the
+# wires above them.
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+check_supplies
+
+save_stage route
