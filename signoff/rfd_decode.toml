@@ -6,10 +6,14 @@ include = "signoff/rfd_decode.limits.toml"
 design = "designs/rfd_decode.json"
 patience = 2
 
+# Build folder, which a trial in another folder sets with -D build=...
+[vars]
+build = "build"
+
 [files]
-synth = "build/rfd_decode/synth.v"
-def   = "build/rfd_decode/final.def"
-gds   = "build/rfd_decode/final.gds"
+synth = "$build/rfd_decode/synth.v"
+def   = "$build/rfd_decode/final.def"
+gds   = "$build/rfd_decode/final.gds"
 
 # Modes
 [[mode]]

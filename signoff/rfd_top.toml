@@ -6,10 +6,14 @@ include = "signoff/rfd_top.limits.toml"
 design = "design.json"
 patience = 3
 
+# Build folder, which a trial in another folder sets with -D build=...
+[vars]
+build = "build"
+
 [files]
-synth = "build/rfd_top/synth.v"
-def   = "build/rfd_top/final.def"
-gds   = "build/rfd_top/final.gds"
+synth = "$build/rfd_top/synth.v"
+def   = "$build/rfd_top/final.def"
+gds   = "$build/rfd_top/final.gds"
 
 # Modes
 [[mode]]
@@ -32,9 +36,9 @@ model = ["sim/fakeram7_64x256.sv"]
 # Hardened partition
 [[macro]]
 name = "rfd_decode"
-lef  = "build/rfd_decode/views/rfd_decode.lef"
-gds  = "build/rfd_decode/final.gds"
-lib  = { slow = "build/rfd_decode/views/rfd_decode_slow.lib", fast = "build/rfd_decode/views/rfd_decode_fast.lib", typical = "build/rfd_decode/views/rfd_decode_typical.lib" }
+lef  = "$build/rfd_decode/views/rfd_decode.lef"
+gds  = "$build/rfd_decode/final.gds"
+lib  = { slow = "$build/rfd_decode/views/rfd_decode_slow.lib", fast = "$build/rfd_decode/views/rfd_decode_fast.lib", typical = "$build/rfd_decode/views/rfd_decode_typical.lib" }
 
 # Scan
 [[inserted]]
