@@ -190,8 +190,10 @@ a write is in flight.
 --------------
 
 Peak throughput is 4 x LANES samples a cycle, which is 16 samples a cycle
-or 17.1 Gsamples/s at LANES = 4. It is set by the lanes, because all other
-stages has more capacity, as section 8 shows. The workload run prints the
+or 17.1 Gsamples/s at LANES = 4. The design is built at LANES = 5 (section
+8.8), which gives 20 samples a cycle or 21.3 Gsamples/s. The peak is set by
+the lanes, because all other stages have more capacity, as section 8
+shows. The workload run prints the
 sustained rate as ``FIGURE samples_per_cycle N``.
 
 3.2 Latency
@@ -596,9 +598,34 @@ width is set by the aspect ratio and not by its contents.
 8.7 Scan load time
 ------------------
 
-A partition holds about 3,100 flops in three chains and the top about
-8,000 in eight chains, so each chain holds about 1,000 flops. One load
-takes about 1,000 x 10 ns = 10 us at 100 MHz.
+A partition holds 4,377 flops in three chains of about 1,460, and the top
+about 12,870 in eight chains of about 1,610. The longest load takes about
+1,610 x 10 ns = 16 us at 100 MHz.
+
+8.8 Synthesized size, lane count and outlines
+---------------------------------------------
+
+The first synthesis at LANES = 4 gave 9,733 cells a partition. LANES = 5,
+the largest value allowed, gave 11,723 and comes nearest the planned
+25,000, so the design is built with five lanes. No logic was added to
+reach a size. The top's own logic synthesized to 39,765 cells, twice the
+plan's 20,000, mostly because the block assembler holds eight segments in
+5,120 flops and crops them through a rotator (about 13,900 cells), and
+because the frame table takes about 5,000. As placed, the design holds
+4 x 13,082 + 44,774 = 97,102 cells, or about 112,000 with the tap cells,
+against the requirement's 115,000.
+
+The outlines are fixed at RTL freeze. The table below gives them with the
+figures they come from.
+
+.. table:: Outlines
+
+   ============== ===================== ===============================================
+   Level          Outline (um)          Derivation
+   ============== ===================== ===============================================
+   ``rfd_decode`` 122.958 x 105.840     6,767 um2 of cells with scan and macros at 52%
+   ``rfd_top``    447.120 x 223.560     two partitions and an 11.88 um channel high, 2:1
+   ============== ===================== ===============================================
 
 9 Sign-off Names
 ================
