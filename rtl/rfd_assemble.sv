@@ -328,7 +328,7 @@ module rfd_assemble
   logic             out_valid;
   logic             out_free;
   logic             spare_valid;
-  logic [OUT_W-1:0] out_data;
+  logic [OUT_W-2:0] out_data;
   logic [OUT_W-1:0] spare_data;
   logic [OUT_W-1:0] send_data;
   logic             out_clk;
@@ -367,7 +367,19 @@ module rfd_assemble
   );
 
   always_ff @(posedge out_clk) begin
-    out_data <= spare_valid ? spare_data : send_data;
+    out_data <= spare_valid ? spare_data[OUT_W-2:0] : send_data[OUT_W-2:0];
+  end
+
+  // The last flag is a control output, so it alone is reset; the gate is
+  // open during reset
+  logic out_last;
+
+  always_ff @(posedge out_clk) begin
+    if (reset) begin
+      out_last <= 1'b0;
+    end else begin
+      out_last <= spare_valid ? spare_data[OUT_W-1] : beat_last;
+    end
   end
 
   always_ff @(posedge spare_clk) begin
@@ -377,6 +389,6 @@ module rfd_assemble
   assign mc_rsp_valid = out_valid && !port_block;
   assign mc_rsp_data  = {6'b0, out_data[BEAT_W-1:0]};
   assign mc_rsp_tag   = out_data[BEAT_W +: MC_TAG_W];
-  assign mc_rsp_last  = out_data[OUT_W-1];
+  assign mc_rsp_last  = out_last;
 
 endmodule
