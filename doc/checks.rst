@@ -127,3 +127,24 @@ Taps, fillers and decaps are not counted as cells. The IR-drop item reads
 ``build/signoff/LEVEL/report.json`` and accepts only a whole run, with the
 ``ir`` check run and the figure present. A missing or early report fails
 the item as not run.
+
+Mutation survivors
+==================
+
+The sign-off command's mutation check passes on both levels. At the
+partition it leaves four survivors, which were each simulated by hand on a
+mutated copy of the RTL and worked through against the RTL. None changes a
+port in any legal scenario, so no test can catch them.
+
+.. table:: Partition survivors
+
+   ============================== ===================================================================
+   Mutant                         Why no port sees it
+   ============================== ===================================================================
+   rfd_lane.sv:110, 2 mutants     the hold arm of the slot toggle acts only while the lane is idle,
+                                  where the slot selects a term that the next load overwrites
+   rfd_return.sv:119, bit 1       the word count steps 0, 3, 2, 1, 4 instead of 0 to 4 and still
+                                  ends a segment on every fifth word
+   rfd_seg_queue.sv:58            a bypass in the cycle after the queue's last read needs a free
+                                  lane that segments four cycles apart never leave
+   ============================== ===================================================================

@@ -276,7 +276,9 @@ watermark can be written to any value, lower ones included.
 
 A write governs every request that transfers on the MC port in a cycle after
 the cycle in which the write's data word transfers on ``cfg_in``. For a
-request that transfers in that same cycle, old or new values may apply. To
+request that transfers in that same cycle, old or new values may apply. A
+request already queued when the data word transfers does not begin to issue
+on the older value in any later cycle. To
 achieve this the block issues no request while a write is still on its way
 to the frame table.
 

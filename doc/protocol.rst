@@ -292,15 +292,23 @@ testbench's protocol checker, which is active in every run.
                            answers the stale reads across the drain window up to the last
                            cycle allowed, and ``test=reset_short``. The assertion
                            "fab_req_valid in the drain window" holds in every run.
-   CFG_BLOCKS_ISSUE        Not covered by the bench yet. ``test=watermark`` sends a request
-                           in the cycle after the last word of a watermark write and checks
-                           that it is held, which covers a write still on its way to the
-                           frame table. No run queues a request, releases it with one write
-                           and lowers the watermark with a second before it issues, and the
-                           monitor keeps a window released once it has been released.
-   FREE_AT_DISPATCH        Not covered by the bench yet. An early free matters only when
-                           the ring is full. ``test=reset`` fills the ring, but with every
-                           answer held, and no other run has more than 239 tags in use.
+   CFG_BLOCKS_ISSUE        ``test=watermark``. A window held at watermark 0, with three more
+                           windows of its core held behind it, is released by a write of 40
+                           rows, and the next packet lowers the watermark to 20. The window
+                           may begin to issue only up to the cycle of the second data word.
+                           Its core's ready bit stays low until it begins and rises at most
+                           three cycles later, so a first rise more than three cycles after
+                           that data word fails the run. Two more windows transfer after the
+                           second data word, need 32 rows and must stay held until the
+                           watermark is raised again.
+   FREE_AT_DISPATCH        ``test=wrap``. After the wrap traffic the ring is filled with 512
+                           outstanding reads. Every tag but the oldest is then answered,
+                           newest first, and the oldest is held for 200 cycles more. No
+                           segment can leave the staging buffer meanwhile, so a read issued
+                           in that time fails the run. An early free reissues the oldest
+                           tag first, which the tag reuse check also catches, and then
+                           answered tags, whose staged data the new answers would overwrite
+                           before the output compare.
    WRITE_WINS              ``test=workload``, ``test=random`` (seeds 1 and 2), ``test=wrap``
                            and every other run except ``test=latency``. A read of a bank
                            held by a response is lost to the macro's write, and the output
@@ -309,8 +317,9 @@ testbench's protocol checker, which is active in every run.
                            and after a wrap the stuck bit makes the head read its old beat
                            when the new answer for that tag comes after the head reaches it.
                            The output compare then fails.
-   FREE_AT_TAKE            Not covered by the bench yet, for the reason given for
-                           FREE_AT_DISPATCH.
+   FREE_AT_TAKE            ``test=wrap``, by the full ring case given for FREE_AT_DISPATCH.
+                           A tag freed when its answer is kept lets the ring reissue the
+                           oldest tag while its read is still outstanding.
    READY_LOOKS_AHEAD       ``test=random`` (seeds 1 and 2), the only runs in which a
                            partition's credits run out. A take without a credit overflows
                            the partition's segment queue, whose assertion fails the run.

@@ -530,7 +530,56 @@ module rfd_tb;
     config_write(4, 5, 40);
     wait_until_done("decrease release");
 
+    raise_then_lower();
     run_refused();
+  endtask
+
+  // ==========================================================================
+  // Watermark raised and lowered again in the next packet
+  // ==========================================================================
+
+  // Window A is released by the first write and may begin to issue before
+  // the second data word, but not after it. Core 0 keeps three more windows
+  // held behind A, so its ready bit stays low until A begins, and a first
+  // rise in cycle R dates that begin no earlier than R - 3. Windows B and C
+  // transfer after the second data word and must wait in any case.
+  task automatic raise_then_lower();
+    int unsigned after;
+    int unsigned start;
+    int unsigned lowered;
+    int unsigned rise;
+
+    config_write(7, 5, 0);
+    wait_until_done("raise and lower, set-up");
+    send(make_request(next_tag_of(0), 7, 0, 130, 30, 50, 10));
+    for (int i = 0; i < 3; i++) send(make_request(next_tag_of(0), 7, 0, 64 * i, 50, 64, 10));
+    wait_held(0, 4, "raise and lower, window A");
+    step(10);
+    if (mc_req_ready[0] !== 1'b0) fail("raise and lower: mc_req_ready[0] high with four held");
+
+    config_write(7, 5, 40);
+    config_write(7, 5, 20);
+    after = config_words + 4;
+    send(make_request(next_tag_of(1), 7, 0, 700, 20, 64, 12), 0, after);
+    rise = 0;
+    start = cycle;
+    while (cycle - start < 400) begin
+      step();
+      if (rise == 0 && mc_req_ready[0] === 1'b1) rise = cycle;
+    end
+    wait_reuse_request(1, after, "raise and lower, window B");
+    lowered = waiting[1][0].transfer_cycle - 1;
+    if (waiting[0].size() < 4 && (rise == 0 || rise > lowered + 3)) begin
+      fail($sformatf("raise and lower: window A began to issue after cycle %0d, ready rose in %0d",
+                     lowered, rise));
+    end
+
+    send(make_request(next_tag_of(2), 7, 1, 900, 10, 30, 6));
+    wait_held(2, 1, "raise and lower, window C");
+    step(300);
+    expect_held(2, 1, "raise and lower, window C");
+    config_write(7, 5, 60);
+    wait_until_done("raise and lower, release");
   endtask
 
   // The request goes in the cycle after the last word and must then wait
@@ -771,6 +820,67 @@ module rfd_tb;
     wait_until_done("wrap");
     $display("wrap: %0d reads, %0d ring wraps", reads_total, tag_wraps);
     if (reads_total < 1100 || tag_wraps < 2) fail("wrap: fewer than 1,100 reads");
+
+    full_ring_oldest_last();
+  endtask
+
+  // ==========================================================================
+  // Full ring answered newest first, oldest tag last
+  // ==========================================================================
+
+  // No segment can leave the staging buffer while the oldest tag is
+  // outstanding, so no tag may be issued until it is answered. A tag freed
+  // when its response arrives would reissue the oldest tag at once, and then
+  // the answered tags behind it, whose staged data the new answers overwrite.
+  task automatic full_ring_oldest_last();
+    int unsigned start;
+    int unsigned reads_before;
+    int          oldest;
+    int          rank;
+
+    fabric_latency_min = 1;
+    fabric_latency_max = 20;
+    response_ready_pct = 100;
+    fabric_hold = 1;
+    for (int i = 0; i < 8; i++) begin
+      send_window(i % 4, core_slot(i % 4), random_range(0, 1), random_range(0, 8191),
+                  random_range(0, 8191), random_range(193, 256), random_range(24, 40));
+    end
+    start = cycle;
+    while (outstanding_count() < TAGS) begin
+      step();
+      if (cycle - start > 3000) begin
+        stop($sformatf("wrap: only %0d tags outstanding", outstanding_count()));
+      end
+    end
+
+    // With every tag outstanding the next tag in order is the oldest
+    oldest = next_tag;
+    fabric_hold = 0;
+    rank = 0;
+    for (int i = fabric_pending.size() - 1; i >= 0; i--) begin
+      if (fabric_pending[i].tag == oldest) begin
+        fabric_pending[i].due = 32'hFFFF_FFFF;
+      end else begin
+        fabric_pending[i].due = cycle + 1 + rank;
+        rank++;
+      end
+    end
+    reads_before = reads_total;
+    start = cycle;
+    while (live_reads() > 1) begin
+      step();
+      if (cycle - start > 2000) stop("wrap: answers behind the oldest tag not delivered");
+    end
+    step(200);
+    if (reads_total != reads_before) begin
+      fail($sformatf("wrap: %0d reads issued while tag %0d held every staged segment",
+                     reads_total - reads_before, oldest));
+    end
+    $display("wrap: ring full, %0d tags answered ahead of tag %0d", rank, oldest);
+
+    foreach (fabric_pending[i]) fabric_pending[i].due = cycle;
+    wait_until_done("wrap, full ring");
   endtask
 
   // ==========================================================================
