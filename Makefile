@@ -98,3 +98,30 @@ check-floorplan-bad-top:
 	$(call refuse_floorplan,flow/rfd_top/settings.tcl,tests/cases/floorplan_bad_top.def,--lef tests/cases/partition_outline.lef)
 
 -include tools/*.mk murphi/model.mk
+
+# ----------------------------------------------------------------------------
+# Whole sign-off of both levels, outside CI
+# ----------------------------------------------------------------------------
+
+# Every level is rebuilt to GDS from the checkout, then judged by the
+# sign-off command (partition first, since the top's check of levels reads
+# its run) and by the project's own checks. Only SIGNOFF PASS counts. Every
+# step runs, and the target fails at the end if any of them failed.
+SIGNOFF_JOBS ?= 8
+OWN_CHECKS   := check-scan check-xprop check-targets flat-timing \
+                check-floorplan-rfd_decode check-floorplan-rfd_top
+
+.PHONY: signoff
+signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory gds-rfd_decode views-rfd_decode || failed="$$failed partition-layout"; \
+	signoff run signoff/rfd_decode.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rfd_decode | tee $(BUILD)/signoff_rfd_decode.log; \
+	tail -n 1 $(BUILD)/signoff_rfd_decode.log | grep -q "^SIGNOFF PASS" || failed="$$failed signoff-rfd_decode"; \
+	$(MAKE) --no-print-directory gds-rfd_top || failed="$$failed top-layout"; \
+	signoff run signoff/rfd_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rfd_top | tee $(BUILD)/signoff_rfd_top.log; \
+	tail -n 1 $(BUILD)/signoff_rfd_top.log | grep -q "^SIGNOFF PASS" || failed="$$failed signoff-rfd_top"; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every level and check passed"
