@@ -122,6 +122,32 @@ reach the macros' M4 supply pins by vias. The offset keeps every strap off
 the macro edges. Taps stand at most 25 um apart in every row. Rows are cut
 out of every blocked strip, so no row there goes without a tap.
 
+A rail between two straps is fed from both of them, and no point on it
+lies more than 2.7 um from a strap. A rail that stops at a macro halo is fed from one end
+only, and the straps over a macro reach only the macro's own pins. Where
+the nearest strap of either net lies more than half a pitch (2.7 um) from
+such a rail end, a pair of straps is added one site inside the row end.
+No rail end beside a macro then drops more than the middle of a span. The
+pairs are full-height straps like the others, so they are supply pins too.
+
+The table below gives the row ends that receive a pair, with the distance
+from the row end to the farther of the two nearest straps.
+
+.. table:: Straps added at rail ends beside the macros
+
+   ====================== ============= ============== =====================
+   Macro side             Row end (um)  Distance (um)  Pair centres (um)
+   ====================== ============= ============== =====================
+   Bank 0, east (pins)    17.766        5.03           17.880 and 18.072
+   Bank 1, west (pins)    43.308        4.51           43.002 and 43.194
+   Bank 1, east           62.100        3.89           62.214 and 62.406
+   ====================== ============= ============== =====================
+
+The other row ends beside the queue are within reach, at 0.84 um (the
+channel, west) and 1.84 um (east). Every net then has 26 strap pins on M5.
+The rail ends at the east edge lie 3.0 and 3.2 um from the last straps and
+get no pair, which keeps via stacks out of the M4 pin rows there.
+
 7 Die
 =====
 

@@ -32,6 +32,7 @@ foreach strap $upper_straps {
   lassign $strap layer width spacing pitch offset
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers [list M2 $supply_layer]
 foreach connect $upper_connects {
@@ -40,6 +41,65 @@ foreach connect $upper_connects {
     add_pdn_connect -grid core -layers [list $lower $upper]
   } else {
     add_pdn_connect -grid core -layers [list $lower $upper] -cut_pitch $cut_pitch
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Straps at rail ends beside the macros
+# ----------------------------------------------------------------------------
+
+# A rail that stops at a macro halo is fed from one side only. Where its
+# end lies further than rail_end_reach from a strap of either net, a pair is
+# added one site inside the row end, so that no rail end hangs out further
+# than the middle of a span between two straps.
+proc strap_distance {end direction offset} {
+  global strap_pitch strap_width
+  if {$direction eq "west"} {
+    set step [expr {floor(($end - $strap_width / 2.0 - $offset) / $strap_pitch)}]
+  } else {
+    set step [expr {ceil(($end + $strap_width / 2.0 - $offset) / $strap_pitch)}]
+  }
+  return [expr {abs($offset + $step * $strap_pitch - $end)}]
+}
+
+if {[info exists rail_end_reach]} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set second_offset [expr {$strap_offset + $strap_width + $strap_spacing}]
+  set edge_offsets {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $macro_masters} continue
+    set box [$inst getBBox]
+    set halo_west [expr {[$box xMin] / $dbu - $macro_halo}]
+    set halo_east [expr {[$box xMax] / $dbu + $macro_halo}]
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box yMax] <= [$box yMin] || [$row_box yMin] >= [$box yMax]} continue
+      set row_west [expr {[$row_box xMin] / $dbu}]
+      set row_east [expr {[$row_box xMax] / $dbu}]
+      if {$row_east <= $halo_west && $halo_west - $row_east < $site_width} {
+        set end $row_east
+        set direction west
+        set offset [expr {$end - $site_width - $strap_width / 2.0 - $strap_width - $strap_spacing}]
+      } elseif {$row_west >= $halo_east && $row_west - $halo_east < $site_width} {
+        set end $row_west
+        set direction east
+        set offset [expr {$end + $site_width + $strap_width / 2.0}]
+      } else {
+        continue
+      }
+      set reach [tcl::mathfunc::max [strap_distance $end $direction $strap_offset] \
+        [strap_distance $end $direction $second_offset]]
+      if {$reach > $rail_end_reach} {
+        dict set edge_offsets [format %.3f $offset] [format "%s rail end at %.3f um, %.2f um from a strap" \
+          [$inst getName] $end $reach]
+      }
+    }
+  }
+  dict for {offset reason} $edge_offsets {
+    puts "rail-end straps at $offset: $reason"
+    add_pdn_stripe -grid core -layer $supply_layer -width $strap_width -spacing $strap_spacing \
+      -pitch $strap_pitch -offset $offset -number_of_straps 1
   }
 }
 

@@ -18,3 +18,4 @@ rfd_decode,cts,1,18.1,0,-0.6,,not routed,,,tree timed; input register 83 ps afte
 rfd_decode,cts,2,14.3,0,10.0,,not routed,7253,,tree without timing; SRAM clock buffers at their pin faces; both corners
 rfd_decode,route,1,11.3,0,3.6,0,0,,,global route after repair; -43.2 ps before it; detailed route clean
 rfd_decode,route,2,11.9,0,10.4,0,0,2907,17232,extracted; WNS slow and hold fast; routed hold repair; ir 0.446% over 0.3%
+rfd_decode,route,3,21.4,0,10.5,0,0,3061,18940,extracted; WNS slow and hold fast; strap pairs at rail ends beside the banks; ir 0.281% of 0.3%

@@ -63,6 +63,11 @@ set strap_spacing   0.072
 set strap_pitch     5.4
 set strap_offset    1.0
 
+# A rail end beside a macro gets a strap pair of its own when the nearest
+# strap lies more than half a pitch away. The end then drops no more than
+# the middle of a span between two straps, which is fed from 2.7 um away.
+set rail_end_reach  [expr {$strap_pitch / 2}]
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
