@@ -26,6 +26,8 @@ MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_64x256.lib
 BLACKBOX_rfd_top   := rfd_decode
 BOX_LIBS_rfd_top   := $(BUILD)/rfd_decode/views/rfd_decode_slow.lib
 BOX_LEFS_rfd_top   := $(BUILD)/rfd_decode/views/rfd_decode.lef
+BOX_GDS_rfd_top    := $(BUILD)/rfd_decode/final.gds
+TOP_METAL_rfd_top  := M7
 
 # Runs a layout stage: LEVEL, stage name; logs its time in seconds
 define layout_stage
@@ -154,11 +156,13 @@ GDS_LEFS  = $(SYNTH_LEFS) $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(BOX_LEFS
 
 $(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/gds.py
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< GDS=$@ LEFS="$(abspath $(GDS_LEFS))" CELL_GDS="$(CELL_GDS)" \
+	  BLOCK_GDS="$(abspath $(BOX_GDS_$*))" \
 	  klayout -b -zz -r flow/gds.py > $(BUILD)/$*/gds.log 2>&1 || { tail -20 $(BUILD)/$*/gds.log; exit 1; }
 	@tail -1 $(BUILD)/$*/gds.log
 
 runs/%_routed.png: $(BUILD)/%/final.gds flow/picture.py
-	PLATFORM_DIR=$(PLATFORM_DIR) GDS=$< PNG=$@ klayout -b -zz -r flow/picture.py > $(BUILD)/$*/routed_picture.log 2>&1 \
+	PLATFORM_DIR=$(PLATFORM_DIR) GDS=$< PNG=$@ TOP_METAL=$(TOP_METAL_$*) \
+	  klayout -b -zz -r flow/picture.py > $(BUILD)/$*/routed_picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/$*/routed_picture.log; exit 1; }
 	@ls -l $@
 
@@ -174,6 +178,12 @@ $(addprefix final-,$(LEVELS)):        final-%:        $(BUILD)/%/final.odb
 views-rfd_decode: $(BUILD)/rfd_decode/views/stamp
 report-rfd_decode: $(BUILD)/rfd_decode/reports/final.stamp
 gds-rfd_decode: $(BUILD)/rfd_decode/final.gds runs/rfd_decode_routed.png
+
+# The top's stream takes in the partition's
+.PHONY: report-rfd_top gds-rfd_top
+$(BUILD)/rfd_top/final.gds: $(BOX_GDS_rfd_top)
+gds-rfd_top: $(BUILD)/rfd_top/final.gds runs/rfd_top_routed.png
+report-rfd_top: $(BUILD)/rfd_top/reports/final.stamp
 
 # The top's views of the partition come from its routed database
 $(BUILD)/rfd_decode/views/rfd_decode_slow.lib $(BUILD)/rfd_decode/views/rfd_decode.lef: $(BUILD)/rfd_decode/views/stamp ;
