@@ -121,3 +121,39 @@ proc check_macros {allowed} {
   }
   puts "macros: [llength $boxes] legal"
 }
+
+# Every port that switches meets a buffer of its own, not logic. Ports on
+# registers, buffers and inverters already do. The new buffers are kept,
+# because later repairs would take them out again, and the stages that
+# repair call this again, since a rebuilt cone can meet a port afresh.
+proc buffer_logic_ports {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set clock_ports [lmap pin [get_property [all_clocks] sources] { get_full_name $pin }]
+  set added {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$bterm getName] in $clock_ports} continue
+    # An output needs only its driver to be a buffer, an input every load
+    set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+    set logic 0
+    set constant 0
+    foreach iterm [$net getITerms] {
+      if {$output && ![$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      set name [$master getName]
+      if {[string match TIE* $name]} { set constant 1 }
+      if {[$master isBlock] || [regexp {^(BUF|INV|DFF|SDF)} $name]} continue
+      set logic 1
+    }
+    if {!$logic || $constant} continue
+    lassign [$bterm getFirstPinLocation] found x y
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [get_nets [$net getName]] \
+      -buffer_name port_buffer -net_name port \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+    set_dont_touch $buffer
+    lappend added [$bterm getName]
+  }
+  puts "port buffers: [llength $added] ([join $added {, }])"
+}

@@ -136,6 +136,33 @@ proc report_latencies {file} {
   close $latency
 }
 
+# Hold repair pads a shared net and then takes the padding back where the
+# net also feeds a port that misses setup, so a register input beside such
+# a port can stay short. Each of those inputs gets buffers of its own, as
+# long as its setup keeps 100 ps.
+proc pad_register_holds {margin} {
+  set padded 0
+  for {set round 0} {$round < 4} {incr round} {
+    set pins {}
+    foreach end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
+      set pin [[$end path] pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} continue
+      set master [[[sta::sta_to_db_inst [$pin instance]] getMaster] getName]
+      if {![regexp {^(DFF|SDF)} $master]} continue
+      if {[get_property $pin slack_max] < 100} continue
+      lappend pins $pin
+    }
+    if {![llength $pins]} break
+    foreach pin $pins {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
+        -buffer_name hold_pad_buffer -net_name hold_pad
+      incr padded
+    }
+    estimate_parasitics -placement
+  }
+  puts "hold pads on register inputs: $padded"
+}
+
 # ----------------------------------------------------------------------------
 # Port budgets against the built tree
 # ----------------------------------------------------------------------------
@@ -160,6 +187,8 @@ report_worst_slack -min -digits 1 >> $reports/cts.pre_repair.skew.rpt
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+pad_register_holds $hold_margin
+buffer_logic_ports
 detailed_placement
 check_placement -verbose
 

@@ -16,6 +16,7 @@ def_file = os.environ["DEF"]
 gds_file = os.environ["GDS"]
 lef_files = os.environ["LEFS"].split()
 cell_gds = os.environ["CELL_GDS"].split()
+block_gds = os.environ.get("BLOCK_GDS", "").split()
 
 # Macros whose kit ships no layout stay empty cells, black boxes to the checks
 empty_allowed = ("fakeram",)
@@ -36,6 +37,22 @@ config.macro_resolution_mode = 2
 layout = db.Layout()
 layout.read(def_file, options)
 top = layout.top_cell()
+
+# ----------------------------------------------------------------------------
+# Partition layouts
+# ----------------------------------------------------------------------------
+
+# A partition's stream replaces its abstract. The cells that it shares with
+# the top by name are the kit's cells and vias of the same size, so its
+# copy may replace them.
+for path in block_gds:
+    block_options = db.LoadLayoutOptions()
+    block_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+    layout.read(path, block_options)
+    print("merged %s" % path)
+if len(layout.top_cells()) != 1:
+    sys.exit("more than one top cell: " + " ".join(cell.name for cell in layout.top_cells()))
+
 masters = {layout.cell(index).name for index in top.called_cells()}
 
 # ----------------------------------------------------------------------------

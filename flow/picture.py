@@ -17,9 +17,12 @@ view.load_layer_props(os.path.join(platform, "KLayout", "asap7.lyp"))
 view.max_hier()
 view.zoom_fit()
 
-# Metal M1 to M5 only. Wells, implants and the outline cover the whole
-# partition and would wash the wires out.
+# Metal M1 to M5 only, and M6 and M7 where the level routes there. Wells,
+# implants and the outline cover the whole partition and would wash the
+# wires out.
 metals = {19: 0x4060c0, 20: 0xd04040, 30: 0x30a030, 40: 0xc08000, 50: 0x8040c0}
+if os.environ.get("TOP_METAL") == "M7":
+    metals.update({60: 0x00a0a0, 70: 0xa0a0a0})
 layers = view.begin_layers()
 while not layers.at_end():
     props = layers.current()

@@ -14,6 +14,8 @@ file mkdir $reports
 # Repair
 # ----------------------------------------------------------------------------
 
+buffer_logic_ports
+
 # The annealer runs ahead of the repairs, so that no net is stretched
 # after its last repair.
 detailed_placement

@@ -19,3 +19,13 @@ rfd_decode,cts,2,14.3,0,10.0,,not routed,7253,,tree without timing; SRAM clock b
 rfd_decode,route,1,11.3,0,3.6,0,0,,,global route after repair; -43.2 ps before it; detailed route clean
 rfd_decode,route,2,11.9,0,10.4,0,0,2907,17232,extracted; WNS slow and hold fast; routed hold repair; ir 0.446% over 0.3%
 rfd_decode,route,3,21.4,0,10.5,0,0,3061,18940,extracted; WNS slow and hold fast; strap pairs at rail ends beside the banks; ir 0.281% of 0.3%
+rfd_top,place,5,12.4,0,-5.5,0,not routed,65971,,views of the routed partition
+rfd_top,cts,1,-62.1,-487.0,-52.9,,,,,one tree with the partitions on it; rst_n to mc_req_ready misses setup and hold
+rfd_top,cts,2,-47.8,-246.2,-50.0,,,66496,,register inputs beside failing ports padded for hold
+rfd_top,route,1,-44.6,-175.6,-54.8,0,stopped,,,1862 macro pins between M4 tracks
+rfd_top,place,6,28.5,0,-5.8,0,not routed,65925,,north partitions and staging macros half a track down and up
+rfd_top,cts,3,-59.9,-296.3,-51.0,,,66722,,macros on M4 tracks
+rfd_top,route,2,-31.3,-122.1,-47.2,0,0,,,extracted slow; misses only on rst_n to mc_req_ready
+rfd_top,place,7,2.3,0,-5.8,0,not routed,,,new partition views; buffers on the ten ports that met logic
+rfd_top,cts,4,-101.6,-1521.8,-25.8,,,66541,,partition insertion 431 ps at slow; rst_n port buffered
+rfd_top,route,3,-82.8,-487.8,-26.2,0,0,,,extracted slow; sign-off reads -6.5 on u_req_fe.capture_data

@@ -25,15 +25,20 @@ set target_util      0.653
 # Places by role: lower-left corner, orientation. Partitions face the
 # spine with their pin edge, and the staging pairs face their own logic
 # column under the fabric pins.
+#
+# Macro pins are on M4, whose tracks lie at 0.012 um plus multiples of
+# 0.048 um. The north partitions and the staging macros sit half a track
+# (0.024 um) below and above their row edges, because at 117.72 and 124.2
+# every pin fell between two tracks and the router found no access.
 set macro_roles {
-  decode0   {match u_decode0                  x 0.0     y 117.72 orient R0}
-  decode1   {match u_decode1                  x 0.0     y 0.0    orient R0}
-  decode2   {match u_decode2                  x 324.162 y 117.72 orient MY}
-  decode3   {match u_decode3                  x 324.162 y 0.0    orient MY}
-  stage0_lo {match {u_stage.g_bank\[0\].u_lo*} x 151.74  y 124.2  orient MY}
-  stage0_hi {match {u_stage.g_bank\[0\].u_hi*} x 192.456 y 124.2  orient R0}
-  stage1_lo {match {u_stage.g_bank\[1\].u_lo*} x 237.944 y 124.2  orient MY}
-  stage1_hi {match {u_stage.g_bank\[1\].u_hi*} x 278.66  y 124.2  orient R0}
+  decode0   {match u_decode0                  x 0.0     y 117.696 orient R0}
+  decode1   {match u_decode1                  x 0.0     y 0.0     orient R0}
+  decode2   {match u_decode2                  x 324.162 y 117.696 orient MY}
+  decode3   {match u_decode3                  x 324.162 y 0.0     orient MY}
+  stage0_lo {match {u_stage.g_bank\[0\].u_lo*} x 151.74  y 124.224 orient MY}
+  stage0_hi {match {u_stage.g_bank\[0\].u_hi*} x 192.456 y 124.224 orient R0}
+  stage1_lo {match {u_stage.g_bank\[1\].u_lo*} x 237.944 y 124.224 orient MY}
+  stage1_hi {match {u_stage.g_bank\[1\].u_hi*} x 278.66  y 124.224 orient R0}
 }
 set macro_halo      1.0
 set narrow_strip    14.0
