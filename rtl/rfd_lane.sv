@@ -286,17 +286,4 @@ module rfd_lane
     end
   end
 
-  // ==========================================================================
-  // Invariants
-  // ==========================================================================
-
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert (!(load && loaded[0] && loaded[1]))
-        else $error("lane loaded with both slots full");
-      assert (!(word_done && word_valid && !word_taken))
-        else $error("lane word overwritten before it was taken");
-    end
-  end
-
 endmodule

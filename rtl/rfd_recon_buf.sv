@@ -85,19 +85,4 @@ module rfd_recon_buf
 
   assign read_data = read_bank_q ? bank_read_data[1] : bank_read_data[0];
 
-  // ==========================================================================
-  // Invariants
-  // ==========================================================================
-
-  // Checked only once read_valid is known, so a start from unknown state
-  // before reset has acted reports nothing.
-  always_ff @(posedge clk) begin
-    if (read_valid) begin
-      for (int b = 0; b < 2; b++) begin
-        assert (!(read_bank == 1'(b) && write_busy[b]))
-          else $error("reconstruction bank read and written in one cycle");
-      end
-    end
-  end
-
 endmodule

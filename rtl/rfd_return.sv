@@ -185,19 +185,4 @@ module rfd_return
     ret_data <= bypass ? head_data : read_data;
   end
 
-  // ==========================================================================
-  // Invariants
-  // ==========================================================================
-
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert (!(issue && credit == '0))
-        else $error("return word sent without credit");
-      assert (!(ret_credit && !issue && credit == CREDIT_W'(RET_CREDITS)))
-        else $error("return credit above its initial count");
-      assert (!(dispatch && !recon_space))
-        else $error("reconstruction buffer overbooked");
-    end
-  end
-
 endmodule

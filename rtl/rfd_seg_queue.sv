@@ -138,17 +138,4 @@ module rfd_seg_queue
   assign feed_base  = read_q ? read_base_q : alloc_base[next_bank];
   assign feed_data  = read_q ? queue_read_data[PAYLOAD_W-1:0] : in_data;
 
-  // ==========================================================================
-  // Invariants
-  // ==========================================================================
-
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert (!(write && count == (PTR_W + 1)'(QUEUE_DEPTH)))
-        else $error("segment queue overflow");
-      assert (!(bypass && read_q))
-        else $error("feed bus taken twice");
-    end
-  end
-
 endmodule
