@@ -179,8 +179,10 @@ dispatch and 512 return bits), the hold repair at the 552 staging macro
 inputs, and the fences of section 9. With the partitions counted whole the
 die starts at 65.2%.
 
-The channel between the two partitions on each side is 11.88 um (44 rows),
-under the 12 um limit. It carries a placement blockage and no rows, and
+The channel between the two partitions on each side is 11.856 um, under
+the 12 um limit. It was planned at 11.88 um (44 rows); the north partitions
+then moved down by 24 nm, because at their first place no M4 pin of theirs
+or of the staging SRAMs lay on a routing track. It carries a placement blockage and no rows, and
 the configuration and scan pins at its west end. A taller channel would
 raise the die without use, and a lower one would not hold those pins.
 
@@ -208,14 +210,14 @@ The table below gives the places as lower-left corners.
    ======================== ==================================== ========== ========== ============
    Role                     Instance                             x (um)     y (um)     Orientation
    ======================== ==================================== ========== ========== ============
-   Partition, north-west    ``u_decode0``                        0.000      117.720    R0
+   Partition, north-west    ``u_decode0``                        0.000      117.696    R0
    Partition, south-west    ``u_decode1``                        0.000      0.000      R0
-   Partition, north-east    ``u_decode2``                        324.162    117.720    MY
+   Partition, north-east    ``u_decode2``                        324.162    117.696    MY
    Partition, south-east    ``u_decode3``                        324.162    0.000      MY
-   Staging bank 0, low      ``u_stage.g_bank[0].u_lo.u_macro``   151.740    124.200    MY
-   Staging bank 0, high     ``u_stage.g_bank[0].u_hi.u_macro``   192.456    124.200    R0
-   Staging bank 1, low      ``u_stage.g_bank[1].u_lo.u_macro``   237.944    124.200    MY
-   Staging bank 1, high     ``u_stage.g_bank[1].u_hi.u_macro``   278.660    124.200    R0
+   Staging bank 0, low      ``u_stage.g_bank[0].u_lo.u_macro``   151.740    124.224    MY
+   Staging bank 0, high     ``u_stage.g_bank[0].u_hi.u_macro``   192.456    124.224    R0
+   Staging bank 1, low      ``u_stage.g_bank[1].u_lo.u_macro``   237.944    124.224    MY
+   Staging bank 1, high     ``u_stage.g_bank[1].u_hi.u_macro``   278.660    124.224    R0
    ======================== ==================================== ========== ========== ============
 
 The floorplan step stops when the partition's abstract has another size

@@ -624,7 +624,7 @@ figures they come from.
    Level          Outline (um)          Derivation
    ============== ===================== ===============================================
    ``rfd_decode`` 122.958 x 105.840     6,767 um2 of cells with scan and macros at 52%
-   ``rfd_top``    447.120 x 223.560     two partitions and an 11.88 um channel high, 2:1
+   ``rfd_top``    447.120 x 223.560     two partitions and an 11.856 um channel high, 2:1
    ============== ===================== ===============================================
 
 9 Sign-off Names
