@@ -29,3 +29,4 @@ rfd_top,route,2,-31.3,-122.1,-47.2,0,0,,,extracted slow; misses only on rst_n to
 rfd_top,place,7,2.3,0,-5.8,0,not routed,,,new partition views; buffers on the ten ports that met logic
 rfd_top,cts,4,-101.6,-1521.8,-25.8,,,66541,,partition insertion 431 ps at slow; rst_n port buffered
 rfd_top,route,3,-82.8,-487.8,-26.2,0,0,,,extracted slow; sign-off reads -6.5 on u_req_fe.capture_data
+rfd_decode,route,4,30.4,0,9.8,0,0,2940,,sign-off figures; ports buffered by the flow; electrical failed only on the stale pending row
