@@ -211,18 +211,18 @@ the runs named, at LANES = 5.
    DR-2          test=wrap passes, 1,276 reads, ring and every bank wrapped twice
    DR-3, DR-4    test=latency passes at 79 cycles, the widest rows included
    DR-5, DR-14   test=watermark passes; ``make model`` shows the deadlock variants
-   DR-6          test=reset passes; the four-state check is not written yet
-   DR-8          grid built at both levels; static drop not yet analysed
+   DR-6          test=reset and the four-state check (``make check-xprop``) pass
+   DR-8          static drop 0.28% in the partition, 1.55% at the top (limits 0.3, 1.7)
    DR-9, DR-17   partition placed with no overflow at global route
    DR-10         first synthesis: 11,723 cells a partition, 39,765 at the top
    DR-11         test=backpressure passes
-   DR-12         eight top chains of about 1,600 flops, three of about 1,460
-                 a partition; the scan shift simulation is not written yet
+   DR-12         eight top chains of about 1,610 flops, three of 1,459 a
+                 partition, each shifted through by ``make check-scan``
    DR-13         test=watermark passes; at this RTL's timing it also passes
                  without the explicit hold, which therefore has no test of
                  its own
    DR-15         test=reset_short passes
-   DR-16         waits for the clock tree
+   DR-16         routed top: ready registers within 23 ps of the mean arrival
    ============= ================================================================
 
 DR-17 is resolved by standing the two reconstruction banks as a facing
