@@ -25,3 +25,8 @@ uncertainty_ns = [0.008, 0.028]
 [power]
 macro_mw.fakeram_256x128 = 6.0 # each SRAM taken at 6 mW when active
 macro_mw.fakeram7_64x256 = 6.0
+
+[[goal]]
+figure = "die_area_um2"              # outline fixed at RTL freeze: 122.958 x 105.840 um, 52% start utilization
+min = 13010
+max = 13020

@@ -57,9 +57,14 @@ load_ff = 5.0
 macro_mw.fakeram_256x128 = 6.0 # each SRAM taken at 6 mW when active
 
 [[goal]]
-figure = "bench_samples_per_cycle"   # sustained workload, LANES = 4
-min = 15.5
+figure = "bench_samples_per_cycle"   # sustained workload; LANES = 5, so the peak is 4 x 5 = 20
+min = 19.4
 
 [[goal]]
 figure = "bench_latency_cycles"      # fabric read beat to last output beat, no contention
 max = 83
+
+[[goal]]
+figure = "die_area_um2"              # outline fixed at RTL freeze: 447.12 x 223.56 um, 2:1
+min = 99950
+max = 99960
