@@ -67,6 +67,11 @@ set tag [dict get {slow SS fast FF typical TT} $corner]
 # Same cell bars as synthesis
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDF* DHL* DLL*}
 
+# Hold repair may use the RVT delay cells, which the bar on *xp* names takes
+# too. One of them stands for two to four buffers at an input that needs
+# some 40 ps at the fast corner.
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
+
 proc read_stage {name} {
   global build
   read_db $build/$name.odb

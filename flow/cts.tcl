@@ -36,9 +36,13 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 
 # Built without regard to the data paths, so that no skew is spent on
-# purpose and the registers on port paths stay near the mean
+# purpose and the registers on port paths stay near the mean. Each clock
+# gate drives 126 to 240 registers spread over its lane, and a gate kept
+# whole needs a subtree of its own that is balanced against the free
+# branches by padding. The gates are therefore copied next to their
+# register groups, which takes the tree from 11 to 8 levels.
 clock_tree_synthesis -max_skew $cts_max_skew -max_slew $cts_max_slew -no_timing \
-  -buf_list $cts_buffers -root_buf [lindex $cts_buffers end]
+  -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] -clone_clock_gates
 
 # Buffers of the free-running clock, ahead of every gate, each with the net
 # that the SRAM buffer would take: a register leaf's parent net, so that
@@ -113,6 +117,125 @@ foreach iterm $sram_clocks {
     [expr {$best_distance / double($dbu)}] [$driver getName]]
 }
 global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Scan chains in clock-leaf order
+# ----------------------------------------------------------------------------
+
+# A scan hop runs straight from QN to SI, or through the buffers and
+# inverter pairs that placement gave it, so every hop between two leaves of
+# the tree sees their skew and the variation on their unshared branches,
+# and needs hold buffers. Each chain keeps its flops and its ends, and is
+# reordered so that the flops of one leaf follow each other, in the order
+# in which the leaves first appear along the placed chain.
+proc chain_next {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} { return $inst }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+      set found [chain_next [[$inst findITerm Y] getNet]]
+      if {$found ne ""} { return $found }
+    }
+  }
+  return ""
+}
+
+# Nets reached from a pin through repeaters
+proc chain_nets {iterm} {
+  set nets [list [$iterm getNet]]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach load [[lindex $nets $index] getITerms] {
+      if {![$load isInputSignal]} continue
+      set inst [$load getInst]
+      if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+proc leaf_changes {members} {
+  set changes 0
+  set previous ""
+  foreach flop $members {
+    set leaf [[[$flop findITerm CLK] getNet] getName]
+    if {$leaf ne $previous} { incr changes }
+    set previous $leaf
+  }
+  return $changes
+}
+
+proc unloaded_buffers {block} {
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+      set net [[$inst findITerm Y] getNet]
+      if {$net ne "NULL" && ([llength [$net getBTerms]] ||
+          [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]])} continue
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} { odb::dbNet_destroy $net }
+      set removed 1
+    }
+  }
+}
+
+set stitched 0
+foreach chain $scan_chains {
+  set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set members {}
+  set flop [chain_next $in_net]
+  while {$flop ne ""} {
+    if {$flop in $members} { error "scan chain $chain loops at [$flop getName]" }
+    lappend members $flop
+    set flop [chain_next [[$flop findITerm QN] getNet]]
+  }
+  if {![llength $members]} { error "scan chain $chain has no flops" }
+  if {[chain_next [[[lindex $members end] findITerm QN] getNet]] ne "" ||
+      [[$block findBTerm "scan_out\[$chain\]"] getNet] ni [chain_nets [[lindex $members end] findITerm QN]]} {
+    error "scan chain $chain does not end at scan_out\[$chain\] after [llength $members] flops"
+  }
+  incr stitched [llength $members]
+
+  set groups [dict create]
+  foreach flop $members {
+    dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set ordered [concat {*}[dict values $groups]]
+  set before [leaf_changes $members]
+
+  # The first flop's feed may run through the scan_in port buffer, which stays
+  set previous [[[lindex $members 0] findITerm SI] getNet]
+  foreach flop $ordered {
+    set si [$flop findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [[$flop findITerm QN] getNet]
+  }
+  set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set out_buffer [net_driver $out_net]
+  if {$out_buffer eq "" || ![string match BUF* [[$out_buffer getMaster] getName]]} {
+    error "scan_out\[$chain\] is not driven by a port buffer"
+  }
+  set out_input [$out_buffer findITerm A]
+  $out_input disconnect
+  $out_input connect $previous
+  puts [format "chain %s: %d flops, leaf changes %d before, %d after" $chain \
+    [llength $ordered] $before [leaf_changes $ordered]]
+}
+set scan_flops [llength [lmap inst [$block getInsts] {
+  expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : [continue]} }]]
+if {$stitched != $scan_flops} { error "chains hold $stitched of $scan_flops scan flops" }
+unloaded_buffers $block
 detailed_placement
 
 # Register clock arrivals by corner, and those of the SRAMs

@@ -123,6 +123,34 @@ if {[info exists partition_master]} {
 
 pdngen
 
+# ----------------------------------------------------------------------------
+# Straps clear of the macro pin faces
+# ----------------------------------------------------------------------------
+
+# A strap over a macro drops vias onto its M4 supply pins, which start 48 nm
+# inside the pin face. Within reach of the signal pins, such a via's M4 pad
+# comes closer to the router's pin access than the M4 spacing allows.
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $macro_masters} continue
+  set box [$inst getBBox]
+  set face [expr {([$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]) / $dbu}]
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne $supply_layer} continue
+        if {[$wire yMax] <= [$box yMin] || [$wire yMin] >= [$box yMax]} continue
+        set gap [expr {max([$wire xMin] / $dbu - $face, $face - [$wire xMax] / $dbu)}]
+        if {$gap < $strap_face_clearance} {
+          error [format "%s strap at x %.3f um lies %.3f um from the pin face of %s" $net \
+            [expr {[$wire xMin] / $dbu}] $gap [$inst getName]]
+        }
+      }
+    }
+  }
+}
+
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }

@@ -61,7 +61,13 @@ set rail_pitch      0.54
 set strap_width     0.12
 set strap_spacing   0.072
 set strap_pitch     5.4
-set strap_offset    1.0
+# The straps stand 2 um from the west edge. From 1 um, a strap of each pair
+# lay over the pin face of reconstruction bank 1 (x 44.334 um), and its
+# vias onto the bank's supply pins broke the M4 spacing to the pin access.
+set strap_offset    2.0
+
+# No strap over a macro within this distance of its pin face (um)
+set strap_face_clearance 0.5
 
 # A rail end beside a macro gets a strap pair of its own when the nearest
 # strap lies more than half a pitch away. The end then drops no more than

@@ -95,6 +95,9 @@ set strap_width     0.12
 set strap_spacing   0.072
 set strap_pitch     5.4
 set strap_offset    1.0
+
+# No strap over a macro within this distance of its pin face (um)
+set strap_face_clearance 0.5
 set block_connect   {M5 M6}
 
 # Straps over the whole die: layer, width, spacing, pitch, offset. M9 at
