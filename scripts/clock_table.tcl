@@ -45,6 +45,11 @@ proc is_hold_buffer {inst} {
   regexp {^(hold[0-9]+|hold_pad_buffer[0-9]*)$} [$inst getName]
 }
 
+# Port buffers stand between a port and its hold buffers
+proc is_port_buffer {inst} {
+  string match port_buffer* [$inst getName]
+}
+
 proc chain_source {inst} {
   while 1 {
     set net [[$inst findITerm A] getNet]
@@ -53,7 +58,7 @@ proc chain_source {inst} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
-    if {$driver eq "" || ![is_hold_buffer $driver]} { return logic }
+    if {$driver eq "" || !([is_hold_buffer $driver] || [is_port_buffer $driver])} { return logic }
     set inst $driver
   }
 }
@@ -65,7 +70,7 @@ proc chain_loads {inst} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set load [$iterm getInst]
-    if {[is_hold_buffer $load]} {
+    if {[is_hold_buffer $load] || [is_port_buffer $load]} {
       lappend loads {*}[chain_loads $load]
       continue
     }

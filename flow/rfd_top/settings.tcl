@@ -94,7 +94,9 @@ set rail_pitch      0.54
 set strap_width     0.12
 set strap_spacing   0.072
 set strap_pitch     5.4
-set strap_offset    1.0
+# From 1 um, a strap stood 0.07 um from the pin face of a staging macro.
+# At 4.6 um every strap keeps 1.2 um from the four pin faces.
+set strap_offset    4.6
 
 # No strap over a macro within this distance of its pin face (um)
 set strap_face_clearance 0.5
