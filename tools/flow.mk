@@ -92,13 +92,18 @@ $(BUILD)/%/stamps/route.sha: $(BUILD)/%/cts.odb flow/route.tcl FORCE
 	$(content_stamp)
 $(BUILD)/%/stamps/final.sha: $(BUILD)/%/route.odb flow/final.tcl FORCE
 	$(content_stamp)
+$(BUILD)/%/stamps/eco.sha: $(BUILD)/%/route.odb flow/eco.tcl FORCE
+	$(content_stamp)
+
+# The top's last repairs are an ECO on its routed database
+$(BUILD)/rfd_top/stamps/final.sha: $(BUILD)/rfd_top/eco.odb
 $(BUILD)/%/stamps/report.sha: $(BUILD)/%/final.odb flow/report.tcl constraints/%.func.sdc FORCE
 	$(content_stamp)
 $(BUILD)/%/stamps/views.sha: $(BUILD)/%/final.odb flow/views.tcl constraints/%.func.sdc FORCE
 	$(content_stamp)
 
 # Every stamp also covers the shared scripts and the level's settings
-$(foreach level,$(LEVELS),$(foreach stage,floorplan pdn scan_swap global_place scan_stitch place cts route final report views,\
+$(foreach level,$(LEVELS),$(foreach stage,floorplan pdn scan_swap global_place scan_stitch place cts route eco final report views,\
   $(eval $(BUILD)/$(level)/stamps/$(stage).sha: flow/common.tcl flow/$(level)/settings.tcl \
     constraints/$(level).flow.sdc constraints/rfd_common.sdc)))
 
@@ -118,6 +123,8 @@ $(BUILD)/%/cts.odb: $(BUILD)/%/stamps/cts.sha
 	$(call layout_stage,$*,cts)
 $(BUILD)/%/route.odb: $(BUILD)/%/stamps/route.sha
 	$(call layout_stage,$*,route)
+$(BUILD)/%/eco.odb: $(BUILD)/%/stamps/eco.sha
+	$(call layout_stage,$*,eco)
 $(BUILD)/%/final.odb: $(BUILD)/%/stamps/final.sha
 	$(call layout_stage,$*,final)
 # One session a corner, so that each view has its own clock-to-output
