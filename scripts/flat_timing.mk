@@ -72,7 +72,7 @@ define flat_session
 	@echo "timing $(1) at $(2)"
 	@$(FLAT_ENV) TOP_SDC=$(4) SCOPE=$(1) CORNER=$(2) OUT_DIR=$(3) \
 	  sta -no_init -threads $(THREADS) -exit scripts/flat_timing.tcl > $(3)/$(1).log 2>&1; \
-	  status=$$?; grep -h '^FAIL\|^worst\|^annotation\|measured$$' $(3)/$(1).log; \
+	  status=$$?; grep -h '^FAIL\|^worst\|^annotation\|^reset\|measured$$' $(3)/$(1).log; \
 	  if [ $$status -ne 0 ] || ! grep -q 'measured$$' $(3)/$(1).log; then \
 	    echo "FAIL $(1) $(2): timing session stopped, see $(3)/$(1).log"; exit 1; \
 	  fi
@@ -89,7 +89,8 @@ flat-timing: flat-spef
 	$(call flat_session,flat,slow,$(FLAT_DIR)/slow,constraints/rfd_top.func.sdc)
 	$(call flat_session,partition,fast,$(FLAT_DIR)/fast,)
 	$(call flat_session,flat,fast,$(FLAT_DIR)/fast,constraints/rfd_top.func.sdc)
-	python3 scripts/flat_timing.py --build $(FLAT_DIR) --corners slow fast --output $(FLAT_DIR)/flat_timing.txt
+	python3 scripts/flat_timing.py --build $(FLAT_DIR) --corners slow fast --output $(FLAT_DIR)/flat_timing.txt \
+	  --budget-output $(FLAT_DIR)/budget.txt --layout $(FLAT_TOP_DEF) $(FLAT_PARTITION_DEF)
 
 # A top SDC whose scan budget leaves the chains' entry into each partition
 # no time must be refused, or the check has lost its teeth

@@ -178,6 +178,8 @@ if {$scope eq "flat"} {
 }
 
 set table [open $out_dir/$scope.tsv w]
+set load_rows {}
+set results {}
 puts $table "instance\tport\tdirection\tloads\tsetup_ps\thold_ps\tstate"
 foreach owner $owners {
   if {$scope eq "flat"} {
@@ -216,6 +218,7 @@ foreach owner $owners {
       set state timed
     }
     puts $table [join [list $owner $name $direction [llength $loads] $setup $hold $state] "\t"]
+    foreach load $loads { dict set load_rows $load [llength $results] }
     lappend results [list $owner $name $setup $hold $state $pin]
   }
 }
@@ -245,4 +248,111 @@ foreach {side column} {max 2 min 3} {
   report_checks {*}$anchor -path_delay $side -fields {fanout capacitance slew} -digits 1 >> $report
   puts [format "worst %s slack %.1f ps through %s/%s" $side $vertex_slack $owner $name]
 }
+
+# ----------------------------------------------------------------------------
+# Worst path of each port class, with both clock paths
+# ----------------------------------------------------------------------------
+
+# Input budgets launch from the register that the SDC chose as its
+# reference, and output budgets are captured by it
+if {![info exists ::outside] || [lsearch -exact $::outside -reference_pin] < 0} {
+  fail "the SDC gave its port budgets no reference register"
+}
+set reference [lindex $::outside [expr {[lsearch -exact $::outside -reference_pin] + 1}]]
+
+proc clock_times {pin} {
+  return [list [get_full_name $pin] [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+}
+
+# A pin's slack above is read at its loads, whose required time carries the
+# clock pessimism removal of the worst path into each endpoint. Another
+# path through the pin can share less of the clock with its capture
+# register, so each class is searched again as paths.
+proc anchor_of {pins} {
+  if {$::scope eq "flat"} { return [list -through $pins] }
+  return [expr {[get_property [lindex $pins 0] direction] eq "input" ? [list -from $pins] : [list -to $pins]}]
+}
+
+set class_report $out_dir/$scope.classes.rpt
+set class_table  [open $out_dir/$scope.classes.tsv w]
+file delete $class_report
+puts $class_table [join {class side pin pin_slack path_slack launch_pin launch_early launch_late
+                         capture_pin capture_early capture_late} "\t"]
+set classes {}
+foreach row $results {
+  dict lappend classes [regsub {\[\d+\]$} [lindex $row 1] {[*]}] $row
+}
+dict for {class rows} $classes {
+  foreach {side column} {max 2 min 3} {
+    set timed [lmap row $rows {
+      expr {[lindex $row 4] eq "timed" && [lindex $row $column] ne "" ? $row : [continue]}
+    }]
+    if {![llength $timed]} continue
+    set pin_slack [lindex [lsort -real -index $column $timed] 0 $column]
+    set end [lindex [find_timing_paths {*}[anchor_of [lmap row $timed { lindex $row 5 }]] -path_delay $side] 0]
+    if {$end eq ""} { fail "no $side path found through any $class pin" }
+
+    # The class pin is the one whose load comes first on the path
+    set row {}
+    foreach pin [lreverse [[$end path] pins]] {
+      if {[dict exists $load_rows $pin]} {
+        set row [lindex $results [dict get $load_rows $pin]]
+        break
+      }
+    }
+    if {$row ni $timed} { fail "the worst $side path through the $class pins crosses none of them" }
+    lassign $row owner name setup hold state pin
+    set path_slack [get_property $end slack]
+
+    # The launch clock pin follows the start in the path, unless the path
+    # starts at a port, whose budget counts from the reference register
+    set path  [$end path]
+    set pins  [$path pins]
+    set index [lsearch -exact $pins [[$path start_path] pin]]
+    set launch [expr {$index + 1 < [llength $pins] ? [lindex $pins $index+1] : $reference}]
+    set capture [[$end target_clk_path] pin]
+    if {[$end is_output_delay] && $capture ne $reference} {
+      fail "$owner/$name: output budget captured at [get_full_name $capture], not at the reference register"
+    }
+
+    set label [expr {$scope eq "flat" ? "$owner/$name" : $name}]
+    set file [open $class_report a]
+    puts $file "Class $class, $side, through $label\n"
+    close $file
+    report_checks {*}[anchor_of $pin] -path_delay $side -format full_clock_expanded \
+      -fields {fanout capacitance slew} -digits 2 >> $class_report
+    puts $class_table [join [concat [list $class $side $label $pin_slack $path_slack] \
+                               [clock_times $launch] [clock_times $capture]] "\t"]
+  }
+}
+close $class_table
+
+# ----------------------------------------------------------------------------
+# Reset to the top's valid and ready outputs
+# ----------------------------------------------------------------------------
+
+# Each of these outputs is cut by rst_n through one gate, so every one of
+# them must have a path from the pin
+if {$scope eq "flat"} {
+  set reset_report $out_dir/reset.rpt
+  set reset_table  [open $out_dir/reset.tsv w]
+  file delete $reset_report
+  puts $reset_table "output\tsetup_ps\thold_ps"
+  set outputs [get_ports -quiet -filter "direction == output" {*_valid *_ready *_ready[*]}]
+  if {![llength $outputs]} { fail "the top has no valid or ready output" }
+  foreach output [lsort -dictionary [lmap port $outputs { get_full_name $port }]] {
+    set slacks {}
+    foreach side {max min} {
+      set end [lindex [find_timing_paths -from [get_ports rst_n] -to [get_ports $output] -path_delay $side] 0]
+      if {$end eq ""} { fail "no $side path from rst_n to $output" }
+      lappend slacks [format %.1f [get_property $end slack]]
+      report_checks -from [get_ports rst_n] -to [get_ports $output] -path_delay $side \
+        -format full_clock_expanded -fields {fanout capacitance slew} -digits 1 >> $reset_report
+    }
+    puts $reset_table [join [concat [list $output] $slacks] "\t"]
+  }
+  close $reset_table
+  puts "reset: [llength $outputs] valid and ready outputs reported"
+}
+
 puts "$scope $corner: [llength $results] port pins measured"
