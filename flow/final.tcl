@@ -1,9 +1,11 @@
 # ============================================================================
-# final.tcl : routed partition checked and written for sign-off
+# final.tcl : routed level checked and written for sign-off
 # ============================================================================
 
 source flow/common.tcl
-read_stage route
+
+# A level with an ECO stage continues from it
+read_stage [expr {[info exists eco_outputs] ? "eco" : "route"}]
 set reports $build/reports
 
 # ----------------------------------------------------------------------------
@@ -16,7 +18,7 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 set faults [check_wiring]
-if {$faults} { error "$faults wiring faults in the routed partition" }
+if {$faults} { error "$faults wiring faults in the routed level" }
 
 # The database and DEF are written ahead of any extraction, which would
 # drop the router's patches

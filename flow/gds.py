@@ -81,7 +81,9 @@ if missing:
 # Output, the design's own tree only
 # ----------------------------------------------------------------------------
 
+# Without time stamps, the same layout gives the same bytes
 save = db.SaveLayoutOptions()
 save.select_cell(top.cell_index())
+save.gds2_write_timestamps = False
 layout.write(gds_file, save)
 print("wrote %s: %d masters, top %s" % (gds_file, len(masters), top.name))

@@ -165,3 +165,11 @@ set hold_margin     5
 # ----------------------------------------------------------------------------
 
 set fill_masters    {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# Outputs that rst_n reaches through a gate, whose gate pairs are merged on
+# the routed database
+set eco_outputs     {mc_req_ready* mc_rsp_valid fab_req_valid fab_rsp_ready cfg_in_ready cfg_out_valid}
