@@ -41,6 +41,7 @@ module rfd_tb;
   logic         cfg_out_valid;
   logic         cfg_out_ready;
   logic [31:0]  cfg_out_data;
+  logic [19:0]  scan_in;
   logic [19:0]  scan_out;
 
   rfd_top dut (
@@ -69,7 +70,7 @@ module rfd_tb;
     .cfg_out_ready (cfg_out_ready),
     .cfg_out_data  (cfg_out_data),
     .scan_en       (1'b0),
-    .scan_in       (20'h0),
+    .scan_in       (scan_in),
     .scan_out      (scan_out)
   );
 
@@ -185,6 +186,14 @@ module rfd_tb;
       cycle++;
       clk = 1'b0;
     end
+  end
+
+  // Scan data in functional runs
+  // The scan inputs change in every cycle while scan_en is low, so that each
+  // run also shows that scan data reaches no register in functional mode,
+  // which the functional constraints take as given.
+  always @(negedge clk) begin
+    scan_in = 20'(mix64(64'(cycle) ^ 64'h5CA9));
   end
 
   initial begin
