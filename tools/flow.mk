@@ -34,7 +34,7 @@ define layout_stage
 	@mkdir -p $(BUILD)/$(1)
 	@start=$$(date +%s); \
 	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
-	  BLOCK_LEFS="$(BOX_LEFS_$(1))" BLOCK_LIBS="$(BOX_LIBS_$(1))" \
+	  BLOCK_LEFS="$(BOX_LEFS_$(1))" BLOCK_LIBS="$(BOX_LIBS_$(1))" FLOW_HOOKS=tools/hooks \
 	  $(LAYOUT) -exit flow/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1; \
 	status=$$?; \
 	echo "$(2) $$(( $$(date +%s) - start ))" > $(BUILD)/$(1)/$(2).seconds; \
@@ -88,9 +88,9 @@ $(BUILD)/%/stamps/place.sha: $(BUILD)/%/scan_stitch.odb flow/place.tcl FORCE
 	$(content_stamp)
 $(BUILD)/%/stamps/cts.sha: $(BUILD)/%/place.odb flow/cts.tcl FORCE
 	$(content_stamp)
-$(BUILD)/%/stamps/route.sha: $(BUILD)/%/cts.odb flow/route.tcl FORCE
+$(BUILD)/%/stamps/route.sha: $(BUILD)/%/cts.odb flow/route.tcl tools/hooks/routed_repair.tcl FORCE
 	$(content_stamp)
-$(BUILD)/%/stamps/final.sha: $(BUILD)/%/route.odb flow/final.tcl FORCE
+$(BUILD)/%/stamps/final.sha: $(BUILD)/%/route.odb flow/final.tcl tools/hooks/final_checks.tcl FORCE
 	$(content_stamp)
 $(BUILD)/%/stamps/eco.sha: $(BUILD)/%/route.odb flow/eco.tcl FORCE
 	$(content_stamp)
