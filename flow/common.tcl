@@ -72,6 +72,14 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDF* DHL* DLL
 # some 40 ps at the fast corner.
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
 
+# Steps that only the layout tool in use provides stand in its hook folder
+proc hook_files {name} {
+  if {![info exists ::env(FLOW_HOOKS)]} { return {} }
+  set file [file join $::env(FLOW_HOOKS) $name.tcl]
+  if {![file exists $file]} { return {} }
+  return [list $file]
+}
+
 proc read_stage {name} {
   global build
   read_db $build/$name.odb

@@ -17,8 +17,7 @@ check_supplies
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
-set faults [check_wiring]
-if {$faults} { error "$faults wiring faults in the routed level" }
+foreach hook [hook_files final_checks] { source $hook }
 
 # The database and DEF are written ahead of any extraction, which would
 # drop the router's patches

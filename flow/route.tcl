@@ -53,7 +53,7 @@ detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
 # Hold read some 5 ps worse on extracted wires than on the global routes,
 # so the margin is repaired once more on the routed wires
 set_extraction_rules_file $platform/rcx_patterns.rules
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin
+foreach hook [hook_files routed_repair] { source $hook }
 detailed_route -check_only -output_drc $reports/route.drc.rpt
 
 set drc [open $reports/route.drc.rpt]
