@@ -196,6 +196,68 @@ is named.
        a 22 um routing channel north of them (floorplan document).
      - floorplan check script, partition placement
 
+2.1 Review of the First Layouts
+-------------------------------
+
+The routed layouts of both levels were reviewed in the same way once the
+first whole sign-off had run. Its findings are named R2 and are listed
+below with their fixes.
+
+.. list-table:: Findings on the first layouts
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Resolution
+     - Covered by
+   * - R2-1
+     - At SS the partition's registers sat 372 ps behind its clock pin and
+       the top's 580 ps behind its clock port. Under 5% OCV every path
+       between registers that share little of the tree pays about 30 ps on
+       each side, which cost 4,093 hold buffers in a partition and 11,302
+       at the top, and left the MC request capture inputs 6.5 ps short of
+       setup at SS behind eight hold buffers each.
+     - major
+     - Clock gates are copied next to their register groups, scan chains
+       are reordered by clock leaf after the tree, and hold repair may use
+       delay cells. Insertion targets for both levels and corners stand in
+       the partition budget document, section 3.
+     - runs/closure_clock.rst, whole sign-off of both levels
+   * - R2-2
+     - The partition's own report gave 341 ps of clock latency and the
+       top's view of it 431 ps, so the top balanced its registers to a
+       figure 90 ps over the partition's.
+     - minor
+     - The views are written one corner a session, from constraints
+       without a driving cell on the clock port. The view's clock tree arc
+       is the latest register's, under the top's late derate, and the
+       remaining difference to the mean is stated in the partition budget
+       document, section 3.
+     - views of the final partition, runs/closure_clock.rst
+   * - R2-3
+     - ``ret_valid`` read +16.0 ps in flat timing against +186.7 ps
+       budgeted, on the path that carries every returned word.
+     - major
+     - The budget misstates the top's side of the path: in the top
+       ``ret_valid`` is the load enable of a 129-register spine stage, and
+       output budgets carry no OCV. Each port's difference is explained in
+       the partition budget document, section 2. The budgets stay as they
+       are.
+     - ``make flat-timing`` on the final layouts
+   * - R2-6
+     - Eight M4 spacing markers (M4.S.2) at the pin face of
+       reconstruction bank 1 inside ``u_decode1``, in the partition's own
+       stream, seen only by the top's sampled deck run.
+     - major
+     - An M5 supply strap lay across the bank's pin face at x 44.39 um, and
+       its vias onto the bank's M4 supply pins came 36 nm from the router's
+       pin access. The straps move to an offset of 2 um, and the power grid
+       step refuses any strap within 0.5 um of a macro's pin face, at both
+       levels.
+     - power grid step, drc of the top's whole sign-off
+
 3 Status
 ========
 

@@ -30,3 +30,4 @@ rfd_top,place,7,2.3,0,-5.8,0,not routed,,,new partition views; buffers on the te
 rfd_top,cts,4,-101.6,-1521.8,-25.8,,,66541,,partition insertion 431 ps at slow; rst_n port buffered
 rfd_top,route,3,-82.8,-487.8,-26.2,0,0,,,extracted slow; sign-off reads -6.5 on u_req_fe.capture_data
 rfd_decode,route,4,30.4,0,9.8,0,0,2940,,sign-off figures; ports buffered by the flow; electrical failed only on the stale pending row
+rfd_decode,route,5,14.3,0,12.7,0,0,2789.9,15710,sign-off figures; copied clock gates and leaf-ordered scan; 1758 hold cells against 4093

@@ -1,15 +1,15 @@
 name,figure,value
 rfd_decode,bench_latency_cycles,79
 rfd_decode,bench_samples_per_cycle,19.99
-rfd_decode,cell_area_um2,2939.68
+rfd_decode,cell_area_um2,2789.9
 rfd_decode,core_area_um2,13013.9
 rfd_decode,die_area_um2,13013.9
 rfd_decode,excepted_endpoints,0
 rfd_decode,exceptions,2
-rfd_decode,hold_slack_ns,0.009782
+rfd_decode,hold_slack_ns,0.012708
 rfd_decode,period_ns,0.9374
-rfd_decode,power_mw,32.9126
-rfd_decode,setup_slack_ns,0.030435
+rfd_decode,power_mw,33.1642
+rfd_decode,setup_slack_ns,0.014338
 rfd_decode,synth_cells,11720
-rfd_decode,timed_endpoints,18848
-rfd_decode,wire_length_um,189241
+rfd_decode,timed_endpoints,19160
+rfd_decode,wire_length_um,198437
