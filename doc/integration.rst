@@ -1,0 +1,477 @@
+.. ===========================================================================
+.. integration.rst : placing Gwalior-RFD in the chip
+.. ===========================================================================
+
+=====================================
+Gwalior-RFD Integration Notes
+=====================================
+
+1 Block
+=======
+
+``rfd_top`` is a routed block of 447.12 x 223.56 um in ASAP7, clocked at
+1.0667 GHz (0.9374 ns) on the single clock ``clk``. It holds four copies of
+the hardened partition ``rfd_decode`` (``u_decode0`` to ``u_decode3``) and
+16 SRAM macros, and its ports enter at the north, south and west edges. Its
+function, ports and ordering rules are given in the Gwalior-RFD Interface
+Specification.
+
+The figures below come from the runs listed here. Each table names its run.
+
+.. table:: Runs
+
+   ==================== ==========================================================================
+   Run                  Content
+   ==================== ==========================================================================
+   Partition sign-off   whole sign-off of ``rfd_decode`` on its layout of commit 730f2bd,
+                        SIGNOFF PASS with 29 checks passed
+   Top sign-off         whole sign-off of ``rfd_top`` on its layout of commit 730f2bd, on the
+                        partition of the row above, SIGNOFF FAIL with 27 checks passed and
+                        ``crossings`` and ``ir`` failed (section 9)
+   Clock table          ``make clock-table`` on the final databases of both levels of the same
+                        layouts
+   Final DEF            pin and wire figures read from the final DEF of each level
+   Flat timing          Gwalior-RFD Partition Port Budgets, section 2
+   ==================== ==========================================================================
+
+2 Clock
+=======
+
+2.1 Clock port
+--------------
+
+``clk`` is the root of the clock tree of ``rfd_top``, so the chip delivers
+a plain clock at the port and no part of the tree lies outside the block. The pin
+is on M3 at the south edge, x = 249.993 um. The constraints define the
+clock at the port and set no source latency, so every insertion figure
+below counts from the port.
+
+The table below gives what the constraints assume of the clock.
+
+.. table:: Clock at the port
+
+   ===================== ==================================================
+   Item                  Value
+   ===================== ==================================================
+   Period, functional    937.4 ps
+   Period, scan shift    10.0 ns (100 MHz)
+   Uncertainty           28 ps for setup, 8 ps for hold, both modes
+   Driving cell          ``BUFx2_ASAP7_75t_R`` on every input, ``clk`` too
+   Input slew            not set, so the timer takes the slew that the
+                         driving cell gives into the port's net
+   Derate                5% early and late on cells and nets, 10% on SRAMs
+   ===================== ==================================================
+
+A chip clock with a slower edge than a ``BUFx2_ASAP7_75t_R`` into this net
+lengthens the insertion below and has not been timed.
+
+2.2 Insertion
+-------------
+
+Insertion is the clock arrival at the register clock pins, SRAMs and
+partitions left out. The clock table gives it per level and corner as
+below, each level from its own clock pin, from the flow's extraction.
+
+.. table:: Register insertion, clock table, ps
+
+   ============ ======== ========== ======= ======= =======
+   Level        Corner   Registers  Min     Mean    Max
+   ============ ======== ========== ======= ======= =======
+   rfd_decode   SS       4,377      309.5   325.8   347.2
+   rfd_decode   FF       4,377      167.0   178.9   197.4
+   rfd_top      SS       12,873     473.3   489.3   511.9
+   rfd_top      FF       12,873     267.3   281.1   294.5
+   ============ ======== ========== ======= ======= =======
+
+Sign-off reads the mean arrival with its own extraction, as the table
+below gives. It also holds every port register within 46.87 ps (5% of the
+period) of the mean, and reads at most 17.2 ps in the top and 17.1 ps in
+the partition.
+
+.. table:: Mean register arrival and skew in sign-off, ps
+
+   ============ ======= ======= ======= =========== ====================
+   Level        SS      TT      FF      Clock skew  Run
+   ============ ======= ======= ======= =========== ====================
+   rfd_decode   325.2   232.1   179.6   40.6        partition sign-off
+   rfd_top      494.2   361.8   285.6   39.3        top sign-off
+   ============ ======= ======= ======= =========== ====================
+
+The top's tree reaches each partition's clock pin at the arrival below.
+Added to the partition's own mean insertion it puts the partition
+registers 503 to 511 ps behind the port at SS and 286 to 295 ps at FF,
+level with the top's latest registers.
+
+.. table:: Partition clock pin arrival at the top, clock table, ps
+
+   ============ ======== ========
+   Instance     SS       FF
+   ============ ======== ========
+   u_decode0    185.2    115.9
+   u_decode1    177.7    106.7
+   u_decode2    184.4    115.0
+   u_decode3    183.8    114.1
+   ============ ======== ========
+
+The insertion targets of both levels, which a new layout of either level
+must meet, are given in the Gwalior-RFD Partition Port Budgets, section 3.
+
+2.3 Clock at the neighbours
+---------------------------
+
+The port budgets of section 3 count from the mean clock arrival at the
+block's registers. The chip must therefore clock the registers that face
+the block at that time, which the top sign-off reads as 494.2 ps after the
+``clk`` port at SS, 361.8 ps at TT and 285.6 ps at FF. Any offset counts
+against the budgets of section 3. A neighbour clocked late takes it from
+the setup side of the inputs and the hold side of the outputs, and one
+clocked early from the hold side of the inputs and the setup side of the
+outputs.
+
+3 Ports
+=======
+
+3.1 Budgets
+-----------
+
+Every port budget is an input or output delay relative to the mean clock
+arrival at the registers of ``rfd_top``. The constraints place it at the
+register whose clock arrival lies nearest that mean at every corner. The
+insertion delay therefore cancels out of a port path, and the block's side
+holds only its path and the skew of its port registers against the mean.
+
+For an input, the maximum is the latest time after the mean arrival at
+which the neighbour's data may reach the pin, and a minimum of 0 means
+that the data must not change before the mean arrival. For an output, the
+maximum is the part of the period left to the neighbour's wire and setup
+time, and a minimum of 0 means that the neighbour may ask no more than 0 ps
+of hold from the same reference. Inputs are timed behind a
+``BUFx2_ASAP7_75t_R`` and outputs drive 5 fF.
+
+The table below gives the budgets of ``constraints/rfd_top.ports.sdc`` and
+``constraints/rfd_top.scan.sdc``.
+
+.. table:: Port budgets, ps
+
+   ============== ====== ======================================= ===================================== ===== =====
+   Interface      Edge   Inputs                                  Outputs                               Max   Min
+   ============== ====== ======================================= ===================================== ===== =====
+   Fabric         north  ``fab_req_ready``, ``fab_rsp_valid``,   ``fab_req_valid``, ``fab_req_addr``,  420   0
+                         ``fab_rsp_data``, ``fab_rsp_tag``       ``fab_req_tag``, ``fab_rsp_ready``
+   MC request     south  ``mc_req_valid``, ``mc_req_data``       ``mc_req_ready``                      610   0
+   MC data        south  ``mc_rsp_ready``                        ``mc_rsp_valid``, ``mc_rsp_data``,    470   0
+                                                                 ``mc_rsp_tag``, ``mc_rsp_last``
+   Configuration  west   ``cfg_in_valid``, ``cfg_in_data``,      ``cfg_in_ready``, ``cfg_out_valid``,  375   0
+                         ``cfg_out_ready``                       ``cfg_out_data``
+   Reset          south  ``rst_n``                               none                                  200   0
+   Scan           west   ``scan_in``                             ``scan_out``                          300   0
+   ============== ====== ======================================= ===================================== ===== =====
+
+The scan budgets apply in shift mode. In functional mode the scan data
+ports are false paths (section 7).
+
+3.2 Pin map
+-----------
+
+Signal pins stand on M3 at the north and south edges, four tracks
+(0.144 um) apart, and on M4 at the west edge, two tracks (0.096 um) apart.
+Buses run in bit order, west to east on the north and south edges and
+south to north on the west edge. The table below gives each group's span
+of pin centres along its edge, read from the final DEF of the top.
+
+.. table:: Pin map, final DEF of rfd_top
+
+   ================================================== ====== ====== ===== ========================
+   Group                                              Edge   Layer  Pins  Span along the edge (um)
+   ================================================== ====== ====== ===== ========================
+   ``fab_req_tag``, ``fab_req_addr``,                 north  M3     51    x 192.393 to 199.593
+   ``fab_req_ready``, ``fab_req_valid``
+   ``fab_rsp_valid``, ``fab_rsp_ready``,              north  M3     267   x 204.417 to 242.721
+   ``fab_rsp_tag``, ``fab_rsp_data``
+   ``mc_req_data``, ``mc_req_valid``,                 south  M3     70    x 185.049 to 194.985
+   ``mc_req_ready``, ``rst_n``
+   ``mc_rsp_valid``, ``mc_rsp_ready``,                south  M3     267   x 204.417 to 242.721
+   ``mc_rsp_last``, ``mc_rsp_tag``, ``mc_rsp_data``
+   ``clk``                                            south  M3     1     x 249.993
+   ``cfg_in_*``, ``cfg_out_*``                        west   M4     68    y 106.620 to 113.052
+   ``scan_en``, ``scan_in``, ``scan_out``             west   M4     41    y 113.148 to 116.988
+   ================================================== ====== ====== ===== ========================
+
+The north pins lie at y = 223.464 um, the south pins at y = 0.096 um and
+the west pins at x = 0.096 um, all 765 of them. The west pins stand at the
+mouth of the 11.856 um channel between ``u_decode0`` and ``u_decode1``
+(y = 105.840 to 117.696 um).
+
+4 Reset
+=======
+
+``rst_n`` is synchronous and active low. The chip must drive it from a
+register on ``clk``, because ``rst_n`` also reaches outputs through
+logic (below) and an asynchronous edge would reach them untimed.
+
+The specification leaves the arrival of ``rst_n`` to the project. The
+constraints assume that it comes from the chip's reset register beside
+the south pins and arrives at most 200 ps after the mean clock arrival,
+and not before it (input delay 200 ps maximum, 0 minimum).
+
+Every ready and valid output is forced low by one gate from ``rst_n``, so
+that no transfer is taken while the logic behind a port is in reset. The
+table below lists these combinational paths. The east edge has no ports,
+so these are all of them. Their slack in flat timing of both levels is
+given in the Gwalior-RFD Partition Port Budgets, section 2, with the
+outputs' budgets and 200 ps on ``rst_n``. In the top sign-off the path
+from ``rst_n`` to ``mc_req_ready[0]`` is the block's worst setup path, with
+3.9 ps of slack at SS, so an arrival later than 200 ps fails it.
+
+.. table:: Outputs reached by rst_n through one gate
+
+   =================== ====== ==============
+   Output              Edge   Budget (ps)
+   =================== ====== ==============
+   ``fab_req_valid``   north  420
+   ``fab_rsp_ready``   north  420
+   ``mc_req_ready[0]`` south  610
+   ``mc_req_ready[1]`` south  610
+   ``mc_req_ready[2]`` south  610
+   ``mc_req_ready[3]`` south  610
+   ``mc_rsp_valid``    south  470
+   ``cfg_in_ready``    west   375
+   ``cfg_out_valid``   west   375
+   =================== ====== ==============
+
+A reset of one cycle is enough. The block stretches its internal reset to
+at least eight cycles, so that the partitions, which see it two cycles
+later, clear too. With cycle *L* the last cycle in which ``rst_n`` is low,
+the sequence below follows (Gwalior-RFD Interface Specification, section
+6).
+
+.. table:: Port timing of a reset
+
+   ==================== ===============================================================
+   Cycles               Ports
+   ==================== ===============================================================
+   first low to L + 11  every ready and valid output low
+   L + 12               ``mc_req_ready[3:0]``, ``cfg_in_ready`` and ``fab_rsp_ready``
+                        high, a transfer in this cycle is taken
+   L + 12 to L + 4107   drain window of 4,096 cycles. Every fabric response is taken
+                        and dropped uncounted, and no read is issued. Requests and
+                        configuration packets are taken and queued
+   ==================== ===============================================================
+
+The drain window covers the responses to reads issued before the reset,
+which the fabric must deliver within its 4,096-cycle bound (section 5).
+
+5 Duties of the Neighbours
+==========================
+
+The block relies on three rules that its neighbours must keep. They are
+stated in full in the Gwalior-RFD Interface Specification, sections 4.1,
+4.2 and 5.3, and the testbench checks the first of them on its arbiter
+model.
+
+.. table:: Rules for the neighbours
+
+   ================ ========================================================================
+   Neighbour        Rule
+   ================ ========================================================================
+   MC arbiter       assert ``mc_req_valid`` only in a cycle in which the ready bit of the
+                    request's core, ``mc_req_ready[mc_req_data[7:6]]``, is high. A request
+                    held on the port while its core's bit is low blocks the other cores,
+                    which can deadlock a core that waits on another core's frame
+   Host software    reuse a frame slot in this order. Wait for the old frame's windows,
+                    write WATERMARK to 0, write the bases and the pitch, then raise
+                    WATERMARK as rows are written. A write governs every MC request that
+                    transfers after the cycle of its data word on ``cfg_in``
+   Memory fabric    answer every read exactly once and within 4,096 cycles, in any order
+   ================ ========================================================================
+
+``fab_rsp_ready`` is high in every cycle outside reset, so the fabric never
+waits. ``mc_rsp_ready`` may be held low for any number of cycles.
+
+6 Power
+=======
+
+6.1 Supply pins
+---------------
+
+The block is supplied through M9 bumps, one array per rail at 40 um pitch,
+with pads of 16 um. The pads stand over every second M9 strap of their
+rail, and the VSS rows lie 20 um below the VDD rows so that neighbouring
+pads of the two rails stand apart. Sign-off feeds each pad at nine points
+2 um apart along its footprint. The table below gives the bump sources of
+the top's sign-off configuration, by pad centre.
+
+.. table:: Bump array, top sign-off configuration
+
+   ====== ====== ================================ ================================
+   Rail   Bumps  Columns, x (um)                  Rows, y of pad centre (um)
+   ====== ====== ================================ ================================
+   VDD    55     11, from 27.6 to 427.6           5, from 31.78 to 191.78
+   VSS    60     10, from 45.0 to 405.0           6, from 11.78 to 211.78
+   ====== ====== ================================ ================================
+
+The lowest VSS row is fed at eight points and the highest at the two
+points that land on the strap ends, which the pads overhang. The DEF of
+the top also carries supply pins on M6 and M8 at its east and west edges.
+
+6.2 IR drop
+-----------
+
+The drops of the two levels add, so the 2% per rail is shared as 0.3% in
+the partition and 1.7% at the top. Each sign-off is static with ideal
+supplies at its own pins, and takes each SRAM at 6 mW when active. The
+SRAMs have typical models only, so these figures are estimates.
+
+.. table:: Static IR drop
+
+   ========== ====== ================== ================== ====================
+   Level      Share  VDD                VSS                Run
+   ========== ====== ================== ================== ====================
+   rfd_decode 0.3%   0.230% (1.61 mV)   0.242% (1.70 mV)   partition sign-off
+   rfd_top    1.7%   4.615% (32.3 mV)   4.434% (31.0 mV)   top sign-off
+   Sum        2%     4.845%             4.677%
+   ========== ====== ================== ================== ====================
+
+The partition's worst point on both rails is at the segment queue SRAM.
+The top's worst point on both rails lies over ``u_decode0``, at about
+(100.4, 177.3) um, and the top exceeds its share by a factor of 2.7. The
+drop is therefore open (section 9), and the chip's grid must not count on
+the 2% until it is closed.
+
+6.3 Power
+---------
+
+Power is given at TT only, on the workload run of the testbench, with
+activity from a run without cell delays. Each SRAM is taken at 6 mW when
+active, which is an estimate because the SRAM models are typical-only. No
+SS or FF figure is reported.
+
+.. table:: Power at TT, workload run
+
+   ========== ========== =============== ============ ================= ====================
+   Level      Total      Own cells       Own SRAMs    Partitions        Run
+   ========== ========== =============== ============ ================= ====================
+   rfd_decode 33.18 mW   5.88 mW         27.30 mW     none              partition sign-off
+   rfd_top    190.2 mW   20.16 mW        37.33 mW     4 x 33.18 mW      top sign-off
+   ========== ========== =============== ============ ================= ====================
+
+The top counts each partition with the figure of the partition's own run.
+The block draws 190.2 mW, or 1.9 W/mm2 over the die, above the 150 to
+180 mW estimated in the Gwalior-RFD Design Specification, section 7.2. The
+SRAMs take 37.33 + 4 x 27.30 = 146.5 mW of it.
+
+7 Scan
+======
+
+The block has 20 scan chains on the ports below. Chain *j* of partition
+*i* runs from ``scan_in[3i+j]`` to ``scan_out[3i+j]``, and chains 12 to 19
+hold the top's own flops.
+
+.. table:: Scan ports
+
+   ================== ===== =========================================================
+   Port               Dir   Function
+   ================== ===== =========================================================
+   ``scan_en``        in    shift enable, 0 in functional mode
+   ``scan_in[11:0]``  in    chain *j* of ``u_decode``\ *i* on bit 3\ *i* + *j*
+   ``scan_in[19:12]`` in    the top's chains 12 to 19
+   ``scan_out[19:0]`` out   the same chains, same index
+   ================== ===== =========================================================
+
+The table below gives the chain lengths.
+
+.. table:: Scan chains
+
+   ================ ======== =================== ============
+   Level            Chains   Flops a chain       Flops
+   ================ ======== =================== ============
+   each partition   3        1,459               4,377
+   top              8        7 x 1,610, 1,603    12,873
+   ================ ======== =================== ============
+
+Chain 19 is the one of 1,603 flops, and the longest load takes 1,610
+cycles, 16.1 us at 100 MHz. Flops are stitched by location after global
+placement and reordered by clock leaf right after the clock tree, keeping
+each chain's flops and ends, so that consecutive flops of a chain share a
+leaf. The order in the final netlist is therefore not the order of the
+placed netlist, and the test program must be written from the final
+netlist. Every flop is an ``SDFH``, whose only output is QN, so a chain
+inverts from flop to flop.
+
+Shift is timed at 100 MHz in shift mode (``constraints/rfd_top.shift.sdc``)
+with ``scan_en`` held at 1, and the scan data ports carry the 300 ps
+budgets of section 3.1. Sign-off holds ``scan_en`` constant in both modes,
+so it times no path from it. The layout times ``scan_en`` as an input of
+300 ps maximum and 0 minimum at the functional period, and repairs its
+paths to that budget. The chip's test logic must therefore drive
+``scan_en`` like an input of that budget, changing it no earlier than the
+mean clock arrival and settled within 300 ps after it.
+
+In functional mode ``scan_en`` is held at 0, and ``scan_in`` and
+``scan_out`` are false paths (``constraints/rfd_top.func.sdc``), because
+scan data reaches only the SI pins of scan flops, which take D while
+``scan_en`` is low. The chip may therefore leave ``scan_in`` at any value
+in functional mode. Every functional run of the testbench drives random
+data on ``scan_in`` and checks the outputs against the reference model.
+
+8 Layers
+========
+
+The two levels share the metal stack as the table below gives.
+
+.. table:: Layer ownership
+
+   =========== =============================================== ===========================
+   Level       Signals                                         Supplies
+   =========== =============================================== ===========================
+   Partition   M1 to M5, pins on M4 at the spine-facing edge   M1 and M2 rails, M5 straps
+   Top         M1 to M7, over a partition M6 and M7 only       M1, M2, M5 to M9
+   Chip        none over the block                             M9 bumps
+   =========== =============================================== ===========================
+
+The partition's abstract blocks M1 to M5 over its whole outline, so the
+top's router crosses a partition on M6 and M7 only. In the final DEF of the
+top, signal wires over the partitions come to 1,660 um on M6 and 49 um on
+M7, and none lie on M1 to M5. The top's DEF itself holds placement
+blockages only, in the two channels between the partitions, so every
+routing blockage over a partition comes from its abstract. The pins of a
+partition face the spine, on the east edge of ``u_decode0`` and
+``u_decode1`` and the west edge of ``u_decode2`` and ``u_decode3``, and lie
+on M4 from 17.2 to 97.9 um above its south edge.
+
+M8 and M9 carry the block's power mesh over the whole die, so the chip
+must route no signal over the block on M8 or M9, and its power grid meets
+the block at the bumps of section 6.1.
+
+9 Known Misses
+==============
+
+The block is not signed off. The top sign-off fails on two checks, and
+the table below lists them with the other open items.
+
+.. table:: Open items
+
+   ======================== =====================================================================
+   Item                     State
+   ======================== =====================================================================
+   Static IR drop, top      4.615% on VDD and 4.434% on VSS against the top's 1.7%, worst over
+                            ``u_decode0``. With the partition's drop the sum is 4.845% and
+                            4.677% against 2% per rail (section 6.2)
+   Scan crossings           the functional constraints make ``scan_in`` a false path, and sign-off
+                            then reads ``scan_in[0]`` to ``scan_in[11]``, which run straight to the
+                            partitions' scan pins, as 12 asynchronous crossings that its
+                            configuration does not list
+   Partition port budgets   the ``ret_valid`` budget and the missing OCV of the output budgets
+                            misstate the layout and stand as pending changes (Gwalior-RFD
+                            Partition Port Budgets, section 2.3)
+   Hand-off                 no release has been made, because it needs a passing sign-off of the
+                            top (Gwalior-RFD Hand-off, section 4)
+   ======================== =====================================================================
+
+The items that the project listed as open before this run pass in the top
+sign-off: setup at SS (+3.9 ps, with +2.3 ps of hold at FF), DRC, the
+gate-level runs and the check of levels against the partition's passing
+run. The DRC deck of each sign-off runs on a sample of windows, 207 of the
+top's 1,035 and 36 of the partition's 143, so neither stream has been
+checked whole. Power is reported at TT only, and every power and IR-drop
+figure rests on SRAM models that are typical-only.
