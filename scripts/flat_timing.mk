@@ -62,20 +62,32 @@ flat-spef:
 # joined to it, and the rest of the partition's SPEF under each copy
 FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) \
   PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) PARTITION_SPEF=$(FLAT_DIR)/rfd_decode.spef \
-  PARTITION_SDC=constraints/rfd_decode.func.sdc \
   TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_DIR)/rfd_top.stitched.spef \
   COPY_SPEF=$(FLAT_DIR)/rfd_decode.copy.spef
 
-# Runs one session: scope, corner, output folder, top SDC
+FLAT_SDC.partition.func  := constraints/rfd_decode.func.sdc
+FLAT_SDC.flat.func       := constraints/rfd_top.func.sdc
+FLAT_SDC.partition.shift := constraints/rfd_decode.shift.sdc
+FLAT_SDC.flat.shift      := constraints/rfd_top.shift.sdc
+
+# Runs one session: scope, mode, corner, output folder, SDC
 define flat_session
-	@mkdir -p $(3)
-	@echo "timing $(1) at $(2)"
-	@$(FLAT_ENV) TOP_SDC=$(4) SCOPE=$(1) CORNER=$(2) OUT_DIR=$(3) \
-	  sta -no_init -threads $(THREADS) -exit scripts/flat_timing.tcl > $(3)/$(1).log 2>&1; \
-	  status=$$?; grep -h '^FAIL\|^worst\|^annotation\|^reset\|measured$$' $(3)/$(1).log; \
-	  if [ $$status -ne 0 ] || ! grep -q 'measured$$' $(3)/$(1).log; then \
-	    echo "FAIL $(1) $(2): timing session stopped, see $(3)/$(1).log"; exit 1; \
+	@mkdir -p $(4)
+	@echo "timing $(1) in $(2) mode at $(3)"
+	@$(FLAT_ENV) SDC=$(5) SCOPE=$(1) MODE=$(2) CORNER=$(3) OUT_DIR=$(4) \
+	  sta -no_init -threads $(THREADS) -exit scripts/flat_timing.tcl > $(4)/$(1).$(2).log 2>&1; \
+	  status=$$?; grep -h '^FAIL\|^worst\|^annotation\|^clock gates\|^reset\|^false\|measured$$' $(4)/$(1).$(2).log; \
+	  if [ $$status -ne 0 ] || ! grep -q 'measured$$' $(4)/$(1).$(2).log; then \
+	    echo "FAIL $(1) $(2) $(3): timing session stopped, see $(4)/$(1).$(2).log"; exit 1; \
 	  fi
+endef
+
+# Every session of one corner: corner
+define flat_corner
+	$(call flat_session,partition,func,$(1),$(FLAT_DIR)/$(1),$(FLAT_SDC.partition.func))
+	$(call flat_session,flat,func,$(1),$(FLAT_DIR)/$(1),$(FLAT_SDC.flat.func))
+	$(call flat_session,partition,shift,$(1),$(FLAT_DIR)/$(1),$(FLAT_SDC.partition.shift))
+	$(call flat_session,flat,shift,$(1),$(FLAT_DIR)/$(1),$(FLAT_SDC.flat.shift))
 endef
 
 # ----------------------------------------------------------------------------
@@ -85,27 +97,41 @@ endef
 .PHONY: flat-timing flat-timing-bad
 flat-timing: flat-spef
 	@rm -f $(FLAT_DIR)/slow/*.tsv $(FLAT_DIR)/fast/*.tsv
-	$(call flat_session,partition,slow,$(FLAT_DIR)/slow,)
-	$(call flat_session,flat,slow,$(FLAT_DIR)/slow,constraints/rfd_top.func.sdc)
-	$(call flat_session,partition,fast,$(FLAT_DIR)/fast,)
-	$(call flat_session,flat,fast,$(FLAT_DIR)/fast,constraints/rfd_top.func.sdc)
-	python3 scripts/flat_timing.py --build $(FLAT_DIR) --corners slow fast --output $(FLAT_DIR)/flat_timing.txt \
-	  --budget-output $(FLAT_DIR)/budget.txt --layout $(FLAT_TOP_DEF) $(FLAT_PARTITION_DEF)
+	$(call flat_corner,slow)
+	$(call flat_corner,fast)
+	python3 scripts/flat_timing.py --build $(FLAT_DIR) --corners slow fast --modes func shift \
+	  --output $(FLAT_DIR)/flat_timing.txt --budget-output $(FLAT_DIR)/budget.txt \
+	  --layout $(FLAT_TOP_DEF) $(FLAT_PARTITION_DEF)
 
-# A top SDC whose scan budget leaves the chains' entry into each partition
-# no time must be refused, or the check has lost its teeth
+# Judges one kept case, which must be refused with at least one line of
+# the given kind: folder, modes, pattern of the FAIL lines
+define flat_refused
+	@if python3 scripts/flat_timing.py --build $(1) --corners slow --modes $(2) --output $(1)/verdict.txt \
+	    > $(1)/verdict.log 2>&1; then \
+	  echo "flat timing accepted the case in $(1)"; exit 1; \
+	elif grep -q Traceback $(1)/verdict.log || ! grep -qE '$(3)' $(1)/verdict.txt; then \
+	  tail -20 $(1)/verdict.log; echo "flat timing failed to judge the case in $(1)"; exit 1; \
+	else \
+	  grep -E '$(3)' $(1)/verdict.txt | head -4; \
+	  echo "$$(grep -cE '$(3)' $(1)/verdict.txt) lines refuse the case in $(1), as expected"; \
+	fi
+endef
+
+# Three top SDCs that must be refused, or the check has lost its teeth. A
+# functional scan budget that leaves the chains' entry into each partition
+# no time. Functional constraints without the scan budgets or the false
+# paths, whose untimed scan pins have no exception to excuse them. A shift
+# budget that leaves the same entry no time at the shift period.
 FLAT_BAD_DIR := $(FLAT_DIR)/bad
 flat-timing-bad: flat-spef
 	@rm -rf $(FLAT_BAD_DIR)
-	$(call flat_session,partition,slow,$(FLAT_BAD_DIR)/slow,)
-	$(call flat_session,flat,slow,$(FLAT_BAD_DIR)/slow,tests/cases/flat_bad_budget.sdc)
-	@if python3 scripts/flat_timing.py --build $(FLAT_BAD_DIR) --corners slow --output $(FLAT_BAD_DIR)/verdict.txt \
-	    > $(FLAT_BAD_DIR)/verdict.log 2>&1; then \
-	  echo "flat timing accepted tests/cases/flat_bad_budget.sdc"; exit 1; \
-	elif grep -q Traceback $(FLAT_BAD_DIR)/verdict.log \
-	    || ! grep -q '^FAIL slow: u_decode./scan_in\[.\]: setup slack' $(FLAT_BAD_DIR)/verdict.txt; then \
-	  tail -20 $(FLAT_BAD_DIR)/verdict.log; echo "flat timing failed to judge tests/cases/flat_bad_budget.sdc"; exit 1; \
-	else \
-	  grep '^FAIL.*scan_in' $(FLAT_BAD_DIR)/verdict.txt | head -4; \
-	  echo "tests/cases/flat_bad_budget.sdc refused, as expected"; \
-	fi
+	$(call flat_session,partition,func,slow,$(FLAT_BAD_DIR)/budget/slow,$(FLAT_SDC.partition.func))
+	$(call flat_session,flat,func,slow,$(FLAT_BAD_DIR)/budget/slow,tests/cases/flat_bad_budget.sdc)
+	$(call flat_refused,$(FLAT_BAD_DIR)/budget,func,^FAIL slow func: u_decode./scan_in\[.\]: setup slack)
+	@mkdir -p $(FLAT_BAD_DIR)/untimed/slow
+	@cp $(FLAT_BAD_DIR)/budget/slow/partition.func.* $(FLAT_BAD_DIR)/untimed/slow/
+	$(call flat_session,flat,func,slow,$(FLAT_BAD_DIR)/untimed/slow,tests/cases/flat_bad_untimed.sdc)
+	$(call flat_refused,$(FLAT_BAD_DIR)/untimed,func,^FAIL slow func: u_decode./scan_(in|out)\[.\]: loaded but untimed)
+	$(call flat_session,partition,shift,slow,$(FLAT_BAD_DIR)/shift/slow,$(FLAT_SDC.partition.shift))
+	$(call flat_session,flat,shift,slow,$(FLAT_BAD_DIR)/shift/slow,tests/cases/flat_bad_shift.sdc)
+	$(call flat_refused,$(FLAT_BAD_DIR)/shift,shift,^FAIL slow shift: u_decode./scan_in\[.\]: setup slack)

@@ -11,6 +11,7 @@ import sys
 from pathlib import Path
 
 INSTANCES = ["u_decode0", "u_decode1", "u_decode2", "u_decode3"]
+MODE_NAMES = {"func": "functional", "shift": "shift"}
 
 
 def read_table(path):
@@ -43,9 +44,17 @@ def difference(flat, budget):
     return flat - budget if flat is not None and budget is not None else None
 
 
-def check_corner(folder, corner):
-    flat = read_table(folder / "flat.tsv")
-    budget = read_table(folder / "partition.tsv")
+def timed_pins(folder, scope, modes):
+    """(instance, port) of the pins timed in shift mode, if that mode was run"""
+    if "shift" not in modes:
+        return set()
+    return {(row["instance"], row["port"]) for row in read_table(folder / f"{scope}.shift.tsv")
+            if row["state"] == "timed"}
+
+
+def check_corner(folder, corner, mode, modes):
+    flat = read_table(folder / f"flat.{mode}.tsv")
+    budget = read_table(folder / f"partition.{mode}.tsv")
     faults = []
 
     # Same ports in every copy and in the partition run
@@ -55,9 +64,18 @@ def check_corner(folder, corner):
         if sorted(seen) != sorted(ports):
             faults.append((float("-inf"), f"{instance}: {len(seen)} port pins measured, the partition has {len(ports)}"))
 
-    for row in flat + budget:
-        if row["state"] == "untimed":
-            faults.append((float("-inf"), f"{row['instance']}/{row['port']}: loaded but untimed"))
+    # A pin that the SDC declares false in functional mode passes only if
+    # shift mode times it. Shift mode must time every pin it measures.
+    for scope, rows in (("flat", flat), ("partition", budget)):
+        shift_timed = timed_pins(folder, scope, modes) if mode == "func" else set()
+        for row in rows:
+            label = f"{row['instance']}/{row['port']}"
+            if row["state"] == "untimed":
+                faults.append((float("-inf"), f"{label}: loaded but untimed"))
+            elif row["state"] == "false" and (row["instance"], row["port"]) not in shift_timed:
+                faults.append((float("-inf"), f"{label}: false in functional mode and not timed in shift mode"))
+            elif mode == "shift" and row["state"] != "timed":
+                faults.append((float("-inf"), f"{label}: {row['state']} in shift mode"))
     for row in flat:
         for side, label in (("setup_ps", "setup"), ("hold_ps", "hold")):
             if row[side] is not None and row[side] < 0:
@@ -95,10 +113,11 @@ def check_corner(folder, corner):
         for key, value in zip(("budget_setup", "flat_setup", "setup_difference",
                                "budget_hold", "flat_hold", "hold_difference"), record):
             group[key].append(value)
-    (folder / "table.tsv").write_text("\n".join(lines) + "\n")
+    (folder / f"table.{mode}.tsv").write_text("\n".join(lines) + "\n")
 
     # Per port group: the worst bit of each column
-    report = [f"Corner {corner}: slack in ps, flat = worst of the four copies, difference = flat - budgeted", ""]
+    report = [f"Corner {corner}, {MODE_NAMES[mode]} mode: slack in ps, flat = worst of the four copies,",
+              "difference = flat - budgeted", ""]
     report.append(f"{'port':<14}{'bits':>5}{'budget':>9}{'flat':>9}{'diff':>9}"
                   f"{'budget':>9}{'flat':>9}{'diff':>9}  notes")
     report.append(f"{'':<19}{'--------- setup ---------':>27}{'---------- hold ---------':>27}")
@@ -146,10 +165,10 @@ def report_lines(block):
     return lines
 
 
-def read_paths(folder, scope):
+def read_paths(folder, session):
     """Clock pins and report lines of each class path, by (class, side)"""
-    table = folder / f"{scope}.classes.tsv"
-    report = folder / f"{scope}.classes.rpt"
+    table = folder / f"{session}.classes.tsv"
+    report = folder / f"{session}.classes.rpt"
     for path in (table, report):
         if not path.is_file() or path.stat().st_size == 0:
             raise SystemExit(f"FAIL missing class paths {path}")
@@ -255,12 +274,19 @@ def path_figures(row, lines, scope, direction, side):
     return figures
 
 
-def explain_corner(folder, corner):
-    budget_rows = read_table(folder / "partition.tsv")
+def explain_corner(folder, corner, mode):
+    budget_rows = read_table(folder / f"partition.{mode}.tsv")
     directions = {group_of(row["port"]): row["direction"] for row in budget_rows}
-    budget, flat = read_paths(folder, "partition"), read_paths(folder, "flat")
-    faults, rows = [], []
+    states = {}
+    for row in read_table(folder / f"flat.{mode}.tsv"):
+        states.setdefault(group_of(row["port"]), set()).add(row["state"])
+    budget, flat = read_paths(folder, f"partition.{mode}"), read_paths(folder, f"flat.{mode}")
+    faults, rows, skipped = [], [], []
     for key in budget:
+        if key not in flat and states.get(key[0]) == {"false"}:
+            if key[0] not in skipped:
+                skipped.append(key[0])
+            continue
         if key not in flat:
             faults.append(f"{key[0]}: {key[1]} path in the partition run only")
             continue
@@ -275,8 +301,9 @@ def explain_corner(folder, corner):
                           f"{rows[-1][2]['slack']:.1f} ps by path search")
 
     terms = ("partition", "top", "reference", "ocv")
-    report = [f"Corner {corner}: slack in ps of the worst path of each class, difference = flat - budgeted,",
-              "split into the partition's part, the top's part, the reference clock and OCV", ""]
+    report = [f"Corner {corner}, {MODE_NAMES[mode]} mode: slack in ps of the worst path of each class,",
+              "difference = flat - budgeted, split into the partition's part, the top's part, the reference",
+              "clock and OCV", ""]
     report.append(f"{'class':<13}{'side':<7}{'budget':>8}{'flat':>8}{'diff':>8}"
                   f"{'part':>8}{'top':>8}{'ref':>8}{'ocv':>8}  flat path through")
     for (name, side), base, whole in rows:
@@ -288,7 +315,8 @@ def explain_corner(folder, corner):
                                 in (("budget", base), ("flat", whole))
                                 if abs(figures["pin_slack"] - figures["slack"]) > 0.05))
 
-    report += ["", f"Corner {corner}: the two sides of each path in ps. Clock times count from their edge, skew is the",
+    report += [f"{name:<13}false in the flat run, no path to split" for name in skipped]
+    report += ["", f"Corner {corner}, {MODE_NAMES[mode]} mode: the two sides of each path in ps. Clock times count from their edge, skew is the",
                "mean arrival at capture less that at launch, ocv the pessimism of the derates on both clocks",
                "and crpr the part of it given back on their shared path.", ""]
     report.append(f"{'class':<13}{'side':<7}{'run':<8}{'launch':>8}{'capture':>8}{'skew':>8}{'ocv':>8}"
@@ -329,41 +357,60 @@ def fingerprint(path):
     return f"{path}  sha256 {digest.hexdigest()[:16]}"
 
 
+def header(title, layouts):
+    return [f"{title}, written by scripts/flat_timing.py", "(make flat-timing) from the layouts below", ""] \
+        + layouts + [""]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", type=Path, required=True)
     parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--modes", nargs="+", choices=sorted(MODE_NAMES), required=True)
     parser.add_argument("--output", type=Path)
     parser.add_argument("--budget-output", type=Path)
     parser.add_argument("--layout", type=Path, nargs="*", default=[])
     arguments = parser.parse_args()
+    layouts = [fingerprint(path) for path in arguments.layout]
 
-    text, faults = [], []
+    text, faults = {}, []
     for corner in arguments.corners:
-        report, corner_faults = check_corner(arguments.build / corner, corner)
-        text += report + [""]
-        faults += [(slack, f"{corner}: {fault}") for slack, fault in corner_faults]
+        text[corner] = []
+        for mode in arguments.modes:
+            report, corner_faults = check_corner(arguments.build / corner, corner, mode, arguments.modes)
+            text[corner] += report + [""]
+            faults += [(slack, corner, f"{corner} {mode}: {fault}") for slack, fault in corner_faults]
 
     # Path terms of each class and the reset paths, into a file of their own
     if arguments.budget_output:
-        explained = ["Budgeted against flat slack of the partition ports, written by scripts/flat_timing.py",
-                     "(make flat-timing) from the layouts below", ""]
-        explained += [fingerprint(path) for path in arguments.layout] + [""]
+        explained = header("Budgeted against flat slack of the partition ports", layouts)
         for corner in arguments.corners:
-            report, corner_faults = explain_corner(arguments.build / corner, corner)
-            explained += report + [""] + reset_corner(arguments.build / corner, corner) + [""]
-            faults += [(float("-inf"), f"{corner}: {fault}") for fault in corner_faults]
+            for mode in arguments.modes:
+                report, corner_faults = explain_corner(arguments.build / corner, corner, mode)
+                explained += report + [""]
+                if mode == "func":
+                    explained += reset_corner(arguments.build / corner, corner) + [""]
+                faults += [(float("-inf"), corner, f"{corner} {mode}: {fault}") for fault in corner_faults]
         arguments.budget_output.write_text("\n".join(explained))
 
-    # Worst first; the file gets every fault, the terminal the first 40
+    # Worst first; the files get every fault, the terminal the first 40
     faults.sort(key=lambda fault: fault[0])
-    lines = [f"FAIL {message}" for _, message in faults]
+    lines = [f"FAIL {message}" for _, _, message in faults]
     verdict = (f"flat timing: {'FAIL' if faults else 'PASS'} at {' and '.join(arguments.corners)}, "
-               f"{len(faults)} faults")
+               f"{' and '.join(MODE_NAMES[mode] for mode in arguments.modes)} mode, {len(faults)} faults")
+    every = [line for corner in arguments.corners for line in text[corner]]
     shown = lines[:40] + ([f"FAIL and {len(lines) - 40} more"] if len(lines) > 40 else [])
-    print("\n".join(text + shown + [verdict]))
+    print("\n".join(every + shown + [verdict]))
+
+    # The whole verdict, and one file a corner beside it
     if arguments.output:
-        arguments.output.write_text("\n".join(text + lines + [verdict]) + "\n")
+        arguments.output.write_text("\n".join(header("Flat timing of the partition ports", layouts)
+                                               + every + lines + [verdict]) + "\n")
+        for corner in arguments.corners:
+            own = [f"FAIL {message}" for _, owner, message in faults if owner == corner]
+            path = arguments.output.with_name(f"{arguments.output.stem}_{corner}{arguments.output.suffix}")
+            path.write_text("\n".join(header(f"Flat timing of the partition ports at {corner}", layouts)
+                                       + text[corner] + own + [verdict]) + "\n")
     return 1 if faults else 0
 
 

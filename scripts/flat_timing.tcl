@@ -4,24 +4,28 @@
 
 set corner     $::env(CORNER)
 set scope      $::env(SCOPE)
+set mode       $::env(MODE)
 set out_dir    $::env(OUT_DIR)
 set lib_dir    $::env(PLATFORM_DIR)/lib/NLDM
 set partition  rfd_decode
 set instances  {u_decode0 u_decode1 u_decode2 u_decode3}
 
 proc fail {message} {
-  puts "FAIL $::scope $::corner: $message"
+  puts "FAIL $::scope $::mode $::corner: $message"
   exit 1
 }
+
+if {$mode ni {func shift}} { fail "unknown mode" }
+set session $scope.$mode
 
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
 
+set sdc $::env(SDC)
 if {$scope eq "flat"} {
   set top       rfd_top
   set netlists  [list $::env(PARTITION_NETLIST) $::env(TOP_NETLIST)]
-  set sdc       $::env(TOP_SDC)
   set spefs     [list {} $::env(TOP_SPEF)]
   foreach instance $instances {
     lappend spefs $instance $::env(COPY_SPEF)
@@ -29,7 +33,6 @@ if {$scope eq "flat"} {
 } elseif {$scope eq "partition"} {
   set top       $partition
   set netlists  [list $::env(PARTITION_NETLIST)]
-  set sdc       $::env(PARTITION_SDC)
   set spefs     [list {} $::env(PARTITION_SPEF)]
 } else {
   fail "unknown scope"
@@ -146,6 +149,20 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+# Once the timer knows SE of an ASAP7 clock gate is high, it drops the
+# gate's unconditional CLK to GCLK arc for the conditional one, which
+# passes falling edges only, and every register behind the gate loses its
+# clock. In shift mode SE only holds the gates open, so it is left unknown
+# at the gates and stays high everywhere else.
+if {$mode eq "shift"} {
+  suppress_msg 1521
+  set gates [get_pins -quiet -filter "lib_pin_name == SE" \
+               -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *]]
+  set held [lmap pin $gates { expr {[sta::pin_sim_logic_value $pin] eq "1" ? $pin : [continue]} }]
+  if {[llength $held]} { set_logic_dc $held }
+  puts "clock gates: SE left unknown at [llength $held] of [llength $gates]"
+}
+
 # A set_load given after the SPEF is timed wrongly until the SPEF is read
 # again. Every file is read again, in the same order, because the top's
 # file read alone was seen to replace the partition's part of each output
@@ -158,6 +175,9 @@ report_worst_slack -min -digits 1
 # ----------------------------------------------------------------------------
 # Slack at each partition port
 # ----------------------------------------------------------------------------
+
+# Shift mode is timed for the scan chains, so only their pins are measured
+set measured [expr {$mode eq "shift" ? {^scan_(in|out)\[} : {}}]
 
 # Worst finite slack over some pins, or an empty string
 proc worst_slack {pins side} {
@@ -177,10 +197,8 @@ if {$scope eq "flat"} {
   set owners [list $partition]
 }
 
-set table [open $out_dir/$scope.tsv w]
 set load_rows {}
 set results {}
-puts $table "instance\tport\tdirection\tloads\tsetup_ps\thold_ps\tstate"
 foreach owner $owners {
   if {$scope eq "flat"} {
     set pins [get_pins $owner/*]
@@ -189,7 +207,7 @@ foreach owner $owners {
   }
   foreach pin $pins {
     set name [get_name $pin]
-    if {$name eq "clk"} continue
+    if {$name eq "clk" || ![regexp $measured $name]} continue
     set direction [get_property $pin direction]
 
     # Loads on the far side of the pin, away from its driver
@@ -217,18 +235,16 @@ foreach owner $owners {
     } else {
       set state timed
     }
-    puts $table [join [list $owner $name $direction [llength $loads] $setup $hold $state] "\t"]
     foreach load $loads { dict set load_rows $load [llength $results] }
-    lappend results [list $owner $name $setup $hold $state $pin]
+    lappend results [list $owner $name $setup $hold $state $pin $direction $loads]
   }
 }
-close $table
 
 # ----------------------------------------------------------------------------
 # Worst boundary paths, cross-checked against a path search
 # ----------------------------------------------------------------------------
 
-set report $out_dir/$scope.paths.rpt
+set report $out_dir/$session.paths.rpt
 file delete $report
 foreach {side column} {max 2 min 3} {
   set timed [lmap row $results {
@@ -273,8 +289,8 @@ proc anchor_of {pins} {
   return [expr {[get_property [lindex $pins 0] direction] eq "input" ? [list -from $pins] : [list -to $pins]}]
 }
 
-set class_report $out_dir/$scope.classes.rpt
-set class_table  [open $out_dir/$scope.classes.tsv w]
+set class_report $out_dir/$session.classes.rpt
+set class_table  [open $out_dir/$session.classes.tsv w]
 file delete $class_report
 puts $class_table [join {class side pin pin_slack path_slack launch_pin launch_early launch_late
                          capture_pin capture_early capture_late} "\t"]
@@ -333,7 +349,7 @@ close $class_table
 
 # Each of these outputs is cut by rst_n through one gate, so every one of
 # them must have a path from the pin
-if {$scope eq "flat"} {
+if {$scope eq "flat" && $mode eq "func"} {
   set reset_report $out_dir/reset.rpt
   set reset_table  [open $out_dir/reset.tsv w]
   file delete $reset_report
@@ -355,4 +371,47 @@ if {$scope eq "flat"} {
   puts "reset: [llength $outputs] valid and ready outputs reported"
 }
 
-puts "$scope $corner: [llength $results] port pins measured"
+# ----------------------------------------------------------------------------
+# Untimed pins against the path exceptions
+# ----------------------------------------------------------------------------
+
+# An untimed pin is marked false when its loads gain slack once the
+# exceptions on the ports at the ends of its paths are removed, which shows
+# that the SDC declared those paths false. Removing them changes the
+# constraints, so this runs after every other report.
+set untimed [lsearch -all -exact -index 4 $results untimed]
+set ends {}
+foreach index $untimed {
+  set loads [lindex $results $index 7]
+  foreach start [get_fanin -to $loads -flat -startpoints_only] {
+    if {[$start is_top_level_port]} { dict set ends from [get_full_name $start] 1 }
+  }
+  foreach end [get_fanout -from $loads -flat -endpoints_only] {
+    if {[$end is_top_level_port]} { dict set ends to [get_full_name $end] 1 }
+  }
+}
+dict for {side ports} $ends {
+  unset_path_exceptions -$side [get_ports [dict keys $ports]]
+}
+set false_count 0
+foreach index $untimed {
+  set loads [lindex $results $index 7]
+  if {[worst_slack $loads max] ne "" || [worst_slack $loads min] ne ""} {
+    lset results $index 4 false
+    incr false_count
+  }
+}
+if {[llength $untimed]} {
+  puts "false: $false_count of [llength $untimed] untimed pins timed without the exceptions\
+        [join [lmap {side ports} $ends { list -$side [lsort -dictionary [dict keys $ports]] }]]"
+}
+
+set table [open $out_dir/$session.tsv w]
+puts $table "instance\tport\tdirection\tloads\tsetup_ps\thold_ps\tstate"
+foreach row $results {
+  lassign $row owner name setup hold state pin direction loads
+  puts $table [join [list $owner $name $direction [llength $loads] $setup $hold $state] "\t"]
+}
+close $table
+
+puts "$session $corner: [llength $results] port pins measured"
