@@ -52,16 +52,37 @@ The budgets of Section 1 were compared with flat timing of the routed top,
 in which each of ``u_decode0`` to ``u_decode3`` is the partition's routed
 netlist with its extracted parasitics. The budgeted run times the partition
 alone against its port budgets, and the flat run times the same paths
-across the pins of the four copies, at SS and at FF.
+across the pins of the four copies, at SS and at FF. The scan ports are
+compared in shift mode, since the top declares them false in the
+functional mode, and every other port in the functional mode.
 
 Every figure in this section comes from one run of ``make flat-timing``
-with ``BUILD=build/flatb``, at commit 827c4b0, on the following layout
-pair:
+with ``BUILD=build/flatc``, with the flat check of commit d126d86, on the
+final layout pair of the clock tree rework (commits cfcfc20 to 730f2bd):
 
-- the top's route 3, routed at commit 7991939 against the partition's
-  views (DEF SHA-256 beginning ``204293b235a88481``)
-- the partition route that the top merged, kept in ``build/irfix``
-  (DEF SHA-256 beginning ``f648d5a99c9585c2``)
+- the top's final layout after its ECO stage, with copied clock gates, scan
+  chains in clock-leaf order and the reset gate pair of
+  ``mc_req_ready[0]`` merged (DEF SHA-256 beginning ``2edaef9bd1f838ea``)
+- the partition's final layout, on which its own sign-off passes (DEF
+  SHA-256 beginning ``7f5fc12d2f71b875``)
+
+The check passes at both corners in both modes. The table below gives the
+worst boundary slack over the four copies.
+
+.. table:: Worst boundary slack, ps
+
+   ============ ======= ========= ================================================================
+   Corner, mode Check   Slack     Path
+   ============ ======= ========= ================================================================
+   SS func      setup   49.0      ``u_decode0/ret_valid`` to ``g_spine[0].u_ret_spine.out_data[77]``
+   SS func      hold    81.5      ``u_decode3/ret_data[0]`` to ``g_spine[3].u_ret_spine.out_data[0]``
+   FF func      setup   475.4     ``u_decode0/ret_valid`` to ``g_spine[0].u_ret_spine.out_data[77]``
+   FF func      hold    29.8      ``u_decode3/ret_data[0]`` to ``g_spine[3].u_ret_spine.out_data[0]``
+   SS shift     setup   9079.2    ``scan_in[7]`` through ``u_decode2/scan_in[1]``
+   SS shift     hold    265.6     ``u_decode1/scan_out[0]`` to ``scan_out[3]``
+   FF shift     setup   9337.2    ``scan_in[7]`` through ``u_decode2/scan_in[1]``
+   FF shift     hold    135.6     ``u_decode1/scan_out[0]`` to ``scan_out[3]``
+   ============ ======= ========= ================================================================
 
 The target writes the tables of this section into ``budget.txt`` beside
 its other results, with the fingerprints of the two DEFs. The copy of this
@@ -99,19 +120,23 @@ slack. A wire across a pin is counted with the level that receives it.
 The timer reads the reference register's clock on the same side as the
 data, late for setup and early for hold. An input budget is therefore
 launched late at the reference and captured early inside the partition,
-and carries the OCV of both clocks (about 60 ps at SS). An output budget is
-launched and captured on the same side and carries none. In the flat run an
-output path carries the derates of about 610 ps of launch clock and 530 ps
-of capture clock, less 16 ps of CRPR on the few top buffers that both
-share.
+and carries the OCV of both clocks (about 55 ps at SS). An output budget is
+launched and captured on the same side and carries none. In the flat run a
+path between registers carries the derates of about 500 ps of launch clock
+and 440 ps of capture clock, less 15.7 ps of CRPR on the top buffers that
+both share.
+
+The partition's output wire is counted with the partition in the budgeted
+run, which has no receiving level, and with the top in the flat run. On
+``dsp_credit``, whose net has no port buffer, this moves 40 to 45 ps from
+the Part column to the Top column.
 
 Note that the slack that the flat check reads at a pin's loads carries the
 CRPR of the worst path into each endpoint, not that of the path through the
-pin. For ``dsp_credit``, ``dsp_valid`` and ``ret_credit`` the pins read 4
-to 36 ps more than the path search, because another path into the same
-register shares more of the clock tree with it, as the path from the top's
-reset register into ``dispatch_credit[2]`` does. The path search gives the
-figures below, and a negative result of it fails the check.
+pin. For ``dsp_credit`` and ``ret_credit`` the pins read 3 to 20 ps more
+than the path search, because another path into the same register shares
+more of the clock tree with it. The path search gives the figures below,
+and a negative result of it fails the check.
 
 2.2 Results by Port Class
 -------------------------
@@ -121,153 +146,163 @@ with Diff the flat slack less the budgeted slack. A negative figure means
 that the layout gives the port less than its budget assumes. The four term
 columns add up to Diff.
 
-``ret_valid`` leaves the partition from one register through one inverter,
-147 ps at SS. In the top it is the load enable of the return spine stage,
-so it reaches the valid register and the multiplexers of the 128 data
-registers through an inverter, six buffers and an AO32 gate (388 ps). The
-D input of ``out_data[73]``, where the worst path ends, then carries nine
-hold buffers (281 ps), which the top's hold repair placed for ``ret_data``
-behind the multiplexer. The top's part is therefore 681.8 ps against the
-562 ps of the budget. The output budget also carries no OCV, while the flat
-path loses 64.4 ps to it.
+``ret_valid`` leaves the partition from one register through an inverter,
+a hold buffer and the port buffer, 222.6 ps at SS. In the top it is the load
+enable of the return spine stage, so it reaches the valid register and the
+multiplexers of the 128 data registers through an inverter, six buffers and
+an AO32 gate (380 ps). The D input of ``out_data[77]``, where the worst path
+ends, then carries three hold buffers (202 ps), which the top's hold repair
+placed for ``ret_data`` behind the multiplexer. With the setup time of
+14.8 ps the top's part is 597.1 ps against the 562 ps of the budget. The
+output budget also carries no OCV, while the flat path loses 59.8 ps to it.
 
-.. table:: ret_valid, worst path through u_decode0/ret_valid
+.. table:: ret_valid, worst paths through u_decode0/ret_valid (setup) and u_decode2/ret_valid (hold)
 
    ========== ======= ======= ======= ======= ======= ======= ======= ==============================================
    Check      Budget  Flat    Diff    Part    Top     Ref     OCV     Cause
    ========== ======= ======= ======= ======= ======= ======= ======= ==============================================
-   SS setup   186.7   16.0    -170.7  16.9    -119.8  -2.5    -65.4   top's part 681.8 ps, no OCV in the budget
-   SS hold    121.4   116.3   -5.1    -13.7   63.4    9.9     -64.7   no OCV in the budget, top's buffers cover it
-   FF setup   272.9   457.6   184.6   10.1    212.5   -1.5    -36.6   top's part 349.5 ps, within the budget
-   FF hold    55.5    54.7    -0.8    -9.0    37.3    7.0     -36.1   as at SS
+   SS setup   133.3   49.0    -84.4   1.3     -35.1   9.1     -59.8   top's part 597.1 ps, no OCV in the budget
+   SS hold    180.5   127.0   -53.5   1.3     23.9    -18.9   -59.8   no OCV in the budget, 18.9 ps of skew
+   FF setup   251.2   475.4   224.3   1.6     252.3   3.7     -33.3   top's part 309.7 ps, within the budget
+   FF hold    78.8    47.1    -31.7   -0.5    14.6    -12.1   -33.8   as at SS
    ========== ======= ======= ======= ======= ======= ======= ======= ==============================================
 
-The ``ret_valid`` budget is wrong on the top's side. The top's path is a
-129-register enable rather than one register, and it needs 682 ps at SS
-plus the OCV of an output, where the budget gives 562 ps and no OCV. Set to
-this layout, its ``-max`` output delay would be about 733 ps, at which the
-budgeted run reads the flat run's 16 ps. The partition needs only 164 ps of
-its share, so such a budget would still close.
+The ``ret_valid`` budget is still wrong on the top's side, by less than on
+the earlier layout pair, where the top's part was 681.8 ps with nine hold
+buffers. The top's path is a 129-register enable rather than one register,
+and it needs 597 ps at SS plus the OCV of an output, where the budget gives
+562 ps and no OCV. Set to this layout, its ``-max`` output delay would be
+about 646 ps, at which the budgeted run reads the flat run's 49 ps. The
+partition needs 223 ps of its share, so such a budget would still close.
 
 ``ret_data`` enters the same multiplexer from its register through one
-inverter. The worst bit in the flat run, ``ret_data[23]`` of ``u_decode3``,
-crosses the top through four buffers and eight hold buffers (483.4 ps with
-the multiplexer), within its 562 ps. The budgeted run's worst bit is
-``ret_data[101]``, whose partition path is 53 ps longer, so the Part column
-compares two bits.
+inverter. The worst setup bit in the flat run, ``ret_data[67]`` of
+``u_decode0``, crosses the top through a hold buffer, the multiplexer and
+three more hold buffers (289.9 ps with the setup time), within its 562 ps.
+The budgeted run's worst bit is ``ret_data[126]``, whose partition path
+carries a hold buffer and the port buffer and is 62 ps longer, so the Part
+column compares two bits. The worst hold bit, ``ret_data[0]`` of
+``u_decode3``, reaches its spine register through the multiplexer alone.
+Its flat hold slack is 46.3 ps under the budgeted, mostly for the 61 ps of
+OCV that the output budget leaves out.
 
-.. table:: ret_data, worst paths through u_decode3/ret_data[23] (setup) and u_decode0/ret_data[5] (hold)
-
-   ========== ======= ======= ======= ======= ======= ======= ======= ==============================================
-   Check      Budget  Flat    Diff    Part    Top     Ref     OCV     Cause
-   ========== ======= ======= ======= ======= ======= ======= ======= ==============================================
-   SS setup   154.4   225.3   70.9    52.8    78.6    7.7     -68.1   top's part 483.4 ps, no OCV in the budget
-   SS hold    94.1    134.2   40.1    -4.2    100.6   8.5     -64.8   top's hold buffers exceed the missing OCV
-   FF setup   262.5   580.4   317.8   22.9    329.6   2.4     -37.1   as at SS
-   FF hold    40.6    54.2    13.6    -3.8    48.4    5.1     -36.1   as at SS
-   ========== ======= ======= ======= ======= ======= ======= ======= ==============================================
-
-``ret_credit`` comes from the top's edge register through one inverter
-(189.8 ps at SS, against 569.1 ps of budget and driving cell). The real
-driver gives a slower edge than ``BUFx2_ASAP7_75t_R``, which costs the
-partition's adder chain about 12 ps.
-
-.. table:: ret_credit, worst paths through u_decode0/ret_credit (SS setup) and u_decode1/ret_credit (hold)
+.. table:: ret_data, worst paths through u_decode0/ret_data[67] (SS setup), u_decode0/ret_data[39] (FF setup) and u_decode3/ret_data[0] (hold)
 
    ========== ======= ======= ======= ======= ======= ======= ======= ==============================================
    Check      Budget  Flat    Diff    Part    Top     Ref     OCV     Cause
    ========== ======= ======= ======= ======= ======= ======= ======= ==============================================
-   SS setup   32.3    404.0   371.7   -11.5   379.3   9.7     -5.9    top's part 189.8 ps, slower edge at the pin
-   SS hold    44.0    161.2   117.2   6.1     121.9   -3.2    -7.7    top's part 127.5 ps against 5.6 ps
-   FF setup   170.7   636.0   465.3   -3.4    488.4   -13.3   -6.4    top's part 77.3 ps
-   FF hold    25.1    74.1    49.0    3.4     56.2    -3.8    -6.8    top's part 59.3 ps against 3.1 ps
+   SS setup   116.0   399.2   283.3   62.5    272.1   9.2     -60.5   top's part 289.9 ps, no OCV in the budget
+   SS hold    127.8   81.5    -46.3   12.8    10.6    -8.7    -61.0   no OCV in the budget, no hold buffer in the top
+   FF setup   240.3   662.5   422.2   17.4    433.6   4.5     -33.2   top's part 128.4 ps
+   FF hold    55.1    29.8    -25.3   5.6     6.2     -3.4    -33.7   as at SS
+   ========== ======= ======= ======= ======= ======= ======= ======= ==============================================
+
+``ret_credit`` comes from the top's edge register through an
+``HB1xp67_ASAP7_75t_R`` delay cell and an inverter (241.7 ps at SS with the
+register, against 568.0 ps of budget and driving cell). The real driver gives a slower edge than
+``BUFx2_ASAP7_75t_R``, which costs the partition's adder chain about 13 ps.
+
+.. table:: ret_credit, worst paths through u_decode2/ret_credit (setup) and u_decode3/ret_credit (hold)
+
+   ========== ======= ======= ======= ======= ======= ======= ======= ==============================================
+   Check      Budget  Flat    Diff    Part    Top     Ref     OCV     Cause
+   ========== ======= ======= ======= ======= ======= ======= ======= ==============================================
+   SS setup   58.6    357.1   298.5   -13.5   326.3   -10.4   -4.0    top's part 241.7 ps, slower edge at the pin
+   SS hold    36.9    168.6   131.8   5.8     122.4   9.6     -6.0    top's part 127.4 ps against 5.0 ps
+   FF setup   180.7   621.9   441.3   -5.6    457.8   -5.8    -5.2    top's part 107.4 ps
+   FF hold    22.6    81.0    58.4    3.0     55.9    5.2     -5.6    top's part 58.5 ps against 2.6 ps
    ========== ======= ======= ======= ======= ======= ======= ======= ==============================================
 
 ``dsp_valid`` and ``dsp_data`` come from the dispatch spine registers
-through two cells, 179 and 199 ps at SS. The driving cell of the budget
-adds 39 ps on ``dsp_valid``, whose net inside the partition carries more
-load than a data bit's.
+through an inverter, and ``dsp_data`` also through an ``HB1xp67_ASAP7_75t_R``
+delay cell, 150 and 214 ps at SS with the register. Both carry two hold
+buffers inside the partition, placed by its own hold repair against the
+budget's zero ``-min`` delay.
 
-.. table:: dsp_valid, worst paths through u_decode0/dsp_valid (SS setup) and u_decode1/dsp_valid (hold)
-
-   ========== ======= ======= ======= ======= ======= ======= ======= ==============================================
-   Check      Budget  Flat    Diff    Part    Top     Ref     OCV     Cause
-   ========== ======= ======= ======= ======= ======= ======= ======= ==============================================
-   SS setup   35.7    453.6   417.9   -3.8    422.5   5.4     -6.2    top's part 178.7 ps against 601.2 ps
-   SS hold    121.7   206.1   84.4    7.2     88.5    -3.5    -7.8    top's part 116.0 ps against 27.5 ps
-   FF setup   192.4   679.1   486.8   -9.2    511.2   -9.2    -6.0    top's part 69.7 ps against 580.8 ps
-   FF hold    40.8    78.3    37.5    7.9     39.8    -3.2    -7.0    top's part 54.4 ps against 14.6 ps
-   ========== ======= ======= ======= ======= ======= ======= ======= ==============================================
-
-.. table:: dsp_data, worst paths through u_decode1/dsp_data[48] (SS setup) and u_decode0/dsp_data[229] (hold)
+.. table:: dsp_valid, worst paths through u_decode2/dsp_valid (SS setup), u_decode1/dsp_valid (FF setup), u_decode3/dsp_valid (SS hold) and u_decode0/dsp_valid (FF hold)
 
    ========== ======= ======= ======= ======= ======= ======= ======= ==============================================
    Check      Budget  Flat    Diff    Part    Top     Ref     OCV     Cause
    ========== ======= ======= ======= ======= ======= ======= ======= ==============================================
-   SS setup   68.3    419.5   351.2   -10.3   368.1   1.5     -8.1    top's part 199.0 ps against 567.1 ps
-   SS hold    72.5    177.1   104.6   9.7     106.4   -4.8    -6.7    top's part 110.3 ps against 3.9 ps
-   FF setup   213.2   666.8   453.6   2.9     469.6   -12.8   -6.2    top's part 94.4 ps
-   FF hold    24.9    67.1    42.2    5.5     51.4    -8.7    -6.1    top's part 53.5 ps against 2.0 ps
+   SS setup   74.7    468.3   393.5   -9.8    419.2   -12.2   -3.7    top's part 149.8 ps against 569.1 ps
+   SS hold    88.4    202.7   114.3   6.2     106.9   4.8     -3.6    top's part 112.1 ps against 5.2 ps
+   FF setup   207.0   688.3   481.3   -3.4    499.6   -11.2   -3.7    top's part 65.7 ps against 565.4 ps
+   FF hold    32.7    80.4    47.7    5.4     53.9    -8.9    -2.7    top's part 56.6 ps against 2.7 ps
    ========== ======= ======= ======= ======= ======= ======= ======= ==============================================
 
-``dsp_credit`` reaches the top's credit register through the reset gate
-and six hold buffers (237.1 ps at SS). The output budget carries no OCV,
-which is most of the hold difference.
+.. table:: dsp_data, worst paths through u_decode1/dsp_data[179] (setup) and u_decode0/dsp_data[226] (hold)
+
+   ========== ======= ======= ======= ======= ======= ======= ======= ==============================================
+   Check      Budget  Flat    Diff    Part    Top     Ref     OCV     Cause
+   ========== ======= ======= ======= ======= ======= ======= ======= ==============================================
+   SS setup   72.7    413.3   340.6   1.7     350.0   -7.1    -4.0    top's part 214.2 ps against 564.2 ps
+   SS hold    72.9    188.7   115.8   9.1     112.2   -4.1    -1.4    top's part 114.3 ps against 2.1 ps
+   FF setup   214.1   668.5   454.5   0.3     465.4   -6.6    -4.6    top's part 97.8 ps
+   FF hold    30.1    69.6    39.5    2.6     50.2    -10.7   -2.7    top's part 51.1 ps against 0.9 ps
+   ========== ======= ======= ======= ======= ======= ======= ======= ==============================================
+
+``dsp_credit`` reaches the top's credit register through two buffers and
+an AND2 gate (168.2 ps at SS with the setup time), and no longer through
+hold buffers. The output budget carries no OCV, which is
+most of the hold difference.
 
 .. table:: dsp_credit, worst paths through u_decode2/dsp_credit (setup) and u_decode1/dsp_credit (hold)
 
    ========== ======= ======= ======= ======= ======= ======= ======= ==============================================
    Check      Budget  Flat    Diff    Part    Top     Ref     OCV     Cause
    ========== ======= ======= ======= ======= ======= ======= ======= ==============================================
-   SS setup   135.2   408.2   273.1   13.0    324.9   0.4     -65.2   top's part 237.1 ps, no OCV in the budget
-   SS hold    167.6   105.5   -62.1   -6.2    11.6    -0.0    -67.5   no OCV in the budget
-   FF setup   221.4   646.3   424.9   6.1     444.8   10.1    -36.1   as at SS
-   FF hold    99.1    64.8    -34.3   -5.4    7.5     1.0     -37.5   no OCV in the budget
+   SS setup   142.7   535.6   392.8   45.3    393.8   13.2    -59.5   top's part 168.2 ps, output wire in the top
+   SS hold    160.0   148.1   -11.9   -40.2   99.3    -11.7   -59.3   no OCV in the budget
+   FF setup   226.2   694.0   467.8   42.4    455.5   2.3     -32.5   as at SS
+   FF hold    96.7    84.9    -11.9   -38.1   68.9    -10.2   -32.4   no OCV in the budget
    ========== ======= ======= ======= ======= ======= ======= ======= ==============================================
 
 ``rst_n`` comes from the top's register ``partition_rst_n`` through an
-inverter and four buffers of its tree (351.0 ps at SS). The slower edge of
-the real net costs the partition 15 ps at setup.
+inverter and up to seven buffers of its tree (431.5 ps at SS with the
+register). The slower edge of the real net costs the partition 12 ps at
+setup.
 
-.. table:: rst_n, worst paths through u_decode1/rst_n (setup) and u_decode0/rst_n (hold)
+.. table:: rst_n, worst paths through u_decode1/rst_n (setup) and u_decode2/rst_n (hold)
 
    ========== ======= ======= ======= ======= ======= ======= ======= ==============================================
    Check      Budget  Flat    Diff    Part    Top     Ref     OCV     Cause
    ========== ======= ======= ======= ======= ======= ======= ======= ==============================================
-   SS setup   129.0   361.6   232.6   -15.3   246.4   8.0     -6.6    top's part 351.0 ps against 597.4 ps
-   SS hold    52.7    275.7   223.0   16.7    218.8   -6.0    -6.4    top's part 250.3 ps against 31.5 ps
-   FF setup   231.7   631.9   400.2   -16.1   409.8   12.4    -6.0    top's part 168.1 ps
-   FF hold    18.7    119.5   100.8   16.4    101.1   -10.9   -5.8    top's part 116.3 ps against 15.2 ps
+   SS setup   132.8   271.0   138.2   -12.2   166.5   -12.4   -3.8    top's part 431.5 ps against 598.1 ps
+   SS hold    58.0    305.8   247.8   13.2    230.1   8.6     -4.0    top's part 262.1 ps against 32.1 ps
+   FF setup   238.1   581.8   343.7   -13.8   367.6   -6.3    -3.7    top's part 210.3 ps
+   FF hold    24.0    139.2   115.2   5.7     114.9   -0.9    -4.4    top's part 130.2 ps against 15.3 ps
    ========== ======= ======= ======= ======= ======= ======= ======= ==============================================
 
-In the flat run the scan pins of the copies connect straight to the top's
-scan ports, so their paths start or end at a port under the top's 300 ps
-scan budget rather than at a register. The top's part of ``scan_in`` is
-that budget, 67 ps of the top's driving cell on the port and 262 ps of
-buffered wire to the east copies, against 611 ps in the budgeted run.
-Since it starts at a port, the flat path gets no CRPR, and its OCV is
-23 ps more than the budget's. ``scan_out`` ends at the top's output budget,
-which carries no OCV either.
+The scan pins of the copies connect straight to the top's scan ports, so
+their flat paths start or end at a port under the top's 300 ps scan budget
+rather than at a register. They are compared in shift mode at its 10 ns
+period, where setup has more than 9 ns of slack and hold is the check that
+matters. The top's part of ``scan_in`` at SS is the budget, 76.9 ps of the
+driving cell on ``scan_in[7]`` and 303.0 ps of eleven buffers to
+``u_decode2``, 679.9 ps in all. The top's scan constraints assumed about
+230 ps of wire. The 380 ps measured here matter only at shift speed, since
+scan data is not timed at the functional period. The worst bits of the two runs differ for
+``scan_in``, so its Part column compares two bits.
 
-.. table:: scan_in and scan_out, worst paths through u_decode3/scan_in[1], u_decode1/scan_in[1], u_decode3/scan_out[2] and u_decode0/scan_out[0] at SS
+.. table:: scan_in and scan_out in shift mode, worst paths through u_decode2/scan_in[1] and [2], u_decode2/scan_out[1] (SS setup), u_decode2/scan_out[2] (FF setup) and u_decode1/scan_out[0] (hold)
 
    ================== ======= ======= ======= ======= ======= ======= ======= ==========================================
    Check              Budget  Flat    Diff    Part    Top     Ref     OCV     Cause
    ================== ======= ======= ======= ======= ======= ======= ======= ==========================================
-   scan_in SS setup   82.3    50.0    -32.3   20.8    -18.2   -11.6   -23.2   top's 300 ps budget and wire, no CRPR
-   scan_in SS hold    56.5    155.0   98.5    19.9    109.4   -6.0    -24.7   top's part 141.5 ps against 32.1 ps
-   scan_in FF setup   211.1   290.0   78.9    -8.9    101.6   1.4     -15.2   top's part 481.9 ps against 583.6 ps
-   scan_in FF hold    25.1    85.8    60.7    17.7    62.9    -4.1    -15.8   top's part 82.1 ps against 19.2 ps
-   scan_out SS setup  136.4   189.9   53.5    -1.8    41.1    11.3    2.8     top's 300 ps budget and wire
-   scan_out SS hold   118.2   235.8   117.6   0.1     115.2   0.4     1.8     top's part 115.2 ps against 0 ps
-   scan_out FF setup  219.9   350.7   130.8   2.7     126.5   0.2     1.4     as at SS
-   scan_out FF hold   49.9    124.1   74.3    -0.4    70.7    3.2     0.8     top's part 70.7 ps against 0 ps
+   scan_in SS setup   9147.9  9079.2  -68.7   58.0    -112.6  1.7     -15.8   top's 300 ps budget and 380 ps of wire
+   scan_in SS hold    56.6    278.3   221.7   -5.2    242.7   1.3     -17.1   top's part 284.4 ps against 41.7 ps
+   scan_in FF setup   9262.7  9337.2  74.6    36.8    45.5    4.9     -12.7   top's part 519.3 ps against 564.8 ps
+   scan_in FF hold    27.0    159.2   132.2   -0.8    150.0   -3.3    -13.7   top's part 166.8 ps against 16.8 ps
+   scan_out SS setup  9197.4  9171.9  -25.5   -2.2    -20.5   1.3     -4.1    top's 300 ps budget and wire, 582.5 ps
+   scan_out SS hold   148.6   265.6   117.0   3.4     122.5   -5.1    -3.8    top's part 122.5 ps against 0 ps
+   scan_out FF setup  9285.4  9379.0  93.6    6.6     92.0    -4.4    -0.6    top's part 470.0 ps
+   scan_out FF hold   63.9    135.6   71.7    2.0     72.5    -2.8    0.0     top's part 72.5 ps against 0 ps
    ================== ======= ======= ======= ======= ======= ======= ======= ==========================================
 
-Across every class the Ref column stays within 13.3 ps, so the top's spine
+Across every class the Ref column stays within 18.9 ps, so the top's spine
 registers are clocked close to the partition's mean arrival, from which the
 budgets count. The differences come from the two data parts and from OCV on
-the outputs.
+the outputs that end at a top register.
 
 2.3 Budgets Found Wrong
 -----------------------
@@ -280,11 +315,12 @@ Section 1, whose figures are left as they are.
    ================= ===============================================================================================
    Budget            Finding
    ================= ===============================================================================================
-   ``ret_valid``     The top's side is a 129-register enable with the hold buffers of ``ret_data``, 682 ps at SS
-                     where the budget gives 562 ps. About 733 ps of ``-max`` matches this layout.
+   ``ret_valid``     The top's side is a 129-register enable with three hold buffers of ``ret_data`` behind the
+                     multiplexer, 597 ps at SS where the budget gives 562 ps. About 646 ps of ``-max`` matches
+                     this layout.
    Output budgets    ``ret_valid``, ``ret_data``, ``dsp_credit`` and ``scan_out`` carry no OCV, because the
                      reference register's clock is read on the data's side. Where the flat path ends at a top
-                     register, as for the first three, it loses 65 to 68 ps at SS and 36 to 38 ps at FF to OCV.
+                     register, as for the first three, it loses 59 to 61 ps at SS and 32 to 34 ps at FF to OCV.
    ================= ===============================================================================================
 
 2.4 Reset to the Top's Outputs
@@ -294,38 +330,48 @@ The top's ``rst_n`` reaches every valid and ready output through one gate
 (Gwalior-RFD Floorplan, Section 10). The table below gives the flat slack
 of these combinational paths with the top's port budgets, 200 ps on
 ``rst_n`` and the output budget given per port. The east edge has no ports,
-so the nine outputs are all of them. ``mc_req_ready`` is the tightest, with
-8.6 ps of setup slack at SS. The flat check lists these paths but does not
-judge them, since they never cross a partition.
+so the nine outputs are all of them. The flat check lists these paths but
+does not judge them, since they never cross a partition.
 
 .. table:: Flat slack from rst_n, ps
 
    =================== ====== ========== ======== ======= ======== =======
    Output              Edge   Budget     SS setup SS hold FF setup FF hold
    =================== ====== ========== ======== ======= ======== =======
-   ``fab_req_valid``   North  420        103.4    149.8   175.2    89.9
-   ``fab_rsp_ready``   North  420        128.9    121.9   189.3    73.4
-   ``mc_req_ready[0]`` South  610        9.8      63.2    48.6     35.0
-   ``mc_req_ready[1]`` South  610        8.6      64.4    47.8     35.7
-   ``mc_req_ready[2]`` South  610        9.7      63.2    48.6     35.0
-   ``mc_req_ready[3]`` South  610        11.7     66.7    47.2     34.7
-   ``mc_rsp_valid``    South  470        90.8     116.6   154.5    63.9
-   ``cfg_in_ready``    West   375        88.3     203.7   176.1    127.9
-   ``cfg_out_valid``   West   375        126.7    163.6   197.5    106.8
+   ``fab_req_valid``   North  420        99.6     150.7   173.6    86.8
+   ``fab_rsp_ready``   North  420        115.3    141.2   184.5    82.0
+   ``mc_req_ready[0]`` South  610        4.5      69.0    45.7     38.5
+   ``mc_req_ready[1]`` South  610        9.6      67.6    46.7     35.0
+   ``mc_req_ready[2]`` South  610        12.7     65.5    48.3     33.7
+   ``mc_req_ready[3]`` South  610        12.6     65.6    48.2     33.7
+   ``mc_rsp_valid``    South  470        86.7     117.5   158.0    61.2
+   ``cfg_in_ready``    West   375        84.1     204.2   176.9    124.5
+   ``cfg_out_valid``   West   375        90.7     198.7   183.4    118.7
    =================== ====== ========== ======== ======= ======== =======
+
+``mc_req_ready[0]`` is the tightest, with 4.5 ps of setup slack at SS. The
+ECO stage merged its reset gate pair into one AND3, so its path is the
+port buffer of ``rst_n``, the AND3 and the port buffer of the output
+(94.9 ps with the input's driving cell). The two budgets and the 28 ps of
+uncertainty leave 99.4 ps of the period for it, so the slack is set by
+the budgets rather than by the layout.
 
 2.5 Limits
 ----------
 
 Only the worst path of each class is split into terms. Where the worst
-bits of the two runs differ, as for ``ret_data``, the Part column compares
-two bits.
+bits of the two runs differ, as for ``ret_data`` and ``scan_in``, the Part
+column compares two bits.
 
 The partition's Liberty view is read by neither run, so it plays no part
 in the differences above. Whether the view agrees with flat timing was not
 checked here. The hold buffers on the return spine's D inputs were placed
 by the top's hold repair against that view, and whether the flat design
 needs all of them was not examined either.
+
+The scan classes are timed in shift mode with SE left unknown at the clock
+gates (Gwalior-RFD Flat Timing, Section 1). The other classes are compared
+in the functional mode only.
 
 Coupling between the two levels is grounded, as in the flat check, so no
 crosstalk across the pins is timed.
