@@ -231,5 +231,5 @@ seen before the shift sessions were added, when a line named no mode.
    ``tests/cases/flat_bad_shift.sdc``           setup slack from -248.5 to -520.8 ps in shift mode on all 24 scan pins
    ============================================ ===================================================================
 
-The last three were refused by ``make flat-timing-bad`` on the final layout
-pair of Gwalior-RFD Partition Port Budgets, Section 2.
+The last three were refused by ``make flat-timing-bad`` on the layout pair
+of Gwalior-RFD Partition Port Budgets, Section 2.

@@ -58,11 +58,13 @@ functional mode, and every other port in the functional mode.
 
 Every figure in this section comes from one run of ``make flat-timing``
 with ``BUILD=build/flatc``, with the flat check of commit d126d86, on the
-final layout pair of the clock tree rework (commits cfcfc20 to 730f2bd):
+layout pair of the clock tree rework (commits cfcfc20 to 730f2bd):
 
 - the top's final layout after its ECO stage, with copied clock gates, scan
   chains in clock-leaf order and the reset gate pair of
-  ``mc_req_ready[0]`` merged (DEF SHA-256 beginning ``2edaef9bd1f838ea``)
+  ``mc_req_ready[0]`` merged (DEF SHA-256 beginning ``2edaef9bd1f838ea``).
+  Its whole sign-off did not pass, on crossings and IR drop, and the top
+  was laid out again after this run.
 - the partition's final layout, on which its own sign-off passes (DEF
   SHA-256 beginning ``7f5fc12d2f71b875``)
 
