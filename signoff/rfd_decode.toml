@@ -33,6 +33,15 @@ model = ["sim/fakeram_256x128.sv"]
 name  = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.sv"]
 
+# Hand-off views of the partition, committed, against those just built
+[[rebuilt]]
+committed = "views/rfd_decode/rfd_decode.lef"
+built     = "$build/rfd_decode/views/rfd_decode.lef"
+
+[[rebuilt]]
+committed = "views/rfd_decode/rfd_decode_*.lib"
+built     = "$build/rfd_decode/views/rfd_decode_*.lib"
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0 }
