@@ -104,6 +104,32 @@ if {[info exists rail_end_reach]} {
 }
 
 # ----------------------------------------------------------------------------
+# Straps across the middle of each partition
+# ----------------------------------------------------------------------------
+
+# Sign-off's drop analysis draws a partition's current at the middle of each
+# of its M5 supply pins, which lies up to 6.6 um of M5 away from the nearest
+# strap of the regular pitch. A pair on the given layer runs across each
+# partition's middle, the VDD strap on it and the VSS strap beside it.
+if {[info exists partition_master] && [info exists middle_straps]} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set core_bottom [expr {[[$block getCoreArea] yMin] / $dbu}]
+  lassign $middle_straps layer width spacing
+  set middles {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition_master} continue
+    set box [$inst getBBox]
+    lappend middles [format %.3f [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  }
+  foreach middle [lsort -unique -real $middles] {
+    puts "partition middle straps on $layer at $middle um"
+    add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch [expr {4 * $width}] \
+      -offset [expr {$middle - $core_bottom - $width / 2.0}] -number_of_straps 1
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Macros, M5 straps down to their M4 pins
 # ----------------------------------------------------------------------------
 

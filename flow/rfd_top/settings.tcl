@@ -102,6 +102,9 @@ set strap_offset    4.6
 set strap_face_clearance 0.5
 set block_connect   {M5 M6}
 
+# Layer, width and spacing of the strap pair across each partition's middle
+set middle_straps   {M6 0.288 0.096}
+
 # Straps over the whole die: layer, width, spacing, pitch, offset. M9 at
 # 20 um puts every second strap of a rail under its bumps of 40 um pitch.
 set upper_straps {
@@ -156,9 +159,20 @@ set cts_buffers     {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx
 set clock_layer     M5
 set clock_layers    M4-M7
 
+# The MC request inputs keep 299 ps of the cycle. Their capture registers
+# are held within port_early ps of the mean arrival at SS, by a delay
+# buffer on their clock where the tree brings them earlier.
+set aligned_inputs  {mc_req_valid mc_req_data*}
+set port_early      15
+set port_clock_buffer BUFx4_ASAP7_75t_R
+
 # Extracted wires read hold some 5 ps worse than global routes, and the
 # routed repair takes up the rest
 set hold_margin     5
+
+# Hold repair uses buffers alone here. A delay cell takes about three times
+# its FF delay at SS, a buffer about twice, and the MC request inputs lost
+# their setup at SS to two delay cells each.
 
 # ----------------------------------------------------------------------------
 # Routing and fill
@@ -173,3 +187,4 @@ set fill_masters    {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L
 # Outputs that rst_n reaches through a gate, whose gate pairs are merged on
 # the routed database
 set eco_outputs     {mc_req_ready* mc_rsp_valid fab_req_valid fab_rsp_ready cfg_in_ready cfg_out_valid}
+set reset_port_buffer BUFx6f_ASAP7_75t_SL
