@@ -67,10 +67,11 @@ set tag [dict get {slow SS fast FF typical TT} $corner]
 # Same cell bars as synthesis
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDF* DHL* DLL*}
 
-# Hold repair may use the RVT delay cells, which the bar on *xp* names takes
-# too. One of them stands for two to four buffers at an input that needs
-# some 40 ps at the fast corner.
-unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
+# Hold repair may use the delay cells that a level names, which the bar on
+# *xp* names takes too. One of them stands for two to four buffers.
+if {[info exists hold_delay_cells]} {
+  unset_dont_use [get_lib_cells [lmap cell $hold_delay_cells { string cat */ $cell }]]
+}
 
 # Steps that only the layout tool in use provides stand in its hook folder
 proc hook_files {name} {

@@ -298,6 +298,62 @@ read_sdc constraints/$level.flow.sdc
 estimate_parasitics -placement
 
 report_latencies $reports/cts.tree.latency.rpt
+
+# ----------------------------------------------------------------------------
+# Capture registers of the tightest inputs at the mean arrival
+# ----------------------------------------------------------------------------
+
+# An input budget counts from the mean clock arrival, so a capture register
+# clocked ahead of the mean loses that time at SS, and the hold padding that
+# the input then needs at FF costs it again. The capture registers of the
+# named inputs that come more than port_early ps ahead of the mean at SS are
+# taken off their leaf onto a delay buffer of their own.
+proc capture_clock_pins {ports} {
+  set found {}
+  set block [ord::get_db_block]
+  foreach port [get_ports $ports] {
+    set nets [list [[$block findBTerm [get_full_name $port]] getNet]]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+      foreach iterm [[lindex $nets $index] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|HB)} $master]} {
+          lappend nets [[$inst findITerm Y] getNet]
+        } elseif {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "D"} {
+          lappend found [$inst findITerm CLK]
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+if {[info exists aligned_inputs]} {
+  set block [ord::get_db_block]
+  set arrivals [dict get [::clock_arrival::sinks clk] slow]
+  set mean [::clock_arrival::mean $arrivals]
+  set early {}
+  foreach iterm [capture_clock_pins $aligned_inputs] {
+    set name [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/CLK"]
+    set time [dict get $arrivals [get_pins $name]]
+    if {$time < $mean - $port_early} { dict lappend early [[$iterm getNet] getName] $name }
+  }
+  set delayed 0
+  dict for {net pins} $early {
+    set buffer [insert_buffer -buffer_cell $port_clock_buffer -load_pins [get_pins $pins] \
+      -buffer_name port_clock_delay -net_name port_clock]
+    incr delayed [llength $pins]
+  }
+  foreach net [$block getNets] {
+    if {[string match port_clock* [$net getName]]} { $net setSigType CLOCK }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  puts [format "capture registers ahead of the %.1f ps mean at SS: %d, delayed on %d leaves" \
+    $mean $delayed [dict size $early]]
+  report_latencies $reports/cts.aligned.latency.rpt
+}
 write_db $build/cts_tree.odb
 report_clock_skew -digits 1 > $reports/cts.pre_repair.skew.rpt
 report_worst_slack -max -digits 1 >> $reports/cts.pre_repair.skew.rpt

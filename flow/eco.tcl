@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl : reset gates of the port outputs merged on the routed database
+# eco.tcl : reset gates of the port outputs mended on the routed database
 # ============================================================================
 
 source flow/common.tcl
@@ -94,6 +94,75 @@ foreach bterm $outputs {
   lappend touched {*}$inputs $output
 }
 puts "eco: [expr {[llength $touched] / 4}] gate pairs merged"
+
+# ----------------------------------------------------------------------------
+# Reset gate at full drive, fed straight from the rst_n port buffer
+# ----------------------------------------------------------------------------
+
+# Repair can also leave a buffer between the rst_n port buffer and an
+# output's gate, and the gate at a small drive. The buffer is taken out of
+# that input and the gate set to its x4 size.
+set reset_net [[$block findBTerm rst_n] getNet]
+foreach iterm [$reset_net getITerms] {
+  if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set reset_buffer [$iterm getInst]
+    set reset_net [[$reset_buffer findITerm Y] getNet]
+    break
+  }
+}
+foreach bterm $outputs {
+  set port [$bterm getName]
+  set last [[driver_of [$bterm getNet]] getInst]
+  if {![string match BUF* [[$last getMaster] getName]]} continue
+  set gate [[driver_of [[$last findITerm A] getNet]] getInst]
+  if {![regexp {^(AND[23])x[0-9p]+_ASAP7_75t_(R|L|SL)$} [[$gate getMaster] getName] all base flavor]} continue
+  foreach iterm [$gate getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    set feed [driver_of $net]
+    if {$feed eq "" || $net eq $reset_net} continue
+    set between [$feed getInst]
+    if {![string match BUF* [[$between getMaster] getName]] || [$between isDoNotTouch]} continue
+    if {[[$between findITerm A] getNet] ne $reset_net} continue
+    $iterm disconnect
+    $iterm connect $reset_net
+    lappend touched $net $reset_net
+    puts $edits "$port: [$between getName] taken out of [$gate getName]/[[$iterm getMTerm] getName]"
+  }
+  set strong [$db findMaster ${base}x4_ASAP7_75t_$flavor]
+  if {$strong ne "NULL" && [[$gate getMaster] getName] ne [$strong getName]} {
+    puts $edits "$port: [$gate getName] [[$gate getMaster] getName] -> [$strong getName]"
+    $gate swapMaster $strong
+    lappend touched {*}[lmap iterm [$gate getITerms] { expr {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND} ? [continue] : [$iterm getNet]} }]
+  }
+}
+
+# The rst_n port buffer now drives every reset gate, at the drive that
+# the settings give
+if {[info exists reset_port_buffer] && [info exists reset_buffer]
+    && [[$reset_buffer getMaster] getName] ne $reset_port_buffer} {
+  puts $edits "rst_n: [$reset_buffer getName] [[$reset_buffer getMaster] getName] -> $reset_port_buffer"
+  set kept [$reset_buffer isDoNotTouch]
+  $reset_buffer setDoNotTouch 0
+  $reset_buffer swapMaster [$db findMaster $reset_port_buffer]
+  $reset_buffer setDoNotTouch $kept
+  lappend touched [[$reset_buffer findITerm A] getNet] $reset_net
+}
+
+# Buffers left without a load go
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+  if {[llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]} continue
+  puts $edits "[$inst getName] left without a load, removed"
+  set input [[$inst findITerm A] getNet]
+  set touched [lsearch -all -inline -not -exact $touched $net]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  lappend touched $input
+}
+set touched [lsearch -all -inline -not -exact $touched NULL]
 
 # ----------------------------------------------------------------------------
 # Placement and routing of the edits

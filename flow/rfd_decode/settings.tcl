@@ -115,6 +115,10 @@ set clock_layers    M4-M5
 # 6 ps by which flat timing of the top reads hold inside a partition worse.
 set hold_margin     10
 
+# RVT delay cells for hold repair. A partition input needs some 40 ps at
+# FF, which one of them gives in place of four to six buffers.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 # ----------------------------------------------------------------------------
 # Routing and fill
 # ----------------------------------------------------------------------------
