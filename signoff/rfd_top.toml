@@ -40,12 +40,29 @@ lef  = "$build/rfd_decode/views/rfd_decode.lef"
 gds  = "$build/rfd_decode/final.gds"
 lib  = { slow = "$build/rfd_decode/views/rfd_decode_slow.lib", fast = "$build/rfd_decode/views/rfd_decode_fast.lib", typical = "$build/rfd_decode/views/rfd_decode_typical.lib" }
 
+# Hand-off views of the partition, committed, against those just built
+[[rebuilt]]
+committed = "views/rfd_decode/rfd_decode.lef"
+built     = "$build/rfd_decode/views/rfd_decode.lef"
+
+[[rebuilt]]
+committed = "views/rfd_decode/rfd_decode_*.lib"
+built     = "$build/rfd_decode/views/rfd_decode_*.lib"
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Scan data in functional mode
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_decode*.scan_in"]
+modes  = ["func"]
+reason = "scan_en is held low in func, so the partitions' SI pins behind these inputs are ignored and the functional constraints declare the scan inputs false; the bench drives random scan data in every functional run and checks every output against the model"
 
 # Reserved and zero bits of the interface
 [[allow]]
