@@ -97,7 +97,7 @@ check-floorplan-bad: check-floorplan-bad-top
 check-floorplan-bad-top:
 	$(call refuse_floorplan,flow/rfd_top/settings.tcl,tests/cases/floorplan_bad_top.def,--lef tests/cases/partition_outline.lef)
 
--include tools/*.mk murphi/model.mk scripts/flat_timing.mk
+-include tools/*.mk murphi/model.mk scripts/flat_timing.mk formal/formal.mk
 
 # ----------------------------------------------------------------------------
 # Whole sign-off of both levels, outside CI
