@@ -2,6 +2,7 @@
 # eco.tcl : reset gates of the port outputs mended on the routed database
 # ============================================================================
 
+set repair_stage 1
 source flow/common.tcl
 read_stage route
 set reports $build/reports
@@ -163,6 +164,78 @@ foreach inst [$block getInsts] {
   lappend touched $input
 }
 set touched [lsearch -all -inline -not -exact $touched NULL]
+
+# ----------------------------------------------------------------------------
+# Hold buffers of the tightest inputs against their setup
+# ----------------------------------------------------------------------------
+
+# The MC request inputs keep 299 ps of the cycle, and a buffer chain that
+# hold repair built for FF costs about twice its delay at SS. Where such an
+# input's capture register misses the setup target at SS and its hold at FF
+# keeps more than a BUFx2's delay over the margin, the BUFx2 next to the
+# register is taken out, once or twice per input.
+if {[info exists aligned_inputs]} {
+  # Placement estimates, since an extraction here would drop the router's
+  # patches from the database that this stage writes
+  source $platform/setRC.tcl
+  set ::clock_tree_built 1
+  estimate_parasitics -placement
+  read_sdc constraints/$level.func.sdc
+  estimate_parasitics -placement
+
+  set trimmed 0
+  for {set round 0} {$round < 2} {incr round} {
+    set cut {}
+    foreach port [get_ports $aligned_inputs] {
+      set net [[$block findBTerm [get_full_name $port]] getNet]
+      # Through the port buffer and the hold chain to the capture register;
+      # the BUFx2 of the chain nearest the register is the one taken out
+      set chain {}
+      while 1 {
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $loads] != 1} break
+        set load [lindex $loads 0]
+        set inst [$load getInst]
+        if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+          foreach buffer [lreverse $chain] {
+            if {[string match hold* [$buffer getName]] && [string match BUFx2_* [[$buffer getMaster] getName]]} {
+              lappend cut [list $load $buffer]
+              break
+            }
+          }
+          break
+        }
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} break
+        lappend chain $inst
+        set net [[$inst findITerm Y] getNet]
+      }
+    }
+    set edits_round 0
+    foreach pair $cut {
+      lassign $pair d buffer
+      set pin [get_pins [string map {[ \\[ ] \\]} "[[$d getInst] getName]/D"]]
+      set setup [get_property $pin slack_max]
+      set hold [get_property $pin slack_min]
+      # Pin slacks come in picoseconds
+      if {$setup >= $eco_setup_target || $hold < $hold_margin + $eco_buffer_hold} continue
+      set feed [[$buffer findITerm A] getNet]
+      set out [[$buffer findITerm Y] getNet]
+      set next [lindex [lmap iterm [$out getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+      puts $edits [format "%s: %s taken out, setup %.1f ps at SS, hold %.1f ps" \
+        [[$d getInst] getName] [$buffer getName] $setup $hold]
+      $next disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $out
+      $next connect $feed
+      lappend touched $feed
+      incr edits_round
+    }
+    incr trimmed $edits_round
+    if {!$edits_round} break
+    estimate_parasitics -placement
+  }
+  puts "eco: $trimmed hold buffers taken out of input paths"
+}
 
 # ----------------------------------------------------------------------------
 # Placement and routing of the edits

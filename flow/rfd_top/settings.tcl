@@ -188,3 +188,8 @@ set fill_masters    {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L
 # the routed database
 set eco_outputs     {mc_req_ready* mc_rsp_valid fab_req_valid fab_rsp_ready cfg_in_ready cfg_out_valid}
 set reset_port_buffer BUFx6f_ASAP7_75t_SL
+
+# Setup target at SS of the MC request capture registers, and the hold
+# at FF that taking out one BUFx2 costs, on top of the hold margin (ps)
+set eco_setup_target 12
+set eco_buffer_hold  9
