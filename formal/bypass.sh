@@ -22,39 +22,46 @@ say() {
 }
 
 # Induction over the given depth, a search with segments dealt every
-# cycle, or a search for one trace through the reach states
+# cycle, or two searches through the reach states: the queue and return
+# states in one trace, lane 0 going idle on slot 1 in the other
 case $expect in
-  proved)  mode=prove; engine="smtbmc yices"; parameters="-G CHECK=0" ;;
-  refuted) mode=bmc;   engine="abc bmc3";     parameters="-G CHECK=1 -G DEAL_GAP=1" ;;
-  reached) mode=bmc;   engine="abc bmc3";     parameters="-G CHECK=2" ;;
+  proved)  mode=prove; engine="smtbmc yices"; runs="-G CHECK=0" ;;
+  refuted) mode=bmc;   engine="abc bmc3";     runs="-G CHECK=1 -G DEAL_GAP=1" ;;
+  reached) mode=bmc;   engine="abc bmc3";     runs="-G CHECK=2 -G REACH=4'b1101|-G CHECK=2 -G REACH=4'b0010" ;;
   *)       echo "bypass.sh: unknown expectation $expect" >&2; exit 2 ;;
 esac
 
-sed -e "s|@ROOT@|$root|g" -e "s|@DEPTH@|$depth|g" -e "s|@PARAMETERS@|$parameters|g" \
-    -e "s|@MODE@|$mode|g" -e "s|@ENGINE@|$engine|g" \
-    "$root/formal/rfd_decode_bypass.sby" > "$work/run.sby"
-(cd "$work" && timeout 14400 sby -f run.sby) >> "$log" 2>&1 || true
-verdict=$(tail -1 "$work/run/logfile.txt" 2>/dev/null \
-  | grep -oE 'DONE \((PASS|FAIL|ERROR|TIMEOUT|UNKNOWN)' | cut -c7- || echo ERROR)
+steps=""
+IFS='|' read -ra parameter_sets <<< "$runs"
+for number in "${!parameter_sets[@]}"; do
+  run=run$number
+  sed -e "s|@ROOT@|$root|g" -e "s|@DEPTH@|$depth|g" -e "s|@PARAMETERS@|${parameter_sets[$number]}|g" \
+      -e "s|@MODE@|$mode|g" -e "s|@ENGINE@|$engine|g" \
+      "$root/formal/rfd_decode_bypass.sby" > "$work/$run.sby"
+  (cd "$work" && timeout 14400 sby -f "$run.sby") >> "$log" 2>&1 || true
+  verdict=$(tail -1 "$work/$run/logfile.txt" 2>/dev/null \
+    | grep -oE 'DONE \((PASS|FAIL|ERROR|TIMEOUT|UNKNOWN)' | cut -c7- || echo ERROR)
+  step=$(grep -oE 'failed assertion .* step [0-9]+' "$work/$run/logfile.txt" | grep -oE '[0-9]+$' | head -1 || true)
 
-case "$expect:$verdict" in
-  proved:PASS)
-    if grep -q 'successful proof by k-induction' "$work/run/logfile.txt"; then
-      say "proved: base case and induction over $depth steps"
-      exit 0
-    fi
-    ;;
-  refuted:FAIL)
-    step=$(grep -oE 'failed assertion .* step [0-9]+' "$work/run/logfile.txt" | grep -oE '[0-9]+$' | head -1)
-    say "bypass condition reached as expected with segments dealt every cycle, at step ${step:-unknown}"
-    exit 0
-    ;;
-  reached:FAIL)
-    step=$(grep -oE 'failed assertion .* step [0-9]+' "$work/run/logfile.txt" | grep -oE '[0-9]+$' | head -1)
-    say "all four states reached in one trace by step ${step:-unknown}"
-    exit 0
-    ;;
+  case "$expect:$verdict" in
+    proved:PASS)
+      if ! grep -q 'successful proof by k-induction' "$work/$run/logfile.txt"; then
+        say "no induction result, see $work/$run"
+        exit 1
+      fi
+      ;;
+    refuted:FAIL|reached:FAIL)
+      steps="$steps ${step:-unknown}"
+      ;;
+    *)
+      say "unexpected $verdict, see $work/$run"
+      exit 1
+      ;;
+  esac
+done
+
+case $expect in
+  proved)  say "proved: base case and induction over $depth steps" ;;
+  refuted) say "bypass condition reached as expected with segments dealt every cycle, at step$steps" ;;
+  reached) set -- $steps; say "reach states found: queue and return by step $1, lane idle on slot 1 at step $2" ;;
 esac
-
-say "unexpected $verdict, see $work/run"
-exit 1

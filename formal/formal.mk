@@ -17,7 +17,7 @@ MITER_BASE_DEPTH    := 3
 MITER_REFUTE_DEPTH  := 120
 BYPASS_PROOF_DEPTH  := 16
 BYPASS_REFUTE_DEPTH := 200
-BYPASS_REACH_DEPTH  := 320
+BYPASS_REACH_DEPTH  := 300
 
 .PHONY: formal-mutants formal-mutants-bad formal-bypass formal-bypass-bad formal-reach
 

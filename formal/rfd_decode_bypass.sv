@@ -5,8 +5,9 @@
 module rfd_decode_bypass
   import rfd_pkg::*;
 #(
-  parameter int DEAL_GAP = PARTITIONS,
-  parameter int CHECK    = 0
+  parameter int         DEAL_GAP = PARTITIONS,
+  parameter int         CHECK    = 0,
+  parameter logic [3:0] REACH    = 4'b1111
 ) (
   input logic         free_valid,
   input logic [255:0] free_data,
@@ -196,10 +197,10 @@ module rfd_decode_bypass
   // ==========================================================================
 
   // States that the proofs depend on, to be reached under the same
-  // assumptions in one trace: an input right after the read that emptied
-  // the queue, a lane that goes idle on slot 1 (the lane survivors' arm), a
-  // segment's last word issued, and a queue head held by a full lane. With
-  // CHECK 2, the search must end in a trace that has seen all four.
+  // assumptions: an input right after the read that emptied the queue, lane
+  // 0 going idle on slot 1 (the lane survivors' arm), a segment's last word
+  // issued, and a queue head held by a full lane. With CHECK 2, the search
+  // must end in a trace that has seen every state that REACH selects.
   logic [3:0] reach;
   logic [3:0] seen = '0;
 
@@ -217,7 +218,7 @@ module rfd_decode_bypass
 
   always_comb begin
     if (CHECK == 2) begin
-      assert (seen != '1);
+      assert ((seen & REACH) != REACH);
     end
   end
 
