@@ -128,23 +128,195 @@ Taps, fillers and decaps are not counted as cells. The IR-drop item reads
 ``ir`` check run and the figure present. A missing or early report fails
 the item as not run.
 
-Mutation survivors
-==================
+5 Mutation Survivors
+====================
 
 The sign-off command's mutation check passes on both levels. At the
-partition it leaves four survivors, which were each simulated by hand on a
-mutated copy of the RTL and worked through against the RTL. None changes a
-port in any legal scenario, so no test can catch them.
+partition it leaves four survivors, all drawn as control logic. Each has
+been shown by a formal run to change no output of ``rfd_decode`` under any
+input that the top can present, so no test can kill it. All four results
+are unbounded. The runs use SymbiYosys with Yosys and its ``read_slang``
+front end, ABC and Yices, and are kept in ``formal/``.
+
+5.1 Results
+-----------
+
+The table below lists the survivors by their numbers in the sign-off
+command's mutation run with its default draw, with the method, result and
+make target of each. The run that gave the results is described in
+section 5.6.
 
 .. table:: Partition survivors
 
-   ============================== ===================================================================
-   Mutant                         Why no port sees it
-   ============================== ===================================================================
-   rfd_lane.sv:110, 2 mutants     the hold arm of the slot toggle acts only while the lane is idle,
-                                  where the slot selects a term that the next load overwrites
-   rfd_return.sv:119, bit 1       the word count steps 0, 3, 2, 1, 4 instead of 0 to 4 and still
-                                  ends a segment on every fifth word
-   rfd_seg_queue.sv:58            a bypass in the cycle after the queue's last read needs a free
-                                  lane that segments four cycles apart never leave
-   ============================== ===================================================================
+   ================================ ====================== ============================ ==============================================
+   Mutant                           Method                 Result                       Run command
+   ================================ ====================== ============================ ==============================================
+   91, rfd_lane.sv:110, lane 2:     miter of the two       proved, base case 3 steps,   ``make formal-proof-lane_hold_zero``
+   slot select cleared when the     partitions,            induction over 2 steps
+   lane goes idle                   induction
+   100, rfd_lane.sv:110, lane 3:    miter, induction       proved, base case 3 steps,   ``make formal-proof-lane_hold_invert``
+   slot select toggled when the                            induction over 2 steps
+   lane goes idle
+   94, rfd_return.sv:119: bit 1     miter, induction       proved, base case 3 steps,   ``make formal-proof-return_word_bit1``
+   of the word count inverted at                           induction over 2 steps
+   the adder
+   107, rfd_seg_queue.sv:58:        bypass condition in    proved, k-induction over     ``make formal-bypass``
+   ``!read_q`` stuck at 1 in the    the original           16 steps, base case
+   bypass                           partition              included
+   ================================ ====================== ============================ ==============================================
+
+A solver step is half a clock cycle. ``make -j 4 formal-mutants`` runs
+all four and the reach search of section 5.5, one thread each.
+
+5.2 Assumptions
+---------------
+
+Every input of the partition is driven from a register that changes on the
+rising edge, as the top's spine registers do. The runs assume only what
+the top presents at the partition's pins. The table below lists the
+assumptions.
+
+.. table:: Input assumptions
+
+   ====================== ================================================ ===============================================
+   Input                  Assumption                                       Source
+   ====================== ================================================ ===============================================
+   ``scan_en``,           held at 0                                        Interface Specification, section 3
+   ``scan_in``
+   ``rst_n``              low in the first four cycles, then high, from    start of every run
+                          an arbitrary state
+   ``dsp_valid``          at most once in any four cycles                  Design Specification, section 2.2 (segment
+                                                                           *n* to partition *n* mod 4, one a cycle)
+   ``dsp_valid``          at most 64 segments sent and not yet credited    Design Specification, section 2.2
+   ``dsp_data``           any value                                        Interface Specification, section 2.1
+   ``ret_credit``         only for a word returned and not yet credited    Design Specification, section 2.4
+   SRAM read data         any value in every cycle                         abstraction of the macros
+   ====================== ================================================ ===============================================
+
+Credits are counted at the partition's own pins, which allows more
+segments than the top's delayed credit return and so only widens the
+inputs covered.
+
+5.3 Miter
+---------
+
+The original and the mutated partition run side by side on the same
+inputs, from the same arbitrary state with reset asserted. The mutated copy
+is made in the build folder from the committed RTL by a patch in
+``formal/mutants/``, which renames its modules and, for a lane, mutates the
+lane instance of the sign-off run alone. One property is asserted in every
+step: the outputs are equal in every cycle, valid or not, the SRAM pins
+agree whenever they are used, and the two states are related as follows.
+
+* Every register is equal, except as listed below.
+* In a lane, the slot select must agree only while the lane is busy, the
+  term only past the first sample, the pack register only in the bits
+  shifted in since the segment started, and the held word, bank and
+  address only while the word is valid.
+* The mutated return's word count is 0, 3, 2, 1, 4 where the original's is
+  0 to 4.
+* In the original, an idle lane has cleared its slots and index, the head
+  lane is one-hot and the word count is at most 4.
+
+The SRAM macros are replaced by models with free read data, joined into
+one signal for both copies. This is sound because the property also proves
+the macros' enable, write, address and data pins equal, so that real
+macros would return equal data too. The base case is a bounded search of 3
+steps from every common start in reset (ABC ``bmc3``), and ABC's induction
+step ``ind -F 2`` on the same model closes the proof for every later
+cycle. Unknown constants, which the clock-gate latches and out-of-range
+selects leave, are set to 0 in both copies.
+
+5.4 Queue Bypass
+----------------
+
+Survivor 107 changes the bypass decision only in a cycle in which a
+segment arrives with the queue empty, the next lane and the reconstruction
+banks have space, and a queue read was issued in the cycle before. The run
+proves that the original partition never reaches that condition, so the
+mutant follows it cycle for cycle. The condition alone is not inductive, so
+the property also carries the invariants below, which the same run proves.
+
+* Lanes start their segments in the order of dispatch, at least two cycles
+  apart, and never free a newer segment before an older one.
+* A queue head that could leave has just become able to, was held by an
+  arriving segment one cycle earlier, or follows a read.
+* A lane that can take a segment right after a read was held by an
+  arriving segment within the last three cycles, so no segment can arrive
+  now.
+* Segments arrive at least four cycles apart, and the input register, the
+  queue and the credit in flight account for every segment not yet
+  credited.
+
+The proof is a k-induction over 16 steps (8 cycles) with Yices, base case
+included.
+
+5.5 Refused Inputs and Reach
+----------------------------
+
+Each check must fail on a known bad input. ``make -j 4
+formal-mutants-bad`` runs three mutants that the bench kills through the
+miter, and the bypass search with segments dealt to the partition in every
+cycle. A caught mutant must show its difference in a search from the zero
+start, with segment and read data held at 0 so that the datapath stays
+constant, and the induction of the proof must not close on it. The table
+below gives the results.
+
+.. table:: Refused inputs
+
+   ========================================= ============================================== ========
+   Bad input                                 Result                                         Time
+   ========================================= ============================================== ========
+   mutant 18, rfd_lane.sv:104: lane 0        difference at step 11, induction does not      226 s
+   turns busy without a load                 close
+   mutant 10, rfd_return.sv:91: a segment    difference at step 41, induction does not      336 s
+   ends on its first word                    close
+   mutant 13, rfd_seg_queue.sv:138: feed     difference at step 29, base case fails too     198 s
+   base select inverted
+   bypass run with segments dealt in every   bypass condition reached at step 143           763 s
+   cycle
+   ========================================= ============================================== ========
+
+The reach searches (``make formal-reach``) must find traces under the
+proof's assumptions through four states that the proofs depend on: a
+segment arriving right after the read that emptied the queue, a segment's
+last word issued (the end of survivor 94's count) and a queue head held by
+a full lane, all in one trace, which was found by step 145, and lane 0
+going idle on slot 1 (the arm of survivors 91 and 100), found at step 269.
+One search through all four had not finished after 40 minutes, so they
+are split.
+
+5.6 Runs
+--------
+
+The figures in this section come from one run of ``make -j 4
+formal-mutants formal-mutants-bad`` on the committed files, with the three
+bypass runs repeated once their reach search was split, each job on one
+thread beside other work on the machine. The logs are written to
+``build/formal/``, or to the folder that ``FORMAL_DIR`` names. The miter's
+model holds 13,358 latches and 119,515 AND gates, and its induction step
+took about 590 s of each proof. The table below gives the time of each
+job.
+
+.. table:: Run times
+
+   ========================================= ============ ========
+   Job                                       Result       Time
+   ========================================= ============ ========
+   ``formal-proof-lane_hold_zero``           proved       707 s
+   ``formal-proof-lane_hold_invert``         proved       625 s
+   ``formal-proof-return_word_bit1``         proved       725 s
+   ``formal-bypass``                         proved       45 s
+   ``formal-reach``                          reached      204 s
+   ========================================= ============ ========
+
+5.7 Not Covered
+---------------
+
+The proofs hold for the RTL with the project's clock-gate cell model and
+with SRAM macros abstracted as above. They say nothing of the netlist,
+whose equivalence to the RTL is the sign-off command's. The assumptions are
+taken from the Design Specification and the top's RTL and are not proved
+here. The environment applies one reset at the start, and a reset in
+mid-run is not modelled. The sign-off command still lists the four
+survivors, because its draw and its own one-minute proof are unchanged.
