@@ -48,6 +48,42 @@ against the placed top's spine registers.
 2 Budgets Against Flat Timing
 =============================
 
+The final layout pair was timed flat by ``make flat-timing`` in the main
+build folder: the top routed with the flow of commit 445d4e3, after its
+ECO stage (DEF SHA-256 beginning ``43777f1fe8f11e28``), and the partition
+of its passing sign-off (``7f5fc12d2f71b875``). The check passes at SS and
+FF in both modes. Its outputs are runs/flat_timing_slow.txt,
+runs/flat_timing_fast.txt and runs/flat_timing_budget.txt, which hold the
+per-class tables of the sections below for this pair. The table below
+gives the worst boundary slack over the four copies, as the pins read it.
+
+.. table:: Worst boundary slack on the final pair, ps
+
+   ============ ======= ========= ==============================
+   Corner, mode Check   Slack     Port
+   ============ ======= ========= ==============================
+   SS func      setup   53.2      ``u_decode0/ret_valid``
+   SS func      hold    97.7      ``u_decode2/ret_data``
+   FF func      setup   483.1     ``u_decode3/ret_valid``
+   FF func      hold    40.2      ``u_decode2/ret_data``
+   SS shift     setup   9112.7    ``u_decode3/scan_in``
+   SS shift     hold    163.0     ``u_decode1/scan_in``
+   FF shift     setup   9359.2    ``u_decode3/scan_in``
+   FF shift     hold    93.2      ``u_decode1/scan_in``
+   ============ ======= ========= ==============================
+
+On this pair ``ret_valid`` reads +53.2 ps flat against +133.3 ps budgeted
+at SS. Of the -80.2 ps, the top's side of the path takes 32.9 ps more than
+its 562 ps, the OCV that an output budget leaves out costs 59.1 ps, the
+reference clocks give back 16.2 ps and the partition's side 4.4 ps less.
+The finding of section 2.3 thus holds on the final pair, by a smaller
+margin on the top's side, and stands in the pending list. The rest of this
+section works the same terms through on the earlier pair below, whose
+figures differ from the final pair's by up to about 20 ps a class.
+
+2.0 The Earlier Pair
+--------------------
+
 The budgets of Section 1 were compared with flat timing of the routed top,
 in which each of ``u_decode0`` to ``u_decode3`` is the partition's routed
 netlist with its extracted parasitics. The budgeted run times the partition
@@ -377,3 +413,65 @@ in the functional mode only.
 
 Coupling between the two levels is grounded, as in the flat check, so no
 crosstalk across the pins is timed.
+
+3 Clock Insertion
+=================
+
+The port budgets of Section 1 count from the mean clock arrival at the
+registers of each level, so the partition's insertion delay cancels at a
+boundary only if the top's registers are clocked as late as the
+partition's. The top's tree therefore balances its registers to the
+partition's clock tree arcs, and both levels are held to the targets
+below, set at clock tree synthesis from the layouts of runs/closure_clock.rst.
+
+3.1 Targets
+-----------
+
+The table below gives the targets and the figures of the final layouts
+(``make clock-table``, runs/clock_hold_after.txt). Insertion is the clock
+arrival at the register clock pins, from the level's clock pin, SRAMs and
+partitions left out.
+
+.. table:: Insertion targets and measured insertion, ps
+
+   ========================================== ======= ============= ======= =============
+   Figure                                     SS      SS            FF      FF
+                                              target  final         target  final
+   ========================================== ======= ============= ======= =============
+   partition registers, mean                  330     325.8         185     178.9
+   partition registers, max less min          40      37.7          35      30.4
+   top clock port to partition clock pins     200     186.3 - 195.6 120     111.4 - 119.4
+   top registers, mean                        510     500.6         295     288.8
+   top registers, max less min                40      34.7          35      21.0
+   ========================================== ======= ============= ======= =============
+
+The top's registers sit about 15 ps ahead of the partitions' mean at SS
+(500.6 against 189 + 325.8 ps). A partition's tree is built with its
+clock gates copied next to their register groups (8 levels at SS), and the
+top's with the partitions on the register tree and the SRAMs on buffers of
+their own at their pin faces.
+
+3.2 The View's Insertion
+------------------------
+
+The partition's own report gives the mean, 325.8 ps at SS. The top reads
+the partition's insertion from the ``max_clock_tree_path`` arc of its
+Liberty view, which is the latest register's arrival: 340.4 to 347.4 ps at
+SS for an input slew of 20 to 40 ps, 342 to 345 ps at the slew that the
+top delivers (24 to 33 ps), and 198.7 to 202.7 ps at FF. The top's timer
+adds its late derate of 5% to that arc as to any cell arc.
+
+The remaining difference, about 17 ps from the latest register to the
+mean and 17 ps of derate at SS, is right for the tree builder, which must
+not clock the top's registers ahead of the partition's latest ones. It is
+also why the top's registers come about 15 ps ahead of the partitions'
+mean: port budgets lose that much on the dispatch side and gain it on the
+return side.
+
+The views are written one corner a session, from the functional
+constraints with no driving cell on any port, so that each view has its
+own corner's delays and no arc carries a driving cell's delay. The
+partition's sign-off reads its clock latency as 325.2 ps at SS, in step
+with the mean above. On the first layouts the partition's sign-off read
+341 ps and the top's view 431 to 445 ps (runs/rfd_top_route.rst), on a
+partition tree 11 levels deep.
