@@ -635,32 +635,34 @@ figure that section 8.8 compares with it (97,102, from earlier placements)
 is the count at placement, that is the standard cells after placement and
 its design repair, before the clock tree, hold repair and the repairs
 after routing, with tap and fill cells left out. The table
-below follows the layouts of commit 730f2bd through the flow. Synthesis
+below follows the final layouts through the flow (partition routed with the
+flow of commit 730f2bd and rebuilt byte-identical since, top routed with the
+flow of commit 445d4e3). Synthesis
 counts come from the synthesis cell report of each level, with the SRAMs
 and partition instances taken out. Placement and final counts are the
 components of the placed and final DEF less taps, fill, SRAMs and
 partitions. The final counts agree with the CELLS lines of ``make
 clock-table`` on the same layouts, which count the macros too (15,710 and
-55,391).
+57,779).
 
-.. table:: Standard cells by stage, layouts of commit 730f2bd
+.. table:: Standard cells by stage, final layouts
 
    ========================= ============ ============ ================== ==========
    Stage                     rfd_decode   rfd_top      Total, 4 x + top   Taps
    ========================= ============ ============ ================== ==========
    Synthesis                 11,720       39,916       86,796             none
-   Placement                 13,090       45,478       97,838             14,650
-   Final, routed             15,707       55,383       118,211            14,650
+   Placement                 13,090       45,040       97,400             14,650
+   Final, routed             15,707       57,771       120,599            14,650
    ========================= ============ ============ ================== ==========
 
 The taps are 2,035 a partition and 6,510 at the top. With them the design
-holds 112,488 cells at placement and 132,861 when routed. The 16 SRAMs are
+holds 112,050 cells at placement and 135,249 when routed. The 16 SRAMs are
 three in each partition and four at the top, as section 4 lists.
 
-Against the requirement the placement count, 97,838, stands 15% under
-115,000, and the routed count stands 2.8% over it. The routed count is the
+Against the requirement the placement count, 97,400, stands 15% under
+115,000, and the routed count stands 4.9% over it. The routed count is the
 one that the chip's area and power accounting should take, since the clock
-tree, hold repair and the repairs after routing add 20,373 cells to the
+tree, hold repair and the repairs after routing add 23,199 cells to the
 placement count.
 
 The final cells of each level are split by origin below. A hold buffer is
@@ -670,33 +672,34 @@ clock table. Repair buffers are the instances named ``rebuffer*``,
 in the final DEF. Clock cells are the tree buffers, the SRAM clock buffers
 and the copied clock gates.
 
-.. table:: Final cells by origin, layouts of commit 730f2bd
+.. table:: Final cells by origin, final layouts
 
    ================================= ============ ============
    Origin                            rfd_decode   rfd_top
    ================================= ============ ============
-   From synthesis                    11,613       39,755
-   Clock tree and gate copies        407          721
-   ``clkgate_enable*``, ``remap*``   98           103
-   Hold, port input                  467          724
-   Hold, SRAM input                  817          65
+   From synthesis                    11,613       39,709
+   Clock tree and gate copies        407          673
+   ``clkgate_enable*``, ``remap*``   98           161
+   Hold, port input                  467          2,035
+   Hold, SRAM input                  817          141
    Hold, partition input             0            0
-   Hold, output port                 65           1
-   Hold, scan hop                    166          536
-   Hold, other                       243          1,258
-   Repair, ``rebuffer*``             1,360        4,614
-   Repair, ``load_slew*``            170          7,035
-   Repair, ``max_length*``           0            40
-   Repair, ``port_buffer*``          301          408
+   Hold, output port                 65           9
+   Hold, scan hop                    166          447
+   Hold, other                       243          2,201
+   Repair, ``rebuffer*``             1,360        5,364
+   Repair, ``load_slew*``            170          6,861
+   Repair, ``max_length*``           0            22
+   Repair, ``port_buffer*``          301          11
    Repair, ``split*``                0            0
-   Repair, ``wire*``                 0            123
-   Total                             15,707       55,383
+   Repair, ``wire*``                 0            137
+   Total                             15,707       57,771
    ================================= ============ ============
 
-Hold buffers come to 1,758 a partition and 2,584 at the top, and repair
-buffers to 1,831 and 12,220. The top's ``load_slew*`` buffers grow from 166
-after the clock tree to 7,035, because the design repair that follows
-global routing buffered 6,535 nets for slew and load.
+Hold buffers come to 1,758 a partition and 4,833 at the top, where hold
+repair uses buffers alone, and repair buffers to 1,831 and 12,395. The
+top's ``load_slew*`` buffers grow from 104 at placement to 6,861, because
+the design repair that follows global routing buffers nets for slew and
+load.
 
 9 Sign-off Names
 ================

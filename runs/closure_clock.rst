@@ -51,8 +51,11 @@ Each fix is in the flow and applies to both levels.
   is reordered so that the flops of one leaf follow each other. Leaf
   changes fell from 2,568 to 379 in the partition and from 6,843 to 1,114
   at the top.
-- Hold repair may use the RVT delay cells HB1 to HB4, which the platform's
-  bar on ``*xp*`` names had excluded. One stands for two to four buffers.
+- In the partition, hold repair may use the RVT delay cells HB1 to HB4,
+  which the platform's bar on ``*xp*`` names had excluded. One stands for
+  two to four buffers. The top uses buffers alone: a delay cell takes about
+  three times its FF delay at SS, a buffer about twice, and two delay cells
+  on an MC request input cost it its setup at SS (section 5).
 - The SRAM clock pins stay off the tree and are hung on a free-running
   buffer at their pin face, as before.
 
@@ -65,8 +68,9 @@ budget document, section 3.
 The tables below come from ``make clock-table``, which reads each level's
 final database in one session a corner (runs/clock_hold_before.txt for the
 partition of commit 5f3728f and the top of commit 7991939,
-runs/clock_hold_after.txt for the layouts of commit 0b691c4, partition
-routed with the flow of cfcfc20). Insertion is the clock arrival at the
+runs/clock_hold_after.txt for the final layouts, partition routed with
+the flow of cfcfc20 and rebuilt byte-identical since, top routed with the
+flow of commit 445d4e3). Insertion is the clock arrival at the
 register clock pins, SRAMs and partitions left out.
 
 .. table:: Register insertion, ps
@@ -76,8 +80,8 @@ register clock pins, SRAMs and partitions left out.
    ========== ======== ============================ ============================
    rfd_decode SS       359.2, 371.7, 398.0          309.5, 325.8, 347.2
    rfd_decode FF       191.9, 202.9, 224.9          167.0, 178.9, 197.4
-   rfd_top    SS       557.1, 579.9, 602.0          473.3, 489.3, 511.9
-   rfd_top    FF       317.5, 328.1, 339.2          267.3, 281.1, 294.5
+   rfd_top    SS       557.1, 579.9, 602.0          482.5, 500.6, 517.2
+   rfd_top    FF       317.5, 328.1, 339.2          276.8, 288.8, 297.8
    ========== ======== ============================ ============================
 
 A hold buffer is a cell that hold repair or the flow's own padding put in.
@@ -92,17 +96,20 @@ if it serves only SI pins, and other for the rest.
    Class           rfd_decode   rfd_decode   rfd_top      rfd_top
                    before       after        before       after
    =============== ============ ============ ============ ============
-   port input      1,484        467          1,975        724
-   SRAM input      49           817          324          65
+   port input      1,484        467          1,975        2,035
+   SRAM input      49           817          324          141
    partition input 0            0            0            0
-   output port     41           65           132          1
-   scan hop        2,113        166          6,519        536
-   other           406          243          2,352        1,258
-   total           4,093        1,758        11,302       2,584
-   cells           17,696       15,710       64,655       55,391
+   output port     41           65           132          9
+   scan hop        2,113        166          6,519        447
+   other           406          243          2,352        2,201
+   total           4,093        1,758        11,302       4,833
+   cells           17,696       15,710       64,655       57,779
    =============== ============ ============ ============ ============
 
-The cell counts leave out fill and tap cells. The partition's SRAM inputs
+The cell counts leave out fill and tap cells. At the top the port inputs
+carry about as many buffers as before, since the top no longer uses delay
+cells, and the scan hops, which carried most of the top's padding, now
+carry 447. The partition's SRAM inputs
 now carry 817 hold cells against 49: the SRAM clock buffers hang on a
 register leaf's parent net and no longer come early off a clock gate's
 branch, so each macro input takes about one and a half delay cells for its

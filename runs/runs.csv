@@ -31,3 +31,6 @@ rfd_top,cts,4,-101.6,-1521.8,-25.8,,,66541,,partition insertion 431 ps at slow; 
 rfd_top,route,3,-82.8,-487.8,-26.2,0,0,,,extracted slow; sign-off reads -6.5 on u_req_fe.capture_data
 rfd_decode,route,4,30.4,0,9.8,0,0,2940,,sign-off figures; ports buffered by the flow; electrical failed only on the stale pending row
 rfd_decode,route,5,14.3,0,12.7,0,0,2789.9,15710,sign-off figures; copied clock gates and leaf-ordered scan; 1758 hold cells against 4093
+rfd_top,route,4,3.9,0,2.3,0,0,8972.9,55383,sign-off figures on the reworked partition (top flow 730f2bd); failed crossings (scan false path) and ir 4.61% once the partitions' power counted
+rfd_top,route,5,-22.8,-74.0,11.8,0,,,,sign-off slack and ir only; M6 pair across each partition's middle: ir 2.59%; rst_n feedthrough padded for hold; MC capture -2.7 behind two delay cells
+rfd_top,route,6,-1.1,-2.7,,0,0,,57827,sign-off whole run (top flow 2439af0); feedthrough passes; 5 MC capture inputs -1.1 ps; ir 2.59% / 2.53%
