@@ -241,10 +241,11 @@ below with their fixes.
        budgeted, on the path that carries every returned word.
      - major
      - The budget misstates the top's side of the path: in the top
-       ``ret_valid`` is the load enable of a 129-register spine stage, and
-       output budgets carry no OCV. Each port's difference is explained in
-       the partition budget document, section 2. The budgets stay as they
-       are.
+       ``ret_valid`` is the load enable of a 129-register spine stage, which
+       takes 594.9 ps of the 562 ps on the final layouts, and output budgets
+       carry no OCV. Each port's difference is explained in the partition
+       budget document, section 2. The budgets stay as they are, and the
+       misstatement stands in the pending list.
      - ``make flat-timing`` on the final layouts
    * - R2-6
      - Eight M4 spacing markers (M4.S.2) at the pin face of
@@ -256,7 +257,8 @@ below with their fixes.
        pin access. The straps move to an offset of 2 um, and the power grid
        step refuses any strap within 0.5 um of a macro's pin face, at both
        levels.
-     - power grid step, drc of the top's whole sign-off
+     - power grid step; drc of the top's whole sign-off, which samples
+       207 of 1,035 windows
 
 3 Status
 ========

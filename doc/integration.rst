@@ -23,11 +23,11 @@ The figures below come from the runs listed here. Each table names its run.
    ==================== ==========================================================================
    Run                  Content
    ==================== ==========================================================================
-   Partition sign-off   whole sign-off of ``rfd_decode`` on its layout of commit 730f2bd,
-                        SIGNOFF PASS with 29 checks passed
-   Top sign-off         whole sign-off of ``rfd_top`` on its layout of commit 730f2bd, on the
-                        partition of the row above, SIGNOFF FAIL with 27 checks passed and
-                        ``crossings`` and ``ir`` failed (section 9)
+   Partition sign-off   whole sign-off of ``rfd_decode`` on its final layout (flow of commit
+                        730f2bd, rebuilt byte-identical since), SIGNOFF PASS with 30 checks
+   Top sign-off         whole sign-off of ``rfd_top`` on its final layout (flow of commit
+                        445d4e3), on the partition of the row above, with ``ir`` and one
+                        setup item of ``slack`` open (section 9)
    Clock table          ``make clock-table`` on the final databases of both levels of the same
                         layouts
    Final DEF            pin and wire figures read from the final DEF of each level
@@ -220,8 +220,9 @@ table below lists these combinational paths. The east edge has no ports,
 so these are all of them. Their slack in flat timing of both levels is
 given in the Gwalior-RFD Partition Port Budgets, section 2, with the
 outputs' budgets and 200 ps on ``rst_n``. In the top sign-off the path
-from ``rst_n`` to ``mc_req_ready[0]`` is the block's worst setup path, with
-3.9 ps of slack at SS, so an arrival later than 200 ps fails it.
+from ``rst_n`` to the ready outputs has 99.4 ps of data path at SS, which
+the layout's ECO stage mends, so an arrival later than 200 ps takes from
+that path's slack ps for ps.
 
 .. table:: Outputs reached by rst_n through one gate
 
@@ -328,15 +329,17 @@ SRAMs have typical models only, so these figures are estimates.
    Level      Share  VDD                VSS                Run
    ========== ====== ================== ================== ====================
    rfd_decode 0.3%   0.230% (1.61 mV)   0.242% (1.70 mV)   partition sign-off
-   rfd_top    1.7%   4.615% (32.3 mV)   4.434% (31.0 mV)   top sign-off
-   Sum        2%     4.845%             4.677%
+   rfd_top    1.7%   2.591% (18.1 mV)   2.532% (17.7 mV)   top sign-off
+   Sum        2%     2.821%             2.774%
    ========== ====== ================== ================== ====================
 
 The partition's worst point on both rails is at the segment queue SRAM.
-The top's worst point on both rails lies over ``u_decode0``, at about
-(100.4, 177.3) um, and the top exceeds its share by a factor of 2.7. The
-drop is therefore open (section 9), and the chip's grid must not count on
-the 2% until it is closed.
+The top's worst point on both rails is the node of ``u_decode1``. The
+top's analysis draws each partition's current at the middles of its M5
+supply pins, and the top's grid carries an M6 strap pair across each
+partition's middle to feed those points. The top still exceeds its share
+by a factor of 1.5, so the drop is open (section 9), and the chip's grid
+must not count on the 2% until it is closed.
 
 6.3 Power
 ---------
@@ -446,21 +449,19 @@ the block at the bumps of section 6.1.
 9 Known Misses
 ==============
 
-The block is not signed off. The top sign-off fails on two checks, and
-the table below lists them with the other open items.
+The block is not signed off. The top sign-off fails on two checks, both
+listed as pending, and the table below lists them with the other open
+items.
 
 .. table:: Open items
 
    ======================== =====================================================================
    Item                     State
    ======================== =====================================================================
-   Static IR drop, top      4.615% on VDD and 4.434% on VSS against the top's 1.7%, worst over
-                            ``u_decode0``. With the partition's drop the sum is 4.845% and
-                            4.677% against 2% per rail (section 6.2)
-   Scan crossings           the functional constraints make ``scan_in`` a false path, and sign-off
-                            then reads ``scan_in[0]`` to ``scan_in[11]``, which run straight to the
-                            partitions' scan pins, as 12 asynchronous crossings that its
-                            configuration does not list
+   Static IR drop, top      2.591% on VDD and 2.532% on VSS against the top's 1.7%, at the node
+                            of ``u_decode1``. With the partition's drop the sum is 2.821% and
+                            2.774% against 2% per rail (section 6.2)
+   Setup, MC request        -0.37 ps at SS on ``mc_req_data[48]``, one endpoint of 27,641
    Partition port budgets   the ``ret_valid`` budget and the missing OCV of the output budgets
                             misstate the layout and stand as pending changes (Gwalior-RFD
                             Partition Port Budgets, section 2.3)
@@ -468,10 +469,10 @@ the table below lists them with the other open items.
                             top (Gwalior-RFD Hand-off, section 4)
    ======================== =====================================================================
 
-The items that the project listed as open before this run pass in the top
-sign-off: setup at SS (+3.9 ps, with +2.3 ps of hold at FF), DRC, the
-gate-level runs and the check of levels against the partition's passing
-run. The DRC deck of each sign-off runs on a sample of windows, 207 of the
+The items that the project listed as open before these runs pass in the
+top sign-off: DRC, the gate-level runs, the check of levels against the
+partition's passing run, the scan crossings and the reset feedthrough to
+the ready outputs. Hold at FF keeps +3.7 ps. The DRC deck of each sign-off runs on a sample of windows, 207 of the
 top's 1,035 and 36 of the partition's 143, so neither stream has been
 checked whole. Power is reported at TT only, and every power and IR-drop
 figure rests on SRAM models that are typical-only.
