@@ -51,9 +51,9 @@ pictures: $(foreach level,$(LEVELS),$(if $(wildcard $(BUILD)/$(level)/place.def)
 
 PARTITION_LEF := $(BUILD)/rfd_decode/views/rfd_decode.lef
 
-# The README's picture, a reduced copy of the top's (ImageMagick)
+# The README's picture, a reduced copy of the routed top's (ImageMagick)
 pictures: runs/rfd_top_small.png
-runs/rfd_top_small.png: runs/rfd_top_placed.png
+runs/rfd_top_small.png: runs/rfd_top_routed.png
 	convert $< -resize 800x $@
 
 runs/%_placed.png: $(BUILD)/%/place.def scripts/picture.tcl
