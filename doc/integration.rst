@@ -79,8 +79,8 @@ below, each level from its own clock pin, from the flow's extraction.
    ============ ======== ========== ======= ======= =======
    rfd_decode   SS       4,377      309.5   325.8   347.2
    rfd_decode   FF       4,377      167.0   178.9   197.4
-   rfd_top      SS       12,873     473.3   489.3   511.9
-   rfd_top      FF       12,873     267.3   281.1   294.5
+   rfd_top      SS       12,873     482.5   500.6   517.2
+   rfd_top      FF       12,873     276.8   288.8   297.8
    ============ ======== ========== ======= ======= =======
 
 Sign-off reads the mean arrival with its own extraction, as the table
@@ -94,12 +94,12 @@ the partition.
    Level        SS      TT      FF      Clock skew  Run
    ============ ======= ======= ======= =========== ====================
    rfd_decode   325.2   232.1   179.6   40.6        partition sign-off
-   rfd_top      494.2   361.8   285.6   39.3        top sign-off
+   rfd_top      510.3   375.1   296.7   33.7        top sign-off
    ============ ======= ======= ======= =========== ====================
 
 The top's tree reaches each partition's clock pin at the arrival below.
 Added to the partition's own mean insertion it puts the partition
-registers 503 to 511 ps behind the port at SS and 286 to 295 ps at FF,
+registers 512 to 521 ps behind the port at SS and 291 to 299 ps at FF,
 level with the top's latest registers.
 
 .. table:: Partition clock pin arrival at the top, clock table, ps
@@ -107,10 +107,10 @@ level with the top's latest registers.
    ============ ======== ========
    Instance     SS       FF
    ============ ======== ========
-   u_decode0    185.2    115.9
-   u_decode1    177.7    106.7
-   u_decode2    184.4    115.0
-   u_decode3    183.8    114.1
+   u_decode0    187.4    114.8
+   u_decode1    195.6    119.4
+   u_decode2    186.8    111.9
+   u_decode3    186.3    111.4
    ============ ======== ========
 
 The insertion targets of both levels, which a new layout of either level
@@ -121,8 +121,8 @@ must meet, are given in the Gwalior-RFD Partition Port Budgets, section 3.
 
 The port budgets of section 3 count from the mean clock arrival at the
 block's registers. The chip must therefore clock the registers that face
-the block at that time, which the top sign-off reads as 494.2 ps after the
-``clk`` port at SS, 361.8 ps at TT and 285.6 ps at FF. Any offset counts
+the block at that time, which the top sign-off reads as 510.3 ps after the
+``clk`` port at SS, 375.1 ps at TT and 296.7 ps at FF. Any offset counts
 against the budgets of section 3. A neighbour clocked late takes it from
 the setup side of the inputs and the hold side of the outputs, and one
 clocked early from the hold side of the inputs and the setup side of the
@@ -355,11 +355,11 @@ SS or FF figure is reported.
    Level      Total      Own cells       Own SRAMs    Partitions        Run
    ========== ========== =============== ============ ================= ====================
    rfd_decode 33.18 mW   5.88 mW         27.30 mW     none              partition sign-off
-   rfd_top    190.2 mW   20.16 mW        37.33 mW     4 x 33.18 mW      top sign-off
+   rfd_top    190.9 mW   20.9 mW         37.33 mW     4 x 33.18 mW      top sign-off
    ========== ========== =============== ============ ================= ====================
 
 The top counts each partition with the figure of the partition's own run.
-The block draws 190.2 mW, or 1.9 W/mm2 over the die, above the 150 to
+The block draws 190.9 mW, or 1.9 W/mm2 over the die, above the 150 to
 180 mW estimated in the Gwalior-RFD Design Specification, section 7.2. The
 SRAMs take 37.33 + 4 x 27.30 = 146.5 mW of it.
 

@@ -10,70 +10,85 @@ spine logic (request front end, staging buffer, dispatcher, block
 assembler, packet decoder) and four placements of the hardened decode
 partition `rfd_decode`; there are 16 SRAM macros.
 
-![placed top level](runs/rfd_top_small.png)
+![routed top level](runs/rfd_top_small.png)
 
 ## Status
 
 The design is not signed off. The partition `rfd_decode` gives SIGNOFF
-PASS on its own; the top `rfd_top` gives SIGNOFF FAIL and stays open.
-RTL freeze is declared at commit `5f3728f`; from there an RTL change needs
-a reason from a report, a review or a failing test. The outlines are fixed
-at 122.958 x 105.840 um for `rfd_decode` and 447.12 x 223.56 um for
-`rfd_top`. LANES = 5.
+PASS (30 checks, `[[rebuilt]]` views included). The top `rfd_top` gives
+`SIGNOFF FAIL rfd_top (not signed off): 28 passed; failed: slack; open: ir`.
+The two open items are static IR drop (2.59% on VDD against the top's 1.7%
+share, judged OPEN against its pending row) and setup at SS on one MC
+request input (-0.37 ps, listed in `signoff/pending` after the run had
+judged it). Flat timing of both levels
+passes at SS and FF on every boundary path of the four partition copies.
 
-Figures come from the whole sign-off runs named in the last column, whose
-report excerpts are in `runs/signoff_rfd_decode.txt` and
-`runs/signoff_rfd_top.txt`; bench figures from commit `5f3728f`.
+RTL freeze is at commit `5f3728f`; from there an RTL change needs a reason
+from a report, a review or a failing test, and none has been made. The
+outlines are fixed at 122.958 x 105.840 um for `rfd_decode` and
+447.12 x 223.56 um for `rfd_top`. LANES = 5.
+
+The figures below come from the whole sign-off runs of the final layouts:
+the top built with the flow of commit `445d4e3`, the partition with the
+flow of `730f2bd`, whose stream every later flow commit rebuilds
+byte-identical. Report excerpts are in
+`runs/signoff_rfd_decode.txt` and `runs/signoff_rfd_top.txt`, the recorded
+figures in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup, partition | 0.9374 ns at SS, 5% OCV, 28 ps | +30.4 ps (SIGNOFF PASS) | partition whole run, layout of commit `5f3728f` |
-| Hold, partition | SS and FF, 8 ps | +9.8 ps | same run |
-| Setup, top | as above | -6.5 ps on 43 MC request inputs (open) | top whole run, commit `7991939` |
-| Hold, top | as above | +10.5 ps at FF | same run |
-| Sustained throughput | at least 15.5 samples a cycle | 19.99 (peak 4 x LANES = 20) | bench, test=workload |
+| Setup, partition | 0.9374 ns at SS, 5% OCV, 28 ps uncertainty | +14.3 ps | partition whole run |
+| Hold, partition | SS and FF, 8 ps | +12.7 ps | same run |
+| Setup, top | as above | -0.37 ps on `mc_req_data[48]`, one of 27,641 endpoints (pending) | top whole run |
+| Hold, top | as above | +3.7 ps at FF | same run |
+| Power | (SRAMs at 6 mW each, typical models) | 33.2 mW a partition, 190.9 mW in all at TT | whole runs |
+| Flat timing, boundary paths of all four copies | setup and hold at SS and FF | setup +53.2 ps (`ret_valid`), hold +97.7 ps at SS; setup +483.1 ps, hold +40.2 ps at FF; shift mode at least +93.2 ps | `make flat-timing`, `runs/flat_timing_*.txt` |
+| Sustained throughput | at least 19.4 samples a cycle (4 x LANES = 20 peak) | 19.99 | bench, test=workload |
 | Latency | at most 83 cycles | 79 | bench, test=latency |
-| Size | about 115,000 cells as placed | 4 x 18,940 + 64,647 = 140,407 placed cells without taps or fill, hold and repair buffers included; 4 x 11,723 + 40,256 = 87,148 at synthesis | whole runs |
-| Macros | 16 | 16 (3 per partition, 4 at the top) | |
-| Outline | 2:1, long edges north and south | 447.12 x 223.56 um | top floorplan |
-| Partition start utilization | 52% | 52% by construction | floorplan step |
+| Size | about 115,000 cells as placed, 16 SRAMs | 4 x 15,707 + 57,771 = 120,599 routed cells without taps or fill (97,400 at placement, 86,796 at synthesis); 16 SRAMs, 3 per partition and 4 at the top | `doc/specification.rst`, section 8.9 |
+| Outline | 2:1, long edges north and south | 447.12 x 223.56 um (goal passes) | top whole run |
 | Channels | at most 12 um | 11.856 um | top floorplan |
 | Layers | M1-M5 partition, M1-M7 top, M8/M9 power | held by the routing check of both runs | whole runs |
-| SLVT share | at most 28% per level | 3.3% partition, 3.7% top (placed) | `make check-targets` |
-| Static IR drop | at most 2% per rail (0.3% + 1.7%) | partition 0.277% / 0.281% (run of `145636d`), top 1.55% / 1.22% (VDD / VSS) | whole runs |
+| SLVT share | at most 28% per level | 7.7% partition, 7.0% top (final layouts) | `scripts/check_targets.py --only slvt` |
+| Static IR drop | at most 2% per rail (0.3% partition + 1.7% top) | partition 0.230% / 0.242% (VDD / VSS), top 2.591% / 2.532% against 1.7% (pending) | whole runs |
+| Clock insertion at SS | targets in `doc/partition_budget.rst`, section 3 | partition 325.8 ps, top 500.6 ps (means) | `runs/clock_hold_after.txt` |
 | Coverage | 90% lines and branches | 99.9% lines, 99.7% branches | top whole run |
-| Mutants | 26 of 30, 14 of 20 in control | 100% at the top; four equivalent survivors in the partition (doc/checks.rst) | CI |
+| Mutants | 26 of 30, 14 of 20 in control | all killed at the top; partition survivors in `doc/checks.rst`, section 5 | whole runs |
+| Scan shift, every chain | shift through at 100 MHz | 3 x 1,459 flops a partition, 7 x 1,610 + 1 x 1,603 at the top, on the routed netlists | `make check-scan` |
+| Four-state | no control output unknown after reset | passes | `make check-xprop` |
 
 ## Closed and open
 
-Closed: the specification, interface and review table; the protocol
-models; the full RTL at LANES = 5; the self-checking bench with twelve runs,
-coverage and mutation checks in CI; constraints of both levels and modes;
-the flow of both levels to routed GDS, with the partition's four copies
-merged; the scan shift simulation, the four-state check, the layout target
-check and flat timing, each seen to refuse a bad input.
+Closed: the specification, interface and review table (findings DR-1 to
+DR-17 and R2-1, R2-2, R2-3, R2-6); the protocol models; the full RTL at
+LANES = 5; the self-checking bench, with coverage and mutation checks in CI
+and the partition's four mutation survivors proved unreachable
+(`formal/`, `doc/checks.rst`, section 5); constraints of both levels and
+modes; the flow of both levels to routed GDS with the partition's four
+copies merged and the top's ECO stage; the clock trees of both levels
+rebuilt to insertion targets, with hold buffers cut from 4,093 to 1,758 in
+a partition and from 11,302 to 4,833 at the top (`runs/closure_clock.rst`);
+the M4 spacing markers at reconstruction bank 1, whose cause was a supply
+strap on the bank's pin face (the power-grid step now refuses such a
+strap); the top's gate-level runs (24 of 24), DRC on the sampled windows,
+LVS, the check of levels and clocks; the partition's views committed under
+`views/` and compared at every sign-off; the hand-off targets
+(`doc/handoff.rst`), integration notes (`doc/integration.rst`) and the size
+account (`doc/specification.rst`, section 8.9).
 
 Open, each with its figure in `signoff/pending`:
 
-- top setup at SS, -6.5 ps on the MC request capture inputs, where hold
-  buffers for FF cost setup at SS;
-- top DRC, 8 M4 spacing markers at a pin face of reconstruction bank 1
-  inside `u_decode1`;
-- top gate-level runs failed on partition RTL assertions from random start
-  states; the assertions were removed at `5f3728f` and the check has not
-  run again;
-- the top's check of levels, which needs the partition's whole run on the
-  same stream, and the top's record;
-- the partition passes on its latest layout, whose ports the flow now
-  buffers (`runs/signoff_rfd_decode.txt`), but the top was routed and
-  merged against the route before it, so the top must be laid out again on
-  the partition's signed-off views and stream.
-
-Flat timing of the top with the partition it was routed against passes at
-SS and FF on every boundary path of the four copies; the worst setup is
-`ret_valid` at +16.0 ps at SS, 170.7 ps under its budgeted slack
-(`runs/flat_timing_slow.txt`, `runs/flat_timing_fast.txt`). An earlier run
-against a partition re-routed after the top's tree read -69 ps there.
+- top static IR drop, 2.591% on VDD and 2.532% on VSS against the top's
+  1.7% share. The drop analysis draws each partition's
+  current at the middles of its 27 M5 supply pins; an M6 strap pair across
+  each partition's middle took the figure from 4.61%. A top analysis with
+  the partitions' current spread along their pins has not been run.
+- top setup at SS, -0.37 ps on `mc_req_data[48]`, after three attempts
+  (`runs/rfd_top_closure.rst`).
+- the `ret_valid` output budget, which the top's side of the path exceeds
+  (`doc/partition_budget.rst`, section 2); the budgets stay as they are.
+- release 1.0: the release runs, the clean rebuild with `make signoff` and
+  the tag wait for a top that signs off.
 
 ## Running
 
@@ -89,11 +104,15 @@ floorplan and scan targets (and shows that check refusing a bad
 floorplan), synthesizes the top, and runs the sign-off command's early
 constraint check on both levels. It ends with a line `N passed, N failed`.
 
-Other targets: `make signoff` (both levels to GDS, the sign-off command on
-each, then the project's own checks: `check-scan`, `check-xprop`,
-`check-targets`, `flat-timing`), `make gds-rfd_top`, `make pictures`, `make model` (protocol models, outside CI, needs the
-Debian package rumur), `make -f tools/sim.mk bench` (the twelve bench runs
-in the simulator). Every run of the flow uses four threads.
+Other targets: `make signoff` (both levels to GDS with the top's ECO stage,
+the sign-off command on each, then the project's own checks: `check-scan`,
+`check-xprop`, `check-targets`, `flat-timing`), `make gds-rfd_top`,
+`make clock-table` (insertion and hold buffers by class), `make handoff`
+(hand-off views, `doc/handoff.rst`), `make model` (protocol models, outside
+CI, needs the Debian package rumur), `make -f tools/sim.mk bench` (the bench
+runs in the simulator). Every run of the flow uses four threads and
+repeats exactly: a partition rebuilt from synthesis in an empty folder gave
+a byte-identical DEF, netlist and stream.
 
 ## Tools
 
@@ -101,7 +120,8 @@ The project needs the installed sign-off command `signoff` (1.6d); only
 its SIGNOFF PASS signs a level off. The synthesis, layout, simulation and
 equivalence tools, their versions and which one runs each step are listed
 in [tools/README.rst](tools/README.rst); everything that names them lives
-in `tools/`. Pictures use OpenROAD, the protocol models Rumur. The ASAP7
+in `tools/`, including the hooks for steps that only the layout tool has.
+Pictures use OpenROAD and KLayout, the protocol models Rumur. The ASAP7
 platform is used in place from `$FLOW_HOME/platforms/asap7`.
 
 ## Contents
@@ -110,13 +130,15 @@ platform is used in place from `$FLOW_HOME/platforms/asap7`.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, `rtl/files.f` in compile order |
 | `sim/` | the project's own models of both SRAM macros and of the clock-gate cell |
-| `tb/` | self-checking top-level testbench, twelve runs |
+| `tb/` | self-checking top-level testbench, scan and four-state benches |
 | `model/` | Python reference model and the golden-vector generator |
 | `murphi/` | protocol and staging-pipeline models (`make model`) |
+| `formal/` | equivalence runs of mutated against original partition RTL |
 | `constraints/` | SDC by level and mode |
-| `flow/` | the layout's Tcl scripts, one per stage, and settings by level |
-| `tools/` | tool-specific make include, synthesis script, equivalence job |
-| `scripts/` | floorplan check and picture script |
+| `flow/` | the layout's Tcl scripts, one per stage, the ECO stage, and settings by level |
+| `tools/` | tool-specific make includes, synthesis script, hooks, equivalence job |
+| `scripts/` | floorplan, target, scan, clock-table, flat-timing and hand-off scripts |
+| `views/` | the partition's LEF and Liberty views, compared at every sign-off |
 | `signoff/` | sign-off configurations and the specification's limits |
-| `doc/` | specification, interface, floorplan, partition budgets, protocol models, design review |
-| `runs/` | table of runs, run records, layout pictures |
+| `doc/` | specification, interface, floorplan, partition budgets, integration, hand-off, checks, protocol models, design review |
+| `runs/` | table of runs, run records, sign-off excerpts, layout pictures |
