@@ -92,7 +92,9 @@ $(BUILD)/%/stamps/route.sha: $(BUILD)/%/cts.odb flow/route.tcl tools/hooks/route
 	$(content_stamp)
 $(BUILD)/%/stamps/final.sha: $(BUILD)/%/route.odb flow/final.tcl tools/hooks/final_checks.tcl FORCE
 	$(content_stamp)
-$(BUILD)/%/stamps/eco.sha: $(BUILD)/%/route.odb flow/eco.tcl FORCE
+$(BUILD)/%/stamps/route_rc.sha: $(BUILD)/%/route.odb flow/route_rc.tcl FORCE
+	$(content_stamp)
+$(BUILD)/%/stamps/eco.sha: $(BUILD)/%/route.odb $(BUILD)/%/route.spef flow/eco.tcl FORCE
 	$(content_stamp)
 
 # The top's last repairs are an ECO on its routed database
@@ -103,7 +105,7 @@ $(BUILD)/%/stamps/views.sha: $(BUILD)/%/final.odb flow/views.tcl constraints/%.f
 	$(content_stamp)
 
 # Every stamp also covers the shared scripts and the level's settings
-$(foreach level,$(LEVELS),$(foreach stage,floorplan pdn scan_swap global_place scan_stitch place cts route eco final report views,\
+$(foreach level,$(LEVELS),$(foreach stage,floorplan pdn scan_swap global_place scan_stitch place cts route route_rc eco final report views,\
   $(eval $(BUILD)/$(level)/stamps/$(stage).sha: flow/common.tcl flow/$(level)/settings.tcl \
     constraints/$(level).flow.sdc constraints/rfd_common.sdc)))
 
@@ -123,6 +125,8 @@ $(BUILD)/%/cts.odb: $(BUILD)/%/stamps/cts.sha
 	$(call layout_stage,$*,cts)
 $(BUILD)/%/route.odb: $(BUILD)/%/stamps/route.sha
 	$(call layout_stage,$*,route)
+$(BUILD)/%/route.spef: $(BUILD)/%/stamps/route_rc.sha
+	$(call layout_stage,$*,route_rc)
 $(BUILD)/%/eco.odb: $(BUILD)/%/stamps/eco.sha
 	$(call layout_stage,$*,eco)
 $(BUILD)/%/final.odb: $(BUILD)/%/stamps/final.sha
