@@ -64,6 +64,18 @@ runs/%_placed.png: $(BUILD)/%/place.def scripts/picture.tcl
 	@ls -l $@
 
 # ----------------------------------------------------------------------------
+# Supply sources of the top's sign-off
+# ----------------------------------------------------------------------------
+
+# The bump plan's pads, given to sign-off as points on the M9 straps under
+# each pad. The file is committed, since sign-off reads it from a checkout.
+.PHONY: bump-sources
+bump-sources: $(BUILD)/rfd_top/pdn.def scripts/bump_sources.py
+	python3 scripts/bump_sources.py --def $< --out signoff/rfd_top.bumps.toml
+
+$(BUILD)/rfd_top/pdn.def: $(BUILD)/rfd_top/pdn.odb ;
+
+# ----------------------------------------------------------------------------
 # Floorplan checks
 # ----------------------------------------------------------------------------
 

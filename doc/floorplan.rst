@@ -288,13 +288,33 @@ straps above M5 cover the whole die, as the table below gives.
    ====== =========== ============= =========== ============ ===============================
    M6     0.288       0.096         10.8        2.0          onto the partitions' M5 pins too
    M7     0.544       0.128         10.8        2.0          cut pitch 0.078 um
-   M8     1.6         1.0           20.0        5.0          default
-   M9     1.6         1.0           20.0        5.0          cut pitch 0.114 um
+   M8     1.6         1.0           20.0        1.0          default
+   M9     1.6         1.0           6.0         1.0          cut pitch 0.114 um
    ====== =========== ============= =========== ============ ===============================
 
-The cut pitches keep the via spacing of the design rules. Every second M9
-strap of a rail lies under its column of bumps at 40 um pitch. The bumps
-are given to sign-off as source points over each pad's footprint.
+The cut pitches keep the via spacing of the design rules. Two or three M9
+straps of a rail lie under each 16 um pad of its bump column, at 40 um
+pitch. The bumps are given to sign-off as source points 2 um apart on each
+of those straps, over the pad's footprint.
+
+Sign-off's drop analysis draws each partition's current at the middles of
+its M5 supply pins, one row of points across the partition. Two strap
+pairs therefore run across each partition's middle, as the table below
+gives, each with its VSS strap just below the middle and its VDD strap
+above it. The M6 pair takes the current from the M5 pins, and the M8 pair
+takes it up through every M7 crossing, where M7 alone had run 5 to 8 um to
+the next M8 strap. The M8 offset of 1.0 um keeps every regular M8 pair at
+least 1 um from the middle pairs of both partition rows, as the spacing
+rule for wide M8 requires.
+
+.. table:: Strap pairs across each partition's middle (y 52.92 and 170.616 um)
+
+   ====== =========== =============
+   Layer  Width (um)  Spacing (um)
+   ====== =========== =============
+   M6     0.288       0.096
+   M8     1.6         1.0
+   ====== =========== =============
 
 12 Top Scan
 ===========

@@ -169,54 +169,65 @@ set touched [lsearch -all -inline -not -exact $touched NULL]
 # Hold buffers of the tightest inputs against their setup
 # ----------------------------------------------------------------------------
 
+# Port buffer, hold chain and capture register of an input: the register's
+# D pin first, then the buffers from the register back to the port
+proc input_chain {port} {
+  global block
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  set chain {}
+  while 1 {
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] != 1} { return {} }
+    set load [lindex $loads 0]
+    set inst [$load getInst]
+    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      return [concat [list $load] [lreverse $chain]]
+    }
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { return {} }
+    lappend chain $inst
+    set net [[$inst findITerm Y] getNet]
+  }
+}
+
+proc pin_slacks {d} {
+  set pin [get_pins [string map {[ \\[ ] \\]} "[[$d getInst] getName]/D"]]
+  list [get_property $pin slack_max] [get_property $pin slack_min]
+}
+
 # The MC request inputs keep 299 ps of the cycle, and a buffer chain that
 # hold repair built for FF costs about twice its delay at SS. Where such an
 # input's capture register misses the setup target at SS and its hold at FF
 # keeps more than a BUFx2's delay over the margin, the BUFx2 next to the
 # register is taken out, once or twice per input.
 if {[info exists aligned_inputs]} {
-  # Placement estimates, since an extraction here would drop the router's
-  # patches from the database that this stage writes
-  source $platform/setRC.tcl
+  # The routed database's own extraction, made in a session of its own
+  # because an extraction here would drop the router's patches from the
+  # database that this stage writes. It comes ahead of the constraints, so
+  # that the reference register of the port budgets is picked on extracted
+  # wires, as in sign-off.
+  foreach stage_corner $stage_corners {
+    read_spef -corner $stage_corner $build/route.spef
+  }
   set ::clock_tree_built 1
-  estimate_parasitics -placement
   read_sdc constraints/$level.func.sdc
-  estimate_parasitics -placement
 
   set trimmed 0
   for {set round 0} {$round < 2} {incr round} {
     set cut {}
     foreach port [get_ports $aligned_inputs] {
-      set net [[$block findBTerm [get_full_name $port]] getNet]
-      # Through the port buffer and the hold chain to the capture register;
-      # the BUFx2 of the chain nearest the register is the one taken out
-      set chain {}
-      while 1 {
-        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-        if {[llength $loads] != 1} break
-        set load [lindex $loads 0]
-        set inst [$load getInst]
-        if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-          foreach buffer [lreverse $chain] {
-            if {[string match hold* [$buffer getName]] && [string match BUFx2_* [[$buffer getMaster] getName]]} {
-              lappend cut [list $load $buffer]
-              break
-            }
-          }
+      set chain [input_chain $port]
+      foreach buffer [lrange $chain 1 end] {
+        if {[string match hold* [$buffer getName]] && [string match BUFx2_* [[$buffer getMaster] getName]]} {
+          lappend cut [list [lindex $chain 0] $buffer]
           break
         }
-        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} break
-        lappend chain $inst
-        set net [[$inst findITerm Y] getNet]
       }
     }
     set edits_round 0
     foreach pair $cut {
       lassign $pair d buffer
-      set pin [get_pins [string map {[ \\[ ] \\]} "[[$d getInst] getName]/D"]]
-      set setup [get_property $pin slack_max]
-      set hold [get_property $pin slack_min]
       # Pin slacks come in picoseconds
+      lassign [pin_slacks $d] setup hold
       if {$setup >= $eco_setup_target || $hold < $hold_margin + $eco_buffer_hold} continue
       set feed [[$buffer findITerm A] getNet]
       set out [[$buffer findITerm Y] getNet]
@@ -232,9 +243,41 @@ if {[info exists aligned_inputs]} {
     }
     incr trimmed $edits_round
     if {!$edits_round} break
-    estimate_parasitics -placement
   }
   puts "eco: $trimmed hold buffers taken out of input paths"
+
+  # A BUFx2 of the L flavour is about 6 ps faster than one of the R flavour
+  # at SS and 2 ps faster at FF, so it gives setup back at a third of the
+  # hold. Where an input still misses the setup target, one hold buffer a
+  # round, nearest the register first, takes the next lower threshold while
+  # its hold keeps eco_swap_hold over the margin. Only the implant changes,
+  # so the wires stay as they are.
+  set lower {R L L SL}
+  set swapped 0
+  for {set round 0} {$round < $eco_swap_rounds} {incr round} {
+    set swaps_round 0
+    foreach port [get_ports $aligned_inputs] {
+      set chain [input_chain $port]
+      if {![llength $chain]} continue
+      set d [lindex $chain 0]
+      lassign [pin_slacks $d] setup hold
+      if {$setup >= $eco_setup_target || $hold < $hold_margin + $eco_swap_hold} continue
+      foreach buffer [lrange $chain 1 end] {
+        set master [[$buffer getMaster] getName]
+        if {![string match hold* [$buffer getName]]
+            || ![regexp {^(BUFx2_ASAP7_75t_)(R|L)$} $master all base flavor]} continue
+        set faster $base[dict get $lower $flavor]
+        puts $edits [format "%s: %s %s -> %s, setup %.1f ps at SS, hold %.1f ps" \
+          [[$d getInst] getName] [$buffer getName] $master $faster $setup $hold]
+        $buffer swapMaster [$db findMaster $faster]
+        incr swaps_round
+        break
+      }
+    }
+    incr swapped $swaps_round
+    if {!$swaps_round} break
+  }
+  puts "eco: $swapped hold buffers set to a lower threshold"
 }
 
 # ----------------------------------------------------------------------------

@@ -109,13 +109,12 @@ if {[info exists rail_end_reach]} {
 
 # Sign-off's drop analysis draws a partition's current at the middle of each
 # of its M5 supply pins, which lies up to 6.6 um of M5 away from the nearest
-# strap of the regular pitch. A pair on the given layer runs across each
+# strap of the regular pitch. A pair on each given layer runs across each
 # partition's middle, the VDD strap on it and the VSS strap beside it.
 if {[info exists partition_master] && [info exists middle_straps]} {
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
   set core_bottom [expr {[[$block getCoreArea] yMin] / $dbu}]
-  lassign $middle_straps layer width spacing
   set middles {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $partition_master} continue
@@ -123,9 +122,12 @@ if {[info exists partition_master] && [info exists middle_straps]} {
     lappend middles [format %.3f [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
   }
   foreach middle [lsort -unique -real $middles] {
-    puts "partition middle straps on $layer at $middle um"
-    add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch [expr {4 * $width}] \
-      -offset [expr {$middle - $core_bottom - $width / 2.0}] -number_of_straps 1
+    foreach strap $middle_straps {
+      lassign $strap layer width spacing
+      puts "partition middle straps on $layer at $middle um"
+      add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch [expr {4 * $width}] \
+        -offset [expr {$middle - $core_bottom - $width / 2.0}] -number_of_straps 1
+    }
   }
 }
 
@@ -145,6 +147,22 @@ if {[info exists partition_master]} {
   define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition_master \
     -orient {R0 MY} -halo {0 0 0 0}
   add_pdn_connect -grid partitions -layers $block_connect
+
+  # Straps over the partitions only, between those of the whole die
+  if {[info exists partition_straps]} {
+    foreach strap $partition_straps {
+      lassign $strap layer width spacing pitch offset
+      add_pdn_stripe -grid partitions -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+    }
+    foreach connect $partition_connects {
+      lassign $connect lower upper cut_pitch
+      if {$cut_pitch eq ""} {
+        add_pdn_connect -grid partitions -layers [list $lower $upper]
+      } else {
+        add_pdn_connect -grid partitions -layers [list $lower $upper] -cut_pitch $cut_pitch
+      }
+    }
+  }
 }
 
 pdngen

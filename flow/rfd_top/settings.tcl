@@ -102,16 +102,21 @@ set strap_offset    4.6
 set strap_face_clearance 0.5
 set block_connect   {M5 M6}
 
-# Layer, width and spacing of the strap pair across each partition's middle
-set middle_straps   {M6 0.288 0.096}
+# Layer, width and spacing of the strap pairs across each partition's
+# middle. The M8 pair takes the current of the M6 pair straight up through
+# the M7 crossings, where M7 alone had run 5 to 8 um to the next M8 strap.
+set middle_straps   {{M6 0.288 0.096} {M8 1.6 1.0}}
 
-# Straps over the whole die: layer, width, spacing, pitch, offset. M9 at
-# 20 um puts every second strap of a rail under its bumps of 40 um pitch.
+# Straps over the whole die: layer, width, spacing, pitch, offset. The M8
+# offset keeps the regular pairs 1 um or more from the middle pairs of
+# both partition rows, as wide M8 needs. M9 at 6 um puts two or three
+# straps of a rail under each 16 um pad, and carries a partition's
+# current north and south to the bump rows.
 set upper_straps {
   {M6 0.288 0.096 10.8 2.0}
   {M7 0.544 0.128 10.8 2.0}
-  {M8 1.6   1.0   20.0 5.0}
-  {M9 1.6   1.0   20.0 5.0}
+  {M8 1.6   1.0   20.0 1.0}
+  {M9 1.6   1.0   6.0  1.0}
 }
 
 # Via cut pitches above M5 keep the deck's V6 and V8 spacing
@@ -190,6 +195,12 @@ set eco_outputs     {mc_req_ready* mc_rsp_valid fab_req_valid fab_rsp_ready cfg_
 set reset_port_buffer BUFx6f_ASAP7_75t_SL
 
 # Setup target at SS of the MC request capture registers, and the hold
-# at FF that taking out one BUFx2 costs, on top of the hold margin (ps)
+# at FF that taking out one BUFx2 costs with its wires on the extraction,
+# on top of the hold margin (ps)
 set eco_setup_target 12
-set eco_buffer_hold  9
+set eco_buffer_hold  12
+
+# Rounds of hold buffers set to a lower threshold, and the hold at FF that
+# one such step may cost, on top of the hold margin (ps)
+set eco_swap_rounds  4
+set eco_swap_hold    3
