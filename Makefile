@@ -120,6 +120,9 @@ check-floorplan-bad-top:
 # its run) and by the project's own checks. Only SIGNOFF PASS counts. Every
 # step runs, and the target fails at the end if any of them failed.
 SIGNOFF_JOBS ?= 8
+# A release run passes SIGNOFF_FLAGS=--release, which applies the release
+# bars and compares the figures with the record
+SIGNOFF_FLAGS ?=
 OWN_CHECKS   := check-scan check-xprop check-targets flat-timing \
                 check-floorplan-rfd_decode check-floorplan-rfd_top
 
@@ -127,10 +130,10 @@ OWN_CHECKS   := check-scan check-xprop check-targets flat-timing \
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory gds-rfd_decode views-rfd_decode || failed="$$failed partition-layout"; \
-	signoff run signoff/rfd_decode.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rfd_decode | tee $(BUILD)/signoff_rfd_decode.log; \
+	signoff run signoff/rfd_decode.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rfd_decode | tee $(BUILD)/signoff_rfd_decode.log; \
 	tail -n 1 $(BUILD)/signoff_rfd_decode.log | grep -q "^SIGNOFF PASS" || failed="$$failed signoff-rfd_decode"; \
 	$(MAKE) --no-print-directory gds-rfd_top || failed="$$failed top-layout"; \
-	signoff run signoff/rfd_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rfd_top | tee $(BUILD)/signoff_rfd_top.log; \
+	signoff run signoff/rfd_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rfd_top | tee $(BUILD)/signoff_rfd_top.log; \
 	tail -n 1 $(BUILD)/signoff_rfd_top.log | grep -q "^SIGNOFF PASS" || failed="$$failed signoff-rfd_top"; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
