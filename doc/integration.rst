@@ -296,24 +296,25 @@ waits. ``mc_rsp_ready`` may be held low for any number of cycles.
 ---------------
 
 The block is supplied through M9 bumps, one array per rail at 40 um pitch,
-with pads of 16 um. The pads stand over every second M9 strap of their
-rail, and the VSS rows lie 20 um below the VDD rows so that neighbouring
-pads of the two rails stand apart. Sign-off feeds each pad at nine points
-2 um apart along its footprint. The table below gives the bump sources of
-the top's sign-off configuration, by pad centre.
+with pads of 16 um. The VSS rows lie 20 um below the VDD rows so that
+neighbouring pads of the two rails stand apart. The M9 straps of a rail
+stand 6 um apart, so that each pad lies over two or three of them. Sign-off
+feeds each pad at points 2 um apart along every strap of its rail under
+its footprint, as ``make bump-sources`` writes them from the grid into
+``signoff/rfd_top.bumps.toml``. The table below gives the bump array, by
+pad centre.
 
 .. table:: Bump array, top sign-off configuration
 
-   ====== ====== ================================ ================================
-   Rail   Bumps  Columns, x (um)                  Rows, y of pad centre (um)
-   ====== ====== ================================ ================================
-   VDD    55     11, from 27.6 to 427.6           5, from 31.78 to 191.78
-   VSS    60     10, from 45.0 to 405.0           6, from 11.78 to 211.78
-   ====== ====== ================================ ================================
+   ====== ====== ================================ ================================ ========
+   Rail   Bumps  Columns, x (um)                  Rows, y of pad centre (um)       Points
+   ====== ====== ================================ ================================ ========
+   VDD    55     11, from 27.6 to 427.6           5, from 31.78 to 191.78          1,170
+   VSS    60     10, from 45.0 to 405.0           6, from 11.78 to 211.78          1,242
+   ====== ====== ================================ ================================ ========
 
-The lowest VSS row is fed at eight points and the highest at the two
-points that land on the strap ends, which the pads overhang. The DEF of
-the top also carries supply pins on M6 and M8 at its east and west edges.
+The DEF of the top also carries supply pins on M6 and M8 at its east and
+west edges.
 
 6.2 IR drop
 -----------
@@ -329,17 +330,16 @@ SRAMs have typical models only, so these figures are estimates.
    Level      Share  VDD                VSS                Run
    ========== ====== ================== ================== ====================
    rfd_decode 0.3%   0.230% (1.61 mV)   0.242% (1.70 mV)   partition sign-off
-   rfd_top    1.7%   2.591% (18.1 mV)   2.532% (17.7 mV)   top sign-off
-   Sum        2%     2.821%             2.774%
+   rfd_top    1.7%   1.404% (9.83 mV)   0.986% (6.90 mV)   top sign-off
+   Sum        2%     1.634%             1.228%
    ========== ====== ================== ================== ====================
 
 The partition's worst point on both rails is at the segment queue SRAM.
-The top's worst point on both rails is the node of ``u_decode1``. The
-top's analysis draws each partition's current at the middles of its M5
-supply pins, and the top's grid carries an M6 strap pair across each
-partition's middle to feed those points. The top still exceeds its share
-by a factor of 1.5, so the drop is open (section 9), and the chip's grid
-must not count on the 2% until it is closed.
+The top's worst point is the node of ``u_decode0`` on VDD and a staging
+SRAM on VSS. The top's analysis draws each partition's current at the
+middles of its M5 supply pins, and the top's grid carries an M6 and an M8
+strap pair across each partition's middle to feed those points
+(``doc/floorplan.rst``, section 11).
 
 6.3 Power
 ---------

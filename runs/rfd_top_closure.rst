@@ -119,3 +119,72 @@ drop, for which a top analysis with the partitions' current spread along
 their pins has not been run. The pending row for setup was written after
 the run had judged slack, so that run's verdict is SIGNOFF FAIL and not
 OPEN.
+
+5 Run D: Grid Across the Partition Middles
+==========================================
+
+The drop of the final run was traced through the current file of sign-off's
+ir check, from a partition's pin middle back to the pads. On VDD, about
+7 mV fell on M7 between the middle M6 pair and the next M8 strap, 5 to 8 um
+away, and about 6 mV on M9 between that strap and the pad. On VSS, whose
+pads lie over the middles, about 8 mV fell on the same M7 runs.
+
+The grid was then rebuilt on the final top database in a scratch session
+and analysed with the drop analysis of the open tools, with the layer
+resistances that sign-off gives and the instance powers of its last run.
+These diagnostic runs are not part of the flow. On the unchanged grid they
+read 2.54% against sign-off's 2.59%. The table below gives the steps.
+
+.. table:: Diagnostic drop analyses on the final top database (worst point, % of 0.7 V)
+
+   ============================================================== ======= =======
+   Grid and sources                                               VDD     VSS
+   ============================================================== ======= =======
+   as built, M8 offset 5.0 um, M9 pitch 20 um                     2.54    n/a
+   M8 pair across each middle                                     2.06    2.38
+   and M9 pitch 10 um                                             1.84    2.29
+   and M8 offset 1.0 um                                           1.76    1.36
+   and M9 pitch 6 um, sources on every strap under each pad       1.39    0.99
+   M9 2.0 um wide at 10 um, M8 middle pair 2.0 um wide            1.64    1.14
+   M8 offset 1.0 um with bump rows 10 um lower                    1.45    1.42
+   extra M7 straps over the partitions only                       1.89    n/a
+   ============================================================== ======= =======
+
+The M8 pair of ``u_decode0``'s middle had been dropped by the grid step,
+because it stood 0.62 um from a regular M8 strap where the rule for wide
+M8 asks for 1 um, and the offset of 1.0 um cleared both partition rows.
+The bump plan stayed as it was. The fourth line became the flow: an M8 pair
+across each partition's middle, regular M8 pairs at offset 1.0 um, and M9
+at a 6 um pitch, so that two or three straps of a rail lie under each
+16 um pad (flow/rfd_top/settings.tcl). The sign-off sources are written
+from the grid by ``make bump-sources``.
+
+The ECO stage's hold-buffer trims had been decided on placement estimates,
+which read the MC request inputs' hold about 7 ps low and their setup about
+4 ps high against an extraction. ``mc_req_data[48]`` was therefore left
+with its buffer (estimated hold 8.1 ps, sign-off's 15.5 ps). The stage now
+reads the routed database's own extraction, written by a stage of its own,
+ahead of the constraints, so that the reference register of the port
+budgets is picked on extracted wires as in sign-off. A trim keeps 12 ps
+over the hold margin, a BUFx2's FF delay with its wires, and where an input
+still misses its setup target a hold buffer may take a lower threshold. On
+the rebuilt top 31 buffers were taken out and none was swapped.
+
+The top was laid out again with these changes (commit 3498de1) and a run of
+sign-off's slack, clocks, ir, grid and power checks read:
+
+::
+
+   PASS  grid         7 of 7 items passed
+   FAIL  slack        36 of 37 items passed
+         fail pending/setup/func/SS: nothing fails under the pending row
+         rfd_top:slack:setup/func/SS: remove the row
+   PASS  power        3 of 3 items passed
+   FAIL  ir           2 of 4 items passed
+         fail pending/drop/VDD: nothing fails under the pending row rfd_top:ir:drop/VDD: remove the row
+         fail pending/drop/VSS: nothing fails under the pending row rfd_top:ir:drop/VSS: remove the row
+
+The three pending rows were removed. Worst setup at SS is +10.3 ps
+(``rst_n`` to ``mc_req_ready[0]``), +15.6 ps on the MC request inputs, and
+worst hold +5.7 ps at FF (``mc_req_data[13]``). The drop reads 1.40% on
+VDD (9.8 mV at ``u_decode0``) and 0.99% on VSS (6.9 mV at a staging macro).
