@@ -34,3 +34,5 @@ rfd_decode,route,5,14.3,0,12.7,0,0,2789.9,15710,sign-off figures; copied clock g
 rfd_top,route,4,3.9,0,2.3,0,0,8972.9,55383,sign-off figures on the reworked partition (top flow 730f2bd); failed crossings (scan false path) and ir 4.61% once the partitions' power counted
 rfd_top,route,5,-22.8,-74.0,11.8,0,,,,sign-off slack and ir only; M6 pair across each partition's middle: ir 2.59%; rst_n feedthrough padded for hold; MC capture -2.7 behind two delay cells
 rfd_top,route,6,-1.1,-2.7,,0,0,,57827,sign-off whole run (top flow 2439af0); feedthrough passes; 5 MC capture inputs -1.1 ps; ir 2.59% / 2.53%
+rfd_top,route,7,-0.37,-0.37,3.7,0,0,9225.0,57779,sign-off whole run (top flow 445d4e3); ECO took 48 hold buffers out of MC inputs on placement estimates; mc_req_data[48] -0.37; ir 2.59% / 2.53%
+rfd_top,route,8,10.3,0,5.7,0,0,9223.6,57722,sign-off whole run (top flow 3498de1) SIGNOFF PASS; M8 pairs across the partition middles and M9 at 6 um: ir 1.40% / 0.99%; ECO on extraction took 31 hold buffers out

@@ -15,15 +15,15 @@ rfd_decode,timed_endpoints,19160
 rfd_decode,wire_length_um,198437
 rfd_top,bench_latency_cycles,79
 rfd_top,bench_samples_per_cycle,19.99
-rfd_top,cell_area_um2,9224.97
+rfd_top,cell_area_um2,9223.6
 rfd_top,core_area_um2,44981.2
 rfd_top,die_area_um2,99958.1
 rfd_top,excepted_endpoints,40
 rfd_top,exceptions,4
-rfd_top,hold_slack_ns,0.003652
+rfd_top,hold_slack_ns,0.005743
 rfd_top,period_ns,0.9374
-rfd_top,power_mw,190.91
-rfd_top,setup_slack_ns,-0.000372
+rfd_top,power_mw,191.027
+rfd_top,setup_slack_ns,0.01026
 rfd_top,synth_cells,39916
-rfd_top,timed_endpoints,56020
-rfd_top,wire_length_um,633870
+rfd_top,timed_endpoints,56016
+rfd_top,wire_length_um,637969
