@@ -242,8 +242,8 @@ below with their fixes.
      - major
      - The budget misstates the top's side of the path: in the top
        ``ret_valid`` is the load enable of a 129-register spine stage, which
-       takes 594.9 ps of the 562 ps on the final layouts, and output budgets
-       carry no OCV. Each port's difference is explained in the partition
+       takes 570.2 ps of the 562 ps on the final layouts, and output budgets
+       carry no OCV (60.5 ps). Each port's difference is explained in the partition
        budget document, section 2. The budgets stay as they are, and the
        misstatement stands in the pending list.
      - ``make flat-timing`` on the final layouts
@@ -276,7 +276,9 @@ the runs named, at LANES = 5.
    DR-3, DR-4    test=latency passes at 79 cycles, the widest rows included
    DR-5, DR-14   test=watermark passes; ``make model`` shows the deadlock variants
    DR-6          test=reset and the four-state check (``make check-xprop``) pass
-   DR-8          static drop 0.28% in the partition, 1.55% at the top (limits 0.3, 1.7)
+   DR-8          static drop on VDD and VSS 0.230% and 0.242% in the partition,
+                 1.404% and 0.986% at the top, whole runs of the final layouts
+                 (limits 0.3 and 1.7)
    DR-9, DR-17   partition placed with no overflow at global route
    DR-10         first synthesis: 11,723 cells a partition, 39,765 at the top
    DR-11         test=backpressure passes

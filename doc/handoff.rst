@@ -245,9 +245,10 @@ is four. A clean rebuild of both levels to the hand-off has not been run.
 4 What Is Committed
 ===================
 
-The project commits no netlist, stream, SPEF, Liberty or LEF. The hand-off
-files are built by the targets above, which are committed with their
-scripts. A compressed stream over 50 MB is never committed, and its checksum
+The project commits no netlist, stream or SPEF. The partition's LEF and
+Liberty views are committed under ``views/``, where each sign-off compares
+them with the views just built. The other hand-off files are built by the
+targets above, which are committed with their scripts. A compressed stream over 50 MB is never committed, and its checksum
 file and target are committed in its place. The development copy's stream
 is 22.6 MB compressed, under that bound, but it is not committed either,
 since the project commits no stream of any size. The checksum file of the

@@ -26,8 +26,7 @@ The figures below come from the runs listed here. Each table names its run.
    Partition sign-off   whole sign-off of ``rfd_decode`` on its final layout (flow of commit
                         730f2bd, rebuilt byte-identical since), SIGNOFF PASS with 30 checks
    Top sign-off         whole sign-off of ``rfd_top`` on its final layout (flow of commit
-                        445d4e3), on the partition of the row above, with ``ir`` and one
-                        setup item of ``slack`` open (section 9)
+                        3498de1), on the partition of the row above, SIGNOFF PASS with 30 checks
    Clock table          ``make clock-table`` on the final databases of both levels of the same
                         layouts
    Final DEF            pin and wire figures read from the final DEF of each level
@@ -79,13 +78,13 @@ below, each level from its own clock pin, from the flow's extraction.
    ============ ======== ========== ======= ======= =======
    rfd_decode   SS       4,377      309.5   325.8   347.2
    rfd_decode   FF       4,377      167.0   178.9   197.4
-   rfd_top      SS       12,873     482.5   500.6   517.2
-   rfd_top      FF       12,873     276.8   288.8   297.8
+   rfd_top      SS       12,873     493.8   507.8   527.3
+   rfd_top      FF       12,873     281.2   291.3   301.8
    ============ ======== ========== ======= ======= =======
 
 Sign-off reads the mean arrival with its own extraction, as the table
 below gives. It also holds every port register within 46.87 ps (5% of the
-period) of the mean, and reads at most 17.2 ps in the top and 17.1 ps in
+period) of the mean, and reads at most 11.6 ps in the top and 17.1 ps in
 the partition.
 
 .. table:: Mean register arrival and skew in sign-off, ps
@@ -94,35 +93,36 @@ the partition.
    Level        SS      TT      FF      Clock skew  Run
    ============ ======= ======= ======= =========== ====================
    rfd_decode   325.2   232.1   179.6   40.6        partition sign-off
-   rfd_top      510.3   375.1   296.7   33.7        top sign-off
+   rfd_top      511.0   374.9   295.5   30.6        top sign-off
    ============ ======= ======= ======= =========== ====================
 
 The top's tree reaches each partition's clock pin at the arrival below.
 Added to the partition's own mean insertion it puts the partition
-registers 512 to 521 ps behind the port at SS and 291 to 299 ps at FF,
-level with the top's latest registers.
+registers 534 to 537 ps behind the port at SS and 299 to 307 ps at FF,
+up to 10 ps after the top's latest registers.
 
 .. table:: Partition clock pin arrival at the top, clock table, ps
 
    ============ ======== ========
    Instance     SS       FF
    ============ ======== ========
-   u_decode0    187.4    114.8
-   u_decode1    195.6    119.4
-   u_decode2    186.8    111.9
-   u_decode3    186.3    111.4
+   u_decode0    208.5    127.6
+   u_decode1    208.0    127.0
+   u_decode2    210.8    120.3
+   u_decode3    210.8    120.3
    ============ ======== ========
 
-The insertion targets of both levels, which a new layout of either level
-must meet, are given in the Gwalior-RFD Partition Port Budgets, section 3.
+The insertion targets of both levels are given in the Gwalior-RFD
+Partition Port Budgets, section 3. The partition clock pins miss theirs by
+up to 11 ps at SS on this layout.
 
 2.3 Clock at the neighbours
 ---------------------------
 
 The port budgets of section 3 count from the mean clock arrival at the
 block's registers. The chip must therefore clock the registers that face
-the block at that time, which the top sign-off reads as 510.3 ps after the
-``clk`` port at SS, 375.1 ps at TT and 296.7 ps at FF. Any offset counts
+the block at that time, which the top sign-off reads as 511.0 ps after the
+``clk`` port at SS, 374.9 ps at TT and 295.5 ps at FF. Any offset counts
 against the budgets of section 3. A neighbour clocked late takes it from
 the setup side of the inputs and the hold side of the outputs, and one
 clocked early from the hold side of the inputs and the setup side of the
@@ -449,30 +449,24 @@ the block at the bumps of section 6.1.
 9 Known Misses
 ==============
 
-The block is not signed off. The top sign-off fails on two checks, both
-listed as pending, and the table below lists them with the other open
-items.
+Both levels give SIGNOFF PASS. The table below lists what stays open.
 
 .. table:: Open items
 
    ======================== =====================================================================
    Item                     State
    ======================== =====================================================================
-   Static IR drop, top      2.591% on VDD and 2.532% on VSS against the top's 1.7%, at the node
-                            of ``u_decode1``. With the partition's drop the sum is 2.821% and
-                            2.774% against 2% per rail (section 6.2)
-   Setup, MC request        -0.37 ps at SS on ``mc_req_data[48]``, one endpoint of 27,641
    Partition port budgets   the ``ret_valid`` budget and the missing OCV of the output budgets
-                            misstate the layout and stand as pending changes (Gwalior-RFD
-                            Partition Port Budgets, section 2.3)
-   Hand-off                 no release has been made, because it needs a passing sign-off of the
-                            top (Gwalior-RFD Hand-off, section 4)
+                            misstate the layout and stand as a pending row of the project's own
+                            comparison (Gwalior-RFD Partition Port Budgets, section 2)
+   Clock at the partitions  the top's clock reaches the partition clock pins 8 to 11 ps later
+                            than the project's target at SS (Gwalior-RFD Partition Port
+                            Budgets, section 3.1)
    ======================== =====================================================================
 
-The items that the project listed as open before these runs pass in the
-top sign-off: DRC, the gate-level runs, the check of levels against the
-partition's passing run, the scan crossings and the reset feedthrough to
-the ready outputs. Hold at FF keeps +3.7 ps. The DRC deck of each sign-off runs on a sample of windows, 207 of the
-top's 1,035 and 36 of the partition's 143, so neither stream has been
-checked whole. Power is reported at TT only, and every power and IR-drop
-figure rests on SRAM models that are typical-only.
+Hold at FF keeps +5.7 ps at the MC request inputs, and setup at SS +10.3 ps
+on the reset feedthrough to ``mc_req_ready``. The DRC deck of each sign-off
+runs on a sample of windows, 207 of the top's 1,035 and 36 of the
+partition's 143, so neither stream has been checked whole. Power is
+reported at TT only, and every power and IR-drop figure rests on SRAM
+models that are typical-only.

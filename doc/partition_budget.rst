@@ -49,8 +49,8 @@ against the placed top's spine registers.
 =============================
 
 The final layout pair was timed flat by ``make flat-timing`` in the main
-build folder: the top routed with the flow of commit 445d4e3, after its
-ECO stage (DEF SHA-256 beginning ``43777f1fe8f11e28``), and the partition
+build folder: the top routed with the flow of commit 3498de1, after its
+ECO stage (DEF SHA-256 beginning ``797e85a1a8c5daaf``), and the partition
 of its passing sign-off (``7f5fc12d2f71b875``). The check passes at SS and
 FF in both modes. Its outputs are runs/flat_timing_slow.txt,
 runs/flat_timing_fast.txt and runs/flat_timing_budget.txt, which hold the
@@ -62,24 +62,26 @@ gives the worst boundary slack over the four copies, as the pins read it.
    ============ ======= ========= ==============================
    Corner, mode Check   Slack     Port
    ============ ======= ========= ==============================
-   SS func      setup   53.2      ``u_decode0/ret_valid``
-   SS func      hold    97.7      ``u_decode2/ret_data``
-   FF func      setup   483.1     ``u_decode3/ret_valid``
-   FF func      hold    40.2      ``u_decode2/ret_data``
-   SS shift     setup   9112.7    ``u_decode3/scan_in``
-   SS shift     hold    163.0     ``u_decode1/scan_in``
-   FF shift     setup   9359.2    ``u_decode3/scan_in``
-   FF shift     hold    93.2      ``u_decode1/scan_in``
+   SS func      setup   67.5      ``u_decode3/ret_valid``
+   SS func      hold    100.9     ``u_decode0/ret_data``
+   FF func      setup   487.9     ``u_decode3/ret_valid``
+   FF func      hold    48.0      ``u_decode3/ret_data``
+   SS shift     setup   9112.4    ``u_decode3/scan_in``
+   SS shift     hold    152.6     ``u_decode1/scan_in``
+   FF shift     setup   9352.4    ``u_decode3/scan_in``
+   FF shift     hold    85.5      ``u_decode1/scan_in``
    ============ ======= ========= ==============================
 
-On this pair ``ret_valid`` reads +53.2 ps flat against +133.3 ps budgeted
-at SS. Of the -80.2 ps, the top's side of the path takes 32.9 ps more than
-its 562 ps, the OCV that an output budget leaves out costs 59.1 ps, the
-reference clocks give back 16.2 ps and the partition's side 4.4 ps less.
-The finding of section 2.3 thus holds on the final pair, by a smaller
-margin on the top's side, and stands in the pending list. The rest of this
-section works the same terms through on the earlier pair below, whose
-figures differ from the final pair's by up to about 20 ps a class.
+On this pair ``ret_valid`` reads +67.5 ps flat against +133.3 ps budgeted
+at SS. Of the -65.8 ps, the top's side of the path takes 8.2 ps more than
+its 562 ps, the OCV that an output budget leaves out costs 60.5 ps, the
+reference clocks give back 4.2 ps and the partition's side 1.2 ps less.
+The finding of section 2.3 thus holds on the final pair, mostly through
+the missing OCV, and stands in the pending list. The layout pair before
+this one, with the top of commit 445d4e3, read +53.2 ps with 32.9 ps on
+the top's side. The rest of this section works the same terms through on
+an earlier pair below, whose figures differ from the final pair's by up to
+about 20 ps a class.
 
 2.0 The Earlier Pair
 --------------------
@@ -440,13 +442,20 @@ partitions left out.
    ========================================== ======= ============= ======= =============
    partition registers, mean                  330     325.8         185     178.9
    partition registers, max less min          40      37.7          35      30.4
-   top clock port to partition clock pins     200     186.3 - 195.6 120     111.4 - 119.4
-   top registers, mean                        510     500.6         295     288.8
-   top registers, max less min                40      34.7          35      21.0
+   top clock port to partition clock pins     200     208.0 - 210.8 120     120.3 - 127.6
+   top registers, mean                        510     507.8         295     291.3
+   top registers, max less min                40      33.5          35      20.6
    ========================================== ======= ============= ======= =============
 
-The top's registers sit about 15 ps ahead of the partitions' mean at SS
-(500.6 against 189 + 325.8 ps). A partition's tree is built with its
+The top's clock reaches the partition clock pins 8 to 11 ps later than its
+target at SS and up to 8 ps later at FF on the final layout. The layout
+before it, with the grid and ECO of the earlier flow, met the target
+(186.3 to 195.6 ps at SS). The two layouts differ in placement and tree,
+and the target stands as missed on the final one. Sign-off's clock and
+level checks and flat timing pass on this layout.
+
+The top's registers sit about 27 ps ahead of the partitions' mean at SS
+(507.8 against 209 + 325.8 ps). A partition's tree is built with its
 clock gates copied next to their register groups (8 levels at SS), and the
 top's with the partitions on the register tree and the SRAMs on buffers of
 their own at their pin faces.

@@ -480,6 +480,13 @@ which leaves 0.4% of the top's 1.7%. At 50 um pitch the same scaling gives
 2.0% over a partition, which is why the pitch is 40 um. The same notes put
 a block's own drop near 0.2%, inside the partition's 0.3%.
 
+The top's sign-off draws each partition's current at the middles of its M5
+supply pins, one row of points across the partition, so the top's grid
+feeds that row directly. An M6 and an M8 strap pair run across each
+partition's middle, and the M9 straps stand at 6 um pitch, two or three of
+a rail under each pad (Gwalior-RFD Floorplan, section 11). The measured
+drops are given in Gwalior-RFD Integration Notes, section 6.2.
+
 8 Sizes and Margins
 ===================
 
@@ -637,13 +644,13 @@ its design repair, before the clock tree, hold repair and the repairs
 after routing, with tap and fill cells left out. The table
 below follows the final layouts through the flow (partition routed with the
 flow of commit 730f2bd and rebuilt byte-identical since, top routed with the
-flow of commit 445d4e3). Synthesis
+flow of commit 3498de1). Synthesis
 counts come from the synthesis cell report of each level, with the SRAMs
 and partition instances taken out. Placement and final counts are the
 components of the placed and final DEF less taps, fill, SRAMs and
 partitions. The final counts agree with the CELLS lines of ``make
 clock-table`` on the same layouts, which count the macros too (15,710 and
-57,779).
+57,722).
 
 .. table:: Standard cells by stage, final layouts
 
@@ -651,18 +658,18 @@ clock-table`` on the same layouts, which count the macros too (15,710 and
    Stage                     rfd_decode   rfd_top      Total, 4 x + top   Taps
    ========================= ============ ============ ================== ==========
    Synthesis                 11,720       39,916       86,796             none
-   Placement                 13,090       45,040       97,400             14,650
-   Final, routed             15,707       57,771       120,599            14,650
+   Placement                 13,090       45,058       97,418             14,650
+   Final, routed             15,707       57,714       120,542            14,650
    ========================= ============ ============ ================== ==========
 
 The taps are 2,035 a partition and 6,510 at the top. With them the design
-holds 112,050 cells at placement and 135,249 when routed. The 16 SRAMs are
+holds 112,068 cells at placement and 135,192 when routed. The 16 SRAMs are
 three in each partition and four at the top, as section 4 lists.
 
-Against the requirement the placement count, 97,400, stands 15% under
-115,000, and the routed count stands 4.9% over it. The routed count is the
+Against the requirement the placement count, 97,418, stands 15% under
+115,000, and the routed count stands 4.8% over it. The routed count is the
 one that the chip's area and power accounting should take, since the clock
-tree, hold repair and the repairs after routing add 23,199 cells to the
+tree, hold repair and the repairs after routing add 23,124 cells to the
 placement count.
 
 The final cells of each level are split by origin below. A hold buffer is
@@ -677,27 +684,27 @@ and the copied clock gates.
    ================================= ============ ============
    Origin                            rfd_decode   rfd_top
    ================================= ============ ============
-   From synthesis                    11,613       39,709
-   Clock tree and gate copies        407          673
-   ``clkgate_enable*``, ``remap*``   98           161
-   Hold, port input                  467          2,035
-   Hold, SRAM input                  817          141
+   From synthesis                    11,613       39,719
+   Clock tree and gate copies        407          770
+   ``clkgate_enable*``, ``remap*``   98           141
+   Hold, port input                  467          2,123
+   Hold, SRAM input                  817          125
    Hold, partition input             0            0
-   Hold, output port                 65           9
-   Hold, scan hop                    166          447
-   Hold, other                       243          2,201
-   Repair, ``rebuffer*``             1,360        5,364
-   Repair, ``load_slew*``            170          6,861
+   Hold, output port                 65           51
+   Hold, scan hop                    166          597
+   Hold, other                       243          1,802
+   Repair, ``rebuffer*``             1,360        5,382
+   Repair, ``load_slew*``            170          6,839
    Repair, ``max_length*``           0            22
-   Repair, ``port_buffer*``          301          11
+   Repair, ``port_buffer*``          301          10
    Repair, ``split*``                0            0
-   Repair, ``wire*``                 0            137
-   Total                             15,707       57,771
+   Repair, ``wire*``                 0            133
+   Total                             15,707       57,714
    ================================= ============ ============
 
-Hold buffers come to 1,758 a partition and 4,833 at the top, where hold
-repair uses buffers alone, and repair buffers to 1,831 and 12,395. The
-top's ``load_slew*`` buffers grow from 104 at placement to 6,861, because
+Hold buffers come to 1,758 a partition and 4,698 at the top, where hold
+repair uses buffers alone, and repair buffers to 1,831 and 12,386. The
+top's ``load_slew*`` buffers grow from 100 at placement to 6,839, because
 the design repair that follows global routing buffers nets for slew and
 load.
 

@@ -14,14 +14,12 @@ partition `rfd_decode`; there are 16 SRAM macros.
 
 ## Status
 
-The design is not signed off. The partition `rfd_decode` gives SIGNOFF
-PASS (30 checks, `[[rebuilt]]` views included). The top `rfd_top` gives
-`SIGNOFF FAIL rfd_top (not signed off): 28 passed; failed: slack; open: ir`.
-The two open items are static IR drop (2.59% on VDD against the top's 1.7%
-share, judged OPEN against its pending row) and setup at SS on one MC
-request input (-0.37 ps, listed in `signoff/pending` after the run had
-judged it). Flat timing of both levels
-passes at SS and FF on every boundary path of the four partition copies.
+Version 1.0. Both levels give SIGNOFF PASS on their final
+layouts: the partition `rfd_decode` with 30 checks and the top `rfd_top`
+with 30 checks, the top merging exactly the partition stream that
+the partition's passing run judged. Flat timing of both levels passes at SS
+and FF on every boundary path of the four partition copies. One row of the
+project's own budget comparison stays pending (`ret_valid`, below).
 
 RTL freeze is at commit `5f3728f`; from there an RTL change needs a reason
 from a report, a review or a failing test, and none has been made. The
@@ -29,29 +27,29 @@ outlines are fixed at 122.958 x 105.840 um for `rfd_decode` and
 447.12 x 223.56 um for `rfd_top`. LANES = 5.
 
 The figures below come from the whole sign-off runs of the final layouts:
-the top built with the flow of commit `445d4e3`, the partition with the
+the top built with the flow of commit `3498de1`, the partition with the
 flow of `730f2bd`, whose stream every later flow commit rebuilds
-byte-identical. Report excerpts are in
-`runs/signoff_rfd_decode.txt` and `runs/signoff_rfd_top.txt`, the recorded
-figures in `runs/signoff.csv`.
+byte-identical. Report excerpts are in `runs/signoff_rfd_decode.txt` and
+`runs/signoff_rfd_top.txt`, the recorded figures in `runs/signoff.csv`, and
+the release runs from a clean clone in `runs/release_1.0.txt`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Setup, partition | 0.9374 ns at SS, 5% OCV, 28 ps uncertainty | +14.3 ps | partition whole run |
 | Hold, partition | SS and FF, 8 ps | +12.7 ps | same run |
-| Setup, top | as above | -0.37 ps on `mc_req_data[48]`, one of 27,641 endpoints (pending) | top whole run |
-| Hold, top | as above | +3.7 ps at FF | same run |
-| Power | (SRAMs at 6 mW each, typical models) | 33.2 mW a partition, 190.9 mW in all at TT | whole runs |
-| Flat timing, boundary paths of all four copies | setup and hold at SS and FF | setup +53.2 ps (`ret_valid`), hold +97.7 ps at SS; setup +483.1 ps, hold +40.2 ps at FF; shift mode at least +93.2 ps | `make flat-timing`, `runs/flat_timing_*.txt` |
+| Setup, top | as above | +10.3 ps (`rst_n` to `mc_req_ready[0]`), +15.6 ps on the MC request inputs | top whole run |
+| Hold, top | as above | +5.7 ps at FF (`mc_req_data[13]`) | same run |
+| Power | (SRAMs at 6 mW each, typical models) | 33.2 mW a partition, 191.0 mW in all at TT | whole runs |
+| Flat timing, boundary paths of all four copies | setup and hold at SS and FF | setup +67.5 ps (`ret_valid`), hold +100.9 ps at SS; setup +487.9 ps, hold +48.0 ps at FF; shift mode at least +85.5 ps | `make flat-timing`, `runs/flat_timing_*.txt` |
 | Sustained throughput | at least 19.4 samples a cycle (4 x LANES = 20 peak) | 19.99 | bench, test=workload |
 | Latency | at most 83 cycles | 79 | bench, test=latency |
-| Size | about 115,000 cells as placed, 16 SRAMs | 4 x 15,707 + 57,771 = 120,599 routed cells without taps or fill (97,400 at placement, 86,796 at synthesis); 16 SRAMs, 3 per partition and 4 at the top | `doc/specification.rst`, section 8.9 |
+| Size | about 115,000 cells as placed, 16 SRAMs | 4 x 15,707 + 57,714 = 120,542 routed cells without taps or fill (97,418 at placement, 86,796 at synthesis); 16 SRAMs, 3 per partition and 4 at the top | `doc/specification.rst`, section 8.9 |
 | Outline | 2:1, long edges north and south | 447.12 x 223.56 um (goal passes) | top whole run |
 | Channels | at most 12 um | 11.856 um | top floorplan |
 | Layers | M1-M5 partition, M1-M7 top, M8/M9 power | held by the routing check of both runs | whole runs |
-| SLVT share | at most 28% per level | 7.7% partition, 7.0% top (final layouts) | `scripts/check_targets.py --only slvt` |
-| Static IR drop | at most 2% per rail (0.3% partition + 1.7% top) | partition 0.230% / 0.242% (VDD / VSS), top 2.591% / 2.532% against 1.7% (pending) | whole runs |
-| Clock insertion at SS | targets in `doc/partition_budget.rst`, section 3 | partition 325.8 ps, top 500.6 ps (means) | `runs/clock_hold_after.txt` |
+| SLVT share | at most 28% per level | 7.7% partition, 6.8% top (final layouts) | `scripts/check_targets.py --only slvt` |
+| Static IR drop | at most 2% per rail (0.3% partition + 1.7% top) | partition 0.230% / 0.242% (VDD / VSS), top 1.404% / 0.986%; sums 1.634% / 1.228% | whole runs |
+| Clock insertion at SS | targets in `doc/partition_budget.rst`, section 3 | partition 325.8 ps, top 507.8 ps (means) | `runs/clock_hold_after.txt` |
 | Coverage | 90% lines and branches | 99.9% lines, 99.7% branches | top whole run |
 | Mutants | 26 of 30, 14 of 20 in control | all killed at the top; partition survivors in `doc/checks.rst`, section 5 | whole runs |
 | Scan shift, every chain | shift through at 100 MHz | 3 x 1,459 flops a partition, 7 x 1,610 + 1 x 1,603 at the top, on the routed netlists | `make check-scan` |
@@ -66,29 +64,29 @@ and the partition's four mutation survivors proved unreachable
 (`formal/`, `doc/checks.rst`, section 5); constraints of both levels and
 modes; the flow of both levels to routed GDS with the partition's four
 copies merged and the top's ECO stage; the clock trees of both levels
-rebuilt to insertion targets, with hold buffers cut from 4,093 to 1,758 in
-a partition and from 11,302 to 4,833 at the top (`runs/closure_clock.rst`);
-the M4 spacing markers at reconstruction bank 1, whose cause was a supply
-strap on the bank's pin face (the power-grid step now refuses such a
-strap); the top's gate-level runs (24 of 24), DRC on the sampled windows,
-LVS, the check of levels and clocks; the partition's views committed under
+rebuilt to insertion targets (`runs/closure_clock.rst`); the M4 spacing
+markers at reconstruction bank 1; the top's static drop, brought from
+2.59% to 1.40% by strap pairs on M6 and M8 across each partition's middle
+and a 6 um M9 pitch; setup at the MC request inputs, where the ECO stage
+now trims and sets hold buffers on the routed database's own extraction
+(`runs/rfd_top_closure.rst`); the partition's views committed under
 `views/` and compared at every sign-off; the hand-off targets
-(`doc/handoff.rst`), integration notes (`doc/integration.rst`) and the size
-account (`doc/specification.rst`, section 8.9).
+(`doc/handoff.rst`), integration notes (`doc/integration.rst`), release
+notes (`doc/release_notes.rst`) and the size account
+(`doc/specification.rst`, section 8.9).
 
-Open, each with its figure in `signoff/pending`:
+Open:
 
-- top static IR drop, 2.591% on VDD and 2.532% on VSS against the top's
-  1.7% share. The drop analysis draws each partition's
-  current at the middles of its 27 M5 supply pins; an M6 strap pair across
-  each partition's middle took the figure from 4.61%. A top analysis with
-  the partitions' current spread along their pins has not been run.
-- top setup at SS, -0.37 ps on `mc_req_data[48]`, after three attempts
-  (`runs/rfd_top_closure.rst`).
-- the `ret_valid` output budget, which the top's side of the path exceeds
-  (`doc/partition_budget.rst`, section 2); the budgets stay as they are.
-- release 1.0: the release runs, the clean rebuild with `make signoff` and
-  the tag wait for a top that signs off.
+- the `ret_valid` output budget, which the flat path reads 65.8 ps under
+  its budgeted slack, mostly through the OCV that an output budget leaves
+  out (`doc/partition_budget.rst`, section 2; `signoff/pending`). The
+  budgets stay as they are.
+- the top's clock reaches the partition clock pins 8 to 11 ps later than
+  the project's own target at SS (`doc/partition_budget.rst`, section 3.1);
+  the top's registers meet theirs, and sign-off and flat timing pass.
+- the DRC deck of each sign-off samples windows (207 of the top's 1,035),
+  so neither stream has been checked whole; every SRAM figure rests on
+  typical-only models.
 
 ## Running
 
@@ -106,7 +104,9 @@ constraint check on both levels. It ends with a line `N passed, N failed`.
 
 Other targets: `make signoff` (both levels to GDS with the top's ECO stage,
 the sign-off command on each, then the project's own checks: `check-scan`,
-`check-xprop`, `check-targets`, `flat-timing`), `make gds-rfd_top`,
+`check-xprop`, `check-targets`, `flat-timing`; `SIGNOFF_FLAGS=--release`
+applies the release bars), `make bump-sources` (the top's supply sources
+for sign-off, from its grid), `make gds-rfd_top`,
 `make clock-table` (insertion and hold buffers by class), `make handoff`
 (hand-off views, `doc/handoff.rst`), `make model` (protocol models, outside
 CI, needs the Debian package rumur), `make -f tools/sim.mk bench` (the bench
