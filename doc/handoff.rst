@@ -209,38 +209,38 @@ whose inputs named this stream.
 3 Reproducibility
 =================
 
-The development copy holds the final databases, netlists, DEF and streams
-of both levels as built at commit 0b691c4, with local changes in the
-working tree. ``make handoff BUILD=build/handoff_dev HANDOFF_AS_BUILT=1
-THREADS=2`` read it as it stood and took 3.5 minutes. Two such runs, each
-into empty folders, gave byte-identical files, all 20 of them. The stream
-compressed twice from the same ``final.gds`` gave the same bytes. The
-compressed stream was 22,563,654 bytes with SHA-256
-``472425d7957b0a22b5f429751abc304dfe7e5c1f465c090223397868a2e60904``. These
-figures are of the development copy, not of a release.
-
-The table below states what a rebuild gives.
+``make signoff SIGNOFF_FLAGS=--release`` ran in a clean clone of commit
+1c00916, with an empty build folder, and ``make handoff HANDOFF_RELEASE=1``
+after it in the same clone (runs/release_1.0.txt). The same targets ran in
+the main build folder, whose layouts had been built stage by stage during
+closure. The table below states what the two gave.
 
 .. table:: Same bytes on a rebuild
 
-   =================== ================================ ==================================
-   Files               From the same final databases    From a clean checkout
-   =================== ================================ ==================================
-   LEF, Liberty        same, tested                     not yet run
-   netlists            same, tested (copies)            not yet run
-   SPEF                same, tested                     not yet run
-   SDC                 same, tested                     not yet run
-   pin table           same, tested                     not yet run
-   floorplans          same, tested (copies)            not yet run
-   stream              same, tested with gzip 1.13      not yet run
-   checksum            same for one checkout state      not yet run
-   ``MANIFEST``        same for one checkout state      not yet run
-   =================== ================================ ==================================
+   =================== ================================================
+   Files               Clean clone against the main build folder
+   =================== ================================================
+   DEF, netlists       same, both levels
+   streams             same, both levels
+   LEF, Liberty        same
+   SPEF                same
+   SDC                 same
+   pin table           same
+   floorplans          same
+   compressed stream   same, gzip 1.13
+   checksum file       differs in its commit and tree line only
+   ``MANIFEST``        differs in the checksum file's line only
+   =================== ================================================
 
-The checksum file records the commit and the tree state, so it changes
-with the checkout, and ``MANIFEST`` with it. Another gzip version can
-compress to other bytes. Both runs used two threads, and the flow's default
-is four. A clean rebuild of both levels to the hand-off has not been run.
+The compressed stream of release 1.0 is 22,696,950 bytes with SHA-256
+``7864c4a7782508446dc5041022554b8cdc07a8aab022b91ec101c1441d9555af``, from
+a stream of 189,541,964 bytes with SHA-256
+``9b9182b331b3d6566d725ac509d7a5f8ed1ee7fc79dd7207e03c60b295a48fe7``. Its
+checksum file, as the clean clone wrote it, is committed as
+``runs/rfd_top.gds.gz.sha256``, and that clone's ``MANIFEST`` as
+``runs/handoff_MANIFEST.txt``. Another gzip version can compress to other
+bytes, and the checksum file's comment lines name the uncompressed stream's
+SHA-256 for that case. Every run of the flow used four threads.
 
 4 What Is Committed
 ===================
@@ -248,23 +248,18 @@ is four. A clean rebuild of both levels to the hand-off has not been run.
 The project commits no netlist, stream or SPEF. The partition's LEF and
 Liberty views are committed under ``views/``, where each sign-off compares
 them with the views just built. The other hand-off files are built by the
-targets above, which are committed with their scripts. A compressed stream over 50 MB is never committed, and its checksum
-file and target are committed in its place. The development copy's stream
-is 22.6 MB compressed, under that bound, but it is not committed either,
-since the project commits no stream of any size. The checksum file of the
-released stream is committed with the release. None has been made, because
-the top has no sign-off run with the verdict PASS.
+targets above, which are committed with their scripts. A compressed stream
+over 50 MB is never committed, and its checksum file and target are
+committed in its place. The release's stream is 22.7 MB compressed, under
+that bound, but it is not committed either, since the project commits no
+stream of any size.
 
 5 Open Points
 =============
 
-* A rebuild from a clean checkout through both layouts to the hand-off has
-  not been run.
 * Sign-off does not yet compare the top's partition views with the rebuilt
   ones in ``build/handoff_work/rfd_decode/views/``.
 * The SDC names reference registers chosen at SS. Sign-off times each
   corner in a session of its own and chooses them there, so timing at FF
   with this file can differ from sign-off's.
-* ``make handoff`` has run only on a copy of the build folder, as section 3
-  describes, and on ``build/`` itself only as a dry run (``make -n``).
 * The partition's own constraints are not part of the hand-off.

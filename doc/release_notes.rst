@@ -12,10 +12,11 @@ Gwalior-RFD Release 1.0
 Release 1.0 of Gwalior-RFD is the reference-frame decompressor at its
 frozen RTL (commit 5f3728f, LANES = 5) with the top ``rfd_top`` and the
 partition ``rfd_decode`` laid out, routed and signed off in ASAP7 at
-1.0667 GHz. The release is the commit tagged ``v1.0``. Its design,
+1.0667 GHz. The release is the commit tagged ``v1.0``. Its RTL,
 constraints, flow scripts and sign-off configurations are those of commit
-3498de1, on which both levels were signed off; the later commits add the
-release target option, records and documents only.
+3498de1, on which the top was laid out and signed off. The later commits up
+to the tag add the release option of ``make signoff``, the figures of the
+pending row, the run records and the documents.
 
 2 Contents
 ==========
@@ -66,8 +67,31 @@ layouts, whose figures are recorded in ``runs/signoff.csv``.
                                                                commit 3498de1
    ============ ============================================== ==========================================
 
-The release runs (``make signoff SIGNOFF_FLAGS=--release`` from a clean
-clone) are recorded in ``runs/release_1.0.txt``.
+The release run was ``make signoff SIGNOFF_FLAGS=--release`` in a clean
+clone of commit 1c00916, with an empty build folder and an empty HOME. It
+rebuilt both levels from synthesis to the merged stream, gave the two
+verdict lines below under the release bars, which compare every figure
+with the record, and then ran the project's own checks
+(``runs/release_1.0.txt``).
+
+::
+
+   SIGNOFF PASS rfd_decode: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS rfd_top: 31 passed; not applicable: frozen, antenna, faults
+
+The rebuilt layouts are the layouts of the whole runs above, byte for byte
+in their DEF, netlists and streams.
+
+3.1 Stream
+----------
+
+The hand-off stream ``rfd_top.gds.gz`` holds the routed top with the
+partition's stream merged at its four instances. It is 22,696,950 bytes
+with SHA-256
+``7864c4a7782508446dc5041022554b8cdc07a8aab022b91ec101c1441d9555af``, and
+the same bytes were built in the clean clone and in the main build folder
+(Gwalior-RFD Hand-off, section 3). Its checksum file is committed as
+``runs/rfd_top.gds.gz.sha256``.
 
 4 Flat Timing
 =============

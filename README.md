@@ -14,7 +14,11 @@ partition `rfd_decode`; there are 16 SRAM macros.
 
 ## Status
 
-Version 1.0. Both levels give SIGNOFF PASS on their final
+Release 1.0 is commit `1c00916`, tagged `v1.0`. A clean clone of it rebuilt
+both levels with `make signoff SIGNOFF_FLAGS=--release` in 131 minutes and
+gave SIGNOFF PASS at both levels under the release bars, with every own
+check passing (`runs/release_1.0.txt`); later commits add records and
+documents only. Both levels give SIGNOFF PASS on their final
 layouts: the partition `rfd_decode` with 30 checks and the top `rfd_top`
 with 30 checks, the top merging exactly the partition stream that
 the partition's passing run judged. Flat timing of both levels passes at SS
@@ -31,7 +35,10 @@ the top built with the flow of commit `3498de1`, the partition with the
 flow of `730f2bd`, whose stream every later flow commit rebuilds
 byte-identical. Report excerpts are in `runs/signoff_rfd_decode.txt` and
 `runs/signoff_rfd_top.txt`, the recorded figures in `runs/signoff.csv`, and
-the release runs from a clean clone in `runs/release_1.0.txt`.
+the release run from a clean clone in `runs/release_1.0.txt`. The
+compressed top-level stream (`make handoff`) is 22,696,950 bytes with
+SHA-256 `7864c4a7782508446dc5041022554b8cdc07a8aab022b91ec101c1441d9555af`
+(`runs/rfd_top.gds.gz.sha256`).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
