@@ -142,3 +142,63 @@ $(HANDOFF)/rfd_top.gds.gz: $(HANDOFF_FROM)/rfd_top/final.gds
 $(HANDOFF)/rfd_top.gds.gz.sha256: $(HANDOFF)/rfd_top.gds.gz scripts/handoff.py FORCE
 	python3 scripts/handoff.py record --level rfd_top --gds $(BUILD)/rfd_top/final.gds --archive $< \
 	  --report $(BUILD)/signoff/rfd_top/report.json --output $@ $(if $(HANDOFF_RELEASE),--require-pass)
+
+# ----------------------------------------------------------------------------
+# Release 1.1: the top after the reset ECO, with the 1.0 partition's views
+# ----------------------------------------------------------------------------
+
+# The partition's files are the 1.0 hand-off's, copied unchanged. The top's
+# come from the ECO's database, and its constraints carry the 610 ps rst_n
+# budget.
+HANDOFF_ECO      ?= $(BUILD)/handoff_1.1
+HANDOFF_ECO_WORK := $(HANDOFF_WORK)/rfd_top_eco
+HANDOFF_ECO_FROM  = $(HANDOFF_FROM)/rfd_top_eco
+
+.PHONY: handoff-eco
+handoff-eco: $(HANDOFF_ECO)/MANIFEST
+
+$(HANDOFF_ECO)/MANIFEST: $(addprefix $(HANDOFF_ECO)/,$(HANDOFF_FILES)) scripts/handoff.py
+	python3 scripts/handoff.py manifest $(HANDOFF_ECO) --levels $(LEVELS) --expect $(HANDOFF_FILES) \
+	  --made-by handoff-eco --target rfd_top=handoff-eco
+
+$(addprefix $(HANDOFF_ECO)/,$(HANDOFF_rfd_decode)): $(HANDOFF_ECO)/%: $(HANDOFF)/%
+	@mkdir -p $(HANDOFF_ECO)
+	cp $< $@
+
+$(HANDOFF_ECO)/rfd_top.v: $(HANDOFF_ECO_FROM)/final.v
+	$(call with_header,//,,make handoff-eco as a copy of $(BUILD)/rfd_top_eco/final.v (flow/final.tcl),$<)
+
+$(HANDOFF_ECO_WORK)/final.spef: $(HANDOFF_ECO_FROM)/final.odb scripts/handoff_spef.tcl
+	$(call handoff_session,rfd_top_eco,$(LAYOUT) -exit scripts/handoff_spef.tcl,$(HANDOFF_ECO_WORK)/spef.log,SPEF=$@.part)
+	@mv $@.part $@
+
+define handoff_eco_spef_corner
+$$(HANDOFF_ECO)/rfd_top.$(1).spef: $$(HANDOFF_ECO_WORK)/final.spef
+	$$(call with_header,//,,make handoff-eco with scripts/handoff_spef.tcl from one extraction of \
+	  $$(BUILD)/rfd_top_eco/final.odb. ASAP7 has one RC rule set$$(comma) so the slow$$(comma) fast and \
+	  typical files hold the same parasitics.,$$<)
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_eco_spef_corner,$(corner))))
+
+$(HANDOFF_ECO_WORK)/%.sdc: $(HANDOFF_ECO)/rfd_top.v $(HANDOFF_ECO)/rfd_top.slow.spef scripts/handoff_sdc.tcl \
+                           flow/rfd_top_eco/settings.tcl $(SDC_rfd_top_eco) \
+                           $(subst $(BUILD)/,$(HANDOFF_FROM)/,$(BOX_LIBS_rfd_top))
+	$(call handoff_session,rfd_top_eco,sta -no_init -threads $(THREADS) -exit scripts/handoff_sdc.tcl,$(HANDOFF_ECO_WORK)/sdc.$*.log,TOP=rfd_top MODE=$* NETLIST=$(HANDOFF_ECO)/rfd_top.v SPEF=$(HANDOFF_ECO)/rfd_top.slow.spef SDC=$@.part)
+	@mv $@.part $@
+
+$(HANDOFF_ECO)/rfd_top.%.sdc: $(HANDOFF_ECO_WORK)/%.sdc
+	$(call with_header,#,,make handoff-eco with scripts/handoff_sdc.tcl$(comma) which ran write_sdc in OpenSTA after read_sdc of constraints/rfd_top_eco.$*.sdc on rfd_top.v and rfd_top.slow.spef of this folder at the slow corner.,$<)
+
+# The ECO changes no floorplan
+$(HANDOFF_ECO)/rfd_top.floorplan.def: $(HANDOFF)/rfd_top.floorplan.def
+	@mkdir -p $(HANDOFF_ECO)
+	cp $< $@
+
+$(HANDOFF_ECO)/rfd_top.gds.gz: $(HANDOFF_ECO_FROM)/final.gds
+	@mkdir -p $(HANDOFF_ECO)
+	gzip -n -9 -c $(BUILD)/rfd_top_eco/final.gds > $@.part
+	@mv $@.part $@
+
+$(HANDOFF_ECO)/rfd_top.gds.gz.sha256: $(HANDOFF_ECO)/rfd_top.gds.gz scripts/handoff.py FORCE
+	python3 scripts/handoff.py record --level rfd_top_eco --target handoff-eco --gds $(BUILD)/rfd_top_eco/final.gds \
+	  --archive $< --report $(BUILD)/signoff/rfd_top_eco/report.json --output $@ $(if $(HANDOFF_RELEASE),--require-pass)
