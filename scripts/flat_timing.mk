@@ -2,7 +2,11 @@
 # flat_timing.mk : flat timing of the top across its four partitions
 # ============================================================================
 
-FLAT_DIR     := $(BUILD)/flat
+# The top level's folder and constraints, which the release 1.1 ECO sets to
+# its own
+FLAT_TOP     ?= rfd_top
+FLAT_TOP_SDC ?= rfd_top
+FLAT_DIR     ?= $(BUILD)/flat
 
 FLAT_PARTITION_DEF     := $(BUILD)/rfd_decode/final.def
 FLAT_PARTITION_NETLIST := $(BUILD)/rfd_decode/final.v
@@ -11,9 +15,9 @@ FLAT_BLOCK_LIB         := $(BUILD)/rfd_decode/views/rfd_decode_slow.lib
 
 # The routed top when it exists, else its latest placed database, whose
 # netlist is then written from the DEF
-FLAT_TOP_DEF     := $(firstword $(wildcard $(BUILD)/rfd_top/final.def $(BUILD)/rfd_top/cts.def \
-                      $(BUILD)/rfd_top/place.def) $(BUILD)/rfd_top/final.def)
-FLAT_TOP_NETLIST := $(if $(filter %/final.def,$(FLAT_TOP_DEF)),$(BUILD)/rfd_top/final.v,$(FLAT_DIR)/rfd_top.v)
+FLAT_TOP_DEF     := $(firstword $(wildcard $(BUILD)/$(FLAT_TOP)/final.def $(BUILD)/$(FLAT_TOP)/cts.def \
+                      $(BUILD)/$(FLAT_TOP)/place.def) $(BUILD)/$(FLAT_TOP)/final.def)
+FLAT_TOP_NETLIST := $(if $(filter %/final.def,$(FLAT_TOP_DEF)),$(BUILD)/$(FLAT_TOP)/final.v,$(FLAT_DIR)/rfd_top.v)
 
 # ----------------------------------------------------------------------------
 # Parasitics, one set for both corners (ASAP7 has one RC deck)
@@ -66,9 +70,9 @@ FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) \
   COPY_SPEF=$(FLAT_DIR)/rfd_decode.copy.spef
 
 FLAT_SDC.partition.func  := constraints/rfd_decode.func.sdc
-FLAT_SDC.flat.func       := constraints/rfd_top.func.sdc
+FLAT_SDC.flat.func       := constraints/$(FLAT_TOP_SDC).func.sdc
 FLAT_SDC.partition.shift := constraints/rfd_decode.shift.sdc
-FLAT_SDC.flat.shift      := constraints/rfd_top.shift.sdc
+FLAT_SDC.flat.shift      := constraints/$(FLAT_TOP_SDC).shift.sdc
 
 # Runs one session: scope, mode, corner, output folder, SDC
 define flat_session
@@ -94,7 +98,7 @@ endef
 # Checks
 # ----------------------------------------------------------------------------
 
-.PHONY: flat-timing flat-timing-bad
+.PHONY: flat-timing flat-timing-bad flat-timing-eco
 flat-timing: flat-spef
 	@rm -f $(FLAT_DIR)/slow/*.tsv $(FLAT_DIR)/fast/*.tsv
 	$(call flat_corner,slow)
@@ -135,3 +139,9 @@ flat-timing-bad: flat-spef
 	$(call flat_session,partition,shift,slow,$(FLAT_BAD_DIR)/shift/slow,$(FLAT_SDC.partition.shift))
 	$(call flat_session,flat,shift,slow,$(FLAT_BAD_DIR)/shift/slow,tests/cases/flat_bad_shift.sdc)
 	$(call flat_refused,$(FLAT_BAD_DIR)/shift,shift,^FAIL slow shift: u_decode./scan_in\[.\]: setup slack)
+
+# The top after the release 1.1 reset ECO, with the 1.0 partitions, in a
+# folder of its own
+flat-timing-eco:
+	@RESET_PATHS=registers $(MAKE) --no-print-directory flat-timing FLAT_TOP=rfd_top_eco FLAT_TOP_SDC=rfd_top_eco \
+	  FLAT_DIR=$(BUILD)/flat_eco

@@ -339,12 +339,16 @@ def reset_corner(folder, corner):
         rows = list(csv.DictReader(handle, delimiter="\t"))
     if not rows:
         raise SystemExit(f"FAIL empty reset table {table}")
-    report = [f"Corner {corner}: flat slack in ps from rst_n to each valid and ready output of the top", "",
-              f"{'output':<16}{'setup':>9}{'hold':>9}"]
+    # Release 1.0 names the outputs that rst_n cuts, 1.1 the registers it reaches
+    kind = "output" if "output" in rows[0] else "register"
+    target = "each valid and ready output" if kind == "output" else "each register that it reaches"
+    width = max(16, max(len(row[kind]) for row in rows) + 2)
+    report = [f"Corner {corner}: flat slack in ps from rst_n to {target} of the top", "",
+              f"{kind:<{width}}{'setup':>9}{'hold':>9}"]
     for row in rows:
         setup, hold = float(row["setup_ps"]), float(row["hold_ps"])
         notes = [label for label, value in (("setup", setup), ("hold", hold)) if value < 0]
-        report.append(f"{row['output']:<16}{setup:>9.1f}{hold:>9.1f}"
+        report.append(f"{row[kind]:<{width}}{setup:>9.1f}{hold:>9.1f}"
                       + (f"  {' and '.join(notes)} violated" if notes else ""))
     return report
 

@@ -347,9 +347,12 @@ close $class_table
 # Reset to the top's valid and ready outputs
 # ----------------------------------------------------------------------------
 
-# Each of these outputs is cut by rst_n through one gate, so every one of
-# them must have a path from the pin
-if {$scope eq "flat" && $mode eq "func"} {
+# In release 1.0 each of these outputs is cut by rst_n through one gate, so
+# every one of them must have a path from the pin. From release 1.1
+# (RESET_PATHS = registers) rst_n must reach no output, and the registers
+# that it reaches are reported instead.
+set reset_paths [expr {[info exists ::env(RESET_PATHS)] ? $::env(RESET_PATHS) : "outputs"}]
+if {$scope eq "flat" && $mode eq "func" && $reset_paths eq "outputs"} {
   set reset_report $out_dir/reset.rpt
   set reset_table  [open $out_dir/reset.tsv w]
   file delete $reset_report
@@ -369,6 +372,28 @@ if {$scope eq "flat" && $mode eq "func"} {
   }
   close $reset_table
   puts "reset: [llength $outputs] valid and ready outputs reported"
+} elseif {$scope eq "flat" && $mode eq "func"} {
+  set reset_report $out_dir/reset.rpt
+  set reset_table  [open $out_dir/reset.tsv w]
+  file delete $reset_report
+  puts $reset_table "register\tsetup_ps\thold_ps"
+  set leaks [find_timing_paths -from [get_ports rst_n] -to [all_outputs] -unconstrained -group_path_count 1]
+  if {[llength $leaks]} { fail "rst_n reaches [llength $leaks] outputs" }
+  set ends [find_timing_paths -from [get_ports rst_n] -path_delay max -group_path_count 1000 -endpoint_path_count 1]
+  if {![llength $ends]} { fail "rst_n reaches no register" }
+  foreach end $ends {
+    set pin [get_full_name [get_property $end endpoint]]
+    set slacks {}
+    foreach side {max min} {
+      set path [lindex [find_timing_paths -from [get_ports rst_n] -to [get_pins $pin] -path_delay $side] 0]
+      lappend slacks [format %.1f [get_property $path slack]]
+      report_checks -from [get_ports rst_n] -to [get_pins $pin] -path_delay $side \
+        -format full_clock_expanded -fields {fanout capacitance slew} -digits 1 >> $reset_report
+    }
+    puts $reset_table [join [concat [list $pin] $slacks] "\t"]
+  }
+  close $reset_table
+  puts "reset: no output reached, [llength $ends] registers reported"
 }
 
 # ----------------------------------------------------------------------------

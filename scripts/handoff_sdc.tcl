@@ -28,8 +28,9 @@ foreach view $block_libs {
   read_liberty $view
 }
 
+# The release 1.1 ECO has a level of its own, whose design is still rfd_top
 read_verilog $::env(NETLIST)
-link_design $level
+link_design [expr {[info exists ::env(TOP)] ? $::env(TOP) : $level}]
 read_spef $::env(SPEF)
 
 # ----------------------------------------------------------------------------

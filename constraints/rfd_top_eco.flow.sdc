@@ -1,0 +1,16 @@
+# ============================================================================
+# rfd_top_eco.flow.sdc : top level after the reset ECO, synthesis and layout
+# ============================================================================
+
+create_clock -name clk -period 937.4 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold  8  [get_clocks clk]
+
+source constraints/rfd_common.sdc
+source constraints/rfd_top_eco.ports.sdc
+source constraints/rfd_top.scan.sdc
+
+# The scan enable is left free here, so that shift paths are timed at the
+# functional period
+set_input_delay {*}$outside -max 300 [get_ports scan_en]
+set_input_delay {*}$outside -min 0   [get_ports scan_en]
