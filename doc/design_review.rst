@@ -260,6 +260,144 @@ below with their fixes.
      - power grid step; drc of the top's whole sign-off, which samples
        207 of 1,035 windows
 
+2.2 Review of the Release 1.1 Reset Change
+------------------------------------------
+
+Release 1.1 takes ``rst_n`` off every output path: the ready and valid
+outputs are cut by the ``block_*`` registers alone, from cycle F + 2 of a
+reset, and ``rst_n`` reaches only the first register of the reset
+pipeline. Before the patches were written, the change was reviewed against
+the requirements and the interface specification alone, by working a
+transfer on each port in the first low cycle, a reset of one cycle, a reset
+in mid-window, a read in flight across the reset and scan shift through it
+cycle by cycle. Its findings are named R11.
+
+.. list-table:: Findings on the reset change
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Resolution
+     - Covered by
+   * - R11-1
+     - After power-up, with ``rst_n`` low from cycle 0, every register is
+       unknown in cycles 0 and 1, so ``fab_req_valid`` can issue a read at
+       an arbitrary address before ``block_north`` rises in cycle 2. In
+       shift mode the ``block_*`` registers carry chain data and the
+       outputs toggle.
+     - major
+     - The reset timing is stated for functional mode. After power-up or a
+       scan load the outputs in F and F + 1 follow the registers' unknown
+       state, and the chip holds the fabric, the arbiter and the host off
+       them for those two cycles (Gwalior-RFD Interface Specification,
+       section 6, and Gwalior-RFD Integration Notes, section 4).
+     - four-state check of the ECO's netlist (``make check-xprop-eco``), no
+       ready or valid unknown from F + 2 of the power-up reset
+   * - R11-2
+     - A write header transfers in F + 1, its data word waits until L + 12
+       and is taken as a header by the freshly reset decoder, so the host's
+       next read header becomes that write's data and gets no response. The
+       same holds in 1.0 with the header in F - 1.
+     - major
+     - A reset ends every waiting transfer. A sender may withdraw what it
+       offered from F + 2, and the first word on ``cfg_in`` from L + 12 is
+       always a header, so the host restarts any packet begun before it
+       (Gwalior-RFD Interface Specification, section 6).
+     - test=reset, write header in F + 1 followed by a header at L + 12
+   * - R11-3
+     - The proposal said only that F and F + 1 are ordinary cycles, which
+       leaves the outcome of a configuration read accepted in F open, and
+       said nothing of windows accepted or reads issued in F and F + 1.
+     - major
+     - The Gwalior-RFD Interface Specification, section 6, gives the outcome of a transfer on each
+       port in F or F + 1 in a table: a request returns no beat, a read is
+       answered in the drain window and dropped, a configuration write is
+       lost and a configuration read gets no response.
+     - test=reset, every port transferring in F and in F + 1 with a
+       one-cycle and a six-cycle reset
+   * - R11-4
+     - The proposed assertion "outputs low while any internal reset is
+       asserted" fails on a correct design at L + 12 and L + 13, where the
+       partitions are still in reset and the ready outputs must be high.
+     - major
+     - The top's reset (F + 3 to L + 11) holds every output low. A
+       partition's reset (F + 5 to L + 13) holds every valid output low and
+       the ready outputs low up to L + 11. Both windows are modelled in the
+       bench from ``rst_n``, since the bench does not reach inside the
+       design.
+     - protocol checker, every run
+   * - R11-5
+     - Several proposed checks either failed on a correct design (every
+       output high at L + 12, where the valid outputs have nothing to send)
+       or passed on the 1.0 RTL and on a drain window a few cycles short.
+     - major
+     - Only the ready outputs are checked high at L + 12, ``fab_req_valid``
+       low from L + 12 to L + 4107, every transfer offered in F and F + 1
+       must complete, a read issued in F + 1 is answered 4,096 cycles later,
+       and stale responses at L + 4107 and L + 4108 must leave DROPPED at 1.
+     - test=reset. Each new check was seen to fail on the 1.0 RTL or on a
+       copy of the design with a deliberate fault, such as the reset one
+       cycle late or early
+   * - R11-6
+     - With a one-cycle reset, ``mc_rsp_valid`` held against a low
+       ``mc_rsp_ready`` falls in F + 2 without a transfer, a cycle in which
+       ``rst_n`` is already high again, which a monitor that exempts only
+       low ``rst_n`` flags.
+     - minor
+     - The hold rule of the Gwalior-RFD Interface Specification, section 1, is lifted
+       at a reset, and a valid output high in F + 1 falls in F + 2 whether
+       or not it transferred.
+     - protocol checker, every run
+   * - R11-7
+     - Resets in cycles 100 and 102 contradict "F and F + 1 ordinary" and
+       "ready at L + 12" for each reset taken alone.
+     - minor
+     - Resets close together act as their union: the outputs are low in
+       every cycle of any reset's F + 2 to L + 11, and the drain window
+       counts from the last reset.
+     - test=reset_short, resets inside and right after another's window
+
+The review also worked reads issued in F + 1 (answered 10 cycles before the
+drain window ends), 512 reads outstanding, a reset in mid-window, the
+credits between the top and the partitions, the arbiter's same-cycle use of
+ready, and configuration writes in F or F + 1, and found no fault in them.
+
+2.3 Third Review
+----------------
+
+The third review read the records and the sampled checks of release 1.0.
+Its findings are named R3 and are listed below.
+
+.. list-table:: Findings of the third review
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Resolution
+     - Covered by
+   * - R3-1
+     - The clock record's "after" tables gave the top routed with the flow
+       of 445d4e3 (mean insertion 500.6 ps at SS, 4,833 hold cells), while
+       the README and runs/clock_hold_after.txt gave the final layout of
+       3498de1 (507.8 ps, 4,698).
+     - minor
+     - The record's tables now give the final 1.0 layout of 3498de1 and
+       name it. ``make clock-table`` was run again on a rebuild of that
+       layout and gave runs/clock_hold_after.txt unchanged.
+     - runs/closure_clock.rst, section 4
+   * - R3-2
+     - The DRC of each stream rested on one draw of windows, 207 of the
+       top's 1,035 and 36 of the partition's 143.
+     - major
+     - Four more draws of each stream, with ``--seed`` 1 to 4, each in a
+       run of its own (``signoff run ... --only drc --seed N``), on the
+       1.1 top and on the partition.
+     - runs/drc_draws.txt, section 3
+
 3 Status
 ========
 

@@ -270,8 +270,9 @@ The rst_n pin stands beside ``mc_req_ready``, because rst_n reaches every
 ready and valid output through one gate and the MC request outputs have
 only 99 ps after the reset's 200 ps budget. The north ready and valid pins
 stand straight above it, about 224 um away, within the 289 ps that the
-north outputs leave. The 109 west pins take 10.46 um of the 11.88 um
-channel.
+north outputs leave. From release 1.1 rst_n reaches only the reset
+pipeline's first register beside the pin, and the pins stay where they
+are. The 109 west pins take 10.46 um of the 11.88 um channel.
 
 11 Top Power
 ============

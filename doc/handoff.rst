@@ -11,12 +11,17 @@ Gwalior-RFD Hand-off
 
 The partition ``rfd_decode`` is handed off as a hard macro, and the top
 ``rfd_top`` as a routed block whose stream holds the four copies
-``u_decode0`` to ``u_decode3``. Every hand-off file is written by ``make
-handoff`` from the final databases of both levels into one folder,
-``build/handoff/`` by default (``HANDOFF`` names another). The target
-depends on the layout stages through the flow's own rules, so a stage runs
-first only where its content stamp shows changed inputs. Scratch files go
-to ``build/handoff_work/``.
+``u_decode0`` to ``u_decode3``. Two releases are built from one checkout.
+Release 1.0 is written by ``make handoff`` from the final databases of both
+levels into ``build/handoff/`` (``HANDOFF`` names another folder). Release
+1.1 is written by ``make handoff-eco`` into ``build/handoff_1.1/``
+(``HANDOFF_ECO``): its top files come from the database of the reset ECO
+(``build/rfd_top_eco/``) and its constraints carry 610 ps on ``rst_n``,
+while its partition files are copies of the 1.0 hand-off's, since the ECO
+leaves the partition as 1.0 released it. The targets depend on the layout
+stages through the flow's own rules, so a stage runs first only where its
+content stamp shows changed inputs. Scratch files go to
+``build/handoff_work/``.
 
 Each file whose format allows a comment begins with one line that names the
 target, the script and the database it came from. ``MANIFEST`` lists every

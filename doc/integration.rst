@@ -148,8 +148,10 @@ time, and a minimum of 0 means that the neighbour may ask no more than 0 ps
 of hold from the same reference. Inputs are timed behind a
 ``BUFx2_ASAP7_75t_R`` and outputs drive 5 fF.
 
-The table below gives the budgets of ``constraints/rfd_top.ports.sdc`` and
-``constraints/rfd_top.scan.sdc``.
+The table below gives the budgets of ``constraints/rfd_top_eco.ports.sdc``
+(release 1.1) and ``constraints/rfd_top.scan.sdc``. Release 1.0
+(``constraints/rfd_top.ports.sdc``) differs only on ``rst_n``, which had
+200 ps.
 
 .. table:: Port budgets, ps
 
@@ -163,7 +165,7 @@ The table below gives the budgets of ``constraints/rfd_top.ports.sdc`` and
                                                                  ``mc_rsp_tag``, ``mc_rsp_last``
    Configuration  west   ``cfg_in_valid``, ``cfg_in_data``,      ``cfg_in_ready``, ``cfg_out_valid``,  375   0
                          ``cfg_out_ready``                       ``cfg_out_data``
-   Reset          south  ``rst_n``                               none                                  200   0
+   Reset          south  ``rst_n``                               none                                  610   0
    Scan           west   ``scan_in``                             ``scan_out``                          300   0
    ============== ====== ======================================= ===================================== ===== =====
 
@@ -205,53 +207,34 @@ mouth of the 11.856 um channel between ``u_decode0`` and ``u_decode1``
 4 Reset
 =======
 
-``rst_n`` is synchronous and active low. The chip must drive it from a
-register on ``clk``, because ``rst_n`` also reaches outputs through
-logic (below) and an asynchronous edge would reach them untimed.
+``rst_n`` is synchronous and active low, and the chip drives it from a
+register on ``clk``. From release 1.1 it reaches one register of the block,
+the first stage of the reset pipeline beside its pin, and no output and no
+other register. It is timed like any other input and gets the MC request
+port's budget: at most 610 ps after the mean clock arrival, and not before
+it (input delay 610 ps maximum, 0 minimum). The chip can therefore drive it
+from anywhere on its reset tree that meets that budget, and needs no reset
+register beside the south pins.
 
-The specification leaves the arrival of ``rst_n`` to the project. The
-constraints assume that it comes from the chip's reset register beside
-the south pins and arrives at most 200 ps after the mean clock arrival,
-and not before it (input delay 200 ps maximum, 0 minimum).
-
-Every ready and valid output is forced low by one gate from ``rst_n``, so
-that no transfer is taken while the logic behind a port is in reset. The
-table below lists these combinational paths. The east edge has no ports,
-so these are all of them. Their slack in flat timing of both levels is
-given in the Gwalior-RFD Partition Port Budgets, section 2, with the
-outputs' budgets and 200 ps on ``rst_n``. In the top sign-off the path
-from ``rst_n`` to the ready outputs has 99.4 ps of data path at SS, which
-the layout's ECO stage mends, so an arrival later than 200 ps takes from
-that path's slack ps for ps.
-
-.. table:: Outputs reached by rst_n through one gate
-
-   =================== ====== ==============
-   Output              Edge   Budget (ps)
-   =================== ====== ==============
-   ``fab_req_valid``   north  420
-   ``fab_rsp_ready``   north  420
-   ``mc_req_ready[0]`` south  610
-   ``mc_req_ready[1]`` south  610
-   ``mc_req_ready[2]`` south  610
-   ``mc_req_ready[3]`` south  610
-   ``mc_rsp_valid``    south  470
-   ``cfg_in_ready``    west   375
-   ``cfg_out_valid``   west   375
-   =================== ====== ==============
-
-A reset of one cycle is enough. The block stretches its internal reset to
-at least eight cycles, so that the partitions, which see it two cycles
-later, clear too. With cycle *L* the last cycle in which ``rst_n`` is low,
-the sequence below follows (Gwalior-RFD Interface Specification, section
-6).
+Every ready and valid output is forced low by a register of its edge
+(``block_north``, ``block_south`` and ``block_west`` in the reset
+controller) through one gate. These registers rise in the second cycle
+after ``rst_n`` falls, a cycle ahead of the top's internal reset and three
+ahead of the partitions', so no transfer is taken while the logic behind a
+port is in reset. A reset of one cycle is enough. The block stretches its
+internal reset to at least eight cycles, so that the partitions, which see
+it two cycles later, clear too. With cycle *F* the first cycle in which
+``rst_n`` is low and cycle *L* the last, the sequence below follows
+(Gwalior-RFD Interface Specification, section 6).
 
 .. table:: Port timing of a reset
 
    ==================== ===============================================================
    Cycles               Ports
    ==================== ===============================================================
-   first low to L + 11  every ready and valid output low
+   F and F + 1          ordinary cycles. A transfer is taken, and what it started is
+                        cleared by the reset (the specification gives each outcome)
+   F + 2 to L + 11      every ready and valid output low
    L + 12               ``mc_req_ready[3:0]``, ``cfg_in_ready`` and ``fab_rsp_ready``
                         high, a transfer in this cycle is taken
    L + 12 to L + 4107   drain window of 4,096 cycles. Every fabric response is taken
@@ -259,8 +242,20 @@ the sequence below follows (Gwalior-RFD Interface Specification, section
                         configuration packets are taken and queued
    ==================== ===============================================================
 
-The drain window covers the responses to reads issued before the reset,
-which the fabric must deliver within its 4,096-cycle bound (section 5).
+The drain window covers the responses to reads issued up to cycle F + 1,
+which the fabric must deliver within its 4,096-cycle bound (section 5). A
+neighbour that offered a transfer from F + 2 on may withdraw it, and the
+configuration host restarts any packet that it began before L + 12.
+
+After power-up or a scan load, the outputs in F and F + 1 follow the
+registers' unknown state. The chip must keep the fabric, the arbiter and
+the configuration host from acting on them in those two cycles, for
+example by holding them in reset at least as long as the block.
+
+Release 1.0 cut every ready and valid output from the ``rst_n`` pin through
+one gate, low from cycle F, and gave ``rst_n`` 200 ps, from a chip reset
+register beside the south pins. That path was the top's worst setup path in
+the 1.0 sign-off (+10.3 ps to ``mc_req_ready[0]``).
 
 5 Duties of the Neighbours
 ==========================

@@ -21,7 +21,8 @@ All ports are synchronous to the rising edge of ``clk`` (0.9374 ns). A
 cycle *t* is the value that the registers sample at the end of cycle *t*.
 Every interface uses valid/ready: a transfer happens in a cycle in which
 valid and ready are both high. A sender holds valid and its data stable until
-the transfer, except on the MC request port (section 4.2).
+the transfer, except on the MC request port (section 4.2) and at a reset
+(section 6).
 
 2 Data formats
 ==============
@@ -292,26 +293,73 @@ and the pitch, then advance WATERMARK as rows are written.
 6 Reset
 =======
 
-``rst_n`` is sampled by two registers and the internal reset is stretched, so
-that a reset of any length, one cycle included, clears all internal state.
-Let cycle *L* be the last cycle of a reset in which ``rst_n`` is low. Then:
+``rst_n`` is sampled by one register beside its pin, and reaches no output
+and no other register. It is registered once more, and the internal reset
+is stretched from there, so that a reset of any length, one cycle included,
+clears all internal state. The ready and valid outputs are cut by registers
+alone. Let cycle *F* be the first cycle of a reset in which ``rst_n`` is low
+and cycle *L* the last. With ``scan_en`` low:
 
+* cycles F and F + 1 are ordinary cycles at every port, and a transfer in
+  them happens as in any other cycle;
 * every ready output (``mc_req_ready``, ``fab_rsp_ready``, ``cfg_in_ready``)
   and every valid output (``fab_req_valid``, ``mc_rsp_valid``,
-  ``cfg_out_valid``) is low in every cycle from the first cycle with
-  ``rst_n`` low to cycle L + 11;
+  ``cfg_out_valid``) is low in every cycle from F + 2 to L + 11. A valid
+  output that is high in F + 1 falls in F + 2 whether or not its transfer
+  took place;
+* the top's internal reset is asserted from F + 3 to L + 11, and that of
+  each partition from F + 5 to L + 13. The partitions take no part in any
+  transfer at the ports before the drain window ends;
 * the reset ends with cycle L + 11. In cycle L + 12 ``mc_req_ready[3:0]``,
   ``cfg_in_ready`` and ``fab_rsp_ready`` are high, and a transfer on those
   ports in that cycle is accepted;
 * cycles L + 12 to L + 4107 are the drain window. Every fabric response in it
-  is accepted and dropped without being counted, and no read is issued;
-  requests and configuration packets are accepted and queued;
+  is accepted and dropped without being counted, and no read is issued
+  (``fab_req_valid`` is low); requests and configuration packets are
+  accepted and queued;
 * no state survives: the frame table, the counters, the queues, the tag ring
   and every window in flight are cleared, and no beat of a window accepted
   before the reset is returned after it.
 
+The outcome of a transfer in F or F + 1 follows from that. The table below
+gives it for each port.
+
+.. table:: Transfers in the first two cycles of a reset
+
+   ================ ==========================================================
+   Port             Outcome of a transfer in cycle F or F + 1
+   ================ ==========================================================
+   mc_req           the request is accepted and returns no beat
+   mc_rsp           the beat is delivered; no further beat of its window follows
+   fab_req          the read is issued, answered in the drain window and dropped
+   fab_rsp          the segment is accepted and dropped with the staging buffer
+   cfg_in           a write is lost with the frame table; a read gets no response
+   cfg_out          the response is delivered; no further response follows
+   ================ ==========================================================
+
 The fabric must answer every read within 4,096 cycles, so no response to a
-read issued before a reset arrives after the drain window.
+read issued up to cycle F + 1 arrives after the drain window.
+
+A reset ends every transfer that was waiting. A sender into the block may
+withdraw a word or request that it offered in F + 2 to L + 11, and the first
+word to transfer on ``cfg_in`` from L + 12 on is always taken as a header,
+so a host must restart any packet that it began before L + 12.
+
+Resets that follow each other close together act as their union. The
+outputs are low in every cycle that lies in F + 2 to L + 11 of any reset,
+and the ready outputs rise in the first cycle that no reset covers. The
+drain window counts from the end of the last reset.
+
+The timing above holds in functional mode. In shift mode the registers that
+cut the outputs are on the scan chains, and the outputs carry no function.
+After power-up, or after a scan load, the outputs in F and F + 1 follow the
+registers' unknown state, so the chip must hold the fabric, the arbiter and
+the configuration host off the block's outputs in the first two cycles of
+such a reset, for example by resetting them for at least as long.
+
+Release 1.0 cut the outputs straight from the ``rst_n`` pin, low from cycle
+F, with a 200 ps input budget for ``rst_n``. From release 1.1 ``rst_n`` has
+the MC request port's budget of 610 ps.
 
 7 Performance
 =============

@@ -366,14 +366,32 @@ Section 1, whose figures are left as they are.
 2.4 Reset to the Top's Outputs
 ------------------------------
 
-The top's ``rst_n`` reaches every valid and ready output through one gate
-(Gwalior-RFD Floorplan, Section 10). The table below gives the flat slack
-of these combinational paths with the top's port budgets, 200 ps on
-``rst_n`` and the output budget given per port. The east edge has no ports,
-so the nine outputs are all of them. The flat check lists these paths but
-does not judge them, since they never cross a partition.
+From release 1.1 the top's ``rst_n`` reaches one register, the first stage
+of the reset pipeline beside its pin, and no output, under an input budget
+of 610 ps. The flat check of the 1.1 top (``make flat-timing-eco``) fails if
+any path from ``rst_n`` to an output remains, and reports the register
+instead. The table below gives its flat slack.
 
-.. table:: Flat slack from rst_n, ps
+.. table:: Flat slack from rst_n, release 1.1, ps
+
+   ============================== ======= ======== ======= ======== =======
+   Endpoint                       Budget  SS setup SS hold FF setup FF hold
+   ============================== ======= ======== ======= ======== =======
+   ``u_reset.stage1_n`` D         610     24.4     63.2    155.3    25.3
+   ============================== ======= ======== ======= ======== =======
+
+The path is a buffer of the ``rst_n`` net and the five hold buffers ahead
+of the register, three of which the ECO set to a lower threshold
+(runs/rfd_top_eco.rst). Its figures come from the flat run of the 1.1 top
+with the 1.0 partitions (runs/flat_timing_1.1_budget.txt); every partition
+port there reads as in release 1.0, within 0.1 ps.
+
+In release 1.0 ``rst_n`` reached every valid and ready output through one
+gate (Gwalior-RFD Floorplan, section 10), under 200 ps on ``rst_n`` and the
+output budget of each port. The table below keeps the flat slack of those
+combinational paths from the 1.0 layouts (runs/flat_timing_budget.txt).
+
+.. table:: Flat slack from rst_n, release 1.0, ps
 
    =================== ====== ========== ======== ======= ======== =======
    Output              Edge   Budget     SS setup SS hold FF setup FF hold
@@ -389,12 +407,10 @@ does not judge them, since they never cross a partition.
    ``cfg_out_valid``   West   375        90.7     198.7   183.4    118.7
    =================== ====== ========== ======== ======= ======== =======
 
-``mc_req_ready[0]`` is the tightest, with 4.5 ps of setup slack at SS. The
-ECO stage merged its reset gate pair into one AND3, so its path is the
-port buffer of ``rst_n``, the AND3 and the port buffer of the output
-(94.9 ps with the input's driving cell). The two budgets and the 28 ps of
-uncertainty leave 99.4 ps of the period for it, so the slack is set by
-the budgets rather than by the layout.
+``mc_req_ready[0]`` was the tightest, with 4.5 ps of setup slack at SS. Its
+path was the port buffer of ``rst_n``, an AND3 and the port buffer of the
+output (94.9 ps with the input's driving cell), against the 99.4 ps that
+the two budgets and the 28 ps of uncertainty left.
 
 2.5 Limits
 ----------

@@ -68,10 +68,11 @@ budget document, section 3.
 The tables below come from ``make clock-table``, which reads each level's
 final database in one session a corner (runs/clock_hold_before.txt for the
 partition of commit 5f3728f and the top of commit 7991939,
-runs/clock_hold_after.txt for the final layouts, partition routed with
+runs/clock_hold_after.txt for the final 1.0 layouts, partition routed with
 the flow of cfcfc20 and rebuilt byte-identical since, top routed with the
-flow of commit 445d4e3). Insertion is the clock arrival at the
-register clock pins, SRAMs and partitions left out.
+flow of commit 3498de1; the file was made again from a rebuild of that top
+and came out the same). Insertion is the clock arrival at the register
+clock pins, SRAMs and partitions left out.
 
 .. table:: Register insertion, ps
 
@@ -80,8 +81,8 @@ register clock pins, SRAMs and partitions left out.
    ========== ======== ============================ ============================
    rfd_decode SS       359.2, 371.7, 398.0          309.5, 325.8, 347.2
    rfd_decode FF       191.9, 202.9, 224.9          167.0, 178.9, 197.4
-   rfd_top    SS       557.1, 579.9, 602.0          482.5, 500.6, 517.2
-   rfd_top    FF       317.5, 328.1, 339.2          276.8, 288.8, 297.8
+   rfd_top    SS       557.1, 579.9, 602.0          493.8, 507.8, 527.3
+   rfd_top    FF       317.5, 328.1, 339.2          281.2, 291.3, 301.8
    ========== ======== ============================ ============================
 
 A hold buffer is a cell that hold repair or the flow's own padding put in.
@@ -96,20 +97,20 @@ if it serves only SI pins, and other for the rest.
    Class           rfd_decode   rfd_decode   rfd_top      rfd_top
                    before       after        before       after
    =============== ============ ============ ============ ============
-   port input      1,484        467          1,975        2,035
-   SRAM input      49           817          324          141
+   port input      1,484        467          1,975        2,123
+   SRAM input      49           817          324          125
    partition input 0            0            0            0
-   output port     41           65           132          9
-   scan hop        2,113        166          6,519        447
-   other           406          243          2,352        2,201
-   total           4,093        1,758        11,302       4,833
-   cells           17,696       15,710       64,655       57,779
+   output port     41           65           132          51
+   scan hop        2,113        166          6,519        597
+   other           406          243          2,352        1,802
+   total           4,093        1,758        11,302       4,698
+   cells           17,696       15,710       64,655       57,722
    =============== ============ ============ ============ ============
 
 The cell counts leave out fill and tap cells. At the top the port inputs
 carry about as many buffers as before, since the top no longer uses delay
 cells, and the scan hops, which carried most of the top's padding, now
-carry 447. The partition's SRAM inputs
+carry 597. The partition's SRAM inputs
 now carry 817 hold cells against 49: the SRAM clock buffers hang on a
 register leaf's parent net and no longer come early off a clock gate's
 branch, so each macro input takes about one and a half delay cells for its

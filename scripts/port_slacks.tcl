@@ -39,9 +39,12 @@ foreach port [lsort -dictionary [lmap port $outputs { get_full_name $port }]] {
   puts "OUTPUT $corner $port setup [lindex $slacks 0] from [lindex $slacks 1] hold [lindex $slacks 2] from [lindex $slacks 3]"
 }
 
-# Every endpoint of rst_n
+# Endpoints of rst_n: their count, and the ten worst on each side
 foreach side {max min} {
-  foreach path [find_timing_paths -from [get_ports rst_n] -path_delay $side -group_path_count 100 -endpoint_path_count 1] {
+  set paths [find_timing_paths -from [get_ports rst_n] -path_delay $side -group_path_count 100000 -endpoint_path_count 1]
+  set ports [llength [lsearch -all -inline -not [lmap path $paths { get_full_name [get_property $path endpoint] }] */*]]
+  puts "RESET $corner $side [llength $paths] endpoints, $ports of them output ports"
+  foreach path [lrange $paths 0 9] {
     puts [format "RESET %s %s %s %.1f" $corner $side [get_full_name [get_property $path endpoint]] [get_property $path slack]]
   }
 }
