@@ -29,7 +29,21 @@ The table below lists the targets.
    ``check-scan-bad``     a crossed link and two exchanged partition pins       copies of the stitched netlists
    ``check-xprop-bad``    a control register without its reset                  copy of the RTL
    ``check-targets-bad``  an SLVT share of 30% and an IR-drop sum of 2.07%      ``tests/cases/targets_bad_*``
+   ``check-reset-paths``  no timing path from ``rst_n`` to an output, at SS     final database of the 1.1 top
+                          and FF in both modes
+   ``check-reset-        the same check must fail                              final database of the 1.0 top
+   paths-bad``
+   ``check-scan-eco``     every scan chain of the 1.1 top shifts                routed netlist of the 1.1 top
+   ``check-xprop-eco``    no control output unknown after reset, and no ready   routed netlists of the 1.1 top and
+                          or valid unknown from F + 2 of the power-up reset     the partition, patched bench
+   ``check-targets-eco``  SLVT share and IR-drop sum with the 1.1 top           DEF, sign-off reports
    ====================== ===================================================== ===================================
+
+The reset-path check asks the timer, in one session a corner and mode, for
+every path from ``rst_n`` to an output, constrained or not, and fails on
+any. It also fails when ``rst_n`` reaches no register at all, so that a lost
+port cannot pass it. On the 1.0 top it lists the nine ready and valid
+outputs and fails, which ``check-reset-paths-bad`` requires.
 
 The make targets and the simulator's options are kept in
 ``tools/checks.mk``.
@@ -99,6 +113,27 @@ complete within 6,000 cycles.
 
 The check leaves out data outputs, a reset in mid-traffic and any state
 that the short stretch does not reach.
+
+For release 1.1 the same bench, patched by ``eco/tb_xprop_reset.patch``,
+runs on the routed netlists of the 1.1 top and the partition with the
+PDK's cell models (``make check-xprop-eco``). It also requires every ready
+and valid output to be known from F + 2 to L of the power-up reset, since
+from 1.1 these outputs are cut by registers that are unknown in F and
+F + 1.
+
+3.1 Simulator Harness
+---------------------
+
+``make -f tools/sim.mk bench`` builds the top-level bench in the simulator
+with its default options, without the options for unknown values and the
+seed that sign-off's bench check uses. It fails ``test=watermark`` at cycle
+9,444 ("core 3 has 5 windows waiting, expected 4"), on the 1.0 sources and
+with the 1.1 patches alike, while sign-off's bench check passes that run on
+both. The cause has not been found. The run's refused-request count
+assumes that a released window frees its queue entry only at its first
+read, and the block may free it as the window begins to issue (Gwalior-RFD
+Interface Specification, section 4.2), so the assumption may be the
+bench's. The harness is not part of CI or of ``make signoff``.
 
 4 Layout Targets
 ================

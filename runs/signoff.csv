@@ -27,3 +27,17 @@ rfd_top,setup_slack_ns,0.01026
 rfd_top,synth_cells,39916
 rfd_top,timed_endpoints,56016
 rfd_top,wire_length_um,637969
+rfd_top_eco,bench_latency_cycles,79
+rfd_top_eco,bench_samples_per_cycle,19.99
+rfd_top_eco,cell_area_um2,9223.6
+rfd_top_eco,core_area_um2,44981.2
+rfd_top_eco,die_area_um2,99958.1
+rfd_top_eco,excepted_endpoints,40
+rfd_top_eco,exceptions,4
+rfd_top_eco,hold_slack_ns,0.005253
+rfd_top_eco,period_ns,0.9374
+rfd_top_eco,power_mw,191.026
+rfd_top_eco,setup_slack_ns,0.015604
+rfd_top_eco,synth_cells,40935
+rfd_top_eco,timed_endpoints,56016
+rfd_top_eco,wire_length_um,637849
