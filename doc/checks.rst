@@ -20,24 +20,23 @@ The table below lists the targets.
 
 .. table:: Check targets
 
-   ====================== ===================================================== ===================================
-   Target                 Judges                                                Inputs
-   ====================== ===================================================== ===================================
-   ``check-scan``         every scan chain shifts over its length               stitched netlist of both levels
-   ``check-xprop``        no control output is unknown after reset              RTL of ``rfd_top``
-   ``check-targets``      floorplan, SLVT share and IR-drop targets             DEF, settings, sign-off reports
-   ``check-scan-bad``     a crossed link and two exchanged partition pins       copies of the stitched netlists
-   ``check-xprop-bad``    a control register without its reset                  copy of the RTL
-   ``check-targets-bad``  an SLVT share of 30% and an IR-drop sum of 2.07%      ``tests/cases/targets_bad_*``
-   ``check-reset-paths``  no timing path from ``rst_n`` to an output, at SS     final database of the 1.1 top
-                          and FF in both modes
-   ``check-reset-        the same check must fail                              final database of the 1.0 top
-   paths-bad``
-   ``check-scan-eco``     every scan chain of the 1.1 top shifts                routed netlist of the 1.1 top
-   ``check-xprop-eco``    no control output unknown after reset, and no ready   routed netlists of the 1.1 top and
-                          or valid unknown from F + 2 of the power-up reset     the partition, patched bench
-   ``check-targets-eco``  SLVT share and IR-drop sum with the 1.1 top           DEF, sign-off reports
-   ====================== ===================================================== ===================================
+   ========================== ===================================================== ===================================
+   Target                     Judges                                                Inputs
+   ========================== ===================================================== ===================================
+   ``check-scan``             every scan chain shifts over its length               stitched netlist of both levels
+   ``check-xprop``            no control output is unknown after reset              RTL of ``rfd_top``
+   ``check-targets``          floorplan, SLVT share and IR-drop targets             DEF, settings, sign-off reports
+   ``check-scan-bad``         a crossed link and two exchanged partition pins       copies of the stitched netlists
+   ``check-xprop-bad``        a control register without its reset                  copy of the RTL
+   ``check-targets-bad``      an SLVT share of 30% and an IR-drop sum of 2.07%      ``tests/cases/targets_bad_*``
+   ``check-reset-paths``      no timing path from ``rst_n`` to an output, at SS     final database of the 1.1 top
+                              and FF in both modes
+   ``check-reset-paths-bad``  the same check must fail                              final database of the 1.0 top
+   ``check-scan-eco``         every scan chain of the 1.1 top shifts                routed netlist of the 1.1 top
+   ``check-xprop-eco``        no control output unknown after reset, and no ready   routed netlists of the 1.1 top and
+                              or valid unknown from F + 2 of the power-up reset     the partition, patched bench
+   ``check-targets-eco``      SLVT share and IR-drop sum with the 1.1 top           DEF, sign-off reports
+   ========================== ===================================================== ===================================
 
 The reset-path check asks the timer, in one session a corner and mode, for
 every path from ``rst_n`` to an output, constrained or not, and fails on

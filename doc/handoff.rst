@@ -120,9 +120,10 @@ top do not see them.
 2.3 Constraints
 ---------------
 
-``constraints/rfd_top.func.sdc`` and ``constraints/rfd_top.shift.sdc`` source
-other files and a helper that places the port budgets at the mean clock
-arrival of the registers. The hand-off SDC is resolved by OpenSTA, which
+``constraints/rfd_top.func.sdc`` and ``constraints/rfd_top.shift.sdc`` (in
+release 1.1 ``constraints/rfd_top_eco.*.sdc``, which give ``rst_n`` 610 ps
+in place of 200 ps) source other files and a helper that places the port
+budgets at the mean clock arrival of the registers. The hand-off SDC is resolved by OpenSTA, which
 reads the slow libraries, the partition's slow view, ``rfd_top.v`` and
 ``rfd_top.slow.spef`` of the hand-off folder, takes the clock tree as built,
 reads the mode's SDC and writes it back with ``write_sdc -no_timestamp``. The

@@ -260,10 +260,10 @@ the 1.0 sign-off (+10.3 ps to ``mc_req_ready[0]``).
 5 Duties of the Neighbours
 ==========================
 
-The block relies on three rules that its neighbours must keep. They are
-stated in full in the Gwalior-RFD Interface Specification, sections 4.1,
-4.2 and 5.3, and the testbench checks the first of them on its arbiter
-model.
+The block relies on the rules below, which its neighbours must keep. They
+are stated in full in the Gwalior-RFD Interface Specification, sections
+4.1, 4.2, 5.3 and 6, and the testbench checks the first of them on its
+arbiter model.
 
 .. table:: Rules for the neighbours
 
@@ -279,6 +279,10 @@ model.
                     WATERMARK as rows are written. A write governs every MC request that
                     transfers after the cycle of its data word on ``cfg_in``
    Memory fabric    answer every read exactly once and within 4,096 cycles, in any order
+   Chip reset       drive ``rst_n`` from a register on ``clk`` within 610 ps of the mean
+                    arrival, and keep the fabric, the arbiter and the host from acting
+                    on the block's outputs in the first two cycles of a reset that follows
+                    power-up or a scan load
    ================ ========================================================================
 
 ``fab_rsp_ready`` is high in every cycle outside reset, so the fabric never
@@ -444,7 +448,8 @@ the block at the bumps of section 6.1.
 9 Known Misses
 ==============
 
-Both levels give SIGNOFF PASS. The table below lists what stays open.
+Both levels and the 1.1 top give SIGNOFF PASS. The table below lists
+what stays open.
 
 .. table:: Open items
 
@@ -459,9 +464,12 @@ Both levels give SIGNOFF PASS. The table below lists what stays open.
                             Budgets, section 3.1)
    ======================== =====================================================================
 
-Hold at FF keeps +5.7 ps at the MC request inputs, and setup at SS +10.3 ps
-on the reset feedthrough to ``mc_req_ready``. The DRC deck of each sign-off
-runs on a sample of windows, 207 of the top's 1,035 and 36 of the
-partition's 143, so neither stream has been checked whole. Power is
+In release 1.1 hold at FF keeps +5.3 ps at the MC request inputs and
+setup at SS +15.6 ps on the same inputs. Release 1.0 kept +5.7 ps and
++10.3 ps, the latter on the reset feedthrough to ``mc_req_ready``. The DRC
+deck of each sign-off runs on a sample of windows, 207 of the top's 1,035
+and 36 of the partition's 143, and four more draws of each were run
+(Gwalior-RFD Design Review, section 2.3), so neither stream has been
+checked whole. Power is
 reported at TT only, and every power and IR-drop figure rests on SRAM
 models that are typical-only.

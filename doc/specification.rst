@@ -307,9 +307,12 @@ stretch holds the top in reset well past those cycles, so the spine
 registers clear them and nothing stale reaches the top after its reset
 ends.
 
-Every ready output is low in any cycle in which ``rst_n`` or any stage of
-its pipeline is asserted, so no port accepts a transfer while the logic
-behind it is in reset. Every clock gate is forced open while the internal
+Every ready and valid output is cut by a register of its edge
+(``block_north``, ``block_south``, ``block_west``) from the second cycle
+after ``rst_n`` falls, a cycle before the top's internal reset, so no port
+accepts a transfer while the logic behind it is in reset. ``rst_n`` reaches
+the first pipeline register and nothing else. In release 1.0 ``rst_n`` also
+cut every output through one gate from its first low cycle. Every clock gate is forced open while the internal
 reset is asserted, so gated registers are reset too. No internal state
 survives a reset. The port-visible timing of a reset is given in the
 interface specification, section 6.
@@ -503,12 +506,12 @@ capture register, or the clock-to-output time of a ready flop and its wire
 to the pin. The capture registers and the flops that drive ``mc_req_ready``
 must therefore sit within a few microns of the south pins.
 
-``mc_req_ready`` is driven by a flop through one gate that forces it low
-while ``rst_n`` is low. That gate makes ``rst_n`` to ``mc_req_ready`` a
-path from pin to pin, which must fit in the same 299 ps together with the
-input delay of ``rst_n``, so ``rst_n`` enters beside the MC pins. The same
-gate on ``fab_rsp_ready`` at the north edge leaves 489 ps for ``rst_n`` to
-cross the die, and the one on ``cfg_in_ready`` leaves 534 ps.
+``mc_req_ready`` is driven by a flop through one gate, which
+``block_south`` forces low in a reset. In release 1.0 that gate also took
+``rst_n``, which made ``rst_n`` to ``mc_req_ready`` a path from pin to pin
+that had to fit in the same 299 ps together with the 200 ps input delay of
+``rst_n``. From release 1.1 ``rst_n`` reaches only the reset pipeline's
+first register beside its pin, under the MC request port's 610 ps.
 
 8.2 Lane and spine paths
 ------------------------
