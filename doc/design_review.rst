@@ -394,9 +394,12 @@ Its findings are named R3 and are listed below.
        top's 1,035 and 36 of the partition's 143.
      - major
      - Four more draws of each stream, with ``--seed`` 1 to 4, each in a
-       run of its own (``signoff run ... --only drc --seed N``), on the
-       1.1 top and on the partition.
-     - runs/drc_draws.txt, section 3
+       run of its own with its own output folder (``signoff run ... --only
+       drc --seed N``), on the 1.1 top and on the partition. Every draw
+       found no marker outside the rules that stock blocks break, so no
+       ECO was needed.
+     - runs/drc_draws_rfd_top_eco.txt, runs/drc_draws_rfd_decode.txt,
+       section 3
 
 3 Status
 ========
@@ -427,6 +430,15 @@ the runs named, at LANES = 5.
                  its own
    DR-15         test=reset_short passes
    DR-16         routed top: ready registers within 23 ps of the mean arrival
+   R11-1         ``make check-xprop-eco`` passes on the routed 1.1 netlist
+   R11-2 to      test=reset and test=reset_short pass on the patched bench in the
+   R11-7         1.1 whole run, with the protocol checker in every run
+   R3-1          ``make clock-table`` on a rebuild of the final 1.0 top gave
+                 runs/clock_hold_after.txt unchanged
+   R3-2          four draws and the whole run's own draw of each stream, 0 judged
+                 markers in every one. The top's draws took 207 of its 1,035
+                 windows each and, matched by their centres, 423 windows
+                 together. The partition's took 36 of 143 each, 71 together
    ============= ================================================================
 
 DR-17 is resolved by standing the two reconstruction banks as a facing
