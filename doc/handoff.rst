@@ -248,6 +248,21 @@ checksum file, as the clean clone wrote it, is committed as
 bytes, and the checksum file's comment lines name the uncompressed stream's
 SHA-256 for that case. Every run of the flow used four threads.
 
+Release 1.1 was rebuilt the same way: ``make signoff
+SIGNOFF_FLAGS=--release`` in a clean clone of commit 3828b32, then ``make
+handoff HANDOFF_RELEASE=1`` and ``make handoff-eco HANDOFF_RELEASE=1`` in the
+same clone (runs/release_1.1.txt). The rebuilt 1.0 stream passed
+``sha256sum -c runs/rfd_top.gds.gz.sha256``, so the 1.1 flow still rebuilds
+release 1.0 to the byte. The 1.1 compressed stream is 22,695,008 bytes with
+SHA-256 ``7c5f087898f2ad7359e6131ff72fb33ad401155ad88340398dd50af398d0503b``,
+from a stream of 189,538,722 bytes with SHA-256
+``e6f1a3bc65dbc97624a87d271e8e8b00b69b7593158c677027f3d475c3fe0e64``. Its
+checksum file is committed as ``runs/rfd_top_1.1.gds.gz.sha256`` and the
+clone's ``MANIFEST`` as ``runs/handoff_1.1_MANIFEST.txt``. The main build
+folder gave the same files, but for the checksum file's commit and tree
+line and that file's line in ``MANIFEST``. The 1.1 folder's partition files
+are the 1.0 folder's, byte for byte.
+
 4 What Is Committed
 ===================
 

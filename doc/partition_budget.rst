@@ -384,7 +384,8 @@ The path is a buffer of the ``rst_n`` net and the five hold buffers ahead
 of the register, three of which the ECO set to a lower threshold
 (runs/rfd_top_eco.rst). Its figures come from the flat run of the 1.1 top
 with the 1.0 partitions (runs/flat_timing_1.1_budget.txt); every partition
-port there reads as in release 1.0, within 0.1 ps.
+port there reads as in release 1.0, within 0.1 ps in functional mode and
+1.0 ps on the scan ports in shift mode.
 
 In release 1.0 ``rst_n`` reached every valid and ready output through one
 gate (Gwalior-RFD Floorplan, section 10), under 200 ps on ``rst_n`` and the

@@ -1,13 +1,128 @@
 .. ===========================================================================
-.. release_notes.rst : contents and verdicts of release 1.0
+.. release_notes.rst : contents and verdicts of releases 1.1 and 1.0
 .. ===========================================================================
 
 =====================================
-Gwalior-RFD Release 1.0
+Gwalior-RFD Release Notes
 =====================================
 
-1 Release
-=========
+1 Release 1.1
+=============
+
+1.1 Change
+----------
+
+Release 1.1 is release 1.0 with one functional ECO on the routed top.
+Release 1.0 cut every ready and valid output from ``rst_n`` through one
+gate, from the first cycle of a reset, and gave ``rst_n`` a 200 ps input
+budget. In 1.1 the outputs
+are cut by the ``block_*`` registers alone, from the second cycle after
+``rst_n`` falls, and ``rst_n`` reaches the reset pipeline's first register
+and nothing else, under 610 ps (Gwalior-RFD Interface Specification,
+section 6). The change was reviewed before its patches were written
+(Gwalior-RFD Design Review, section 2.2).
+
+The 1.0 sources stay as released: ``rtl/``, ``tb/`` and ``model/`` are held
+by the lock, and the 1.0 constraints, flow and sign-off configurations
+still rebuild the 1.0 databases. The RTL, bench and four-state changes are
+patches in ``eco/``, which ``make eco-src`` applies to a copy in the build
+folder. The ECO is a stage of the flow on the routed and final 1.0 top: it
+moves 11 gate pins off the reset tree onto nets of the same gates, sets 3
+hold buffers of the reset register to a lower threshold, and adds, moves
+or removes no cell (runs/rfd_top_eco.rst). The partition is the 1.0
+partition, with its stream and views unchanged.
+
+1.2 Against Release 1.0
+-----------------------
+
+The table below compares the two releases' top-level figures.
+
+.. table:: Release 1.1 against 1.0
+
+   ============================= ============================================ ============================================
+   Figure                        1.0                                          1.1
+   ============================= ============================================ ============================================
+   ``rst_n`` budget              200 ps                                       610 ps
+   ``rst_n`` reaches             9 outputs and 195 register pins              ``u_reset.stage1_n`` alone
+   outputs low in a reset        F to L + 11                                  F + 2 to L + 11
+   worst setup at SS             +10.3 ps, ``rst_n`` to ``mc_req_ready[0]``   +15.6 ps, MC request capture
+   worst hold at FF              +5.7 ps, ``mc_req_data[13]``                 +5.3 ps, ``mc_req_data[13]``
+   cells of the top              57,714                                       57,714, 3 of them resized
+   power at TT                   191.0 mW                                     191.0 mW
+   static drop VDD / VSS         1.404% / 0.986%                              1.404% / 0.985%
+   sign-off checks passed        30                                           31, the frozen check included
+   ============================= ============================================ ============================================
+
+1.3 Sign-off Verdicts
+---------------------
+
+Each configuration was judged by the installed sign-off command,
+``signoff`` 1.6d. The 1.1 top gave SIGNOFF PASS with 31 checks in a whole
+run with ``--record`` (runs/signoff_rfd_top_eco.txt), whose figures are
+recorded in ``runs/signoff.csv`` beside those of the two 1.0 levels.
+
+The release run was ``make signoff SIGNOFF_FLAGS=--release`` in a clean
+clone of commit 3828b32, with an empty build folder and an empty HOME
+(runs/release_1.1.txt). It rebuilt both 1.0 levels from synthesis to the
+merged stream, applied the 1.1 patches and the ECO to the rebuilt 1.0 top,
+gave the three verdict lines below under the release bars, which compare
+every figure with the record, and ran the project's own checks of both
+releases. It took 8,452 s (141 minutes), and its layouts are byte-identical to those
+of the main build folder.
+
+::
+
+   SIGNOFF PASS rfd_decode: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS rfd_top: 31 passed; not applicable: frozen, antenna, faults
+   SIGNOFF PASS rfd_top_eco: 32 passed; not applicable: antenna, faults
+
+1.4 Streams
+-----------
+
+The 1.1 hand-off (``make handoff-eco``, Gwalior-RFD Hand-off) holds the
+1.1 top's stream with the partition's 1.0 stream merged. The compressed stream is 22,695,008 bytes with SHA-256
+``7c5f087898f2ad7359e6131ff72fb33ad401155ad88340398dd50af398d0503b``, from
+a stream of 189,538,722 bytes with SHA-256
+``e6f1a3bc65dbc97624a87d271e8e8b00b69b7593158c677027f3d475c3fe0e64``, as
+the clean clone wrote it (``runs/rfd_top_1.1.gds.gz.sha256``, its
+``MANIFEST`` as ``runs/handoff_1.1_MANIFEST.txt``). The 1.0 stream, rebuilt
+in the same clean clone by ``make handoff``, has exactly the SHA-256 of
+release 1.0, ``7864c4a7782508446dc5041022554b8cdc07a8aab022b91ec101c1441d9555af``
+(``sha256sum -c runs/rfd_top.gds.gz.sha256`` passes on it).
+
+1.5 Flat Timing
+---------------
+
+``make flat-timing-eco`` timed the 1.1 top flat with the four copies of
+the 1.0 partition. It passes at SS and FF in both modes with the figures of
+release 1.0 (section 2.4), within 0.1 ps on every partition port in
+functional mode and 1.0 ps on the scan ports in shift mode, and finds no
+path from ``rst_n`` to an output. ``rst_n`` reaches ``stage1_n`` with
++24.4 ps of setup and +63.2 ps of hold at SS, +155.3 and +25.3 ps at FF
+(runs/flat_timing_1.1_*.txt).
+
+1.6 Pending
+-----------
+
+The pending row of release 1.0 (section 2.5) stands unchanged in 1.1: the
+ECO does not touch the ``ret_valid`` path, and the flat run of the 1.1 top
+reads it as 1.0 did. No other row is pending.
+
+1.7 Limits of the Figures
+-------------------------
+
+The six buffers and inverters of the old reset tree stay in the 1.1 layout
+with no load, because the frozen placement keeps every 1.0 cell
+(runs/rfd_top_eco.rst). The DRC deck samples windows. Five draws of the 1.1
+top covered about 423 of its 1,035 windows and five of the partition 71 of
+its 143, with no judged marker (Gwalior-RFD Design Review, section 2.3).
+The SRAM figures are estimates from typical-only models, as in 1.0.
+
+2 Release 1.0
+=============
+
+2.1 Release
+-----------
 
 Release 1.0 of Gwalior-RFD is the reference-frame decompressor at its
 frozen RTL (commit 5f3728f, LANES = 5) with the top ``rfd_top`` and the
@@ -18,8 +133,8 @@ constraints, flow scripts and sign-off configurations are those of commit
 to the tag add the release option of ``make signoff``, the figures of the
 pending row, the run records and the documents.
 
-2 Contents
-==========
+2.2 Contents
+------------
 
 The repository holds the RTL and testbench, the constraints of both modes,
 the flow scripts of every stage with the top's ECO stage, the sign-off
@@ -49,8 +164,8 @@ writes each of them with a comment line that names its generator
 The partition's LEF and Liberty views are also committed under ``views/``,
 and each sign-off compares them with the views just built.
 
-3 Sign-off Verdicts
-===================
+2.3 Sign-off Verdicts
+---------------------
 
 Each level was judged by the installed sign-off command, ``signoff`` 1.6d.
 The table below gives the verdict lines of the whole runs on the final
@@ -82,8 +197,8 @@ with the record, and then ran the project's own checks
 The rebuilt layouts are the layouts of the whole runs above, byte for byte
 in their DEF, netlists and streams.
 
-3.1 Stream
-----------
+2.3.1 Stream
+~~~~~~~~~~~~
 
 The hand-off stream ``rfd_top.gds.gz`` holds the routed top with the
 partition's stream merged at its four instances. It is 22,696,950 bytes
@@ -93,8 +208,8 @@ the same bytes were built in the clean clone and in the main build folder
 (Gwalior-RFD Hand-off, section 3). Its checksum file is committed as
 ``runs/rfd_top.gds.gz.sha256``.
 
-4 Flat Timing
-=============
+2.4 Flat Timing
+---------------
 
 ``make flat-timing`` timed the final pair flat, the top with each of its
 four partition copies as the routed netlist with its extracted parasitics.
@@ -111,8 +226,8 @@ below gives the worst boundary slack over the four copies
    FF           +487.9    +48.0     +9352.4     +85.5
    ============ ========= ========= =========== ==========
 
-5 Pending
-=========
+2.5 Pending
+-----------
 
 One row stands in ``signoff/pending``. It is a row of the project's own
 flat-timing comparison and no item of the sign-off command.
@@ -129,8 +244,8 @@ flat-timing comparison and no item of the sign-off command.
                       partition closure (Gwalior-RFD Partition Port Budgets, section 2).
    ================== ===========================================================================
 
-6 Limits of the Figures
-=======================
+2.6 Limits of the Figures
+-------------------------
 
 The DRC deck of each sign-off runs on a sample of windows, 207 of the top's
 1,035 and 36 of the partition's 143, so neither stream has been checked

@@ -154,7 +154,8 @@ figure are as in 1.0, within the record's bounds.
 
 Flat timing of the 1.1 top with the 1.0 partitions passes at SS and FF in
 both modes (``make flat-timing-eco``, runs/flat_timing_1.1_*.txt), with
-every partition port as in 1.0 within 0.1 ps and ``rst_n`` to
+every partition port as in 1.0, within 0.1 ps in functional mode and
+1.0 ps on the scan ports in shift mode, and ``rst_n`` to
 ``stage1_n`` at +24.4 ps setup and +63.2 ps hold at SS, +155.3 and +25.3
 at FF. The project's own checks on the 1.1 top pass: no path from
 ``rst_n`` to an output at SS and FF in both modes, refused on the 1.0 top;
