@@ -40,20 +40,23 @@ exactly the SHA-256 of `runs/rfd_top.gds.gz.sha256` (`7864c4a7...`), and
 (`runs/rfd_top_1.1.gds.gz.sha256`, `runs/handoff_1.1_MANIFEST.txt`).
 Release 1.0 is commit `1c00916`, tagged `v1.0` (`runs/release_1.0.txt`).
 
-All three configurations give SIGNOFF PASS on their final layouts in whole
-runs with `--record`: the partition `rfd_decode` with 30 checks, the 1.0 top
-`rfd_top` with 30, and the 1.1 top `rfd_top_eco` with 31, the last in the
-ECO flow of commit `ea68a74` (`runs/signoff_rfd_top_eco.txt`, figures in
-`runs/signoff.csv`). Flat timing of the 1.1 top with the 1.0 partitions
+Outside the release run, all three configurations gave SIGNOFF PASS on
+their final layouts in whole runs with `--record`: the partition
+`rfd_decode` with 30 checks and the 1.0 top `rfd_top` with 30 in release
+1.0 (`runs/signoff_rfd_decode.txt`, `runs/signoff_rfd_top.txt`), and the
+1.1 top `rfd_top_eco` with 31 in the ECO flow of commit `ea68a74`
+(`runs/signoff_rfd_top_eco.txt`), on a partition that passed a whole run
+again in the same build folder. The figures are in `runs/signoff.csv`. Flat timing of the 1.1 top with the 1.0 partitions
 passes at SS and FF in both modes on every boundary path of the four
 copies. One row of the project's own budget comparison stays pending
 (`ret_valid`, below).
 
 RTL freeze is at commit `5f3728f`. The only RTL change since is the 1.1
-patch, asked for by the reset review and listed with its findings in
-`doc/design_review.rst`, section 2.2. The outlines are fixed at
-122.958 x 105.840 um for `rfd_decode` and 447.12 x 223.56 um for `rfd_top`.
-LANES = 5.
+patch, whose reason is the 1.0 sign-off report, where the reset
+feedthrough was the top's worst setup path (+10.3 ps), and which was
+reviewed before it was written (`doc/design_review.rst`, section 2.2). The
+outlines are fixed at 122.958 x 105.840 um for `rfd_decode` and
+447.12 x 223.56 um for `rfd_top`. LANES = 5.
 
 The figures below are those of release 1.1: the partition built with the
 flow of `730f2bd`, rebuilt byte-identical since, and the 1.1 top built by
