@@ -401,6 +401,145 @@ Its findings are named R3 and are listed below.
      - runs/drc_draws_rfd_top_eco.txt, runs/drc_draws_rfd_decode.txt,
        section 3
 
+2.4 Review of the Request Port Wording
+--------------------------------------
+
+The bench's run ``test=watermark`` failed in the team's simulator at cycle
+9,444 while it passed in the sign-off command's simulator. The failure and
+the bench's dependence on process order are named R4-1 and R4-2. Their
+cause lay in the wording of the Gwalior-RFD Interface Specification,
+section 4.2, which did not say when a queue entry is free in terms of the
+ports. The section was rewritten, and the new wording was reviewed against
+the requirements and the interface specification alone, by working a full
+queue whose head starts while the fabric holds its first read, a release in
+the cycle of a transfer and a reset in between, cycle by cycle. Those
+findings are R4-3 to R4-10. R4-11 was found when the reviewed text was
+compared with the design's pipeline.
+
+.. list-table:: Findings on the request port
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Resolution
+     - Covered by
+   * - R4-1
+     - In ``test=watermark``, core 3 held four released windows behind
+       other cores' traffic when the step for refused requests began. The
+       step took them for its held windows and went on at once. The block
+       started the oldest in cycle 9,433, while another core's window was
+       still issuing reads, raised ``mc_req_ready[3]`` in 9,436 and took a
+       fifth request. The first read of the started window came in 9,455,
+       so in 9,444 the bench counted five windows waiting and failed.
+     - major
+     - The block keeps its queue of four and starts windows ahead of the
+       read port by design. The bench was wrong twice: it counted released
+       windows as held, and it counted a started window as queued until
+       its first read. Section 4.2 now defines the start and bounds it from
+       the ports, and the bench checks those bounds in every run.
+     - test=watermark, steps with the first read held and beside a long
+       window, request checks in every run
+   * - R4-2
+     - With seed 1, ``test=random`` gave 166 windows and 5,709 beats in the
+       team's simulator and 171 and 5,784 in the sign-off command's. The
+       bench drew from one generator in several processes of one time
+       step, and its main thread wrote shared queues in the time step in
+       which the drivers read them.
+     - major
+     - Each process draws from its own generator, seeded from the run's
+       seed and the process's name, and the main thread acts at a fixed
+       point after the falling edge.
+     - every run prints the same lines in both simulators (runs/bench_probe.txt)
+   * - R4-3
+     - The ready equation counted requests that a reset had discarded, so
+       after a reset with four requests held it kept ``mc_req_ready`` low
+       where section 6 has it high in L + 12.
+     - major
+     - The equation holds outside F + 2 to L + 11, counts only requests
+       that transferred after F + 1 of the last reset, and a reset
+       discards every queued and started request.
+     - test=reset and test=reset_short, request checks in every run
+   * - R4-4
+     - The start conditions were only necessary, so a block that never
+       started a released request conformed, and a write "in flight" had
+       no length.
+     - major
+     - A request starts in the first cycle in which the conditions hold and
+       round robin selects its core. A write holds starts in the three
+       cycles after its data word, and a header alone holds nothing.
+     - stall watchdog and request checks in every run
+   * - R4-5
+     - "The first read comes later while ``fab_req_ready`` is low" allowed
+       a block whose valid waits for ready. With a fabric that waits for
+       valid, no read would ever leave.
+     - critical
+     - Section 4.1 states that ``fab_req_valid`` does not wait for
+       ``fab_req_ready`` and stays with its read until the transfer.
+     - test=watermark, first read presented with ``fab_req_ready`` held
+       low; protocol checker, every run
+   * - R4-6
+     - Section 5.3 let old or new values apply to a request that transfers
+       in the cycle of the write's data word, while section 4.2 allowed
+       only the new one.
+     - major
+     - A write governs every request that starts after its data word, so
+       every request that transfers from two cycles before it on.
+     - test=watermark, slot reuse with the request in the cycle after the
+       last word
+   * - R4-7
+     - A base is written in two packets. A request released by its
+       watermark that starts between them reads from a mix of the old and
+       the new base, and section 5.3 called such writes safe.
+     - major
+     - Software changes a slot's base or pitch only while WATERMARK holds
+       every request of the slot, as in the reuse order of section 5.3.
+     - test=watermark, slot reuse in both orders
+   * - R4-8
+     - Outcomes were defined by the start, which the ports do not show, so
+       a PITCH write between a transfer and the first read had no defined
+       outcome.
+     - major
+     - Section 5.3 gives the new values for a request that transfers from
+       two cycles before the data word on, the old ones when the data word
+       comes eight cycles or less before the first read, and states that
+       either applies in between, one set for the whole window.
+     - test=watermark, raise and lower
+   * - R4-9
+     - A table row said that requests past the fourth have met their
+       watermark condition, which is false of waiting requests, and a row
+       on the ready rise named neither the window nor the read.
+     - minor
+     - The rows now say that at most four wait and the rest have started,
+       and name the window whose start caused the rise.
+     - request checks in every run
+   * - R4-10
+     - "Low in alternate cycles while three wait" was false in the three
+       cycles after a start.
+     - minor
+     - The sentence now holds while no request starts.
+     - request checks in every run
+   * - R4-11
+     - The reviewed text gave the first read five cycles after the start,
+       three started windows at most and a ready term for a transfer in the
+       same cycle. The capture register at the pins, the two spine slices
+       and the port register, and the window descriptors on their way to
+       the assembler make these eight cycles, six windows and no such term.
+     - major
+     - Sections 4.1 and 4.2 give the figures of the design: a start at
+       least three cycles after the transfer, the first read at least eight
+       after the start, six started windows without a first read, and the
+       equation *Q* + *R* < 4.
+     - test=watermark, steps with the first read held and beside a long
+       window, request checks in every run1
+
+The review also worked three requests waiting with transfers in the high
+cycles, two cores ready together, a core held on its watermark beside one
+whose windows flow, a base or pitch write after the first read, a
+watermark lowered after a start, and requests offered while their core's
+ready is low, and found no fault in them.
+
 3 Status
 ========
 

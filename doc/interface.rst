@@ -158,6 +158,11 @@ response, and is not issued again until its segment has left the staging
 buffer, so at most 512 reads are outstanding or staged. The fabric answers
 every read exactly once, within 4,096 cycles, in any order.
 
+``fab_req_valid`` does not wait for ``fab_req_ready``. Once high, it stays
+high with the same address and tag until the read transfers, and it is low
+in the cycle after each transfer, so at most one read transfers in two
+cycles. The tag ring is full while 512 tags are outstanding or staged.
+
 ``fab_rsp_ready`` is high in every cycle outside reset, so the fabric never
 waits. A response whose tag is not outstanding is accepted and dropped. Outside
 the drain window (section 6) it also increments the DROPPED register.
@@ -173,26 +178,81 @@ present a different core's request in the next cycle, so a request that
 finds its core's ready low is never held on the port. A valid request with
 its core's ready low is a protocol error; the block ignores it.
 
-Each core has its own queue of four requests. ``mc_req_ready[c]`` comes from
-a register and is low while core *c*'s queue can take no further request,
-so a core held on its watermark stops only its own requests. The bit is
-computed from registered state alone, counting a request that may be
-transferring in the same cycle, so with three requests queued it can also
-be low in alternate cycles. A queue entry is freed when its request begins
-to issue reads; the ready bit may rise up to three cycles later.
+Each core has its own queue of four requests. A request waits in its
+core's queue from its transfer until it *starts*, which is the cycle in which
+the front end takes it for issue and samples its slot's base and pitch
+(section 5.3). Let *T* be the cycle of a request's transfer and *S* the
+cycle of its start. A request of core *c* can start in cycle *S* when all of
+the following hold:
 
-Requests of one core are issued in the order of their transfer. A request
-issues when it is at the head of its core's queue, its watermark condition
-holds (section 5.2), and no other request is issuing. Among cores whose heads
-are ready the block chooses round robin, and no order between cores is
-promised to the user. Once a request
-begins to issue, its reads follow one another with consecutive tags, and no
-other request's read is issued between them.
+* it is the oldest of core *c*'s requests that have not started, *S* is at
+  least three cycles after *T*, and at least three cycles after the start of
+  core *c*'s previous request;
+* its watermark condition (section 5.2) holds on the registers as written by
+  every configuration write whose data word transferred before *S*, and *S*
+  is none of the three cycles that follow the transfer of a write's data
+  word. A header alone, and a write that section 4.4 counts as malformed,
+  hold no start;
+* the drain window has ended (section 6);
+* the front end has room. It holds at most two started windows in address
+  setup ahead of the read path, and at most six window descriptors between
+  the start and the assembler's beat register. Room therefore runs out only
+  while reads or beats of earlier windows wait on the fabric or on
+  ``mc_rsp_ready``.
+
+A request starts in the first cycle in which these conditions hold and round
+robin selects its core among the cores that can start. At most one request
+starts in a cycle, so a core that can start waits for at most three starts
+of other cores. No order between cores is promised to the user. Writes
+delay starts, and a stream of write packets whose data words follow each
+other within four cycles holds every start while it lasts.
+
+A start is not shown at the ports. Windows present their first reads on
+``fab_req`` in the order in which they start, each no earlier than eight
+cycles after its start. The first read comes later while the reads of
+earlier windows are ahead of it and while the tag ring is full (section 4.1).
+Once a window presents its first read, its reads follow one another with
+consecutive tags, and no other window's read is issued between them.
+
+A queue entry is free from the cycle after its request starts.
+``mc_req_ready[c]`` comes from a register and counts a request that may be
+transferring in the same cycle. It is low from cycle F + 2 to L + 11 of a
+reset and high in cycle L + 12 (section 6). In any other cycle *n* + 1 it is
+high exactly when *Q* + *R* < 4, where
+
+* *Q* is the number of core *c*'s requests that transferred before cycle *n*
+  and did not start before cycle *n* - 1, counting only requests that
+  transferred after cycle F + 1 of the last reset, and
+* *R* is ``mc_req_ready[c]`` in cycle *n*.
+
+A reset discards every request that transferred up to cycle F + 1 of it and
+every started window, and these count in no bound below. While four
+requests of a core wait and none starts, the bit is low. While three wait
+and none starts, it is high in every second cycle, so a core held on its
+watermark stops only its own requests. When four requests wait and the
+oldest starts in cycle *S*, the bit is high in cycle *S* + 3, which is at
+least five cycles before that window presents its first read.
+
+The table below gives what a user sees of the requests between their
+transfer and their first read.
+
+.. table:: Requests between transfer and first read
+
+   =============================================== ===================================
+   Quantity                                        Bound
+   =============================================== ===================================
+   requests of one core waiting, not started       at most 4
+   windows started, first read not transferred     at most 6, over all cores together
+   requests of one core transferred, first read    at most 10, of which at most 4
+   not transferred                                 wait and the rest have started
+   cycles from the ready rise caused by a start    at least 5, when the queue was full
+   to that window's first read
+   =============================================== ===================================
 
 4.3 MC data
 -----------
 
-Windows are returned whole, in the order in which they began to issue, so the
+Windows are returned whole, in the order in which they started, so the
 beats of two windows never interleave. The windows of one core therefore
 return in the order of its requests. Two windows that cover the same segments
 read and decode them separately, and both return correct data.
@@ -263,7 +323,7 @@ at least 16 cycles before the read's header transfers.
 5.2 Watermark release
 ---------------------
 
-A request for a window of rows y0 to y0 + height - 1 may issue once the
+A request for a window of rows y0 to y0 + height - 1 may start once the
 slot's watermark covers its last row::
 
    luma:    y0 + height <= WATERMARK[slot]
@@ -275,18 +335,21 @@ watermark can be written to any value, lower ones included.
 5.3 When a configuration write takes effect
 -------------------------------------------
 
-A write governs every request that transfers on the MC port in a cycle after
-the cycle in which the write's data word transfers on ``cfg_in``. For a
-request that transfers in that same cycle, old or new values may apply. A
-request already queued when the data word transfers does not begin to issue
-on the older value in any later cycle. To
-achieve this the block issues no request while a write is still on its way
-to the frame table.
+A write takes effect for every request that starts after the cycle *W* in
+which its data word transfers on ``cfg_in`` (section 4.2). To achieve this
+the block starts no request in the three cycles that follow *W*. A request
+starts at least three cycles after its transfer in cycle *T*, so a write
+governs every request with *T* >= *W* - 2. For an earlier request whose
+first read is presented in cycle *P*, the older values apply if *W* >=
+*P* - 8, and either may apply when *W* lies between *T* + 3 and *P* - 9. A
+lowering WATERMARK write in that span may also hold the request, which then
+presents no read until the watermark is raised again.
 
-A request takes its slot's base and pitch when it begins to issue, and uses
-them for all its reads. Writing the base or pitch of a slot while a request
-for that slot is queued is therefore safe, and that request uses the values
-present when it begins to issue. A slot is reused by software in this order:
+A request takes its slot's base and pitch when it starts, and uses them for
+all its reads. A base is written in two packets, so a request of the slot
+that starts between them uses the new half of one and the old half of the
+other. Software must therefore change a slot's base or pitch only while
+WATERMARK holds every request of that slot. A slot is reused in this order:
 wait for the windows of the old frame, write WATERMARK to 0, write the bases
 and the pitch, then advance WATERMARK as rows are written.
 
@@ -387,9 +450,9 @@ outcome or is stated to be free.
    Case                                               Outcome
    ================================================== ====================================================================
    two windows over the same segment                  each issues its own reads; both return correct data
-   WATERMARK write while the slot's requests queue    governs requests after the write (section 5.3); held requests see it
-   base or pitch write while a request is queued      the request uses the values present when it begins to issue
-   base or pitch write while a request is issuing     that request keeps the values it started with
+   WATERMARK write while the slot's requests queue    governs requests that start after it (section 5.3)
+   base or pitch write while a request is queued      values at its start apply, so WATERMARK must hold it
+   base or pitch write after a request has started    that request keeps the values it started with
    configuration read and write in flight together    processed in packet order
    fabric response in the drain window                accepted, dropped, not counted
    fabric response for a tag that is not outstanding  accepted, dropped, DROPPED incremented

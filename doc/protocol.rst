@@ -365,8 +365,16 @@ leave out the points below, which the testbench covers.
 * Address arithmetic, base and pitch snapshots, the chroma watermark rule
   and rows wider than one segment are reduced to a required watermark of one
   row and one or two segments a window.
-* Ready rises in the same step that frees the entry. The up to three cycles
-  of delay allowed by the interface only hold requests back longer.
+* Ready rises in the same step that frees the entry. The three cycles of
+  delay in the interface only hold requests back longer.
+* A request begins to issue only while no other request is issuing. The
+  block starts a request up to two windows ahead of the read port, so its
+  queue entry is free while an earlier window's reads still go out
+  (Gwalior-RFD Interface Specification, section 4.2). Reads still leave in
+  start order with consecutive tags, and the watermark and configuration
+  rules apply at the start, but the model does not explore those extra
+  orders. The testbench's request checks and the directed steps of
+  ``test=watermark`` cover them.
 * Only one configuration write is in flight at a time, and reads of the
   configuration registers, DROPPED and MALFORMED are not modelled.
 * In the messages model, the spine registers between the front end and the
