@@ -12,13 +12,16 @@ ordinary ones and clears its state from F+2. The reset run adds a
 one-cycle and a six-cycle reset with every port transferring in F or F+1,
 their outcomes as the section's table gives them, a read answered 4,096
 cycles after F+1, and stale responses in L+4107 and L+4108 read back
-through DROPPED; reset_short adds resets close together. No run is added,
+through DROPPED; reset_short adds resets close together. The bench's own
+thread sets up F and F+1 from its usual point in the cycle, a quarter
+period after the falling edge, and draws its random values one to a
+statement, so both simulators give the same stimulus. No run is added,
 and the bench has no reference into the block, no DPI and no file write.
 
 diff -ruN a/tb/rfd_tb.sv b/tb/rfd_tb.sv
 --- a/tb/rfd_tb.sv
 +++ b/tb/rfd_tb.sv
-@@ -196,6 +196,11 @@
+@@ -197,6 +197,11 @@
      scan_in = 20'(mix64(64'(cycle) ^ 64'h5CA9));
    end
  
@@ -30,15 +33,15 @@ diff -ruN a/tb/rfd_tb.sv b/tb/rfd_tb.sv
    initial begin
      wait (cycle >= limit);
      $display("BENCH FAIL watchdog: %0d cycles", limit);
-@@ -224,7 +229,6 @@
+@@ -232,7 +237,6 @@
      for (int unsigned i = 0; i < length; i++) begin
        rst_n   <= 1'b0;
        last_low = cycle;
 -      if (i == 0) u_fabric.mark_reset();
-       @(negedge clk);
+       step();
      end
      rst_n <= 1'b1;
-@@ -932,27 +936,30 @@
+@@ -1101,27 +1105,30 @@
        fail($sformatf("reset: %0d reads issued with the tag ring full", reads_total - reads_before));
      end
  
@@ -46,7 +49,7 @@ diff -ruN a/tb/rfd_tb.sv b/tb/rfd_tb.sv
 +    // Reset, with the fabric and configuration words offered from F+2 on.
 +    // F and F+1 are ordinary cycles, so what waits for L+12 is offered
 +    // from F+2, where every ready is low.
-     @(negedge clk);
+     step();
      rst_n   <= 1'b0;
      last_low = cycle;
 -    u_fabric.mark_reset();
@@ -54,7 +57,7 @@ diff -ruN a/tb/rfd_tb.sv b/tb/rfd_tb.sv
 -    for (int c = 0; c < 4; c++) core_queue[c].delete();
      u_config.flush();
 -    config_write(0, 5, 16'h0100);
-+    config_word({4'd1, 4'd0, 4'd5, 20'(random_word())}, cycle + CUT_FROM);
++    config_word({4'd1, 4'd0, 4'd5, 20'(random.word())}, cycle + CUT_FROM);
 +    config_word(32'h0100, cycle + CUT_FROM);
      config_read(0, 5);
  
@@ -65,7 +68,7 @@ diff -ruN a/tb/rfd_tb.sv b/tb/rfd_tb.sv
      low = cycle + 2;
      foreach (fabric_pending[i]) begin
        spread = int'(fabric_pending[i].issue_cycle + FABRIC_LIMIT - 40) - int'(low + 13);
-       fabric_pending[i].due = low + 13 + random_below(spread > 1 ? spread : 1);
+       fabric_pending[i].due = low + 13 + random.below(spread > 1 ? spread : 1);
      end
      fabric_pending[0].due = cycle;
 +    fabric_pending[1].due = cycle + CUT_FROM;
@@ -75,7 +78,7 @@ diff -ruN a/tb/rfd_tb.sv b/tb/rfd_tb.sv
      end
  
      // A request for each core while every ready is still low, core 3 in
-@@ -966,6 +973,7 @@
+@@ -1135,6 +1142,7 @@
      last_low = cycle;
      step();
      last_low = cycle;
@@ -83,7 +86,7 @@ diff -ruN a/tb/rfd_tb.sv b/tb/rfd_tb.sv
      step();
      rst_n <= 1'b1;
  
-@@ -993,6 +1001,262 @@
+@@ -1162,6 +1170,265 @@
      wait_until_done("reset status");
      $display("reset: last stale response in cycle L+%0d", last_stale_cycle - low);
      if (dropped != 0) fail("reset: a stale response came after the drain window");
@@ -114,6 +117,8 @@ diff -ruN a/tb/rfd_tb.sv b/tb/rfd_tb.sv
 +  task automatic prime_ports(string what, bit write_header, output int held_tag [2]);
 +    int unsigned start;
 +    int          reads;
++    int          x0;
++    int          y0;
 +
 +    setup_all(16'hFFFF);
 +    wait_until_done({what, ", set-up"});
@@ -126,8 +131,9 @@ diff -ruN a/tb/rfd_tb.sv b/tb/rfd_tb.sv
 +    // Window A, two rows of four segments, its second row held
 +    fabric_hold = 1;
 +    reads = outstanding_count();
-+    send(make_request(next_tag_of(0), 0, 0, 64 * random_range(0, 100), random_range(0, 4000),
-+                      256, 2));
++    x0 = 64 * random.range(0, 100);
++    y0 = random.range(0, 4000);
++    send(make_request(next_tag_of(0), 0, 0, x0, y0, 256, 2));
 +    start = cycle;
 +    while (outstanding_count() < reads + 8) begin
 +      step();
@@ -144,14 +150,15 @@ diff -ruN a/tb/rfd_tb.sv b/tb/rfd_tb.sv
 +    // Window B, two reads, its first one waiting
 +    fabric_ready_pct = 0;
 +    step(2);
-+    send(make_request(next_tag_of(1), 1, 1, 64 * random_range(0, 100), random_range(0, 2000),
-+                      128, 1));
++    x0 = 64 * random.range(0, 100);
++    y0 = random.range(0, 2000);
++    send(make_request(next_tag_of(1), 1, 1, x0, y0, 128, 1));
 +    wait_ports({what, ", read waiting"}, fab_req_valid);
 +
 +    // A configuration response waiting, and a write header taken
-+    config_read(random_range(0, 15), 4);
++    config_read(random.range(0, 15), 4);
 +    wait_ports({what, ", response waiting"}, cfg_out_valid);
-+    if (write_header) config_word({4'd1, 4'd1, 4'd0, 20'(random_word())});
++    if (write_header) config_word({4'd1, 4'd1, 4'd0, 20'(random.word())});
 +
 +    start = cycle;
 +    while (!(config_queue.size() == 0 && mc_req_ready[2] === 1'b1 && mc_req_ready[3] === 1'b1
@@ -222,10 +229,10 @@ diff -ruN a/tb/rfd_tb.sv b/tb/rfd_tb.sv
 +    send(make_request(next_tag_of(3), 3, 1, 128, 9, 30, 2), first + 1);
 +    if (length == 1) begin
 +      config_word(32'h1234_5660, first);
-+      config_word({4'd2, 4'd1, 4'd0, 20'(random_word())}, first + 1);
++      config_word({4'd2, 4'd1, 4'd0, 20'(random.word())}, first + 1);
 +    end else begin
-+      config_word({4'd2, 4'd2, 4'd4, 20'(random_word())}, first);
-+      config_word({4'd1, 4'd3, 4'd0, 20'(random_word())}, first + 1);
++      config_word({4'd2, 4'd2, 4'd4, 20'(random.word())}, first);
++      config_word({4'd1, 4'd3, 4'd0, 20'(random.word())}, first + 1);
 +    end
 +    foreach (fabric_pending[i]) begin
 +      if (fabric_pending[i].tag == held_tag[0]) begin
@@ -238,24 +245,23 @@ diff -ruN a/tb/rfd_tb.sv b/tb/rfd_tb.sv
 +      end
 +    end
 +
-+    // The bench takes the outputs from F (one-cycle reset) or F+1
-+    @(posedge clk);
++    // The bench takes the outputs from F (one-cycle reset) or F+1. A
++    // setting made now reaches the drivers in the next cycle.
 +    if (length == 1) begin
 +      response_ready_pct = 100;
 +      fabric_ready_pct   = 100;
 +      config_ready_pct   = 100;
 +    end
 +
-+    @(negedge clk);
++    step();
 +    if (cycle != first) stop($sformatf("%s: F in cycle %0d, planned %0d", what, cycle, first));
 +    rst_n   <= 1'b0;
 +    last_low = cycle;
-+    @(posedge clk);
 +    response_ready_pct = 100;
 +    fabric_ready_pct   = 100;
 +    config_ready_pct   = 100;
 +
-+    @(negedge clk);
++    step();
 +    if (length > 1) begin
 +      rst_n   <= 1'b0;
 +      last_low = cycle;
@@ -265,7 +271,7 @@ diff -ruN a/tb/rfd_tb.sv b/tb/rfd_tb.sv
 +    expect_transfers(first, length == 1 ? all_ports : inputs, {what, ", F"});
 +    $display("reset: %0d-cycle reset, transfers in F:%s", length, transfers_in(first));
 +
-+    @(negedge clk);
++    step();
 +    if (length > 2) begin
 +      rst_n   <= 1'b0;
 +      last_low = cycle;
@@ -291,7 +297,7 @@ diff -ruN a/tb/rfd_tb.sv b/tb/rfd_tb.sv
 +        fabric_pending[i].exact = 1;
 +        late_index = i;
 +      end else begin
-+        fabric_pending[i].due = last + RESET_CYCLES + 2 + random_below(2000);
++        fabric_pending[i].due = last + RESET_CYCLES + 2 + random.below(2000);
 +      end
 +    end
 +    if (late_index < 0) stop($sformatf("%s: no read issued in cycle F%s", what,
@@ -346,7 +352,7 @@ diff -ruN a/tb/rfd_tb.sv b/tb/rfd_tb.sv
    endtask
  
    // ==========================================================================
-@@ -1001,6 +1265,7 @@
+@@ -1170,6 +1437,7 @@
  
    task automatic run_reset_short();
      int unsigned start;
@@ -354,7 +360,7 @@ diff -ruN a/tb/rfd_tb.sv b/tb/rfd_tb.sv
  
      fabric_latency_min = 5;
      fabric_latency_max = 200;
-@@ -1028,6 +1293,38 @@
+@@ -1197,6 +1465,38 @@
      setup_all(16'hFFFF);
      for (int i = 0; i < 60; i++) random_window(i % 4, 128);
      wait_until_done("after the reset with the output held");
@@ -376,7 +382,7 @@ diff -ruN a/tb/rfd_tb.sv b/tb/rfd_tb.sv
 +    reset_block(2);
 +    step(RESET_CYCLES - 1);
 +    send(make_request(next_tag_of(1), 1, 0, 64, 5, 20, 1), cycle + 1);
-+    config_word({4'd2, 4'd1, 4'd5, 20'(random_word())}, cycle + 1);
++    config_word({4'd2, 4'd1, 4'd5, 20'(random.word())}, cycle + 1);
 +    reset_block(1);
 +    for (int p = 0; p < PORTS; p++) begin
 +      if ((p == PORT_MC_REQ || p == PORT_CFG_IN) && last_transfer[p] != last_low) begin
@@ -396,7 +402,7 @@ diff -ruN a/tb/rfd_tb.sv b/tb/rfd_tb.sv
 diff -ruN a/tb/rfd_tb_fabric.sv b/tb/rfd_tb_fabric.sv
 --- a/tb/rfd_tb_fabric.sv
 +++ b/tb/rfd_tb_fabric.sv
-@@ -40,11 +40,15 @@
+@@ -44,11 +44,15 @@
      return 0;
    endfunction
  
@@ -414,7 +420,7 @@ diff -ruN a/tb/rfd_tb_fabric.sv b/tb/rfd_tb_fabric.sv
            && cycle >= fabric_pending[i].issue_cycle + FABRIC_LIMIT - 8) begin
          return i;
        end
-@@ -66,16 +70,24 @@
+@@ -70,16 +74,24 @@
    always @(posedge clk) begin
      int unsigned latency;
  
@@ -423,7 +429,7 @@ diff -ruN a/tb/rfd_tb_fabric.sv b/tb/rfd_tb_fabric.sv
 +    if (in_reset()) mark_reset();
 +
      if (fab_req_valid && fab_req_ready) begin
-       latency = random_range(fabric_latency_min, fabric_latency_max);
+       latency = latency_random.range(fabric_latency_min, fabric_latency_max);
        fabric_pending.push_back('{tag: int'(fab_req_tag), address: fab_req_addr,
                                   issue_cycle: cycle,
                                   due: fabric_hold ? 32'hFFFF_FFFF : cycle + latency,
@@ -440,15 +446,15 @@ diff -ruN a/tb/rfd_tb_fabric.sv b/tb/rfd_tb_fabric.sv
        if (current.kind == READ_INJECTED) begin
          stale_sent++;
          if (stale_requests > 0) stale_requests--;
-@@ -115,7 +127,7 @@
+@@ -120,7 +132,7 @@
        end
        if (!tag_owed(tag)) begin
          current = '{tag: tag, address: '0, issue_cycle: cycle, due: cycle,
 -                    kind: READ_INJECTED};
 +                    kind: READ_INJECTED, exact: 0};
          presenting = 1;
-         data = {random_word(), random_word(), random_word(), random_word(),
-                 random_word(), random_word(), random_word(), random_word()};
+         for (int k = 0; k < 8; k++) data[32*k +: 32] = drive_random.word();
+       end
 diff -ruN a/tb/rfd_tb_monitor.sv b/tb/rfd_tb_monitor.sv
 --- a/tb/rfd_tb_monitor.sv
 +++ b/tb/rfd_tb_monitor.sv
@@ -460,8 +466,8 @@ diff -ruN a/tb/rfd_tb_monitor.sv b/tb/rfd_tb_monitor.sv
 +  int           head_reads  = 0;
    logic [255:0] row_segments [$];
    bit           read_waiting = 0;
-   int unsigned  read_shown   = 0;
-@@ -269,6 +271,15 @@
+   bit           read_new     = 0;
+@@ -392,6 +394,15 @@
    function automatic void config_out();
      logic [31:0] expected;
      if (!(cfg_out_valid && cfg_out_ready)) return;
@@ -477,7 +483,7 @@ diff -ruN a/tb/rfd_tb_monitor.sv b/tb/rfd_tb_monitor.sv
      if (config_expect.size() == 0) begin
        fail($sformatf("configuration response %08h with no read", cfg_out_data));
        return;
-@@ -360,14 +371,38 @@
+@@ -483,15 +494,39 @@
    // Each cycle
    // ==========================================================================
  
@@ -507,21 +513,22 @@ diff -ruN a/tb/rfd_tb_monitor.sv b/tb/rfd_tb_monitor.sv
        first_config_cycle   = 0;
        first_response_cycle = 0;
        read_waiting = 0;
--    end else if (!in_reset()) begin
 +      head_active  = 0;
+       history_from = NEVER;
+-    end else if (!in_reset()) begin
 +    end else if (powered_at(cycle)) begin
 +      if (rst_n !== 1'b1 && !head_active) begin
 +        head_active = 1;
 +        head_reads  = config_expect.size();
 +      end
 +      note_transfers();
-       track_ready();
+       record_ready();
        fabric_response();
-       fabric_request();
+       first_read_shown();
 diff -ruN a/tb/rfd_tb_pkg.sv b/tb/rfd_tb_pkg.sv
 --- a/tb/rfd_tb_pkg.sv
 +++ b/tb/rfd_tb_pkg.sv
-@@ -31,15 +31,92 @@
+@@ -43,15 +43,92 @@
      errors++;
    endfunction
  
@@ -617,7 +624,7 @@ diff -ruN a/tb/rfd_tb_pkg.sv b/tb/rfd_tb_pkg.sv
    // ==========================================================================
    // Hash
    // ==========================================================================
-@@ -357,6 +434,7 @@
+@@ -395,6 +472,7 @@
      int unsigned issue_cycle;
      int unsigned due;
      int          kind;
@@ -628,7 +635,7 @@ diff -ruN a/tb/rfd_tb_pkg.sv b/tb/rfd_tb_pkg.sv
 diff -ruN a/tb/rfd_tb_protocol.sv b/tb/rfd_tb_protocol.sv
 --- a/tb/rfd_tb_protocol.sv
 +++ b/tb/rfd_tb_protocol.sv
-@@ -48,32 +48,71 @@
+@@ -49,32 +49,71 @@
      if (!condition) fail($sformatf("protocol: %s", rule));
    endfunction
  
@@ -714,7 +721,7 @@ diff -ruN a/tb/rfd_tb_protocol.sv b/tb/rfd_tb_protocol.sv
        end
        if (cfg_out_valid !== 1'b1) begin
          check(cfg_in_ready === 1'b1, "cfg_in_ready low with no read response waiting");
-@@ -87,7 +126,9 @@
+@@ -88,7 +127,9 @@
                "mc_req_valid with the core's ready low");
        end
  
@@ -725,12 +732,12 @@ diff -ruN a/tb/rfd_tb_protocol.sv b/tb/rfd_tb_protocol.sv
        if (was_checked) begin
          if (fab_req_wait) begin
            check(fab_req_valid === 1'b1 && {fab_req_tag, fab_req_addr} === fab_req_held,
-@@ -113,7 +154,7 @@
+@@ -117,7 +158,7 @@
        end
      end
  
--    was_checked  = !reset_zone;
-+    was_checked  = !reset_zone && powered_at(cycle);
-     fab_req_wait = fab_req_valid && !fab_req_ready;
-     fab_req_held = {fab_req_tag, fab_req_addr};
-     fab_rsp_wait = fab_rsp_valid && !fab_rsp_ready;
+-    was_checked   = !reset_zone;
++    was_checked   = !reset_zone && powered_at(cycle);
+     fab_req_wait  = fab_req_valid && !fab_req_ready;
+     fab_req_taken = fab_req_valid && fab_req_ready;
+     fab_req_held  = {fab_req_tag, fab_req_addr};

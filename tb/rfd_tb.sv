@@ -172,13 +172,14 @@ module rfd_tb;
   string       test      = "workload";
   int unsigned seed      = 1;
   int unsigned limit     = 150000;
+  random_c     random;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test));
-    void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("max_cycles=%d", limit));
-    random_seed(seed);
+    seed      = run_seed();
+    random    = new("main");
     data_salt = mix64(64'(seed) ^ 64'h5EED);
     forever begin
       #(period_ns / 2.0) clk = 1'b1;
@@ -208,8 +209,15 @@ module rfd_tb;
 
   int tag_count [4] = '{0, 0, 0, 0};
 
+  // The run's thread acts a quarter period after the falling edge, when
+  // every driver has run for the cycle and before the rising edge. Queues
+  // and settings that it writes are then read by the drivers in the next
+  // cycle, whatever order the simulator gives the processes of one edge.
   task automatic step(int unsigned count = 1);
-    repeat (count) @(negedge clk);
+    repeat (count) begin
+      @(negedge clk);
+      #(period_ns / 4.0);
+    end
   endtask
 
   function automatic void stop(string reason);
@@ -220,12 +228,12 @@ module rfd_tb;
 
   // Returns L, the last cycle with rst_n low
   task automatic reset_block(int unsigned length);
-    @(negedge clk);
+    step();
     for (int unsigned i = 0; i < length; i++) begin
       rst_n   <= 1'b0;
       last_low = cycle;
       if (i == 0) u_fabric.mark_reset();
-      @(negedge clk);
+      step();
     end
     rst_n <= 1'b1;
   endtask
@@ -253,12 +261,12 @@ module rfd_tb;
   endfunction
 
   function automatic void config_write(int slot, int index, logic [31:0] data);
-    config_word({4'd1, 4'(slot), 4'(index), 20'(random_word())});
+    config_word({4'd1, 4'(slot), 4'(index), 20'(random.word())});
     config_word(data);
   endfunction
 
   function automatic void config_read(int slot, int index);
-    config_word({4'd2, 4'(slot), 4'(index), 20'(random_word())});
+    config_word({4'd2, 4'(slot), 4'(index), 20'(random.word())});
   endfunction
 
   // Offered only in cycles in which the core's ready is low
@@ -268,7 +276,7 @@ module rfd_tb;
   endfunction
 
   function automatic logic [39:0] bench_base(int slot, int plane);
-    return (40'(2 * slot + plane + 1) << 34) | (40'(random_word()) & 40'h0F_FFFF_FFE0);
+    return (40'(2 * slot + plane + 1) << 34) | (40'(random.word()) & 40'h0F_FFFF_FFE0);
   endfunction
 
   function automatic void setup_slot(int slot, logic [15:0] level,
@@ -277,13 +285,13 @@ module rfd_tb;
     logic [39:0] chroma;
     luma   = bench_base(slot, 0);
     chroma = bench_base(slot, 1);
-    if (row_pitch == 0) row_pitch = 24'h1000 + 24'(32 * random_range(0, 255));
-    config_write(slot, 0, luma[31:0] | 32'(random_range(0, 31)));
-    config_write(slot, 1, {24'(random_word()), luma[39:32]});
+    if (row_pitch == 0) row_pitch = 24'h1000 + 24'(32 * random.range(0, 255));
+    config_write(slot, 0, luma[31:0] | 32'(random.range(0, 31)));
+    config_write(slot, 1, {24'(random.word()), luma[39:32]});
     config_write(slot, 2, chroma[31:0]);
     config_write(slot, 3, {24'h0, chroma[39:32]});
-    config_write(slot, 4, {8'(random_word()), row_pitch});
-    config_write(slot, 5, {16'(random_word()), level});
+    config_write(slot, 4, {8'(random.word()), row_pitch});
+    config_write(slot, 5, {16'(random.word()), level});
   endfunction
 
   function automatic void setup_all(logic [15:0] level);
@@ -304,20 +312,42 @@ module rfd_tb;
   int slot_groups = 4;
 
   function automatic int core_slot(int core);
-    return core + 4 * random_range(0, slot_groups - 1);
+    return core + 4 * random.range(0, slot_groups - 1);
+  endfunction
+
+  // Draws go in separate statements, because the order in which a
+  // simulator evaluates the arguments of one call is not defined
+  function automatic void send_anywhere(int core, int width, int height);
+    int slot;
+    int plane;
+    int x0;
+    int y0;
+    slot  = core_slot(core);
+    plane = random.range(0, 1);
+    x0    = random.range(0, 8191);
+    y0    = random.range(0, 8191);
+    send_window(core, slot, plane, x0, y0, width, height);
   endfunction
 
   function automatic void random_window(int core, int largest);
     int width;
     int height;
-    case (random_below(4))
-      0:       begin width = random_range(1, 32);      height = random_range(1, 8);  end
-      1:       begin width = random_range(1, 100);     height = random_range(1, 16); end
-      2:       begin width = random_range(1, largest); height = random_range(1, 4);  end
-      default: begin width = random_range(1, 64);      height = random_range(1, largest / 8 + 1); end
+    case (random.below(4))
+      0:       begin width = random.range(1, 32);      height = random.range(1, 8);  end
+      1:       begin width = random.range(1, 100);     height = random.range(1, 16); end
+      2:       begin width = random.range(1, largest); height = random.range(1, 4);  end
+      default: begin width = random.range(1, 64);      height = random.range(1, largest / 8 + 1); end
     endcase
-    send_window(core, core_slot(core), random_range(0, 1), random_range(0, 8191),
-                random_range(0, 8191), width, height);
+    send_anywhere(core, width, height);
+  endfunction
+
+  // Wide and tall, 193 to 256 samples by 24 to 40 rows
+  function automatic void large_window(int core);
+    int width;
+    int height;
+    width  = random.range(193, 256);
+    height = random.range(24, 40);
+    send_anywhere(core, width, height);
   endfunction
 
   function automatic int window_segments(logic [63:0] request);
@@ -347,10 +377,17 @@ module rfd_tb;
       for (int c = 0; c < 4; c++) begin
         int columns;
         int height;
-        columns = random_range(1, 4);
-        height  = random_range(4, 12);
-        send_window(c, core_slot(c), random_range(0, 1), 64 * random_range(0, 124),
-                    random_range(0, 8000), 64 * columns, height);
+        int slot;
+        int plane;
+        int x0;
+        int y0;
+        columns = random.range(1, 4);
+        height  = random.range(4, 12);
+        slot    = core_slot(c);
+        plane   = random.range(0, 1);
+        x0      = 64 * random.range(0, 124);
+        y0      = random.range(0, 8000);
+        send_window(c, slot, plane, x0, y0, 64 * columns, height);
         segments += columns * height;
       end
     end
@@ -371,7 +408,11 @@ module rfd_tb;
   // ==========================================================================
 
   task automatic run_latency();
+    int slot;
+    int plane;
     int x0;
+    int y0;
+    int width;
     int offset;
 
     fabric_latency_min = 1;
@@ -381,16 +422,19 @@ module rfd_tb;
     wait_until_done("latency setup");
 
     for (int n = 0; n < 40; n++) begin
+      slot  = core_slot(n % 4);
+      plane = random.range(0, 1);
+      y0    = random.range(0, 8191);
       if (n % 2 == 0) begin
-        offset = random_range(0, 63);
-        x0 = 64 * random_range(0, 127) + offset;
-        send_window(n % 4, core_slot(n % 4), random_range(0, 1), x0,
-                    random_range(0, 8191), random_range(1, 64 - offset), 1);
+        offset = random.range(0, 63);
+        x0     = 64 * random.range(0, 127) + offset;
+        width  = random.range(1, 64 - offset);
       end else begin
-        x0 = 64 * random_range(0, 120) + random_range(51, 63);
-        send_window(n % 4, core_slot(n % 4), random_range(0, 1), x0,
-                    random_range(0, 8191), 256, 1);
+        x0     = 64 * random.range(0, 120);
+        x0    += random.range(51, 63);
+        width  = 256;
       end
+      send_window(n % 4, slot, plane, x0, y0, width, 1);
 
       // Every other widest row gets its five segments back to back, which
       // leaves its last segment the least time
@@ -426,13 +470,12 @@ module rfd_tb;
     config_ready_pct   = 60;
     setup_all(16'hFFFF);
 
-    send_window(0, core_slot(0), 0, random_range(0, 8191), random_range(0, 8191), 1, 1);
-    send_window(1, core_slot(1), random_range(0, 1), random_range(0, 8191),
-                random_range(0, 8191), 256, 256);
+    send_anywhere(0, 1, 1);
+    send_anywhere(1, 256, 256);
     segments = 1300;
     while (segments < 3600) begin
       int core;
-      core = random_range(0, 3);
+      core = random.range(0, 3);
       random_window(core, 256);
       request = core_queue[core][$].request;
       segments += window_segments(request);
@@ -446,10 +489,12 @@ module rfd_tb;
   // watermark: holds per core, shared tags, slot reuse, decrease
   // ==========================================================================
 
+  // Held windows are those whose watermark does not cover them. A released
+  // window of the same core may also wait, behind other cores' reads.
   task automatic expect_held(int core, int count, string what);
-    if (waiting[core].size() != count) begin
-      fail($sformatf("%s: core %0d has %0d windows waiting, expected %0d", what, core,
-                     waiting[core].size(), count));
+    if (held_windows(core) != count) begin
+      fail($sformatf("%s: core %0d has %0d held windows waiting, expected %0d", what, core,
+                     held_windows(core), count));
     end
   endtask
 
@@ -541,28 +586,33 @@ module rfd_tb;
 
     raise_then_lower();
     run_refused();
+    full_queue_read_held();
+    start_beside_long_window();
   endtask
 
   // ==========================================================================
   // Watermark raised and lowered again in the next packet
   // ==========================================================================
 
-  // Window A is released by the first write and may begin to issue before
-  // the second data word, but not after it. Core 0 keeps three more windows
-  // held behind A, so its ready bit stays low until A begins, and a first
-  // rise in cycle R dates that begin no earlier than R - 3. Windows B and C
-  // transfer after the second data word and must wait in any case.
+  // Window A is released by the first write and held again by the second,
+  // and may never start on the raised value after the second data word.
+  // Core 0 keeps three more windows held behind A, so its ready bit stays
+  // low until A starts, and a first rise in cycle R dates that start to
+  // R - 3. Windows B and C transfer after the second data word and must
+  // wait in any case.
   task automatic raise_then_lower();
     int unsigned after;
     int unsigned start;
     int unsigned lowered;
     int unsigned rise;
+    window_c     window_a;
 
     config_write(7, 5, 0);
     wait_until_done("raise and lower, set-up");
     send(make_request(next_tag_of(0), 7, 0, 130, 30, 50, 10));
     for (int i = 0; i < 3; i++) send(make_request(next_tag_of(0), 7, 0, 64 * i, 50, 64, 10));
     wait_held(0, 4, "raise and lower, window A");
+    window_a = waiting[0][0];
     step(10);
     if (mc_req_ready[0] !== 1'b0) fail("raise and lower: mc_req_ready[0] high with four held");
 
@@ -578,9 +628,13 @@ module rfd_tb;
     end
     wait_reuse_request(1, after, "raise and lower, window B");
     lowered = waiting[1][0].transfer_cycle - 1;
-    if (waiting[0].size() < 4 && (rise == 0 || rise > lowered + 3)) begin
-      fail($sformatf("raise and lower: window A began to issue after cycle %0d, ready rose in %0d",
+    if (rise > lowered + RISE_DELAY) begin
+      fail($sformatf("raise and lower: window A started after cycle %0d, ready rose in %0d",
                      lowered, rise));
+    end
+    if (window_a.shown_cycle != NEVER && rise == 0) begin
+      fail($sformatf("raise and lower: window A showed its first read in cycle %0d, ready never rose",
+                     window_a.shown_cycle));
     end
 
     send(make_request(next_tag_of(2), 7, 1, 900, 10, 30, 6));
@@ -631,10 +685,10 @@ module rfd_tb;
   task automatic wait_held(int core, int count, string what);
     int unsigned start;
     start = cycle;
-    while (waiting[core].size() < count) begin
+    while (held_windows(core) < count) begin
       step();
       if (cycle - start > 2000) stop($sformatf("%s: core %0d holds %0d requests, expected %0d",
-                                               what, core, waiting[core].size(), count));
+                                               what, core, held_windows(core), count));
     end
   endtask
 
@@ -647,8 +701,10 @@ module rfd_tb;
     end
   endtask
 
-  // Three held requests leave the ready bit low in every other cycle, and
-  // four leave it low throughout. The other cores carry traffic meanwhile.
+  // Three held requests leave the ready bit low at least in every other
+  // cycle, and four leave it low throughout. The other cores carry traffic
+  // meanwhile, and released windows of this core from earlier traffic may
+  // still wait behind it, so only the core's held windows are counted.
   task automatic refuse_on_core(int core);
     for (int i = 0; i < 3; i++) send_window(core, 15, 0, 1024 * core + 64 * i, 10 + i, 64, 2);
     for (int i = 0; i < 6; i++) random_window((core + 1 + i % 3) % 4, 64);
@@ -672,6 +728,102 @@ module rfd_tb;
   endtask
 
   // ==========================================================================
+  // Full queue whose head starts while the fabric holds its first read
+  // ==========================================================================
+
+  // Core 2 holds four windows on slot 6, and four more released ones wait
+  // in the bench. With fab_req_ready low the watermark write lets the head
+  // start, the ready bit rises and further requests transfer until the
+  // front end is full. A request offered while the bit is low is refused,
+  // and every window returns once the fabric takes reads again.
+  task automatic full_queue_read_held();
+    int unsigned start;
+    int unsigned rises;
+    int unsigned offered;
+    int          most;
+
+    config_write(6, 5, 0);
+    wait_until_done("read held, set-up");
+    for (int i = 0; i < 4; i++) send_window(2, 6, 0, 64 * i + 5, 100 + i, 64, 3);
+    wait_held(2, 4, "read held, full queue");
+    step(10);
+    if (mc_req_ready[2] !== 1'b0) fail("read held: mc_req_ready[2] high with four held");
+
+    fabric_ready_pct = 0;
+    for (int i = 0; i < 4; i++) send_window(2, 6, 1, 64 * i + 300, 20 + i, 40, 2);
+    rises = full_rises;
+    config_write(6, 5, 16'hFFFF);
+    start = cycle;
+    while (fab_req_valid !== 1'b1) begin
+      step();
+      if (cycle - start > 2000) stop("read held: first read never presented");
+    end
+    step(200);
+    most = waiting[2].size();
+    if (full_rises == rises) fail("read held: mc_req_ready[2] did not rise from the full queue");
+    if (most <= QUEUE_ENTRIES) fail("read held: no request of core 2 taken after its head started");
+
+    offered = refused_offered;
+    refused_phase = 1;
+    refuse(make_request(64 * 2 + 40, 6, 0, 2048, 0, 8, 1), cycle, cycle + 200);
+    wait_refused("read held");
+    step(10);
+    refused_phase = 0;
+    if (refused_offered != offered + 1) fail("read held: no request offered with mc_req_ready[2] low");
+    if (core_queue[2].size() != 8 - most) begin
+      fail($sformatf("read held: %0d of core 2's requests left in the bench, expected %0d",
+                     core_queue[2].size(), 8 - most));
+    end
+    $display("watermark: first read held, core 2 took %0d requests, %0d left with ready low",
+             most, core_queue[2].size());
+
+    fabric_ready_pct = 100;
+    wait_until_done("read held, release");
+  endtask
+
+  // ==========================================================================
+  // Start beside another core's long window
+  // ==========================================================================
+
+  // Core 3's held windows are released while a long window of core 1 issues
+  // its reads. Core 3's head starts at once and its first read waits for
+  // the reads of core 1, while more of core 3's requests transfer.
+  task automatic start_beside_long_window();
+    int unsigned start;
+    int unsigned beside;
+    int          most;
+
+    config_write(11, 5, 0);
+    wait_until_done("beside a long window, set-up");
+    for (int i = 0; i < 4; i++) send_window(3, 11, i % 2, 64 * i + 17, 40 + i, 50, 2);
+    wait_held(3, 4, "beside a long window, full queue");
+
+    fabric_ready_pct = 40;
+    send_window(1, 5, 0, 64 * 20 + 30, 900, 256, 48);
+    start = cycle;
+    while (!(issuing != null && issuing.core == 1 && issuing_index > 0)) begin
+      step();
+      if (cycle - start > 2000) stop("beside a long window: core 1's window never issued");
+    end
+    for (int i = 0; i < 3; i++) send_window(3, 11, 0, 64 * i + 700, 10 + i, 64, 1);
+    beside = full_rises_beside;
+    config_write(11, 5, 16'hFFFF);
+    most = 0;
+    while (issuing != null && issuing.core == 1) begin
+      step();
+      if (waiting[3].size() > most) most = waiting[3].size();
+    end
+    if (full_rises_beside == beside) begin
+      fail("beside a long window: mc_req_ready[3] did not rise from a full queue while core 1's window issued");
+    end
+    $display("watermark: beside a long window, core 3 had %0d requests without a first read",
+             most);
+
+    fabric_ready_pct = 100;
+    wait_until_done("beside a long window");
+  endtask
+
+  // ==========================================================================
   // config: packets in mid-traffic, malformed words, read back-pressure
   // ==========================================================================
 
@@ -689,8 +841,17 @@ module rfd_tb;
 
     // Random packets on the slots that carry no traffic
     for (int i = 0; i < 80; i++) begin
-      if (chance(50)) config_write(random_range(8, 15), random_range(0, 5), random_word());
-      else config_read(random_range(0, 15), random_range(0, 5));
+      int slot;
+      int index;
+      if (random.chance(50)) begin
+        slot  = random.range(8, 15);
+        index = random.range(0, 5);
+        config_write(slot, index, random.word());
+      end else begin
+        slot  = random.range(0, 15);
+        index = random.range(0, 5);
+        config_read(slot, index);
+      end
     end
 
     // Read after write in one burst
@@ -714,7 +875,7 @@ module rfd_tb;
     config_read(0, 9);
     config_read(0, 8);
     for (int index = 6; index < 16; index++) begin
-      if (index != 8 && index != 9) config_read(random_range(0, 15), index);
+      if (index != 8 && index != 9) config_read(random.range(0, 15), index);
     end
     config_read(7, 9);
     config_read(4, 5);
@@ -723,7 +884,11 @@ module rfd_tb;
     // Reads against a held response port
     config_ready_pct = 0;
     config_gap_pct   = 0;
-    for (int i = 0; i < 24; i++) config_read(random_range(0, 15), random_range(0, 9));
+    for (int i = 0; i < 24; i++) begin
+      int slot;
+      slot = random.range(0, 15);
+      config_read(slot, random.range(0, 9));
+    end
     for (int i = 0; i < 12; i++) random_window(i % 4, 64);
     step(600);
     if (config_queue.size() == 0) fail("config: reads all taken while cfg_out was held");
@@ -749,7 +914,11 @@ module rfd_tb;
     done = windows_done;
     for (int i = 0; i < 8; i++) random_window(i % 4, 64);
     for (int i = 0; i < 1500; i++) begin
-      config_write(random_range(0, 15), random_range(6, 15), random_word());
+      int slot;
+      int index;
+      slot  = random.range(0, 15);
+      index = random.range(6, 15);
+      config_write(slot, index, random.word());
     end
     while (config_queue.size() > 0) step();
     if (windows_done < done + 8) begin
@@ -778,9 +947,11 @@ module rfd_tb;
   // Malformed words up to a count, then a read of MALFORMED
   task automatic malformed_to(int target);
     for (int i = int'(malformed); i < target; i++) begin
-      config_word({4'(random_range(3, 16)), 28'(random_word())});
+      logic [3:0] opcode;
+      opcode = 4'(random.range(3, 16));
+      config_word({opcode, 28'(random.word())});
     end
-    config_read(random_range(0, 15), 9);
+    config_read(random.range(0, 15), 9);
     wait_until_done("config malformed count");
     if (int'(malformed) != (target > 65535 ? 65535 : target)) begin
       fail($sformatf("config: bench counted %0d malformed words, expected %0d", malformed, target));
@@ -822,7 +993,7 @@ module rfd_tb;
     segments = 0;
     while (segments < 1250) begin
       int core;
-      core = random_range(0, 3);
+      core = random.range(0, 3);
       random_window(core, 128);
       segments += window_segments(core_queue[core][$].request);
     end
@@ -852,8 +1023,7 @@ module rfd_tb;
     response_ready_pct = 100;
     fabric_hold = 1;
     for (int i = 0; i < 8; i++) begin
-      send_window(i % 4, core_slot(i % 4), random_range(0, 1), random_range(0, 8191),
-                  random_range(0, 8191), random_range(193, 256), random_range(24, 40));
+      large_window(i % 4);
     end
     start = cycle;
     while (outstanding_count() < TAGS) begin
@@ -912,8 +1082,7 @@ module rfd_tb;
     fabric_hold = 1;
     response_ready_pct = 50;
     for (int i = 0; i < 12; i++) begin
-      send_window(i % 4, core_slot(i % 4), random_range(0, 1), random_range(0, 8191),
-                  random_range(0, 8191), random_range(193, 256), random_range(24, 40));
+      large_window(i % 4);
     end
     start = cycle;
     while (outstanding_count() < TAGS) begin
@@ -933,7 +1102,7 @@ module rfd_tb;
     end
 
     // Reset, with the fabric and configuration words offered throughout
-    @(negedge clk);
+    step();
     rst_n   <= 1'b0;
     last_low = cycle;
     u_fabric.mark_reset();
@@ -948,7 +1117,7 @@ module rfd_tb;
     low = cycle + 2;
     foreach (fabric_pending[i]) begin
       spread = int'(fabric_pending[i].issue_cycle + FABRIC_LIMIT - 40) - int'(low + 13);
-      fabric_pending[i].due = low + 13 + random_below(spread > 1 ? spread : 1);
+      fabric_pending[i].due = low + 13 + random.below(spread > 1 ? spread : 1);
     end
     fabric_pending[0].due = cycle;
     for (int i = fabric_pending.size() - 4; i < fabric_pending.size(); i++) begin
@@ -1076,7 +1245,7 @@ module rfd_tb;
     stale_requests = target - start_count;
     wait_until_done("stale flood");
     step(20);
-    config_read(random_range(0, 15), 8);
+    config_read(random.range(0, 15), 8);
     wait_until_done("stale count");
     if (int'(stale_sent - sent) != target - start_count
         || int'(dropped) != (target > 65535 ? 65535 : target)) begin
@@ -1241,7 +1410,8 @@ module rfd_tb;
     if (cfg_out_valid !== 1'b0) fail("a configuration response is offered after the last read");
     $display("%s: %0d windows, %0d beats, %0d reads in %0d cycles", test, windows_done,
              beats_total, reads_total, cycle);
-    $display("%s: ready rise checked at %0d window starts", test, ready_checked);
+    $display("%s: mc_req_ready known low in %0d cycles and high in %0d, %0d rises from a full queue",
+             test, ready_forced_low, ready_forced_high, full_rises);
     if (errors != 0) begin
       $display("BENCH FAIL %s", first_error);
     end else begin

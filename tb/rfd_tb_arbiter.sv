@@ -11,9 +11,11 @@ module rfd_tb_arbiter
   input  logic [3:0]  mc_req_ready
 );
 
-  bit offered_refused = 0;
+  bit      offered_refused = 0;
+  random_c random;
 
   initial begin
+    random = new("arbiter");
     mc_req_valid = 1'b0;
     mc_req_data  = '0;
   end
@@ -53,12 +55,13 @@ module rfd_tb_arbiter
       mc_req_valid <= 1'b1;
       mc_req_data  <= refused_queue[0].request;
     end else if (eligible.size() > 0) begin
-      core = eligible[random_below(eligible.size())];
+      core = eligible[random.below(eligible.size())];
       mc_req_valid <= 1'b1;
       mc_req_data  <= core_queue[core][0].request;
     end else begin
       mc_req_valid <= 1'b0;
-      mc_req_data  <= {random_word(), random_word()};
+      mc_req_data[63:32] <= random.word();
+      mc_req_data[31:0]  <= random.word();
     end
   end
 

@@ -16,8 +16,10 @@ module rfd_tb_config
   bit          accepted   = 0;
   bit          word_valid = 0;
   logic [31:0] word_data  = '0;
+  random_c     random;
 
   initial begin
+    random = new("config");
     cfg_in_valid  = 1'b0;
     cfg_in_data   = '0;
     cfg_out_ready = 1'b0;
@@ -33,17 +35,17 @@ module rfd_tb_config
     // A presented word stays until it transfers
     if (!word_valid) begin
       if (config_queue.size() > 0 && config_queue[0].not_before <= cycle
-          && !chance(config_gap_pct)) begin
+          && !random.chance(config_gap_pct)) begin
         word_valid = 1;
         word_data  = config_queue[0].word;
       end else begin
-        word_data  = random_word();
+        word_data  = random.word();
       end
     end
 
     cfg_in_valid  <= word_valid;
     cfg_in_data   <= word_data;
-    cfg_out_ready <= chance(config_ready_pct);
+    cfg_out_ready <= random.chance(config_ready_pct);
   end
 
   always @(posedge clk) begin

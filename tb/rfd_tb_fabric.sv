@@ -20,8 +20,12 @@ module rfd_tb_fabric
   bit           presenting    = 0;
   logic [255:0] response_data = '0;
   int           recent [$];
+  random_c      latency_random;
+  random_c      drive_random;
 
   initial begin
+    latency_random = new("fabric.latency");
+    drive_random   = new("fabric.drive");
     fab_req_ready = 1'b0;
     fab_rsp_valid = 1'b0;
     fab_rsp_data  = '0;
@@ -56,7 +60,7 @@ module rfd_tb_fabric
       end
     end
     if (due.size() == 0) return -1;
-    return due[random_below(due.size())];
+    return due[drive_random.below(due.size())];
   endfunction
 
   // ==========================================================================
@@ -67,7 +71,7 @@ module rfd_tb_fabric
     int unsigned latency;
 
     if (fab_req_valid && fab_req_ready) begin
-      latency = random_range(fabric_latency_min, fabric_latency_max);
+      latency = latency_random.range(fabric_latency_min, fabric_latency_max);
       fabric_pending.push_back('{tag: int'(fab_req_tag), address: fab_req_addr,
                                  issue_cycle: cycle,
                                  due: fabric_hold ? 32'hFFFF_FFFF : cycle + latency,
@@ -98,27 +102,27 @@ module rfd_tb_fabric
   // ==========================================================================
 
   always @(negedge clk) begin
-    int          index;
-    int          tag;
-    bit          request_ready;
+    int           index;
+    int           tag;
+    bit           request_ready;
+    logic [31:0]  filler;
     logic [255:0] data;
 
-    request_ready = chance(fabric_ready_pct);
+    request_ready = drive_random.chance(fabric_ready_pct);
     data          = response_data;
 
     if (!presenting && stale_requests > 0 && !in_reset() && !in_drain()
-        && (stale_flood || random_below(8) == 0)) begin
-      if (recent.size() > 0 && random_below(2) == 0) begin
-        tag = recent[random_below(recent.size())];
+        && (stale_flood || drive_random.below(8) == 0)) begin
+      if (recent.size() > 0 && drive_random.below(2) == 0) begin
+        tag = recent[drive_random.below(recent.size())];
       end else begin
-        tag = int'(random_below(TAGS));
+        tag = int'(drive_random.below(TAGS));
       end
       if (!tag_owed(tag)) begin
         current = '{tag: tag, address: '0, issue_cycle: cycle, due: cycle,
                     kind: READ_INJECTED};
         presenting = 1;
-        data = {random_word(), random_word(), random_word(), random_word(),
-                random_word(), random_word(), random_word(), random_word()};
+        for (int k = 0; k < 8; k++) data[32*k +: 32] = drive_random.word();
       end
     end
 
@@ -137,13 +141,14 @@ module rfd_tb_fabric
       request_ready = 0;
     end
     if (!presenting) begin
-      data = {8{random_word()}};
+      filler = drive_random.word();
+      data   = {8{filler}};
     end
 
     response_data <= data;
     fab_req_ready <= request_ready;
     fab_rsp_valid <= presenting;
-    fab_rsp_tag   <= presenting ? 9'(current.tag) : 9'(random_word());
+    fab_rsp_tag   <= presenting ? 9'(current.tag) : 9'(drive_random.word());
     fab_rsp_data  <= data;
   end
 

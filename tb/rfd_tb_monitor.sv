@@ -34,7 +34,13 @@ module rfd_tb_monitor
   int           beat = 0;
   logic [255:0] row_segments [$];
   bit           read_waiting = 0;
-  int unsigned  read_shown   = 0;
+  bit           read_new     = 0;
+
+  // Ready bits of the last cycles, by cycle modulo the depth
+  localparam int HISTORY      = 16;
+  localparam int EQUATION_LAG = 6;
+  logic [3:0]   ready_past [HISTORY];
+  int unsigned  history_from = NEVER;
 
   function automatic string window_name(window_c w);
     return $sformatf("tag %02h (slot %0d plane %0d x0 %0d y0 %0d %0dx%0d)",
@@ -62,9 +68,50 @@ module rfd_tb_monitor
     end
   endfunction
 
+  // A read presented while no window issues is the first read of the next
+  // window to start, which is the oldest waiting window of its core
+  function automatic void first_read_shown();
+    int candidates [$];
+    window_c w;
+    // Two tests, as the sign-off command's simulator dropped the second
+    // operand of the same condition written with ||
+    if (issuing != null) return;
+    if (!read_new) return;
+    for (int c = 0; c < 4; c++) begin
+      if (waiting[c].size() > 0
+          && waiting[c][0].first_address(plane_base(waiting[c][0].slot, waiting[c][0].plane),
+                                         pitch[waiting[c][0].slot]) == fab_req_addr) begin
+        candidates.push_back(c);
+      end
+    end
+    if (candidates.size() == 0) begin
+      fail($sformatf("read %010h tag %0d starts no queued window", fab_req_addr, fab_req_tag));
+      return;
+    end
+    if (candidates.size() > 1) begin
+      fail($sformatf("bench stimulus: core heads share first read %010h", fab_req_addr));
+    end
+
+    w = waiting[candidates[0]][0];
+    w.shown_cycle = cycle;
+    w.attach(plane_base(w.slot, w.plane), pitch[w.slot]);
+    issuing = w;
+    issuing_index = 0;
+    if (w.start_from == NEVER) begin
+      fail($sformatf("window %s presented its first read in cycle %0d, before it could start",
+                     window_name(w), cycle));
+    end else if (cycle < w.start_from + READ_DELAY) begin
+      fail($sformatf("window %s presented its first read in cycle %0d, its earliest start is cycle %0d",
+                     window_name(w), cycle, w.start_from));
+    end
+    if (cycle < w.shown_from) begin
+      fail($sformatf("window %s presented its first read in cycle %0d, less than five cycles after mc_req_ready[%0d] rose from a full queue",
+                     window_name(w), cycle, w.core));
+    end
+  endfunction
+
   function automatic void fabric_request();
     int tag;
-    int candidates [$];
     if (!(fab_req_valid && fab_req_ready)) return;
     tag = int'(fab_req_tag);
     last_progress = cycle;
@@ -83,35 +130,14 @@ module rfd_tb_monitor
     if (fab_req_addr[4:0] != 5'd0) begin
       fail($sformatf("read address %010h not segment aligned", fab_req_addr));
     end
+    if (issuing == null) return;
 
-    // A new window starts at the head of one core's queue
-    if (issuing == null) begin
-      for (int c = 0; c < 4; c++) begin
-        if (waiting[c].size() > 0
-            && waiting[c][0].first_address(plane_base(waiting[c][0].slot, waiting[c][0].plane),
-                                           pitch[waiting[c][0].slot]) == fab_req_addr) begin
-          candidates.push_back(c);
-        end
-      end
-      if (candidates.size() == 0) begin
-        fail($sformatf("read %010h tag %0d starts no queued window", fab_req_addr, tag));
-        return;
-      end
-      if (candidates.size() > 1) begin
-        fail($sformatf("bench stimulus: core heads share first read %010h", fab_req_addr));
-      end
-      issuing = waiting[candidates[0]].pop_front();
-      expect_ready_rise(issuing);
-      issuing.attach(plane_base(issuing.slot, issuing.plane), pitch[issuing.slot]);
-      issuing_index = 0;
+    // The first read takes the window out of its core's queue
+    if (issuing_index == 0) begin
+      void'(waiting[issuing.core].pop_front());
       issuing.first_tag = tag;
       issued.push_back(issuing);
-      if (!issuing.released) begin
-        fail($sformatf("window %s issued before its watermark allowed it",
-                       window_name(issuing)));
-      end
     end
-
     if (fab_req_addr != issuing.addresses[issuing_index]) begin
       fail($sformatf("read %0d of window %s at %010h, expected %010h", issuing_index,
                      window_name(issuing), fab_req_addr, issuing.addresses[issuing_index]));
@@ -123,40 +149,158 @@ module rfd_tb_monitor
   endfunction
 
   // ==========================================================================
-  // Ready rise after an entry is freed
+  // Starts and the ready bits
   // ==========================================================================
 
-  // The entry of a window is freed when it begins to issue, which is no
-  // earlier than the cycle after its transfer or its release by a watermark
-  // write, and no later than the first cycle in which its first read is
-  // offered. The core's ready must then be high in some cycle from the
-  // earliest start to three cycles after that first offer.
-  function automatic void expect_ready_rise(window_c w);
-    int unsigned earliest;
-    earliest = w.transfer_cycle + 1;
-    if (w.release_cycle > earliest) earliest = w.release_cycle;
-    ready_checks.push_back('{core: w.core, earliest: earliest, deadline: read_shown + 3});
-  endfunction
-
-  function automatic void track_ready();
+  // Windows that have started and not transferred their first read, at
+  // least: the head of a core whose first read is shown, and every window
+  // of a core past its four queue entries
+  function automatic int started_floor();
+    int count;
+    int core_count;
+    count = 0;
     for (int c = 0; c < 4; c++) begin
-      if (mc_req_ready[c] === 1'b1) ready_high_cycle[c] = cycle;
+      core_count = waiting[c].size() - QUEUE_ENTRIES;
+      if (waiting[c].size() > 0 && waiting[c][0].shown_cycle != NEVER && core_count < 1) begin
+        core_count = 1;
+      end
+      if (core_count > 0) count += core_count;
     end
-    if (fab_req_valid && !read_waiting) read_shown = cycle;
-    read_waiting = fab_req_valid && !fab_req_ready;
+    return count;
   endfunction
 
-  function automatic void check_ready_rise();
-    while (ready_checks.size() > 0) begin
-      if (ready_high_cycle[ready_checks[0].core] >= ready_checks[0].earliest) begin
-        ready_checked++;
-      end else if (cycle >= ready_checks[0].deadline) begin
-        fail($sformatf("mc_req_ready[%0d] still low three cycles after a window began to issue",
-                       ready_checks[0].core));
-      end else begin
-        return;
+  // A start is not shown at the ports, so the bench keeps for each window
+  // the first cycle in which it could have started. That needs the oldest
+  // waiting window of its core, or one that could have started three
+  // cycles before, a transfer three cycles ago or more, its watermark as
+  // the writes up to the last cycle left it, no write data word in the
+  // last three cycles, the drain window over and room in the front end.
+  // Runs after this cycle's first reads and before its requests and
+  // configuration words.
+  function automatic void mark_starts();
+    window_c w;
+    if (in_drain() || cycle <= write_word_cycle + WRITE_HOLD
+        || started_floor() >= STARTED_LIMIT) return;
+    for (int c = 0; c < 4; c++) begin
+      for (int i = 0; i < waiting[c].size(); i++) begin
+        w = waiting[c][i];
+        if (w.start_from != NEVER) continue;
+        if ((i == 0 || waiting[c][i-1].start_from + START_SPACING <= cycle)
+            && cycle >= w.transfer_cycle + START_AFTER && !held(w)) begin
+          w.start_from = cycle;
+        end
+        break;
       end
-      void'(ready_checks.pop_front());
+    end
+  endfunction
+
+  function automatic void check_capacity();
+    int certain;
+    int floor;
+    for (int c = 0; c < 4; c++) begin
+      certain = 0;
+      for (int i = 0; i < waiting[c].size(); i++) begin
+        certain += waiting[c][i].start_from == NEVER ? 1 : 0;
+      end
+      if (certain > QUEUE_ENTRIES) begin
+        fail($sformatf("core %0d has %0d requests waiting that cannot have started, the queue holds %0d",
+                       c, certain, QUEUE_ENTRIES));
+      end
+    end
+    floor = started_floor();
+    if (floor > STARTED_LIMIT) begin
+      fail($sformatf("%0d windows have started without their first read, at most %0d may (waiting %0d %0d %0d %0d)",
+                     floor, STARTED_LIMIT, waiting[0].size(), waiting[1].size(),
+                     waiting[2].size(), waiting[3].size()));
+    end
+  endfunction
+
+  function automatic void record_ready();
+    if (history_from == NEVER) history_from = cycle;
+    ready_past[cycle % HISTORY] = mc_req_ready;
+    read_new = fab_req_valid === 1'b1 && !read_waiting;
+  endfunction
+
+  // The ready bit of core c is high in cycle n + 1 exactly when Q + R < 4,
+  // with Q the requests that transferred before n and did not start before
+  // n - 1, and R the bit in n. The bench knows Q only between bounds. A
+  // window that could not start before n - 1 counts towards it, and so does
+  // every window past the six that the front end can hold. A window whose
+  // first read is shown started at least eight cycles before, so six cycles
+  // after n every window still counted may be waiting.
+  function automatic void check_ready_equation();
+    int unsigned n;
+    int          certain;
+    int          possible;
+    int          count;
+    int          other;
+    logic        ready;
+    window_c     w;
+    if (history_from == NEVER || cycle < history_from + EQUATION_LAG) return;
+    n = cycle - EQUATION_LAG;
+    for (int c = 0; c < 4; c++) begin
+      certain  = 0;
+      possible = 0;
+      count    = 0;
+      for (int i = 0; i < waiting[c].size(); i++) begin
+        w = waiting[c][i];
+        if (w.transfer_cycle >= n) break;
+        count++;
+        if (w.start_from == NEVER || w.start_from + 1 >= n) certain++;
+        if (w.shown_cycle == NEVER) possible++;
+      end
+      if (count - STARTED_LIMIT > certain) certain = count - STARTED_LIMIT;
+      other = int'(ready_past[n % HISTORY][c]);
+      ready = ready_past[(n + 1) % HISTORY][c];
+      if (certain + other >= QUEUE_ENTRIES) begin
+        ready_forced_low++;
+        if (ready !== 1'b0) begin
+          fail($sformatf("mc_req_ready[%0d] high in cycle %0d with %0d requests waiting that cannot have started and ready %0b in cycle %0d",
+                         c, n + 1, certain, other, n));
+        end
+      end
+      if (possible + other < QUEUE_ENTRIES) begin
+        ready_forced_high++;
+        if (ready !== 1'b1) begin
+          fail($sformatf("mc_req_ready[%0d] low in cycle %0d with at most %0d requests waiting and ready %0b in cycle %0d",
+                         c, n + 1, possible, other, n));
+        end
+      end
+    end
+  endfunction
+
+  // A bit that rises after two low cycles had four requests waiting, and
+  // the oldest of them started three cycles before the rise. That window
+  // shows its first read five cycles after the rise or later.
+  function automatic void check_full_rise();
+    int count;
+    window_c w;
+    if (history_from == NEVER || cycle < history_from + 2) return;
+    for (int c = 0; c < 4; c++) begin
+      if (!(ready_past[cycle % HISTORY][c] === 1'b1
+            && ready_past[(cycle - 1) % HISTORY][c] === 1'b0
+            && ready_past[(cycle - 2) % HISTORY][c] === 1'b0)) continue;
+      count = 0;
+      for (int i = 0; i < waiting[c].size(); i++) begin
+        count += waiting[c][i].transfer_cycle < cycle - 2 ? 1 : 0;
+      end
+      if (count < QUEUE_ENTRIES) begin
+        fail($sformatf("mc_req_ready[%0d] rose in cycle %0d after two low cycles with %0d requests waiting",
+                       c, cycle, count));
+        continue;
+      end
+      w = waiting[c][count - QUEUE_ENTRIES];
+      if (w.start_from == NEVER || w.start_from + RISE_DELAY > cycle) begin
+        fail($sformatf("mc_req_ready[%0d] rose in cycle %0d from a full queue, window %s may start no earlier than cycle %0d",
+                       c, cycle, window_name(w), w.start_from));
+      end
+      if (w.shown_cycle != NEVER) begin
+        fail($sformatf("mc_req_ready[%0d] rose in cycle %0d from a full queue, window %s showed its first read in cycle %0d",
+                       c, cycle, window_name(w), w.shown_cycle));
+      end
+      w.shown_from = cycle + RISE_TO_READ;
+      full_rises++;
+      if (issuing != null && issuing.core != c) full_rises_beside++;
     end
   endfunction
 
@@ -167,36 +311,14 @@ module rfd_tb_monitor
   function automatic void mc_request();
     window_c w;
     int core;
-    int held;
     if (!mc_req_valid) return;
     core = int'(mc_req_data[7:6]);
     if (mc_req_ready[core] !== 1'b1) return;
     last_progress = cycle;
     if (first_request_cycle == 0) first_request_cycle = cycle;
-
-    held = 0;
-    foreach (waiting[core][i]) held += waiting[core][i].released ? 0 : 1;
-    if (held >= 4) begin
-      fail($sformatf("core %0d took a request while four of its requests were held", core));
-    end
-
     w = new(mc_req_data);
     w.transfer_cycle = cycle;
-    w.released = w.release_holds(watermark[w.slot]);
-    w.release_cycle = cycle;
     waiting[core].push_back(w);
-  endfunction
-
-  function automatic void update_release();
-    for (int c = 0; c < 4; c++) begin
-      foreach (waiting[c][i]) begin
-        if (!waiting[c][i].released
-            && waiting[c][i].release_holds(watermark[waiting[c][i].slot])) begin
-          waiting[c][i].released = 1;
-          waiting[c][i].release_cycle = cycle;
-        end
-      end
-    end
   endfunction
 
   // ==========================================================================
@@ -248,6 +370,7 @@ module rfd_tb_monitor
 
     if (config_data_next) begin
       config_data_next = 0;
+      if (int'(config_header[23:20]) <= 5) write_word_cycle = cycle;
       write_register(int'(config_header[27:24]), int'(config_header[23:20]), word);
       return;
     end
@@ -367,16 +490,21 @@ module rfd_tb_monitor
       first_config_cycle   = 0;
       first_response_cycle = 0;
       read_waiting = 0;
+      history_from = NEVER;
     end else if (!in_reset()) begin
-      track_ready();
+      record_ready();
       fabric_response();
+      first_read_shown();
       fabric_request();
+      mark_starts();
       mc_request();
       config_in();
       config_out();
-      update_release();
+      check_capacity();
+      check_full_rise();
+      check_ready_equation();
       mc_response();
-      check_ready_rise();
+      read_waiting = fab_req_valid && !fab_req_ready;
     end
   end
 

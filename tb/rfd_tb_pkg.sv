@@ -11,6 +11,18 @@ package rfd_tb_pkg;
   localparam int LATENCY_LIMIT = 83;
   localparam int MAX_ERRORS    = 20;
 
+  // MC request queue and starts
+  localparam int QUEUE_ENTRIES = 4;
+  localparam int STARTED_LIMIT = 6;
+  localparam int START_AFTER   = 3;
+  localparam int START_SPACING = 3;
+  localparam int WRITE_HOLD    = 3;
+  localparam int READ_DELAY    = 8;
+  localparam int RISE_DELAY    = 3;
+  localparam int RISE_TO_READ  = 5;
+
+  localparam int unsigned NEVER = 32'hFFFF_FFFF;
+
   // ==========================================================================
   // Run state and failure reporting
   // ==========================================================================
@@ -53,35 +65,57 @@ package rfd_tb_pkg;
   endfunction
 
   // ==========================================================================
-  // Random numbers, seeded from +seed so that every simulator repeats a run
+  // Random numbers
   // ==========================================================================
 
-  logic [63:0] random_state = 64'h2545_F491_4F6C_DD1D;
-
-  function automatic void random_seed(int unsigned seed);
-    random_state = mix64(64'(seed)) | 64'h1;
+  // Every process of the bench draws from a generator of its own, seeded
+  // from +seed and the process's name. A shared generator would make the
+  // stimulus depend on the order in which the simulator runs the processes
+  // of one time step.
+  function automatic int unsigned run_seed();
+    int unsigned seed;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    return seed;
   endfunction
 
-  function automatic int unsigned random_below(int unsigned limit);
-    random_state = random_state ^ (random_state << 13);
-    random_state = random_state ^ (random_state >> 7);
-    random_state = random_state ^ (random_state << 17);
-    if (limit == 0) return 0;
-    return random_state[63:32] % limit;
+  function automatic logic [63:0] name_hash(string name);
+    logic [63:0] hash;
+    hash = 64'hCBF2_9CE4_8422_2325;
+    for (int i = 0; i < name.len(); i++) begin
+      hash = (hash ^ 64'(name[i])) * 64'h0000_0100_0000_01B3;
+    end
+    return hash;
   endfunction
 
-  function automatic int random_range(int low, int high);
-    return low + int'(random_below(high - low + 1));
-  endfunction
+  class random_c;
+    logic [63:0] state;
 
-  function automatic logic [31:0] random_word();
-    void'(random_below(1));
-    return random_state[63:32];
-  endfunction
+    function new(string name);
+      state = mix64(mix64(64'(run_seed())) ^ name_hash(name)) | 64'h1;
+    endfunction
 
-  function automatic bit chance(int percent);
-    return int'(random_below(100)) < percent;
-  endfunction
+    function int unsigned below(int unsigned limit);
+      state = state ^ (state << 13);
+      state = state ^ (state >> 7);
+      state = state ^ (state << 17);
+      if (limit == 0) return 0;
+      return state[63:32] % limit;
+    endfunction
+
+    function int range(int low, int high);
+      return low + int'(below(high - low + 1));
+    endfunction
+
+    function logic [31:0] word();
+      void'(below(1));
+      return state[63:32];
+    endfunction
+
+    function bit chance(int percent);
+      return int'(below(100)) < percent;
+    endfunction
+  endclass
 
   // ==========================================================================
   // Stimulus settings
@@ -257,29 +291,33 @@ package rfd_tb_pkg;
     logic [23:0] pitch;
     logic [39:0] addresses [$];
     int          response_cycle [$];
-    bit          released;
-    int unsigned release_cycle;
     int          first_tag;
     int unsigned transfer_cycle;
+    int unsigned start_from;
+    int unsigned shown_cycle;
+    int unsigned shown_from;
 
     function new(logic [63:0] word);
-      request       = word;
-      tag           = int'(word[7:0]);
-      core          = int'(word[7:6]);
-      slot          = int'(word[11:8]);
-      plane         = int'(word[12]);
-      x0            = int'(word[25:13]);
-      y0            = int'(word[38:26]);
-      width         = int'(word[46:39]) + 1;
-      height        = int'(word[54:47]) + 1;
-      first_column  = x0 / 64;
-      columns       = (x0 + width - 1) / 64 - first_column + 1;
-      beats_per_row = (width + 24) / 25;
-      released      = 0;
-      first_tag     = -1;
+      request        = word;
+      tag            = int'(word[7:0]);
+      core           = int'(word[7:6]);
+      slot           = int'(word[11:8]);
+      plane          = int'(word[12]);
+      x0             = int'(word[25:13]);
+      y0             = int'(word[38:26]);
+      width          = int'(word[46:39]) + 1;
+      height         = int'(word[54:47]) + 1;
+      first_column   = x0 / 64;
+      columns        = (x0 + width - 1) / 64 - first_column + 1;
+      beats_per_row  = (width + 24) / 25;
+      first_tag      = -1;
+      transfer_cycle = 0;
+      start_from     = NEVER;
+      shown_cycle    = NEVER;
+      shown_from     = 0;
     endfunction
 
-    // Base and pitch apply from the start of issue
+    // Base and pitch as the window takes them when it starts
     function void attach(logic [39:0] plane_base, logic [23:0] row_pitch);
       base  = plane_base;
       pitch = row_pitch;
@@ -375,6 +413,8 @@ package rfd_tb_pkg;
   // Scoreboard state
   // ==========================================================================
 
+  // Windows of each core from their transfer to the transfer of their first
+  // read, then in order of issue until their last beat
   window_c     waiting [4][$];
   window_c     issued [$];
   window_c     issuing;
@@ -392,16 +432,12 @@ package rfd_tb_pkg;
   int unsigned done_cycle [$];
   int unsigned done_samples [$];
 
-  // Ready rise after a queue entry is freed
-  typedef struct {
-    int          core;
-    int unsigned earliest;
-    int unsigned deadline;
-  } ready_check_t;
-
-  ready_check_t ready_checks [$];
-  int unsigned  ready_high_cycle [4];
-  int unsigned  ready_checked = 0;
+  // Ready equation: cycles in which the bench knew the bit, and rises of a
+  // full queue, also while another core's window issued its reads
+  int unsigned ready_forced_low  = 0;
+  int unsigned ready_forced_high = 0;
+  int unsigned full_rises        = 0;
+  int unsigned full_rises_beside = 0;
 
   // Transfers in the first cycle after each reset
   int unsigned first_request_cycle  = 0;
@@ -409,6 +445,7 @@ package rfd_tb_pkg;
   int unsigned first_response_cycle = 0;
   int unsigned config_words         = 0;
   int unsigned config_last_cycle    = 0;
+  int unsigned write_word_cycle     = 0;
 
   // Frame table and status registers as the block must hold them
   logic [31:0] luma_lo [16];
@@ -441,6 +478,7 @@ package rfd_tb_pkg;
     malformed        = '0;
     config_data_next = 0;
     config_header    = '0;
+    write_word_cycle = 0;
     config_expect.delete();
   endfunction
 
@@ -456,13 +494,12 @@ package rfd_tb_pkg;
       tag_window[t]  = null;
       tag_index[t]   = 0;
     end
-    ready_checks.delete();
     clear_frame_table();
   endfunction
 
   function automatic int pending_windows();
     int count;
-    count = issued.size() + (issuing != null ? 1 : 0) + (active != null ? 1 : 0);
+    count = issued.size() + (active != null ? 1 : 0);
     for (int c = 0; c < 4; c++) count += waiting[c].size();
     return count;
   endfunction
@@ -487,6 +524,19 @@ package rfd_tb_pkg;
     int count;
     count = 0;
     for (int t = 0; t < TAGS; t++) count += outstanding[t] ? 1 : 0;
+    return count;
+  endfunction
+
+  function automatic bit held(window_c w);
+    return !w.release_holds(watermark[w.slot]);
+  endfunction
+
+  function automatic int held_windows(int core);
+    int count;
+    count = 0;
+    for (int i = 0; i < waiting[core].size(); i++) begin
+      count += held(waiting[core][i]) ? 1 : 0;
+    end
     return count;
   endfunction
 

@@ -34,6 +34,7 @@ module rfd_tb_protocol
   // Previous cycle, for the hold rules
   bit           was_checked   = 0;
   logic         fab_req_wait  = 0;
+  logic         fab_req_taken = 0;
   logic [48:0]  fab_req_held  = '0;
   logic         fab_rsp_wait  = 0;
   logic [264:0] fab_rsp_held  = '0;
@@ -93,6 +94,9 @@ module rfd_tb_protocol
           check(fab_req_valid === 1'b1 && {fab_req_tag, fab_req_addr} === fab_req_held,
                 "fab_req dropped or changed before ready");
         end
+        if (fab_req_taken) begin
+          check(fab_req_valid === 1'b0, "fab_req_valid high in the cycle after a read transferred");
+        end
         if (mc_rsp_wait) begin
           check(mc_rsp_valid === 1'b1
                 && {mc_rsp_last, mc_rsp_tag, mc_rsp_data} === mc_rsp_held,
@@ -113,17 +117,18 @@ module rfd_tb_protocol
       end
     end
 
-    was_checked  = !reset_zone;
-    fab_req_wait = fab_req_valid && !fab_req_ready;
-    fab_req_held = {fab_req_tag, fab_req_addr};
-    fab_rsp_wait = fab_rsp_valid && !fab_rsp_ready;
-    fab_rsp_held = {fab_rsp_tag, fab_rsp_data};
-    mc_rsp_wait  = mc_rsp_valid && !mc_rsp_ready;
-    mc_rsp_held  = {mc_rsp_last, mc_rsp_tag, mc_rsp_data};
-    cfg_in_wait  = cfg_in_valid && !cfg_in_ready;
-    cfg_in_held  = cfg_in_data;
-    cfg_out_wait = cfg_out_valid && !cfg_out_ready;
-    cfg_out_held = cfg_out_data;
+    was_checked   = !reset_zone;
+    fab_req_wait  = fab_req_valid && !fab_req_ready;
+    fab_req_taken = fab_req_valid && fab_req_ready;
+    fab_req_held  = {fab_req_tag, fab_req_addr};
+    fab_rsp_wait  = fab_rsp_valid && !fab_rsp_ready;
+    fab_rsp_held  = {fab_rsp_tag, fab_rsp_data};
+    mc_rsp_wait   = mc_rsp_valid && !mc_rsp_ready;
+    mc_rsp_held   = {mc_rsp_last, mc_rsp_tag, mc_rsp_data};
+    cfg_in_wait   = cfg_in_valid && !cfg_in_ready;
+    cfg_in_held   = cfg_in_data;
+    cfg_out_wait  = cfg_out_valid && !cfg_out_ready;
+    cfg_out_held  = cfg_out_data;
   end
 
 endmodule

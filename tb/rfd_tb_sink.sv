@@ -9,10 +9,15 @@ module rfd_tb_sink
   output logic mc_rsp_ready
 );
 
-  initial mc_rsp_ready = 1'b0;
+  random_c random;
+
+  initial begin
+    random = new("sink");
+    mc_rsp_ready = 1'b0;
+  end
 
   always @(negedge clk) begin
-    mc_rsp_ready <= chance(response_ready_pct);
+    mc_rsp_ready <= random.chance(response_ready_pct);
   end
 
 endmodule
