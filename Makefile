@@ -153,13 +153,15 @@ SIGNOFF_JOBS ?= 8
 # A release run passes SIGNOFF_FLAGS=--release, which applies the release
 # bars and compares the figures with the record
 SIGNOFF_FLAGS ?=
-OWN_CHECKS   := check-scan check-xprop check-targets flat-timing \
+# bench and bench-eco repeat sign-off's twelve bench runs in the team's
+# simulator, whose process order differs
+OWN_CHECKS   := bench check-scan check-xprop check-targets flat-timing \
                 check-floorplan-rfd_decode check-floorplan-rfd_top
 # The release 1.1 top: its reset paths, also refused on the 1.0 top, and
 # scan, four-state and flat timing on its netlist. ECO_SIGNOFF_FLAGS adds
 # flags to its sign-off alone, such as --record.
-ECO_CHECKS   := check-reset-paths check-reset-paths-bad check-scan-eco check-xprop-eco check-targets-eco \
-                flat-timing-eco
+ECO_CHECKS   := bench-eco check-reset-paths check-reset-paths-bad check-scan-eco check-xprop-eco \
+                check-targets-eco flat-timing-eco
 ECO_SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
