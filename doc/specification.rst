@@ -764,7 +764,9 @@ The runs are listed below.
    test=config          register writes and reads, malformed words, read-only
                         and undefined registers, ``cfg_out`` held off
    test=backpressure    ``mc_rsp_ready`` held low until requests stall by core,
-                        then released
+                        then released, and a sweep of segment arrival times at
+                        partition 0 in which each lane finishes words in the
+                        same cycle as other lanes writing to its bank
    test=wrap            the tag ring and each reconstruction bank wrapped at
                         least twice
    test=reset           reset in mid-traffic with 512 tags outstanding, then

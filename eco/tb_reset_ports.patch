@@ -41,7 +41,7 @@ diff -ruN a/tb/rfd_tb.sv b/tb/rfd_tb.sv
        step();
      end
      rst_n <= 1'b1;
-@@ -1101,27 +1105,30 @@
+@@ -1228,27 +1232,30 @@
        fail($sformatf("reset: %0d reads issued with the tag ring full", reads_total - reads_before));
      end
  
@@ -78,7 +78,7 @@ diff -ruN a/tb/rfd_tb.sv b/tb/rfd_tb.sv
      end
  
      // A request for each core while every ready is still low, core 3 in
-@@ -1135,6 +1142,7 @@
+@@ -1262,6 +1269,7 @@
      last_low = cycle;
      step();
      last_low = cycle;
@@ -86,7 +86,7 @@ diff -ruN a/tb/rfd_tb.sv b/tb/rfd_tb.sv
      step();
      rst_n <= 1'b1;
  
-@@ -1162,6 +1170,265 @@
+@@ -1289,6 +1297,265 @@
      wait_until_done("reset status");
      $display("reset: last stale response in cycle L+%0d", last_stale_cycle - low);
      if (dropped != 0) fail("reset: a stale response came after the drain window");
@@ -352,7 +352,7 @@ diff -ruN a/tb/rfd_tb.sv b/tb/rfd_tb.sv
    endtask
  
    // ==========================================================================
-@@ -1170,6 +1437,7 @@
+@@ -1297,6 +1564,7 @@
  
    task automatic run_reset_short();
      int unsigned start;
@@ -360,7 +360,7 @@ diff -ruN a/tb/rfd_tb.sv b/tb/rfd_tb.sv
  
      fabric_latency_min = 5;
      fabric_latency_max = 200;
-@@ -1197,6 +1465,38 @@
+@@ -1324,6 +1592,38 @@
      setup_all(16'hFFFF);
      for (int i = 0; i < 60; i++) random_window(i % 4, 128);
      wait_until_done("after the reset with the output held");

@@ -978,6 +978,133 @@ module rfd_tb;
     response_ready_pct = 40;
     for (int i = 0; i < 40; i++) random_window(i % 4, 128);
     wait_until_done("backpressure bursts");
+
+    bank_sweep();
+  endtask
+
+  // ==========================================================================
+  // Bank sweep: lanes of partition 0 finishing words for one bank together
+  // ==========================================================================
+
+  // A trial deals eleven segments to partition 0 while it is idle. The
+  // second follows the first after a slide of 4 to 64 cycles, and the other
+  // nine follow from cycle 68, four cycles apart, which keeps the lanes busy
+  // into a second round. As the slide grows, the second segment's lane
+  // finishes its words at every offset against the words that the other
+  // lanes finish for the same bank, from an idle lane and from a busy one.
+  // Four cycles is the least spacing at one partition, which gets every
+  // fourth segment of the dispatch bus. Eleven segments a trial move the
+  // sliding lane on by one, so each slide is run on all five lanes, and
+  // 200 cycles leave every lane idle before the next trial.
+  localparam int LANES          = 5;
+  localparam int SLIDE_FIRST    = 4;
+  localparam int SLIDE_LAST     = 64;
+  localparam int TRIAL_SEGMENTS = 2 * LANES + 1;
+  localparam int TRIAL_CYCLES   = 200;
+  localparam int TRIALS         = LANES * (SLIDE_LAST - SLIDE_FIRST + 1);
+  localparam int SWEEP_READS    = 64;
+
+  // Reads are counted from the sweep's first. Those ahead of the first
+  // tag of partition 0 are answered at once. The other three tags of each
+  // group of four follow its partition 0 tag in the next three cycles, so
+  // no staging read waits for a write to its bank. Reads past the last
+  // trial are answered one a cycle.
+  function automatic int unsigned sweep_due(int unsigned base, int ahead, int ordinal);
+    int group;
+    int trial;
+    int position;
+    int offset;
+    if (ordinal < ahead) return base + ordinal;
+    group    = (ordinal - ahead) / 4;
+    trial    = group / TRIAL_SEGMENTS;
+    position = group % TRIAL_SEGMENTS;
+    if (trial >= TRIALS) begin
+      offset = TRIALS * TRIAL_CYCLES + 4 * (group - TRIALS * TRIAL_SEGMENTS);
+    end else if (position == 0) begin
+      offset = trial * TRIAL_CYCLES;
+    end else if (position == 1) begin
+      offset = trial * TRIAL_CYCLES + SLIDE_FIRST + trial / LANES;
+    end else begin
+      offset = trial * TRIAL_CYCLES + SLIDE_LAST + 4 * (position - 1);
+    end
+    return base + 4 + offset + (ordinal - ahead) % 4;
+  endfunction
+
+  task automatic bank_sweep();
+    int unsigned base;
+    int unsigned reads_before;
+    int          ahead;
+    int          needed;
+    int          sent;
+    int          unanswered;
+    int          ordinal;
+    int          first_held;
+    int          late;
+    int          dealt;
+    int          slot;
+    int          plane;
+    int          x0;
+    int          y0;
+
+    response_ready_pct = 100;
+    fabric_in_order    = 1;
+    fabric_hold        = 1;
+    ahead        = (4 - next_tag % 4) % 4;
+    needed       = ahead + 4 * TRIALS * TRIAL_SEGMENTS;
+    reads_before = reads_total;
+    base         = NEVER;
+    sent         = 0;
+    ordinal      = 0;
+    late         = 0;
+    dealt        = 0;
+    forever begin
+
+      // Whole segments, so that every word of every lane is checked. A
+      // window is sent only while fewer than two windows' reads are
+      // unanswered, because the fabric model scans its whole list of reads
+      // in every cycle.
+      unanswered = SWEEP_READS * sent - (int'(reads_total - reads_before) - fabric_pending.size());
+      if (SWEEP_READS * sent < needed && unanswered < 2 * SWEEP_READS) begin
+        slot  = core_slot(sent % 4);
+        plane = random.range(0, 1);
+        x0    = 64 * random.range(0, 124);
+        y0    = random.range(0, 8000);
+        send_window(sent % 4, slot, plane, x0, y0, 256, SWEEP_READS / 4);
+        sent++;
+      end
+
+      // Turns of the reads issued since the last step
+      if (base == NEVER && fabric_pending.size() >= SWEEP_READS) base = cycle + 1;
+      if (base != NEVER) begin
+        first_held = fabric_pending.size();
+        while (first_held > 0 && fabric_pending[first_held - 1].due == NEVER) first_held--;
+        for (int i = first_held; i < fabric_pending.size(); i++) begin
+          fabric_pending[i].due = sweep_due(base, ahead, ordinal);
+          if (fabric_pending[i].due <= cycle) late++;
+          if (ordinal >= ahead && (ordinal - ahead) % 4 == 0 && ordinal < needed) dealt++;
+          ordinal++;
+        end
+      end
+
+      if (ordinal >= needed) begin
+        if (all_done()) break;
+      end
+      step();
+      if (cycle - last_progress > STALL_LIMIT) begin
+        stop($sformatf("bank sweep: no transfer for %0d cycles, %0d windows pending",
+                       STALL_LIMIT, pending_windows()));
+      end
+    end
+    fabric_hold     = 0;
+    fabric_in_order = 0;
+
+    $display("backpressure: bank sweep, %0d segments of partition 0 in %0d trials, %0d reads late",
+             dealt, TRIALS, late);
+    if (dealt != TRIALS * TRIAL_SEGMENTS) begin
+      fail($sformatf("bank sweep: %0d segments of partition 0 dealt, expected %0d", dealt,
+                     TRIALS * TRIAL_SEGMENTS));
+    end
+    if (late != 0) fail($sformatf("bank sweep: %0d reads issued after their turn", late));
   endtask
 
   // ==========================================================================
