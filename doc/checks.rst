@@ -36,7 +36,13 @@ The table below lists the targets.
    ``check-xprop-eco``        no control output unknown after reset, and no ready   routed netlists of the 1.1 top and
                               or valid unknown from F + 2 of the power-up reset     the partition, patched bench
    ``check-targets-eco``      SLVT share and IR-drop sum with the 1.1 top           DEF, sign-off reports
+   ``bench``                  the twelve bench runs pass in the team's simulator    RTL and bench
+   ``bench-eco``              the same runs on the patched 1.1 sources              ``build/eco/src``
    ========================== ===================================================== ===================================
+
+The two bench targets repeat sign-off's bench runs in the team's simulator
+and have no ``-bad`` target. They were seen to fail on the bench of commit
+9c240a0 (section 3.1).
 
 The reset-path check asks the timer, in one session a corner and mode, for
 every path from ``rst_n`` to an output, constrained or not, and fails on
@@ -120,19 +126,84 @@ and valid output to be known from F + 2 to L of the power-up reset, since
 from 1.1 these outputs are cut by registers that are unknown in F and
 F + 1.
 
-3.1 Simulator Harness
----------------------
+3.1 Bench in the Team's Simulator
+---------------------------------
 
-``make -f tools/sim.mk bench`` builds the top-level bench in the simulator
-with its default options, without the options for unknown values and the
-seed that sign-off's bench check uses. It fails ``test=watermark`` at cycle
-9,444 ("core 3 has 5 windows waiting, expected 4"), on the 1.0 sources and
-with the 1.1 patches alike, while sign-off's bench check passes that run on
-both. The cause has not been found. The run's refused-request count
-assumes that a released window frees its queue entry only at its first
-read, and the block may free it as the window begins to issue (Gwalior-RFD
-Interface Specification, section 4.2), so the assumption may be the
-bench's. The harness is not part of CI or of ``make signoff``.
+``make bench`` builds the top-level bench with the team's simulator and runs
+the twelve runs of ``design.json``, which sign-off's bench check runs in the
+sign-off command's simulator. ``make bench-eco`` does the same on the
+patched 1.1 sources. Both are part of ``make signoff`` and of CI, since the
+two simulators run the processes of one time step in different orders. A
+run passes when its last bench line is BENCH PASS and its log holds no
+failure or assertion message.
+
+Up to commit 9c240a0 the team's simulator failed ``test=watermark`` at cycle
+9,444 ("core 3 has 5 windows waiting, expected 4") on both releases, while
+sign-off's bench check passed it. The trace of that run at the ports, with
+the bench's own count of core 3's windows, is given below.
+
+.. table:: test=watermark, seed 1, team's simulator, before the fix
+
+   ============= ==================================================================
+   Cycle         Event
+   ============= ==================================================================
+   9,276 - 9,339 core 3 transfers windows c3, c4, c5 and c6 on slots 7 and 11,
+                 which are released; ``mc_req_ready[3]`` is low from 9,340
+   9,390         the step for refused requests queues core 3's three windows held
+                 on slot 15 and waits for three held windows. It counts c3 to c6,
+                 which wait behind other cores' windows, and goes on at once
+   9,423 - 9,453 core 2's window of 8 rows by 2 segments issues its 16 reads
+   9,436         ``mc_req_ready[3]`` rises, so the block started c3 in 9,433, and
+                 the first held window c7 transfers
+   9,444         the bench counts c3, c4, c5, c6 and c7 as waiting and fails
+   9,455         c3 presents its first read
+   ============= ==================================================================
+
+The block held four requests of core 3 in its queue throughout and started
+c3 while another window's reads were going out. The wording of the
+Gwalior-RFD Interface Specification, section 4.2, at the time said that a
+request issues when no other request is issuing and that its entry is freed
+when it begins to issue reads, which the ports do not show. The block
+starts a request up to two windows ahead of its read path, so that the
+eight cycles from a start to the fabric port overlap the reads of earlier
+windows. That is the intended design, and the section now defines the start,
+its bounds and the ready bit in terms of the ports. The bench was wrong in
+two ways. Its count of held windows took in released ones, and it counted a
+started window as queued until its first read. It now checks the bounds of
+section 4.2 in every run, and ``test=watermark`` has two more steps: a full
+queue whose head starts while the fabric holds its first read, and a start
+beside another core's long window. No RTL or layout changed. These are
+findings R4-1 and R4-2 of the design review.
+
+The sign-off command's simulator passed only because its stimulus differed.
+The bench drew every random value from one generator, several processes
+drew in the same time step, and its main thread wrote shared queues and
+settings in the time step in which the drivers read them. Each process now
+has a generator of its own, seeded from the run's seed and the process's
+name, each draw is a statement of its own, and the main thread acts a
+quarter period after the falling edge. Every run now prints the same lines
+in both simulators. The figures of the twelve runs are in
+runs/bench_simulators.rst.
+
+The new draws no longer made a lane of partition 0 hold a finished word
+while another lane wrote to the same reconstruction bank, so a partition
+mutant that clocks that word register in every cycle survived.
+``test=backpressure`` therefore ends with a sweep of 305 trials in which
+one segment's arrival at partition 0 slides over 4 to 64 cycles against
+ten others, and the mutant fails it again. Coverage and every other mutant
+verdict are as with the old bench (runs/signoff_bench.txt).
+
+``make bench-probe`` runs every test at seeds 1 to 20 in both simulators on
+the 1.0 and the patched 1.1 sources, outside CI, and writes
+runs/bench_probe.txt.
+
+Three points of section 4.2 are not checked. The bench cannot see the room
+in the front end, so a start later than the specification allows is caught
+only by the stall limit and by the cycles in which the ready bit must be
+high. The span of section 5.3 in which old or new values may apply is not
+reached, since the bench writes no base or pitch while a request of that
+slot can start. The protocol models start a request only while no other is
+issuing (protocol models document, section 6).
 
 4 Layout Targets
 ================

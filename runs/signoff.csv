@@ -1,6 +1,6 @@
 name,figure,value
 rfd_decode,bench_latency_cycles,79
-rfd_decode,bench_samples_per_cycle,19.99
+rfd_decode,bench_samples_per_cycle,20.01
 rfd_decode,cell_area_um2,2789.9
 rfd_decode,core_area_um2,13013.9
 rfd_decode,die_area_um2,13013.9
@@ -14,7 +14,7 @@ rfd_decode,synth_cells,11720
 rfd_decode,timed_endpoints,19160
 rfd_decode,wire_length_um,198437
 rfd_top,bench_latency_cycles,79
-rfd_top,bench_samples_per_cycle,19.99
+rfd_top,bench_samples_per_cycle,20.01
 rfd_top,cell_area_um2,9223.6
 rfd_top,core_area_um2,44981.2
 rfd_top,die_area_um2,99958.1
@@ -28,7 +28,7 @@ rfd_top,synth_cells,39916
 rfd_top,timed_endpoints,56016
 rfd_top,wire_length_um,637969
 rfd_top_eco,bench_latency_cycles,79
-rfd_top_eco,bench_samples_per_cycle,19.99
+rfd_top_eco,bench_samples_per_cycle,20.01
 rfd_top_eco,cell_area_um2,9223.6
 rfd_top_eco,core_area_um2,44981.2
 rfd_top_eco,die_area_um2,99958.1
