@@ -526,11 +526,14 @@ compared with the design's pipeline.
        same cycle. The capture register at the pins, the two spine slices
        and the port register, and the window descriptors on their way to
        the assembler make these eight cycles, six windows and no such term.
+       The design specification still gave a queue of 32 descriptors, where
+       the design has two slices of two and the assembler's two registers.
      - major
      - Sections 4.1 and 4.2 give the figures of the design: a start at
        least three cycles after the transfer, the first read at least eight
        after the start, six started windows without a first read, and the
-       equation *Q* + *R* < 4.
+       equation *Q* + *R* < 4. The design specification, section 2.1, and
+       the protocol models' size table give six descriptors.
      - test=watermark, steps with the first read held and beside a long
        window, request checks in every run1
 

@@ -32,7 +32,7 @@ listed below against the design's own.
    Frame slots            16         2               (none)
    Watermark range        16 bits    0 to 1          (none)
    Segments a window      1 to 1280  1 to 2          (none)
-   Window descriptors     32         2               (none)
+   Window descriptors     6          2               (none)
    Partitions             4          (none)          4
    Credits a partition    64         (none)          1
    Resets in one run      any        1               1

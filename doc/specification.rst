@@ -99,18 +99,22 @@ that frame, which is a deadlock.
 
 A request at the head of its queue is released when the slot's watermark
 covers its last row. Among released heads the choice is round robin. The
-request takes its slot's base and pitch when it starts to issue and keeps
-them for all its reads. Its reads follow one another with consecutive
-tags, row by row and left to right. No request is released while a configuration
-write is still on its way to the frame table, so that a write governs every
-request transferred after it.
+request takes its slot's base and pitch when it starts and keeps them for
+all its reads. Up to two started windows wait in the address setup while
+the reads of an earlier window go out, and their reads follow in start
+order, each window's reads with consecutive tags, row by row and left to
+right. No request starts while a configuration write is still on its way
+to the frame table, so that a write governs every request transferred
+after it (Gwalior-RFD Interface Specification, sections 4.2 and 5.3).
 
 Tags come in order from a ring of 512, the capacity of the staging buffer.
 A tag is free again only after its segment has left the staging buffer. The
 read requests travel north through two skid registers in the spine, and the
-freed tags travel south through two registers. At issue the front end
+freed tags travel south through two registers. At its start the front end
 passes a window descriptor (tag, offset, width, height and segments per
-row) to the assembler through a queue of 32 windows.
+row) to the assembler through two register slices of two windows each.
+With the assembler's walk and beat registers, six windows can be on their
+way, and a request starts only when there is room for its descriptor.
 
 2.2 Staging buffer and dispatcher
 ---------------------------------
