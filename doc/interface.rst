@@ -205,7 +205,7 @@ robin selects its core among the cores that can start. At most one request
 starts in a cycle, so a core that can start waits for at most three starts
 of other cores. No order between cores is promised to the user. Writes
 delay starts, and a stream of write packets whose data words follow each
-other within four cycles holds every start while it lasts.
+other within three cycles holds every start while it lasts.
 
 A start is not shown at the ports. Windows present their first reads on
 ``fab_req`` in the order in which they start, each no earlier than eight
