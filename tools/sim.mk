@@ -26,7 +26,7 @@ SIM_BINARY  := $(SIM_DIR)/obj/rfd_tb
 .PHONY: bench bench-build bench-eco bench-probe $(addprefix bench-,$(SIM_RUNS))
 
 bench: $(addprefix bench-,$(SIM_RUNS))
-	@echo "bench: $(words $(SIM_RUNS)) runs passed ($(SIM_TOOL), sources $(SIM_SRC))"
+	@echo "bench: $(words $(SIM_RUNS)) runs passed, sources $(SIM_SRC)"
 
 bench-build: $(SIM_BINARY)
 
