@@ -6,10 +6,67 @@
 Gwalior-RFD Release Notes
 =====================================
 
-1 Release 1.1
-=============
+1 Corrected Bench
+=================
 
 1.1 Change
+----------
+
+Releases 1.0 and 1.1 are unchanged: no RTL, constraint, flow script or
+layout changed, and no release is tagged. The bench of ``tb/`` was
+corrected, and both releases were checked again with it. The Gwalior-RFD
+Interface Specification, section 4.2, now states from the ports when a
+request starts, when its first read can appear and when
+``mc_req_ready[c]`` is high. The change was reviewed against the
+requirements and the interface specification alone (Gwalior-RFD Design
+Review, section 2.4).
+
+The team's simulator failed ``test=watermark`` at cycle 9,444, where the
+bench took a started window and released windows for held ones, and the
+two simulators gave different stimulus, since the bench's processes shared
+one random generator and raced on shared queues. Each process now has its
+own generator, the request checks of section 4.2 run in every test, and
+``test=watermark`` and ``test=backpressure`` have new directed steps
+(Gwalior-RFD Project Checks, section 3.1, and runs/bench_simulators.rst).
+The twelve runs print the same lines in both simulators, and
+``make signoff`` and CI now also run them in the team's simulator.
+
+1.2 Sign-off on the Corrected Bench
+-----------------------------------
+
+Each configuration was run with the new bench by the sign-off command's
+function checks (``--only lock,design,bench,coverage,mutants,gatesim
+--record``, runs/signoff_bench.txt). Coverage stayed at 100% of lines and
+branches in the partition and at 99.86% and 99.68% at both tops, and every
+mutant kept the verdict that it had in the release run of 3828b32: 30 of 30
+and 16 of 20 in the partition, 30 of 30 and 20 of 20 at both tops. The
+throughput figure recorded in runs/signoff.csv moved from 19.99 to 20.01
+samples a cycle, and the latency stayed at 79 cycles.
+
+``make signoff`` then rebuilt every level in a clean clone of commit
+6e9f865, with an empty build folder and an empty HOME, and passed every
+own check, the twelve bench runs in the team's simulator on both releases
+included, in 5,921 s (99 minutes, runs/make_signoff_bench.txt). Its verdict
+lines are below.
+
+::
+
+   SIGNOFF PASS rfd_decode: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS rfd_top: 31 passed; not applicable: frozen, antenna, faults
+   SIGNOFF PASS rfd_top_eco: 32 passed; not applicable: antenna, faults
+
+The streams it built are byte-identical to the released ones: the 1.0 top's
+``final.gds`` has SHA-256 ``9b9182b3...8fe7`` and the 1.1 top's
+``e6f1a3bc...0e64``, as in runs/rfd_top.gds.gz.sha256 and
+runs/rfd_top_1.1.gds.gz.sha256. Every slack figure is that of the release
+run. The power figures, which take their activity from the workload run,
+read 33.18 mW for the partition and 191.08 mW for the top, against 33.18
+and 191.03 mW before.
+
+2 Release 1.1
+=============
+
+2.1 Change
 ----------
 
 Release 1.1 is release 1.0 with one functional ECO on the routed top.
@@ -32,7 +89,7 @@ hold buffers of the reset register to a lower threshold, and adds, moves
 or removes no cell (runs/rfd_top_eco.rst). The partition is the 1.0
 partition, with its stream and views unchanged.
 
-1.2 Against Release 1.0
+2.2 Against Release 1.0
 -----------------------
 
 The table below compares the two releases' top-level figures.
@@ -53,7 +110,7 @@ The table below compares the two releases' top-level figures.
    sign-off checks passed        30                                           31, the frozen check included
    ============================= ============================================ ============================================
 
-1.3 Sign-off Verdicts
+2.3 Sign-off Verdicts
 ---------------------
 
 Each configuration was judged by the installed sign-off command,
@@ -76,7 +133,7 @@ of the main build folder.
    SIGNOFF PASS rfd_top: 31 passed; not applicable: frozen, antenna, faults
    SIGNOFF PASS rfd_top_eco: 32 passed; not applicable: antenna, faults
 
-1.4 Streams
+2.4 Streams
 -----------
 
 The 1.1 hand-off (``make handoff-eco``, Gwalior-RFD Hand-off) holds the
@@ -90,25 +147,25 @@ in the same clean clone by ``make handoff``, has exactly the SHA-256 of
 release 1.0, ``7864c4a7782508446dc5041022554b8cdc07a8aab022b91ec101c1441d9555af``
 (``sha256sum -c runs/rfd_top.gds.gz.sha256`` passes on it).
 
-1.5 Flat Timing
+2.5 Flat Timing
 ---------------
 
 ``make flat-timing-eco`` timed the 1.1 top flat with the four copies of
 the 1.0 partition. It passes at SS and FF in both modes with the figures of
-release 1.0 (section 2.4), within 0.1 ps on every partition port in
+release 1.0 (section 3.4), within 0.1 ps on every partition port in
 functional mode and 1.0 ps on the scan ports in shift mode, and finds no
 path from ``rst_n`` to an output. ``rst_n`` reaches ``stage1_n`` with
 +24.4 ps of setup and +63.2 ps of hold at SS, +155.3 and +25.3 ps at FF
 (runs/flat_timing_1.1_*.txt).
 
-1.6 Pending
+2.6 Pending
 -----------
 
-The pending row of release 1.0 (section 2.5) stands unchanged in 1.1: the
+The pending row of release 1.0 (section 3.5) stands unchanged in 1.1: the
 ECO does not touch the ``ret_valid`` path, and the flat run of the 1.1 top
 reads it as 1.0 did. No other row is pending.
 
-1.7 Limits of the Figures
+2.7 Limits of the Figures
 -------------------------
 
 The six buffers and inverters of the old reset tree stay in the 1.1 layout
@@ -118,10 +175,10 @@ top covered about 423 of its 1,035 windows and five of the partition 71 of
 its 143, with no judged marker (Gwalior-RFD Design Review, section 2.3).
 The SRAM figures are estimates from typical-only models, as in 1.0.
 
-2 Release 1.0
+3 Release 1.0
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.0 of Gwalior-RFD is the reference-frame decompressor at its
@@ -133,7 +190,7 @@ constraints, flow scripts and sign-off configurations are those of commit
 to the tag add the release option of ``make signoff``, the figures of the
 pending row, the run records and the documents.
 
-2.2 Contents
+3.2 Contents
 ------------
 
 The repository holds the RTL and testbench, the constraints of both modes,
@@ -164,7 +221,7 @@ writes each of them with a comment line that names its generator
 The partition's LEF and Liberty views are also committed under ``views/``,
 and each sign-off compares them with the views just built.
 
-2.3 Sign-off Verdicts
+3.3 Sign-off Verdicts
 ---------------------
 
 Each level was judged by the installed sign-off command, ``signoff`` 1.6d.
@@ -197,7 +254,7 @@ with the record, and then ran the project's own checks
 The rebuilt layouts are the layouts of the whole runs above, byte for byte
 in their DEF, netlists and streams.
 
-2.3.1 Stream
+3.3.1 Stream
 ~~~~~~~~~~~~
 
 The hand-off stream ``rfd_top.gds.gz`` holds the routed top with the
@@ -208,7 +265,7 @@ the same bytes were built in the clean clone and in the main build folder
 (Gwalior-RFD Hand-off, section 3). Its checksum file is committed as
 ``runs/rfd_top.gds.gz.sha256``.
 
-2.4 Flat Timing
+3.4 Flat Timing
 ---------------
 
 ``make flat-timing`` timed the final pair flat, the top with each of its
@@ -226,7 +283,7 @@ below gives the worst boundary slack over the four copies
    FF           +487.9    +48.0     +9352.4     +85.5
    ============ ========= ========= =========== ==========
 
-2.5 Pending
+3.5 Pending
 -----------
 
 One row stands in ``signoff/pending``. It is a row of the project's own
@@ -244,7 +301,7 @@ flat-timing comparison and no item of the sign-off command.
                       partition closure (Gwalior-RFD Partition Port Budgets, section 2).
    ================== ===========================================================================
 
-2.6 Limits of the Figures
+3.6 Limits of the Figures
 -------------------------
 
 The DRC deck of each sign-off runs on a sample of windows, 207 of the top's

@@ -145,6 +145,10 @@ the Gwalior-RFD Project Checks, section 5. Before the bank sweep was added,
 the partition's run on the reworked bench read 29 of 30, the lane's word
 register of section 3 being the one survivor.
 
+``make signoff`` in a clean clone of commit 6e9f865 then gave SIGNOFF PASS
+for ``rfd_decode`` (30 checks), ``rfd_top`` (31) and ``rfd_top_eco`` (32)
+and passed every own check in 5,921 s (runs/make_signoff_bench.txt).
+
 7 Not Checked
 =============
 

@@ -38,3 +38,4 @@ rfd_top,route,7,-0.37,-0.37,3.7,0,0,9225.0,57779,sign-off whole run (top flow 44
 rfd_top,route,8,10.3,0,5.7,0,0,9223.6,57722,sign-off whole run (top flow 3498de1) SIGNOFF PASS; M8 pairs across the partition middles and M9 at 6 um: ir 1.40% / 0.99%; ECO on extraction took 31 hold buffers out
 rfd_top_eco,eco,9,15.6,0,5.3,0,0,9223.6,57722,sign-off whole run (ECO flow ea68a74) SIGNOFF PASS 31 checks; rst_n taken off 11 gate pins by wire alone and 3 hold buffers set to lower Vt; frozen: 0 added 0 removed 3 resized 0 moved 11 nets rerouted; ir 1.40% / 0.99%
 rfd_top_eco,release,10,15.6,0,5.3,0,0,9223.6,57722,make signoff SIGNOFF_FLAGS=--release in a clean clone of 3828b32: SIGNOFF PASS for rfd_decode (30) rfd_top (31) rfd_top_eco (32) and every own check in 8452 s; layouts byte-identical to the main build; 1.0 stream rebuilt with its released SHA-256
+rfd_top_eco,signoff,11,15.6,0,5.3,0,0,9223.6,57722,make signoff in a clean clone of 6e9f865 (corrected bench): SIGNOFF PASS for rfd_decode (30) rfd_top (31) rfd_top_eco (32) and every own check including the twelve bench runs in the team's simulator on 1.0 and 1.1 in 5921 s; streams of both tops byte-identical to the released ones

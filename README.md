@@ -14,13 +14,36 @@ partition `rfd_decode`; there are 16 SRAM macros.
 
 ## Status
 
+After release 1.1 the bench was corrected, and both releases were checked
+again with it; no RTL, constraint, script or layout changed, so releases
+1.0 and 1.1 stand as tagged. The team's simulator had failed
+`test=watermark` because the bench took a started window and released
+windows for held ones, and the two simulators had given different stimulus
+because the bench's processes shared one random generator. The interface
+specification now defines from the ports when a request starts and when
+its core's ready bit is high (`doc/interface.rst`, section 4.2, reviewed in
+`doc/design_review.rst`, section 2.4). Each bench process has its own
+generator, so every run prints the same lines in both simulators, and
+`make signoff` and CI run the twelve runs in the team's simulator as well
+(`runs/bench_simulators.rst`, `doc/checks.rst`, section 3.1).
+
+With the corrected bench, the sign-off command's function checks kept
+every coverage figure and mutant verdict of the release run
+(`runs/signoff_bench.txt`), and `make signoff` in a clean clone of commit
+`6e9f865`, with an empty build folder and HOME, gave SIGNOFF PASS for
+`rfd_decode` (30 checks), `rfd_top` (31) and `rfd_top_eco` (32) and passed
+every own check in 5,921 s (`runs/make_signoff_bench.txt`). The streams it
+built are byte-identical to the released ones. The seed probe ran every
+test at seeds 1 to 20 in both simulators on both releases, 880 runs, with
+no failure and no difference (`runs/bench_probe.txt`).
+
 Release 1.1 is release 1.0 with one functional ECO: `rst_n` no longer
 reaches any output. The ready and valid outputs are cut by registers alone
 from the second cycle of a reset, so `rst_n` meets one register beside its
 pin and takes the south edge's request budget of 610 ps instead of 200 ps
-(`doc/interface.rst`, section 6). The frozen 1.0 sources stay as released
-(`rtl/`, `tb/`, `model/`); the RTL, bench and four-state changes stand as
-patches in `eco/`, and the ECO is a stage of the flow on the routed 1.0
+(`doc/interface.rst`, section 6). The frozen 1.0 sources `rtl/` and
+`model/` stay as released, and `tb/` holds the corrected bench; the RTL,
+bench and four-state changes of 1.1 stand as patches in `eco/`, and the ECO is a stage of the flow on the routed 1.0
 top that moves 11 gate pins off the reset tree and sets 3 hold buffers to a
 lower threshold, with no cell added, moved or removed
 (`runs/rfd_top_eco.rst`).
@@ -74,7 +97,7 @@ follows in parentheses (`runs/signoff_rfd_top.txt`,
 | `rst_n` budget (1.1) | 610 ps, setup at SS and hold at FF | +20.1 ps setup at SS, +26.4 ps hold at FF | `runs/port_slacks_1.1.txt` |
 | Power | (SRAMs at 6 mW each, typical models) | 33.2 mW a partition, 191.0 mW in all at TT | whole runs |
 | Flat timing, boundary paths of all four copies | setup and hold at SS and FF | setup +67.5 ps (`ret_valid`), hold +100.9 ps at SS; setup +487.9 ps, hold +48.0 ps at FF; shift mode at least +85.4 ps (1.0: +85.5 ps) | `make flat-timing-eco`, `runs/flat_timing_1.1_*.txt` |
-| Sustained throughput | at least 19.4 samples a cycle (4 x LANES = 20 peak) | 19.99 | bench, test=workload |
+| Sustained throughput | at least 19.4 samples a cycle (4 x LANES = 20 peak) | 20.01 on the corrected bench (19.99 before), measured over the middle 80% of windows | bench, test=workload |
 | Latency | at most 83 cycles | 79 | bench, test=latency |
 | Size | about 115,000 cells as placed, 16 SRAMs | 4 x 15,707 + 57,714 = 120,542 routed cells without taps or fill (97,418 at placement, 86,796 at synthesis); 16 SRAMs, 3 per partition and 4 at the top | `doc/specification.rst`, section 8.9 |
 | Outline | 2:1, long edges north and south | 447.12 x 223.56 um (goal passes) | top whole run |
@@ -92,8 +115,10 @@ follows in parentheses (`runs/signoff_rfd_top.txt`,
 
 Closed: the specification, interface and review table (findings DR-1 to
 DR-17, R2-1, R2-2, R2-3, R2-6, the reset review R11-1 to R11-7, and R3-1,
-R3-2); the protocol models; the full RTL at LANES = 5; the self-checking
-bench, with coverage and mutation checks in CI and the partition's four
+R3-2, and the request port review R4-1 to R4-11); the protocol models; the
+full RTL at LANES = 5; the self-checking bench, which prints the same lines
+in both simulators and checks the request bounds of the interface
+specification in every run, with coverage and mutation checks in CI and the partition's four
 mutation survivors proved unreachable (`formal/`, `doc/checks.rst`,
 section 5); constraints of both levels and modes; the flow of both levels
 to routed GDS with the partition's four copies merged and the top's ECO
@@ -124,9 +149,12 @@ Open:
   checked whole.
 - the six buffers and inverters of the old reset tree stay in the 1.1
   layout with no load, since the frozen placement keeps every 1.0 cell.
-- `make -f tools/sim.mk bench` fails `test=watermark` from its default
-  start, on 1.0 and 1.1 alike, while sign-off's bench check passes it
-  (`doc/checks.rst`, section 3.1); the cause is not found.
+- the bench cannot see the room in the request front end, so a start later
+  than section 4.2 of the interface specification allows is caught only by
+  the stall limit and the cycles in which a ready bit must be high; the
+  span of section 5.3 in which old or new base values may apply is never
+  reached; and the protocol models start a request only while no other is
+  issuing (`doc/checks.rst`, section 3.1; `doc/protocol.rst`, section 6).
 - every SRAM figure rests on typical-only models.
 
 ## Running
@@ -136,22 +164,24 @@ The test command, also run by CI, is
     bash .ci/run
 
 It checks the lock, runs the reference model's self-test, runs the sign-off
-command's design, bench, coverage and mutant checks on both levels, applies
-the 1.1 patches (`make eco-src`) and runs the design and bench checks of the
-1.1 configuration on them, takes the partition through global placement and
+command's design, bench, coverage and mutant checks on both levels, runs
+the twelve bench runs in the team's simulator on the 1.0 sources and on the
+1.1 patches (`make bench`, `make bench-eco`), applies the 1.1 patches (`make
+eco-src`) and runs the design and bench checks of the 1.1 configuration on
+them, takes the partition through global placement and
 scan stitching with the flow's log gates and the equivalence proof, holds
 the placed partition to the floorplan and scan targets (and shows that
 check refusing a bad floorplan), synthesizes the top, and runs the sign-off
 command's early constraint check on both levels. It ends with a line
-`N passed, N failed`. On a clean clone of commit `ac33c1f`, with an empty
-build folder and HOME, it passed its 12 steps in 1,437 s (24 min), of which
-the 1.1 design and bench step took 79 s.
+`N passed, N failed`. On a clean clone of commit `6e9f865`, with an empty
+build folder and HOME, it passed its 14 steps in 917 s (15 min), of which
+the two bench steps in the team's simulator took 12 s and 13 s.
 
 Other targets: `make signoff` (both 1.0 levels to GDS with the top's ECO
 stage, then the 1.1 reset ECO on the final top, the sign-off command on all
-three, then the project's own checks: `check-scan`, `check-xprop`,
-`check-targets`, `flat-timing`, and for 1.1 `check-reset-paths` with its
-refusal of the 1.0 top, `check-scan-eco`, `check-xprop-eco`,
+three, then the project's own checks: `bench`, `check-scan`, `check-xprop`,
+`check-targets`, `flat-timing`, and for 1.1 `bench-eco`, `check-reset-paths`
+with its refusal of the 1.0 top, `check-scan-eco`, `check-xprop-eco`,
 `check-targets-eco`, `flat-timing-eco`; `SIGNOFF_FLAGS=--release` applies
 the release bars, `ECO_SIGNOFF_FLAGS` adds flags to the 1.1 sign-off
 alone), `make gds-rfd_top_eco` (the 1.1 top), `make handoff-eco` (the 1.1
@@ -159,8 +189,10 @@ hand-off), `make bump-sources` (the top's supply sources
 for sign-off, from its grid), `make gds-rfd_top`,
 `make clock-table` (insertion and hold buffers by class), `make handoff`
 (hand-off views, `doc/handoff.rst`), `make model` (protocol models, outside
-CI, needs the Debian package rumur), `make -f tools/sim.mk bench` (the bench
-runs in the simulator). Every run of the flow uses four threads and
+CI, needs the Debian package rumur), `make bench` and `make bench-eco` (the
+twelve bench runs in the team's simulator on 1.0 and on the patched 1.1
+sources), `make bench-probe` (every test at seeds 1 to 20 in both
+simulators on both releases, outside CI, `runs/bench_probe.txt`). Every run of the flow uses four threads and
 repeats exactly: a partition rebuilt from synthesis in an empty folder gave
 a byte-identical DEF, netlist and stream.
 
