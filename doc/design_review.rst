@@ -581,6 +581,12 @@ the runs named, at LANES = 5.
                  markers in every one. The top's draws took 207 of its 1,035
                  windows each and, matched by their centres, 423 windows
                  together. The partition's took 36 of 143 each, 71 together
+   R4-1, R4-2    the twelve runs pass and print the same lines in both
+                 simulators; the seed probe of commit 6e9f865 passed 880 runs,
+                 seeds 1 to 20 of every test on both releases, with no
+                 difference between the simulators
+   R4-3 to R4-11 the request checks of section 4.2 pass in every run of the
+                 probe and of ``make signoff`` on a clean clone of 6e9f865
    ============= ================================================================
 
 DR-17 is resolved by standing the two reconstruction banks as a facing
