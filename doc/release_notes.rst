@@ -58,8 +58,10 @@ lines are below.
 The streams it built are byte-identical to the released ones: the 1.0 top's
 ``final.gds`` has SHA-256 ``9b9182b3...8fe7`` and the 1.1 top's
 ``e6f1a3bc...0e64``, as in runs/rfd_top.gds.gz.sha256 and
-runs/rfd_top_1.1.gds.gz.sha256. Every slack figure is that of the release
-run. The power figures, which take their activity from the workload run,
+runs/rfd_top_1.1.gds.gz.sha256. In the same clone ``make handoff`` and
+``make handoff-eco`` with ``HANDOFF_RELEASE=1`` wrote compressed hand-off
+streams that pass ``sha256sum -c`` against both files. Every slack figure
+is that of the release run. The power figures, which take their activity from the workload run,
 read 33.18 mW for the partition and 191.08 mW for the top, against 33.18
 and 191.03 mW before.
 

@@ -33,7 +33,9 @@ every coverage figure and mutant verdict of the release run
 `6e9f865`, with an empty build folder and HOME, gave SIGNOFF PASS for
 `rfd_decode` (30 checks), `rfd_top` (31) and `rfd_top_eco` (32) and passed
 every own check in 5,921 s (`runs/make_signoff_bench.txt`). The streams it
-built are byte-identical to the released ones. The seed probe ran every
+built are byte-identical to the released ones, and the hand-off streams
+written from them in the same clone pass `sha256sum -c` against
+`runs/rfd_top.gds.gz.sha256` and `runs/rfd_top_1.1.gds.gz.sha256`. The seed probe ran every
 test at seeds 1 to 20 in both simulators on both releases, 880 runs, with
 no failure and no difference (`runs/bench_probe.txt`).
 
