@@ -102,8 +102,11 @@ XPROP_MODELS := $(MACRO_MODELS) sim/cells/ICGx2_ASAP7_75t_R.sv
 XPROP_BENCH  := tb/xprop/rfd_xprop_tb.sv
 XPROP_BAD    := $(CHECKS_DIR)/xprop/bad_rtl
 
-check-xprop: $(RTL_ALL) $(XPROP_MODELS) $(XPROP_BENCH)
+# The RTL, then the routed netlists of both levels with the PDK's cell models
+check-xprop: $(RTL_ALL) $(XPROP_MODELS) $(XPROP_BENCH) $(BUILD)/rfd_top/final.v $(BUILD)/rfd_decode/final.v $(SCAN_CELLS)
 	@$(MAKE) --no-print-directory xprop-run XPROP_RTL="$(RTL_ALL)" RUN=rfd_top
+	@$(MAKE) --no-print-directory xprop-run RUN=rfd_top_netlist \
+	  XPROP_RTL="-nospecify $(SCAN_CELLS) $(BUILD)/rfd_decode/final.v $(BUILD)/rfd_top/final.v"
 
 # One run, given XPROP_RTL and RUN
 xprop-run:
@@ -173,61 +176,38 @@ clock-table:
 	@cat runs/clock_hold_$(TAG).txt
 
 # ----------------------------------------------------------------------------
-# Reset paths of the release 1.1 top
+# Reset paths of the top
 # ----------------------------------------------------------------------------
 
 # One laypnr session a corner and mode, on a database and its constraints:
-# database, constraint prefix, log folder
+# database, log folder, partition views
 define reset_paths
-	@mkdir -p $(3)
+	@mkdir -p $(2)
 	@for corner in slow fast; do for mode in func shift; do \
 	  LEVEL=rfd_top BUILD_DIR=$(dir $(1)) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
-	    CORNER=$$corner MODE=$$mode DATABASE=$(1) SDC=constraints/$(2).$$mode.sdc \
-	    BLOCK_LEFS="$(BOX_LEFS_rfd_top)" BLOCK_LIBS="$(BOX_LIBS_rfd_top)" \
-	    $(LAYOUT) -exit scripts/check_reset_paths.tcl > $(3)/$$corner.$$mode.log 2>&1; \
-	  status=$$?; grep -h '^FAIL\|^PASS\|^endpoint' $(3)/$$corner.$$mode.log; \
-	  if [ $$status -ne 0 ] || ! grep -q '^PASS' $(3)/$$corner.$$mode.log; then failed=1; fi; \
+	    CORNER=$$corner MODE=$$mode DATABASE=$(1) SDC=constraints/rfd_top.$$mode.sdc \
+	    BLOCK_LEFS="$(3)" BLOCK_LIBS="$(4)" \
+	    $(LAYOUT) -exit scripts/check_reset_paths.tcl > $(2)/$$corner.$$mode.log 2>&1; \
+	  status=$$?; grep -h '^FAIL\|^PASS\|^endpoint' $(2)/$$corner.$$mode.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^PASS' $(2)/$$corner.$$mode.log; then failed=1; fi; \
 	done; done; \
-	if [ -n "$$failed" ]; then echo "reset paths: FAIL, see $(3)"; exit 1; fi; \
+	if [ -n "$$failed" ]; then echo "reset paths: FAIL, see $(2)"; exit 1; fi; \
 	echo "reset paths: PASS at slow and fast in func and shift"
 endef
 
 .PHONY: check-reset-paths check-reset-paths-bad
-check-reset-paths: $(BUILD)/rfd_top_eco/final.odb
-	$(call reset_paths,$(BUILD)/rfd_top_eco/final.odb,rfd_top_eco,$(CHECKS_DIR)/reset_paths)
+check-reset-paths: $(BUILD)/rfd_top/final.odb
+	$(call reset_paths,$(BUILD)/rfd_top/final.odb,$(CHECKS_DIR)/reset_paths,$(BOX_LEFS_rfd_top),$(BOX_LIBS_rfd_top))
 
-# The released 1.0 top, whose outputs rst_n cuts through a gate, must fail
-check-reset-paths-bad: $(BUILD)/rfd_top/final.odb
+# A kept netlist whose rst_n gates mc_req_ready[0] must fail
+check-reset-paths-bad:
 	@mkdir -p $(CHECKS_DIR)
-	$(call refuse,$(MAKE) --no-print-directory reset-paths-run DATABASE=$(BUILD)/rfd_top/final.odb \
-	  PREFIX=rfd_top RUN=released_1.0,$(CHECKS_DIR)/reset_paths_1.0.make.log,rst_n reaches mc_req_ready)
+	$(call refuse,$(MAKE) --no-print-directory reset-paths-run DATABASE=tests/cases/reset_paths_bad.v \
+	  RUN=bad,$(CHECKS_DIR)/reset_paths_bad.make.log,rst_n reaches mc_req_ready[0])
 
 .PHONY: reset-paths-run
 reset-paths-run:
-	$(call reset_paths,$(DATABASE),$(PREFIX),$(CHECKS_DIR)/reset_paths_$(RUN))
-
-# ----------------------------------------------------------------------------
-# Scan shift and four-state reset of the release 1.1 top
-# ----------------------------------------------------------------------------
-
-# The ECO's routed netlist, with the 1.0 partition's, and the patched bench
-.PHONY: check-scan-eco check-xprop-eco
-check-scan-eco: $(BUILD)/rfd_top_eco/final.v $(SCAN_CELLS)
-	@$(MAKE) --no-print-directory scan-shift LEVEL=rfd_top NETLIST=$(BUILD)/rfd_top_eco/final.v RUN=rfd_top_eco
-
-check-xprop-eco: $(BUILD)/rfd_top_eco/final.v $(BUILD)/rfd_decode/final.v $(SCAN_CELLS) $(ECO_SRC)/stamp
-	@$(MAKE) --no-print-directory xprop-run RUN=rfd_top_eco XPROP_BENCH=$(ECO_SRC)/tb/xprop/rfd_xprop_tb.sv \
-	  XPROP_RTL="-nospecify $(SCAN_CELLS) $(BUILD)/rfd_decode/final.v $(BUILD)/rfd_top_eco/final.v"
-
-# The ECO's top in place of the 1.0 top: SLVT share and the sum of the
-# drops, with the ECO's sign-off report
-.PHONY: check-targets-eco
-check-targets-eco: $(BUILD)/rfd_decode/place.def $(BUILD)/rfd_top/place.def $(PARTITION_LEF)
-	python3 scripts/check_targets.py --lef-dir $(PLATFORM_DIR)/lef --lef $(PARTITION_LEF) \
-	  --placed rfd_decode=$(BUILD)/rfd_decode/place.def --def rfd_decode=$(BUILD)/rfd_decode/final.def \
-	  --settings rfd_decode=flow/rfd_decode/settings.tcl --report rfd_decode=$(BUILD)/signoff/rfd_decode/report.json \
-	  --placed rfd_top=$(BUILD)/rfd_top/place.def --def rfd_top=$(BUILD)/rfd_top_eco/final.def \
-	  --settings rfd_top=flow/rfd_top/settings.tcl --report rfd_top=$(BUILD)/signoff/rfd_top_eco/report.json
+	$(call reset_paths,$(DATABASE),$(CHECKS_DIR)/reset_paths_$(RUN),,)
 
 # ----------------------------------------------------------------------------
 # Port slacks on sign-off's parasitics
