@@ -109,36 +109,6 @@ check-floorplan-bad: check-floorplan-bad-top
 check-floorplan-bad-top:
 	$(call refuse_floorplan,flow/rfd_top/settings.tcl,tests/cases/floorplan_bad_top.def,--lef tests/cases/partition_outline.lef)
 
-# ----------------------------------------------------------------------------
-# Release 1.1: patched copy of the frozen sources
-# ----------------------------------------------------------------------------
-
-# rtl/, tb/ and model/ stay as released in 1.0. The ECO's changes stand in
-# eco/ as patches, applied in order to a copy, which the ECO's synthesis,
-# bench and sign-off read. The copy is made again when a patch or a source
-# changes.
-ECO_SRC     := $(BUILD)/eco/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_FROZEN  := $(shell find rtl tb model -type f ! -name '*.pyc' 2>/dev/null | sort)
-
-.PHONY: eco-src
-eco-src: $(ECO_SRC)/stamp
-
-$(BUILD)/eco/stamps/src.sha: $(ECO_PATCHES) $(ECO_FROZEN) FORCE
-	$(content_stamp)
-
-$(ECO_SRC)/stamp: $(BUILD)/eco/stamps/src.sha
-	@rm -rf $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)
-	@cp -r rtl tb model $(ECO_SRC)/
-	@for patch in $(ECO_PATCHES); do \
-	  patch -p1 -s -d $(ECO_SRC) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
-	done
-	@cp $< $@
-	@echo "eco-src: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
-
-$(addprefix $(ECO_SRC)/,$(RTL_ALL)): $(ECO_SRC)/stamp ;
-
 -include tools/*.mk murphi/model.mk scripts/flat_timing.mk formal/formal.mk
 
 # ----------------------------------------------------------------------------
@@ -153,16 +123,12 @@ SIGNOFF_JOBS ?= 8
 # A release run passes SIGNOFF_FLAGS=--release, which applies the release
 # bars and compares the figures with the record
 SIGNOFF_FLAGS ?=
-# bench and bench-eco repeat sign-off's twelve bench runs in the team's
-# simulator, whose process order differs
+# bench repeats sign-off's twelve bench runs in the team's simulator, whose
+# process order differs. check-reset-paths-bad shows that check refusing a
+# kept netlist in which rst_n reaches an output.
 OWN_CHECKS   := bench check-scan check-xprop check-targets flat-timing \
-                check-floorplan-rfd_decode check-floorplan-rfd_top
-# The release 1.1 top: its reset paths, also refused on the 1.0 top, and
-# scan, four-state and flat timing on its netlist. ECO_SIGNOFF_FLAGS adds
-# flags to its sign-off alone, such as --record.
-ECO_CHECKS   := bench-eco check-reset-paths check-reset-paths-bad check-scan-eco check-xprop-eco \
-                check-targets-eco flat-timing-eco
-ECO_SIGNOFF_FLAGS ?=
+                check-floorplan-rfd_decode check-floorplan-rfd_top \
+                check-reset-paths check-reset-paths-bad
 
 .PHONY: signoff
 signoff:
@@ -173,11 +139,7 @@ signoff:
 	$(MAKE) --no-print-directory gds-rfd_top || failed="$$failed top-layout"; \
 	signoff run signoff/rfd_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rfd_top | tee $(BUILD)/signoff_rfd_top.log; \
 	tail -n 1 $(BUILD)/signoff_rfd_top.log | grep -q "^SIGNOFF PASS" || failed="$$failed signoff-rfd_top"; \
-	$(MAKE) --no-print-directory eco-src gds-rfd_top_eco || failed="$$failed eco-layout"; \
-	signoff run signoff/rfd_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(ECO_SIGNOFF_FLAGS) --out $(BUILD)/signoff/rfd_top_eco \
-	  | tee $(BUILD)/signoff_rfd_top_eco.log; \
-	tail -n 1 $(BUILD)/signoff_rfd_top_eco.log | grep -q "^SIGNOFF PASS" || failed="$$failed signoff-rfd_top_eco"; \
-	for check in $(OWN_CHECKS) $(ECO_CHECKS); do \
+	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \

@@ -43,9 +43,7 @@ port_budget 375 {cfg_in_valid cfg_in_data[*] cfg_out_ready} {cfg_in_ready cfg_ou
 # Reset
 # ----------------------------------------------------------------------------
 
-# rst_n reaches every ready and valid output through one gate, so that no
-# transfer is taken in reset. It comes from the chip's reset register next
-# to the south pins and gets 200 ps, which leaves the north outputs about
-# 290 ps to cross the die.
-set_input_delay {*}$outside -max 200 [get_ports rst_n]
+# rst_n reaches one register beside its pin and no output, so it takes the
+# south edge's request budget
+set_input_delay {*}$outside -max 610 [get_ports rst_n]
 set_input_delay {*}$outside -min 0   [get_ports rst_n]

@@ -24,31 +24,29 @@ The table below lists the targets.
    Target                     Judges                                                Inputs
    ========================== ===================================================== ===================================
    ``check-scan``             every scan chain shifts over its length               stitched netlist of both levels
-   ``check-xprop``            no control output is unknown after reset              RTL of ``rfd_top``
+   ``check-xprop``            no control output is unknown after reset, and no      RTL of ``rfd_top``, then the routed
+                              ready or valid unknown from F + 2 of the power-up     netlists of both levels
+                              reset
    ``check-targets``          floorplan, SLVT share and IR-drop targets             DEF, settings, sign-off reports
    ``check-scan-bad``         a crossed link and two exchanged partition pins       copies of the stitched netlists
    ``check-xprop-bad``        a control register without its reset                  copy of the RTL
    ``check-targets-bad``      an SLVT share of 30% and an IR-drop sum of 2.07%      ``tests/cases/targets_bad_*``
-   ``check-reset-paths``      no timing path from ``rst_n`` to an output, at SS     final database of the 1.1 top
+   ``check-reset-paths``      no timing path from ``rst_n`` to an output, at SS     final database of the top
                               and FF in both modes
-   ``check-reset-paths-bad``  the same check must fail                              final database of the 1.0 top
-   ``check-scan-eco``         every scan chain of the 1.1 top shifts                routed netlist of the 1.1 top
-   ``check-xprop-eco``        no control output unknown after reset, and no ready   routed netlists of the 1.1 top and
-                              or valid unknown from F + 2 of the power-up reset     the partition, patched bench
-   ``check-targets-eco``      SLVT share and IR-drop sum with the 1.1 top           DEF, sign-off reports
+   ``check-reset-paths-bad``  the same check must fail                              ``tests/cases/reset_paths_bad.v``
    ``bench``                  the twelve bench runs pass in the team's simulator    RTL and bench
-   ``bench-eco``              the same runs on the patched 1.1 sources              ``build/eco/src``
    ========================== ===================================================== ===================================
 
-The two bench targets repeat sign-off's bench runs in the team's simulator
-and have no ``-bad`` target. They were seen to fail on the bench of commit
+The bench target repeats sign-off's bench runs in the team's simulator
+and has no ``-bad`` target. They were seen to fail on the bench of commit
 9c240a0 (section 3.1).
 
 The reset-path check asks the timer, in one session a corner and mode, for
 every path from ``rst_n`` to an output, constrained or not, and fails on
 any. It also fails when ``rst_n`` reaches no register at all, so that a lost
-port cannot pass it. On the 1.0 top it lists the nine ready and valid
-outputs and fails, which ``check-reset-paths-bad`` requires.
+port cannot pass it. The kept netlist of ``check-reset-paths-bad`` has the
+reset register and a gate from ``rst_n`` to ``mc_req_ready[0]``, and the
+check must name that output at both corners.
 
 The make targets and the simulator's options are kept in
 ``tools/checks.mk``.
@@ -119,20 +117,17 @@ complete within 6,000 cycles.
 The check leaves out data outputs, a reset in mid-traffic and any state
 that the short stretch does not reach.
 
-For release 1.1 the same bench, patched by ``eco/tb_xprop_reset.patch``,
-runs on the routed netlists of the 1.1 top and the partition with the
-PDK's cell models (``make check-xprop-eco``). It also requires every ready
-and valid output to be known from F + 2 to L of the power-up reset, since
-from 1.1 these outputs are cut by registers that are unknown in F and
-F + 1.
+The same bench then runs on the routed netlists of the top and the
+partition with the PDK's cell models. It also requires every ready and
+valid output to be known from F + 2 to L of the power-up reset, since these
+outputs are cut by registers that are unknown in F and F + 1.
 
 3.1 Bench in the Team's Simulator
 ---------------------------------
 
 ``make bench`` builds the top-level bench with the team's simulator and runs
 the twelve runs of ``design.json``, which sign-off's bench check runs in the
-sign-off command's simulator. ``make bench-eco`` does the same on the
-patched 1.1 sources. Both are part of ``make signoff`` and of CI, since the
+sign-off command's simulator. It is part of ``make signoff`` and of CI, since the
 two simulators run the processes of one time step in different orders. A
 run passes when its last bench line is BENCH PASS and its log holds no
 failure or assertion message.

@@ -3,7 +3,13 @@
 # ============================================================================
 
 source flow/common.tcl
-read_db $::env(DATABASE)
+# A routed database, or a netlist for the kept bad case
+if {[file extension $::env(DATABASE)] eq ".v"} {
+  read_verilog $::env(DATABASE)
+  link_design rfd_top
+} else {
+  read_db $::env(DATABASE)
+}
 read_sdc $::env(SDC)
 set scope "$::env(CORNER) $::env(MODE)"
 

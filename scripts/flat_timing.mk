@@ -2,8 +2,7 @@
 # flat_timing.mk : flat timing of the top across its four partitions
 # ============================================================================
 
-# The top level's folder and constraints, which the release 1.1 ECO sets to
-# its own
+# The top level's folder and constraints
 FLAT_TOP     ?= rfd_top
 FLAT_TOP_SDC ?= rfd_top
 FLAT_DIR     ?= $(BUILD)/flat
@@ -98,7 +97,7 @@ endef
 # Checks
 # ----------------------------------------------------------------------------
 
-.PHONY: flat-timing flat-timing-bad flat-timing-eco
+.PHONY: flat-timing flat-timing-bad
 flat-timing: flat-spef
 	@rm -f $(FLAT_DIR)/slow/*.tsv $(FLAT_DIR)/fast/*.tsv
 	$(call flat_corner,slow)
@@ -139,9 +138,3 @@ flat-timing-bad: flat-spef
 	$(call flat_session,partition,shift,slow,$(FLAT_BAD_DIR)/shift/slow,$(FLAT_SDC.partition.shift))
 	$(call flat_session,flat,shift,slow,$(FLAT_BAD_DIR)/shift/slow,tests/cases/flat_bad_shift.sdc)
 	$(call flat_refused,$(FLAT_BAD_DIR)/shift,shift,^FAIL slow shift: u_decode./scan_in\[.\]: setup slack)
-
-# The top after the release 1.1 reset ECO, with the 1.0 partitions, in a
-# folder of its own
-flat-timing-eco:
-	@RESET_PATHS=registers $(MAKE) --no-print-directory flat-timing FLAT_TOP=rfd_top_eco FLAT_TOP_SDC=rfd_top_eco \
-	  FLAT_DIR=$(BUILD)/flat_eco

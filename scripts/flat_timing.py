@@ -339,9 +339,10 @@ def reset_corner(folder, corner):
         rows = list(csv.DictReader(handle, delimiter="\t"))
     if not rows:
         raise SystemExit(f"FAIL empty reset table {table}")
-    # Release 1.0 names the outputs that rst_n cuts, 1.1 the registers it reaches
-    kind = "output" if "output" in rows[0] else "register"
-    target = "each valid and ready output" if kind == "output" else "each register that it reaches"
+    kind = "register"
+    if kind not in rows[0]:
+        raise SystemExit(f"FAIL reset table {table} has no register column")
+    target = "each register that it reaches"
     width = max(16, max(len(row[kind]) for row in rows) + 2)
     report = [f"Corner {corner}: flat slack in ps from rst_n to {target} of the top", "",
               f"{kind:<{width}}{'setup':>9}{'hold':>9}"]

@@ -344,35 +344,12 @@ dict for {class rows} $classes {
 close $class_table
 
 # ----------------------------------------------------------------------------
-# Reset to the top's valid and ready outputs
+# Reset into the top
 # ----------------------------------------------------------------------------
 
-# In release 1.0 each of these outputs is cut by rst_n through one gate, so
-# every one of them must have a path from the pin. From release 1.1
-# (RESET_PATHS = registers) rst_n must reach no output, and the registers
-# that it reaches are reported instead.
-set reset_paths [expr {[info exists ::env(RESET_PATHS)] ? $::env(RESET_PATHS) : "outputs"}]
-if {$scope eq "flat" && $mode eq "func" && $reset_paths eq "outputs"} {
-  set reset_report $out_dir/reset.rpt
-  set reset_table  [open $out_dir/reset.tsv w]
-  file delete $reset_report
-  puts $reset_table "output\tsetup_ps\thold_ps"
-  set outputs [get_ports -quiet -filter "direction == output" {*_valid *_ready *_ready[*]}]
-  if {![llength $outputs]} { fail "the top has no valid or ready output" }
-  foreach output [lsort -dictionary [lmap port $outputs { get_full_name $port }]] {
-    set slacks {}
-    foreach side {max min} {
-      set end [lindex [find_timing_paths -from [get_ports rst_n] -to [get_ports $output] -path_delay $side] 0]
-      if {$end eq ""} { fail "no $side path from rst_n to $output" }
-      lappend slacks [format %.1f [get_property $end slack]]
-      report_checks -from [get_ports rst_n] -to [get_ports $output] -path_delay $side \
-        -format full_clock_expanded -fields {fanout capacitance slew} -digits 1 >> $reset_report
-    }
-    puts $reset_table [join [concat [list $output] $slacks] "\t"]
-  }
-  close $reset_table
-  puts "reset: [llength $outputs] valid and ready outputs reported"
-} elseif {$scope eq "flat" && $mode eq "func"} {
+# rst_n must reach no output, and the registers that it reaches are
+# reported
+if {$scope eq "flat" && $mode eq "func"} {
   set reset_report $out_dir/reset.rpt
   set reset_table  [open $out_dir/reset.tsv w]
   file delete $reset_report

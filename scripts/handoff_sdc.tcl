@@ -28,9 +28,8 @@ foreach view $block_libs {
   read_liberty $view
 }
 
-# The release 1.1 ECO has a level of its own, whose design is still rfd_top
 read_verilog $::env(NETLIST)
-link_design [expr {[info exists ::env(TOP)] ? $::env(TOP) : $level}]
+link_design $level
 read_spef $::env(SPEF)
 
 # ----------------------------------------------------------------------------

@@ -84,7 +84,7 @@ reason = "bits 255 to 250 of every output beat are zero (Interface Specification
 # Port budgets that the specification leaves to the project
 [[timing.port]]
 name      = "rst_n"
-input_ns  = [0.0, 0.200]       # the chip's reset register sits beside the south pins
+input_ns  = [0.0, 0.610]       # the south edge's request budget; rst_n meets one register beside its pin
 driver    = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]

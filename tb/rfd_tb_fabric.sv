@@ -44,11 +44,15 @@ module rfd_tb_fabric
     return 0;
   endfunction
 
-  // Next response: an urgent one first, else any that is due
+  // Next response: one due in exactly this cycle first, then an urgent one,
+  // else any that is due
   function automatic int pick();
     int due [$];
     foreach (fabric_pending[i]) begin
-      if (fabric_pending[i].kind != READ_INJECTED
+      if (fabric_pending[i].exact && fabric_pending[i].due <= cycle) return i;
+    end
+    foreach (fabric_pending[i]) begin
+      if (fabric_pending[i].kind != READ_INJECTED && !fabric_pending[i].exact
           && cycle >= fabric_pending[i].issue_cycle + FABRIC_LIMIT - 8) begin
         return i;
       end
@@ -70,16 +74,24 @@ module rfd_tb_fabric
   always @(posedge clk) begin
     int unsigned latency;
 
+    // Reads issued up to F + 1 of a reset, cycle F + 1 included, are owed
+    // across it and answered in its drain window
+    if (in_reset()) mark_reset();
+
     if (fab_req_valid && fab_req_ready) begin
       latency = latency_random.range(fabric_latency_min, fabric_latency_max);
       fabric_pending.push_back('{tag: int'(fab_req_tag), address: fab_req_addr,
                                  issue_cycle: cycle,
                                  due: fabric_hold ? 32'hFFFF_FFFF : cycle + latency,
-                                 kind: READ_LIVE});
+                                 kind: READ_LIVE, exact: 0});
     end
 
     if (fab_rsp_valid && fab_rsp_ready) begin
       presenting = 0;
+      if (current.exact && current.due != cycle) begin
+        fail($sformatf("bench fabric: response for tag %0d due in cycle %0d transferred in %0d",
+                       current.tag, current.due, cycle));
+      end
       if (current.kind == READ_INJECTED) begin
         stale_sent++;
         if (stale_requests > 0) stale_requests--;
@@ -120,7 +132,7 @@ module rfd_tb_fabric
       end
       if (!tag_owed(tag)) begin
         current = '{tag: tag, address: '0, issue_cycle: cycle, due: cycle,
-                    kind: READ_INJECTED};
+                    kind: READ_INJECTED, exact: 0};
         presenting = 1;
         for (int k = 0; k < 8; k++) data[32*k +: 32] = drive_random.word();
       end

@@ -32,6 +32,8 @@ module rfd_tb_monitor
 
   int           row  = 0;
   int           beat = 0;
+  bit           head_active = 0;
+  int           head_reads  = 0;
   logic [255:0] row_segments [$];
   bit           read_waiting = 0;
   bit           read_new     = 0;
@@ -392,6 +394,15 @@ module rfd_tb_monitor
   function automatic void config_out();
     logic [31:0] expected;
     if (!(cfg_out_valid && cfg_out_ready)) return;
+    // In F and F + 1 only reads accepted before F may be answered
+    if (head_active) begin
+      if (head_reads == 0) begin
+        fail($sformatf("configuration response %08h in cycle F or F+1 of a reset answers a read accepted in F or F+1",
+                       cfg_out_data));
+      end else begin
+        head_reads--;
+      end
+    end
     if (config_expect.size() == 0) begin
       fail($sformatf("configuration response %08h with no read", cfg_out_data));
       return;
@@ -483,15 +494,39 @@ module rfd_tb_monitor
   // Each cycle
   // ==========================================================================
 
+  // Transfers of every port, by cycle
+  function automatic void note_transfers();
+    if (mc_req_valid === 1'b1 && mc_req_ready[mc_req_data[7:6]] === 1'b1) begin
+      last_transfer[PORT_MC_REQ] = cycle;
+    end
+    if (mc_rsp_valid === 1'b1 && mc_rsp_ready === 1'b1) last_transfer[PORT_MC_RSP] = cycle;
+    if (fab_req_valid === 1'b1 && fab_req_ready === 1'b1) last_transfer[PORT_FAB_REQ] = cycle;
+    if (fab_rsp_valid === 1'b1 && fab_rsp_ready === 1'b1) last_transfer[PORT_FAB_RSP] = cycle;
+    if (cfg_in_valid === 1'b1 && cfg_in_ready === 1'b1) last_transfer[PORT_CFG_IN] = cycle;
+    if (cfg_out_valid === 1'b1 && cfg_out_ready === 1'b1) last_transfer[PORT_CFG_OUT] = cycle;
+  endfunction
+
+  // Cycles F and F + 1 of a reset are ordinary at the ports, so their
+  // transfers are checked as in any other cycle. The state that they leave
+  // is cleared from F + 2, where the ports are cut, to L + 11: a request
+  // taken in F or F + 1 returns no beat, no beat follows one delivered
+  // there, reads issued there are answered in the drain window, and a
+  // configuration write or read taken there is lost.
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (in_reset()) begin
       clear_scoreboard();
       first_request_cycle  = 0;
       first_config_cycle   = 0;
       first_response_cycle = 0;
       read_waiting = 0;
+      head_active  = 0;
       history_from = NEVER;
-    end else if (!in_reset()) begin
+    end else if (powered_at(cycle)) begin
+      if (rst_n !== 1'b1 && !head_active) begin
+        head_active = 1;
+        head_reads  = config_expect.size();
+      end
+      note_transfers();
       record_ready();
       fabric_response();
       first_read_shown();

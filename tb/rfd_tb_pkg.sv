@@ -43,14 +43,91 @@ package rfd_tb_pkg;
     errors++;
   endfunction
 
+  // ==========================================================================
+  // Reset timing at the ports, modelled from rst_n alone (Gwalior-RFD Interface Specification, section 6)
+  // ==========================================================================
+
+  // Cycles after F and L of a reset. With F the first cycle with rst_n low
+  // and L the last: the ports are cut from F + 2 to L + 11, the top's
+  // internal reset is asserted from F + 3 to L + 11 and each partition's
+  // from F + 5 to L + 13, and the drain window runs from L + 12 to L + 4107.
+  // F and F + 1 are ordinary cycles at the ports.
+  localparam int CUT_FROM       = 2;
+  localparam int TOP_FROM       = 3;
+  localparam int PARTITION_FROM = 5;
+  localparam int PARTITION_TO   = 13;
+
+  // Runs of cycles with rst_n low, as sampled at the end of each cycle
+  int unsigned low_first [$];
+  int unsigned low_last  [$];
+
+  // Called in every cycle with the value of rst_n that the block samples
+  function automatic void note_rst_n(logic value, int unsigned at);
+    if (value === 1'b1) return;
+    if (low_last.size() > 0 && low_last[$] + 1 == at) begin
+      low_last[$] = at;
+    end else if (low_last.size() == 0 || low_last[$] != at) begin
+      low_first.push_back(at);
+      low_last.push_back(at);
+    end
+  endfunction
+
+  // rst_n low in some cycle from first to last. Only cycles up to two
+  // before the current one are asked for, so the answer never depends on
+  // the order in which the blocks of one clock edge run.
+  function automatic bit low_within(longint first, longint last);
+    for (int i = low_first.size() - 1; i >= 0; i--) begin
+      if (longint'(low_last[i]) < first) return 0;
+      if (longint'(low_first[i]) <= last) return 1;
+    end
+    return 0;
+  endfunction
+
+  // Resets close together act as their union: a cycle t lies in F + a to
+  // L + b of some reset if and only if rst_n was low in a cycle from t - b
+  // to t - a.
+  function automatic bit ports_cut_at(int unsigned t);
+    return low_within(longint'(t) - RESET_CYCLES, longint'(t) - CUT_FROM);
+  endfunction
+
+  function automatic bit top_reset_at(int unsigned t);
+    return low_within(longint'(t) - RESET_CYCLES, longint'(t) - TOP_FROM);
+  endfunction
+
+  function automatic bit partition_reset_at(int unsigned t);
+    return low_within(longint'(t) - PARTITION_TO, longint'(t) - PARTITION_FROM);
+  endfunction
+
+  function automatic bit drain_at(int unsigned t);
+    return !ports_cut_at(t)
+        && low_within(longint'(t) - RESET_CYCLES - DRAIN_CYCLES, longint'(t) - RESET_CYCLES - 1);
+  endfunction
+
+  // After power-up the outputs in F and F + 1 of the first reset follow the
+  // registers' unknown state, so the ports count from F + 2 of that reset.
+  function automatic bit powered_at(int unsigned t);
+    return low_first.size() > 0 && t >= low_first[0] + CUT_FROM;
+  endfunction
+
   function automatic bit in_reset();
-    return cycle <= last_low + RESET_CYCLES;
+    return ports_cut_at(cycle);
   endfunction
 
   function automatic bit in_drain();
-    return cycle > last_low + RESET_CYCLES
-        && cycle <= last_low + RESET_CYCLES + DRAIN_CYCLES;
+    return drain_at(cycle);
   endfunction
+
+  // Ports that transfer, by cycle of their last transfer
+  localparam int PORT_MC_REQ  = 0;
+  localparam int PORT_MC_RSP  = 1;
+  localparam int PORT_FAB_REQ = 2;
+  localparam int PORT_FAB_RSP = 3;
+  localparam int PORT_CFG_IN  = 4;
+  localparam int PORT_CFG_OUT = 5;
+  localparam int PORTS        = 6;
+  int unsigned last_transfer [PORTS] = '{default: 0};
+  string       port_names [PORTS] = '{"mc_req", "mc_rsp", "fab_req", "fab_rsp", "cfg_in",
+                                      "cfg_out"};
 
   // ==========================================================================
   // Hash
@@ -395,6 +472,7 @@ package rfd_tb_pkg;
     int unsigned issue_cycle;
     int unsigned due;
     int          kind;
+    bit          exact;
   } fabric_item_t;
 
   // Fabric item kinds

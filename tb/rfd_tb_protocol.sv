@@ -49,32 +49,71 @@ module rfd_tb_protocol
     if (!condition) fail($sformatf("protocol: %s", rule));
   endfunction
 
+  // Every ready and valid output low. A ready bit is checked as the port's
+  // ready: mc_req_ready as all four bits.
+  function automatic void expect_low(bit readies, bit valids, string when);
+    if (readies) begin
+      check(mc_req_ready === 4'h0, $sformatf("mc_req_ready %b %s", mc_req_ready, when));
+      check(fab_rsp_ready === 1'b0, $sformatf("fab_rsp_ready %b %s", fab_rsp_ready, when));
+      check(cfg_in_ready === 1'b0, $sformatf("cfg_in_ready %b %s", cfg_in_ready, when));
+    end
+    if (valids) begin
+      check(fab_req_valid === 1'b0, $sformatf("fab_req_valid %b %s", fab_req_valid, when));
+      check(mc_rsp_valid === 1'b0, $sformatf("mc_rsp_valid %b %s", mc_rsp_valid, when));
+      check(cfg_out_valid === 1'b0, $sformatf("cfg_out_valid %b %s", cfg_out_valid, when));
+    end
+  endfunction
+
   always @(posedge clk) begin
     bit reset_zone;
-    reset_zone = !rst_n || in_reset();
+    bit after_cut;
+    reset_zone = in_reset();
+    after_cut  = ports_cut_at(cycle - 1);
 
-    // Reset: no ready and no valid from the first low cycle to L+11
-    if (reset_zone && cycle > 0) begin
-      check(mc_req_ready === 4'h0, "mc_req_ready high in reset");
-      check(fab_rsp_ready === 1'b0, "fab_rsp_ready high in reset");
-      check(cfg_in_ready === 1'b0, "cfg_in_ready high in reset");
-      check(fab_req_valid === 1'b0, "fab_req_valid high in reset");
-      check(mc_rsp_valid === 1'b0, "mc_rsp_valid high in reset");
-      check(cfg_out_valid === 1'b0, "cfg_out_valid high in reset");
+    // The reset, from rst_n as the block samples it (Gwalior-RFD Interface Specification, section 6).
+    // Ports cut from F + 2 to L + 11 of every reset, whether or not a
+    // transfer was waiting in F + 1, so no handshake takes place there.
+    if (reset_zone) begin
+      expect_low(1, 1, "in F+2 to L+11 of a reset");
+      check(!(mc_req_valid === 1'b1 && mc_req_ready[mc_req_data[7:6]] === 1'b1),
+            "mc_req handshake in F+2 to L+11 of a reset");
+      check(!(mc_rsp_valid === 1'b1 && mc_rsp_ready === 1'b1),
+            "mc_rsp handshake in F+2 to L+11 of a reset");
+      check(!(fab_req_valid === 1'b1 && fab_req_ready === 1'b1),
+            "fab_req handshake in F+2 to L+11 of a reset");
+      check(!(fab_rsp_valid === 1'b1 && fab_rsp_ready === 1'b1),
+            "fab_rsp handshake in F+2 to L+11 of a reset");
+      check(!(cfg_in_valid === 1'b1 && cfg_in_ready === 1'b1),
+            "cfg_in handshake in F+2 to L+11 of a reset");
+      check(!(cfg_out_valid === 1'b1 && cfg_out_ready === 1'b1),
+            "cfg_out handshake in F+2 to L+11 of a reset");
     end
 
-    if (!reset_zone) begin
+    // Internal resets modelled from rst_n: the top's (F + 3 to L + 11) cuts
+    // every port, and a partition's (F + 5 to L + 13) every valid output,
+    // its ready outputs being low up to L + 11.
+    if (top_reset_at(cycle)) begin
+      expect_low(1, 1, "with the top's reset asserted (F+3 to L+11)");
+    end
+    if (partition_reset_at(cycle)) begin
+      expect_low(reset_zone, 1, "with a partition's reset asserted (F+5 to L+13)");
+    end
+
+    if (!reset_zone && powered_at(cycle)) begin
       check(!$isunknown({fab_req_valid, fab_rsp_ready, mc_req_ready, mc_rsp_valid,
                          cfg_in_ready, cfg_out_valid}), "control output unknown");
 
-      // First cycle after reset
-      if (cycle == last_low + RESET_CYCLES + 1) begin
-        check(mc_req_ready === 4'hF, "mc_req_ready not all high in cycle L+12");
+      // First cycle after reset, L + 12, or the first cycle that no reset
+      // covers
+      if (after_cut) begin
+        check(mc_req_ready === 4'hF,
+              $sformatf("mc_req_ready %b, not all high in cycle L+12", mc_req_ready));
         check(cfg_in_ready === 1'b1, "cfg_in_ready low in cycle L+12");
+        check(fab_rsp_ready === 1'b1, "fab_rsp_ready low in cycle L+12");
       end
       check(fab_rsp_ready === 1'b1, "fab_rsp_ready low outside reset");
       if (in_drain()) begin
-        check(fab_req_valid === 1'b0, "fab_req_valid in the drain window");
+        check(fab_req_valid === 1'b0, "fab_req_valid in the drain window (L+12 to L+4107)");
       end
       if (cfg_out_valid !== 1'b1) begin
         check(cfg_in_ready === 1'b1, "cfg_in_ready low with no read response waiting");
@@ -88,7 +127,9 @@ module rfd_tb_protocol
               "mc_req_valid with the core's ready low");
       end
 
-      // Valid and payload held until ready
+      // Valid and payload held until ready. F and F + 1 are ordinary
+      // cycles, so a transfer waiting in F is held in F + 1. A word waiting
+      // in F + 1 to L + 11 may fall or change, by either side.
       if (was_checked) begin
         if (fab_req_wait) begin
           check(fab_req_valid === 1'b1 && {fab_req_tag, fab_req_addr} === fab_req_held,
@@ -117,7 +158,7 @@ module rfd_tb_protocol
       end
     end
 
-    was_checked   = !reset_zone;
+    was_checked   = !reset_zone && powered_at(cycle);
     fab_req_wait  = fab_req_valid && !fab_req_ready;
     fab_req_taken = fab_req_valid && fab_req_ready;
     fab_req_held  = {fab_req_tag, fab_req_addr};

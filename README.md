@@ -14,76 +14,28 @@ partition `rfd_decode`; there are 16 SRAM macros.
 
 ## Status
 
-After release 1.1 the bench was corrected, and both releases were checked
-again with it; no RTL, constraint, script or layout changed, so releases
-1.0 and 1.1 stand as tagged. The team's simulator had failed
-`test=watermark` because the bench took a started window and released
-windows for held ones, and the two simulators had given different stimulus
-because the bench's processes shared one random generator. The interface
-specification now defines from the ports when a request starts and when
-its core's ready bit is high (`doc/interface.rst`, section 4.2, reviewed in
-`doc/design_review.rst`, section 2.4). Each bench process has its own
-generator, so every run prints the same lines in both simulators, and
-`make signoff` and CI run the twelve runs in the team's simulator as well
-(`runs/bench_simulators.rst`, `doc/checks.rst`, section 3.1).
+Main builds release 1.2, a new implementation of the 1.1 function at both
+levels, and is a candidate: no 1.2 layout has been signed off yet, and the
+figures below are those of release 1.1. The 1.1 reset change is folded
+into the sources: `rtl/` is the 1.0 RTL with the reset-port patch applied,
+and `tb/` is the corrected bench with the 1.1 bench and four-state changes
+applied. `rfd_decode` and `rfd_top` are built from them, so the ECO stage
+of release 1.1, its patches, its constraints and its sign-off
+configuration have left main. The 1.1 port budgets, with `rst_n` under the
+south edge's 610 ps, are now the top's own (`constraints/rfd_top.ports.sdc`),
+and `make check-reset-paths` runs on the top built from `rtl/`, with a kept
+netlist in which `rst_n` gates an output to show it refusing
+(`tests/cases/reset_paths_bad.v`).
 
-With the corrected bench, the sign-off command's function checks kept
-every coverage figure and mutant verdict of the release run
-(`runs/signoff_bench.txt`), and `make signoff` in a clean clone of commit
-`6e9f865`, with an empty build folder and HOME, gave SIGNOFF PASS for
-`rfd_decode` (30 checks), `rfd_top` (31) and `rfd_top_eco` (32) and passed
-every own check in 5,921 s (`runs/make_signoff_bench.txt`). The streams it
-built are byte-identical to the released ones, and the hand-off streams
-written from them in the same clone pass `sha256sum -c` against
-`runs/rfd_top.gds.gz.sha256` and `runs/rfd_top_1.1.gds.gz.sha256`. The seed probe ran every
-test at seeds 1 to 20 in both simulators on both releases, 880 runs, with
-no failure and no difference (`runs/bench_probe.txt`).
+Release 1.1 was signed off with its clock and hold figures as they stand
+in `runs/clock_hold_1.1.rst`: 11,730 hold cells in the chip, register
+insertion of 325.8 ps in the partition and 507.8 ps at the top at SS, and
+the top's clock at the partition pins 8 to 11 ps later than its own
+target. Release 1.2 aims to halve the hold padding and shorten both trees
+without giving up setup slack or power.
 
-Release 1.1 is release 1.0 with one functional ECO: `rst_n` no longer
-reaches any output. The ready and valid outputs are cut by registers alone
-from the second cycle of a reset, so `rst_n` meets one register beside its
-pin and takes the south edge's request budget of 610 ps instead of 200 ps
-(`doc/interface.rst`, section 6). The frozen 1.0 sources `rtl/` and
-`model/` stay as released, and `tb/` holds the corrected bench; the RTL,
-bench and four-state changes of 1.1 stand as patches in `eco/`, and the ECO is a stage of the flow on the routed 1.0
-top that moves 11 gate pins off the reset tree and sets 3 hold buffers to a
-lower threshold, with no cell added, moved or removed
-(`runs/rfd_top_eco.rst`).
-
-Release 1.1 is commit `3828b32`, tagged `v1.1`; later commits add records
-and documents only. A clean clone of it, with an empty build folder and an
-empty HOME, rebuilt both 1.0 levels and the 1.1 top with `make signoff
-SIGNOFF_FLAGS=--release` in 141 minutes (8,452 s), gave SIGNOFF PASS for
-`rfd_decode` (30 checks), `rfd_top` (31) and `rfd_top_eco` (32) under the
-release bars, and passed every own check of both releases
-(`runs/release_1.1.txt`). Its layouts are byte-identical to those of the
-main build. In the same clone `make handoff` rebuilt the 1.0 stream with
-exactly the SHA-256 of `runs/rfd_top.gds.gz.sha256` (`7864c4a7...`), and
-`make handoff-eco` wrote the 1.1 hand-off: the compressed 1.1 stream is
-22,695,008 bytes with SHA-256
-`7c5f087898f2ad7359e6131ff72fb33ad401155ad88340398dd50af398d0503b`
-(`runs/rfd_top_1.1.gds.gz.sha256`, `runs/handoff_1.1_MANIFEST.txt`).
-Release 1.0 is commit `1c00916`, tagged `v1.0` (`runs/release_1.0.txt`).
-
-Outside the release run, all three configurations gave SIGNOFF PASS on
-their final layouts in whole runs with `--record`: the partition
-`rfd_decode` with 30 checks and the 1.0 top `rfd_top` with 30 in release
-1.0 (`runs/signoff_rfd_decode.txt`, `runs/signoff_rfd_top.txt`), and the
-1.1 top `rfd_top_eco` with 31 in the ECO flow of commit `ea68a74`
-(`runs/signoff_rfd_top_eco.txt`), on a partition that passed a whole run
-again in the same build folder. The figures are in `runs/signoff.csv`. Flat timing of the 1.1 top with the 1.0 partitions
-passes at SS and FF in both modes on every boundary path of the four
-copies. One row of the project's own budget comparison stays pending
-(`ret_valid`, below).
-
-RTL freeze is at commit `5f3728f`. The only RTL change since is the 1.1
-patch, whose reason is the 1.0 sign-off report, where the reset
-feedthrough was the top's worst setup path (+10.3 ps), and which was
-reviewed before it was written (`doc/design_review.rst`, section 2.2). The
-outlines are fixed at 122.958 x 105.840 um for `rfd_decode` and
-447.12 x 223.56 um for `rfd_top`. LANES = 5.
-
-The figures below are those of release 1.1: the partition built with the
+The figures below are those of release 1.1 (the make targets named `-eco`
+are those of its tag): the partition built with the
 flow of `730f2bd`, rebuilt byte-identical since, and the 1.1 top built by
 the ECO on the 1.0 top of flow `3498de1`. Where 1.0 differs, its figure
 follows in parentheses (`runs/signoff_rfd_top.txt`,
@@ -113,6 +65,22 @@ follows in parentheses (`runs/signoff_rfd_top.txt`,
 | Scan shift, every chain | shift through at 100 MHz | 3 x 1,459 flops a partition, 7 x 1,610 + 1 x 1,603 at the top, on the routed netlists | `make check-scan`, `make check-scan-eco` |
 | Four-state | no control output unknown after reset | passes on the 1.1 netlist, with every ready and valid known from F + 2 of the power-up reset | `make check-xprop-eco` |
 
+## Releases
+
+Each release is a tag. A clone of the tag rebuilds it with the commands
+below, in an empty build folder, and its hand-off stream must match the
+SHA-256 kept in `runs/`. The lock of such a clone's time is not the
+current one, so `signoff lock` and the lock item of its sign-off fail
+against the current lock, while every layout rebuilds unchanged.
+
+| Release | Tag (commit) | Rebuild in a clone of the tag | Stream SHA-256 (`rfd_top.gds.gz`) | Release run |
+|---|---|---|---|---|
+| 1.0 | `v1.0` (`1c00916`) | `make signoff SIGNOFF_FLAGS=--release && make handoff HANDOFF_RELEASE=1` | `7864c4a7782508446dc5041022554b8cdc07a8aab022b91ec101c1441d9555af` (`runs/rfd_top.gds.gz.sha256`) | `runs/release_1.0.txt`, clean clone of `1c00916` |
+| 1.1 | `v1.1` (`3828b32`) | `make signoff SIGNOFF_FLAGS=--release && make handoff-eco HANDOFF_RELEASE=1` | `7c5f087898f2ad7359e6131ff72fb33ad401155ad88340398dd50af398d0503b` (`runs/rfd_top_1.1.gds.gz.sha256`) | `runs/release_1.1.txt`, clean clone of `3828b32`, 8,452 s |
+
+Both streams were rebuilt byte-identical once more in a clean clone of
+commit `6e9f865`, with the corrected bench (`runs/make_signoff_bench.txt`).
+
 ## Closed and open
 
 Closed: the specification, interface and review table (findings DR-1 to
@@ -127,10 +95,8 @@ to routed GDS with the partition's four copies merged and the top's ECO
 stage; the clock trees of both levels rebuilt to insertion targets
 (`runs/closure_clock.rst`); the top's static drop, brought from 2.59% to
 1.40% (`runs/rfd_top_closure.rst`); the partition's views committed under
-`views/` and compared at every sign-off; release 1.1's reset ECO with its
-patches, ECO stage, constraints, sign-off configuration with a frozen
-table, bench checks of the new reset timing and own checks
-(`runs/rfd_top_eco.rst`); the hand-off targets of both releases
+`views/` and compared at every sign-off; release 1.1's reset ECO
+(`runs/rfd_top_eco.rst`), now folded into the sources; the hand-off targets of both releases
 (`doc/handoff.rst`), integration notes (`doc/integration.rst`), release
 notes (`doc/release_notes.rst`) and the size account
 (`doc/specification.rst`, section 8.9).
@@ -151,6 +117,10 @@ Open:
   checked whole.
 - the six buffers and inverters of the old reset tree stay in the 1.1
   layout with no load, since the frozen placement keeps every 1.0 cell.
+  The 1.2 layouts are built anew and must have none.
+- release 1.2 (hold padding, clock trees, partition port budgets): the
+  1.1 layouts are diagnosed (`runs/clock_hold_1.1.rst`); the plan, its
+  review and the new layouts are still to come.
 - the bench cannot see the room in the request front end, so a start later
   than section 4.2 of the interface specification allows is caught only by
   the stall limit and the cycles in which a ready bit must be high; the
@@ -167,34 +137,26 @@ The test command, also run by CI, is
 
 It checks the lock, runs the reference model's self-test, runs the sign-off
 command's design, bench, coverage and mutant checks on both levels, runs
-the twelve bench runs in the team's simulator on the 1.0 sources and on the
-1.1 patches (`make bench`, `make bench-eco`), applies the 1.1 patches (`make
-eco-src`) and runs the design and bench checks of the 1.1 configuration on
-them, takes the partition through global placement and
-scan stitching with the flow's log gates and the equivalence proof, holds
-the placed partition to the floorplan and scan targets (and shows that
-check refusing a bad floorplan), synthesizes the top, and runs the sign-off
-command's early constraint check on both levels. It ends with a line
-`N passed, N failed`. On a clean clone of commit `6e9f865`, with an empty
-build folder and HOME, it passed its 14 steps in 917 s (15 min), of which
-the two bench steps in the team's simulator took 12 s and 13 s.
+the twelve bench runs in the team's simulator (`make bench`), takes the
+partition through global placement and scan stitching with the flow's log
+gates and the equivalence proof, holds the placed partition to the
+floorplan and scan targets (and shows that check refusing a bad
+floorplan), synthesizes the top, and runs the sign-off command's early
+constraint check on both levels. It ends with a line `N passed, N failed`.
 
-Other targets: `make signoff` (both 1.0 levels to GDS with the top's ECO
-stage, then the 1.1 reset ECO on the final top, the sign-off command on all
-three, then the project's own checks: `bench`, `check-scan`, `check-xprop`,
-`check-targets`, `flat-timing`, and for 1.1 `bench-eco`, `check-reset-paths`
-with its refusal of the 1.0 top, `check-scan-eco`, `check-xprop-eco`,
-`check-targets-eco`, `flat-timing-eco`; `SIGNOFF_FLAGS=--release` applies
-the release bars, `ECO_SIGNOFF_FLAGS` adds flags to the 1.1 sign-off
-alone), `make gds-rfd_top_eco` (the 1.1 top), `make handoff-eco` (the 1.1
-hand-off), `make bump-sources` (the top's supply sources
-for sign-off, from its grid), `make gds-rfd_top`,
-`make clock-table` (insertion and hold buffers by class), `make handoff`
-(hand-off views, `doc/handoff.rst`), `make model` (protocol models, outside
-CI, needs the Debian package rumur), `make bench` and `make bench-eco` (the
-twelve bench runs in the team's simulator on 1.0 and on the patched 1.1
-sources), `make bench-probe` (every test at seeds 1 to 20 in both
-simulators on both releases, outside CI, `runs/bench_probe.txt`). Every run of the flow uses four threads and
+Other targets: `make signoff` (both levels to GDS with the top's ECO
+stage, the sign-off command on both, then the project's own checks:
+`bench`, `check-scan`, `check-xprop`, `check-targets`, `flat-timing`, both
+floorplan checks, and `check-reset-paths` with its refusal of a kept bad
+netlist; `SIGNOFF_FLAGS=--release` applies the release bars), `make
+gds-rfd_decode` and `make gds-rfd_top`, `make bump-sources` (the top's
+supply sources for sign-off, from its grid), `make clock-table`
+(insertion, clock tree stages, hold buffers by class and power by group),
+`make handoff` (hand-off views, `doc/handoff.rst`), `make model` (protocol
+models, outside CI, needs the Debian package rumur), `make bench` (the
+twelve bench runs in the team's simulator), `make bench-probe` (every test
+at seeds 1 to 20 in both simulators, outside CI, `runs/bench_probe.txt`).
+Every run of the flow uses four threads and
 repeats exactly: a partition rebuilt from synthesis in an empty folder gave
 a byte-identical DEF, netlist and stream.
 
@@ -212,15 +174,14 @@ platform is used in place from `$FLOW_HOME/platforms/asap7`.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file, `rtl/files.f` in compile order, as released in 1.0 |
-| `eco/` | the 1.1 changes as patches: RTL, bench and four-state bench |
+| `rtl/` | SystemVerilog, one module per file, `rtl/files.f` in compile order, with the 1.1 reset change |
 | `sim/` | the project's own models of both SRAM macros and of the clock-gate cell |
 | `tb/` | self-checking top-level testbench, scan and four-state benches |
 | `model/` | Python reference model and the golden-vector generator |
 | `murphi/` | protocol and staging-pipeline models (`make model`) |
 | `formal/` | equivalence runs of mutated against original partition RTL |
 | `constraints/` | SDC by level and mode |
-| `flow/` | the layout's Tcl scripts, one per stage, the ECO stage, the 1.1 reset ECO, and settings by level |
+| `flow/` | the layout's Tcl scripts, one per stage, the top's ECO stage, and settings by level |
 | `tools/` | tool-specific make includes, synthesis script, hooks, equivalence job |
 | `scripts/` | floorplan, target, scan, clock-table, flat-timing and hand-off scripts |
 | `views/` | the partition's LEF and Liberty views, compared at every sign-off |
