@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_table.tcl : register insertion and hold buffers by class
+# clock_table.tcl : clock stages, hold buffers by class, power by group
 # ============================================================================
 
 source flow/common.tcl
@@ -32,6 +32,111 @@ foreach inst [$block getInsts] {
   set pin [get_pins [$inst getName]/clk]
   set arrival [get_property $pin arrival_max_rise]
   puts [format "PARTITION %s %s %s clk arrival %.1f ps" $level $corner [$inst getName] $arrival]
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree by stage
+# ----------------------------------------------------------------------------
+
+# Stage n holds the cells n steps from the clock pin. Arrivals are midway
+# between early and late, as for the insertion above, and behind an odd
+# number of inverters they are those of the falling output.
+proc is_register {inst} {
+  regexp {^(DFF|SDF)} [[$inst getMaster] getName]
+}
+
+proc pin_arrival {iterm side inverted} {
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} { error "no timing pin $name" }
+  set time [get_property $pin arrival_${side}_[expr {$inverted ? "fall" : "rise"}]]
+  if {![string is double -strict $time] || abs($time) > 1e5} { error "no clock arrival at $name" }
+  return $time
+}
+
+set clock_port [$block findBTerm clk]
+if {$clock_port eq "NULL"} { error "no clock pin clk" }
+set tree_cells [dict create]
+set sram_stages [dict create]
+set stages {}
+set frontier [list [list [$clock_port getNet] 0]]
+set depth 0
+set reached 0
+while {[llength $frontier]} {
+  set next {}
+  set masters [dict create]
+  set fanouts {}
+  set arrivals {}
+  set registers 0
+  set blocks 0
+  foreach item $frontier {
+    lassign $item net inverted
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[is_register $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+        incr registers
+        continue
+      }
+      if {[$master isBlock]} {
+        incr blocks
+        if {[string match fakeram* [$master getName]]} { dict set sram_stages [$inst getName] $depth }
+        continue
+      }
+      if {[dict exists $tree_cells [$inst getName]]} { error "clock tree loops at [$inst getName]" }
+      dict set tree_cells [$inst getName] 1
+      dict incr masters [$master getName]
+      set flip [expr {$inverted ^ [regexp {^(INV|CKINV)} [$master getName]]}]
+      set fanout 0
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        set out_net [$output getNet]
+        incr fanout [llength [$out_net getBTerms]]
+        foreach load [$out_net getITerms] { if {[$load isInputSignal]} { incr fanout } }
+        lappend arrivals [expr {([pin_arrival $output min $flip] + [pin_arrival $output max $flip]) / 2}]
+        lappend next [list $out_net $flip]
+      }
+      lappend fanouts $fanout
+    }
+  }
+  # Sinks belong to the stage that drives them
+  if {$depth > 0} {
+    lset stages end 1 $registers
+    lset stages end 2 $blocks
+  } elseif {$registers || $blocks} {
+    error "the clock pin drives $registers registers and $blocks macros without a buffer"
+  }
+  incr reached $registers
+  if {[llength $fanouts]} {
+    incr depth
+    lappend stages [list $masters 0 0 $fanouts $arrivals]
+  }
+  set frontier $next
+}
+if {!$reached} { error "no register behind clock pin clk" }
+
+set stage 0
+foreach item $stages {
+  lassign $item masters registers blocks fanouts arrivals
+  incr stage
+  set names [lmap {master count} [lsort -stride 2 -index 1 -integer -decreasing $masters] { string cat $master=$count }]
+  puts [format "CLOCKSTAGE %s %s %d cells %d fanout mean %.1f max %d arrival %.1f ps registers %d macros %d %s" \
+    $level $corner $stage [llength $fanouts] [expr {double([tcl::mathop::+ {*}$fanouts]) / [llength $fanouts]}] \
+    [tcl::mathfunc::max {*}$fanouts] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+    $registers $blocks [join $names]]
+}
+puts [format "CLOCKSTAGE %s %s total cells %d registers %d stages %d" $level $corner \
+  [dict size $tree_cells] $reached [llength $stages]]
+
+# SRAM clock pins, late arrival as for the partitions, then early
+foreach inst [$block getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} continue
+  set iterm [$inst findITerm clk]
+  if {![dict exists $sram_stages [$inst getName]]} { error "[$inst getName] is not clocked from clk" }
+  puts [format "SRAM %s %s %s clk arrival %.1f ps early %.1f ps stage %d" $level $corner \
+    [string map {\\ {}} [$inst getName]] [pin_arrival $iterm max 0] [pin_arrival $iterm min 0] \
+    [dict get $sram_stages [$inst getName]]]
 }
 
 # ----------------------------------------------------------------------------
@@ -119,3 +224,97 @@ foreach inst [$block getInsts] {
   incr cells
 }
 puts [format "CELLS %s %d" $level $cells]
+
+# ----------------------------------------------------------------------------
+# Power by group
+# ----------------------------------------------------------------------------
+
+# Per-instance power of sign-off at the workload's activity. The file must
+# list exactly this database's instances with the same masters, and a line
+# that does not parse stops the session.
+proc power_group {inst} {
+  global tree_cells
+  set master [[$inst getMaster] getName]
+  if {[string match fakeram* $master]} { return macros }
+  if {[[$inst getMaster] isBlock]} { return partitions }
+  if {[is_register $inst]} { return registers }
+  if {[is_hold_buffer $inst]} { return hold_padding }
+  if {[dict exists $tree_cells [$inst getName]] || [string match ICG* $master]} { return clock_network }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return clock_network
+    }
+  }
+  if {[regexp {^(FILLER|TAPCELL|DECAP)} $master]} { return fill_tap }
+  return combinational
+}
+
+proc power_line {level group sums file_total {remark ""}} {
+  lassign $sums count internal switching leakage total
+  puts [string trimright [format \
+    "POWER %s %-14s cells %7d internal %8.3f switching %8.3f leakage %7.3f total %8.3f mW %5.1f%% %s" \
+    $level $group $count [expr {$internal * 1e3}] [expr {$switching * 1e3}] [expr {$leakage * 1e3}] \
+    [expr {$total * 1e3}] [expr {100.0 * $total / $file_total}] $remark]]
+}
+
+if {![info exists ::env(POWER_INSTANCES)]} {
+  puts "no power by group: POWER_INSTANCES is not set"
+} else {
+  set path $::env(POWER_INSTANCES)
+  set expected [dict create]
+  foreach inst [$block getInsts] {
+    dict set expected [string map {\\ {}} [$inst getName]] [list [power_group $inst] [[$inst getMaster] getName]]
+  }
+  set groups {clock_network registers hold_padding combinational macros partitions fill_tap}
+  set sums [dict create]
+  foreach group $groups { dict set sums $group {0 0.0 0.0 0.0 0.0} }
+  set file_total 0.0
+
+  set file [open $path]
+  set header [gets $file]
+  if {$header ne "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"} {
+    error "$path: unknown header '$header'"
+  }
+  set number 1
+  while {[gets $file line] >= 0} {
+    incr number
+    set fields [split $line \t]
+    if {[llength $fields] != 6} { error "$path line $number: [llength $fields] fields, not 6" }
+    lassign $fields name master internal switching leakage total
+    foreach value [list $internal $switching $leakage $total] {
+      if {![string is double -strict $value]} { error "$path line $number: '$value' is not a number" }
+    }
+    if {abs($internal + $switching + $leakage - $total) > 1e-12 + 1e-6 * abs($total)} {
+      error "$path line $number: the parts of $name do not add up to its total"
+    }
+    if {![dict exists $expected $name]} { error "$path line $number: $name is not in the database, or listed twice" }
+    lassign [dict get $expected $name] group db_master
+    if {$master ne $db_master} { error "$path line $number: $name is $master, the database has $db_master" }
+    dict unset expected $name
+    lassign [dict get $sums $group] count group_internal group_switching group_leakage group_total
+    dict set sums $group [list [incr count] [expr {$group_internal + $internal}] \
+      [expr {$group_switching + $switching}] [expr {$group_leakage + $leakage}] [expr {$group_total + $total}]]
+    set file_total [expr {$file_total + $total}]
+  }
+  close $file
+  if {$number == 1} { error "$path lists no instance" }
+  if {[dict size $expected]} {
+    error "$path misses [dict size $expected] instances of the database, [lindex [dict keys $expected] 0] first"
+  }
+  if {$file_total <= 0} { error "$path gives no power" }
+
+  # Groups in mW, and their sum against the file's own total
+  set sum {0 0.0 0.0 0.0 0.0}
+  foreach group $groups {
+    set values [dict get $sums $group]
+    if {$group eq "partitions" && ![lindex $values 0]} continue
+    # Sign-off lists a partition at zero and counts it with its own run
+    set remark [expr {$group eq "partitions" && [lindex $values end] == 0 ? "(each counts with its own sign-off run)" : ""}]
+    power_line $level $group $values $file_total $remark
+    set sum [lmap part $sum value $values { expr {$part + $value} }]
+  }
+  if {abs([lindex $sum end] - $file_total) > 1e-9 * $file_total} {
+    error "groups add up to [lindex $sum end] W, the file to $file_total W"
+  }
+  power_line $level total $sum $file_total
+}
