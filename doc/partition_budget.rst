@@ -16,34 +16,66 @@ register and at most a short cone behind it. The top therefore gets 60% of
 the period (562 ps) and the partition 40% (375 ps), counted from the mean
 clock arrival at the registers.
 
+A budget counts from one reference register, whose clock the timer reads
+on the same side as the data. An input budget is thus launched late at the
+reference and captured early in the partition, and carries the derates of
+both clocks, as the flat path does. An output budget is launched and
+captured on the same side and carries none, while the flat path of an
+output that ends at a top register loses 59 to 61 ps at SS and 32 to 34 ps
+at FF to the derates of its two clocks (release 1.1, section 2). From
+release 1.2 each budget therefore carries the flat path's derates itself:
+
+- An output's ``-max`` is the top's 562 ps plus the 60 ps that the flat
+  path loses at SS, 622 ps, which leaves the partition 937.4 - 28 - 622 =
+  287 ps. Its slowest output path, ``ret_data`` from its register through
+  one inverter and the port buffer, takes 239 ps at SS.
+- An output's ``-min`` is 40 ps, the 35.3 ps by which the flat hold of
+  ``ret_valid`` fell short of its budgeted hold at SS with a ``-min`` of 0,
+  rounded up. The partition's outputs keep 38 to 78 ps of hold at FF
+  against it.
+- An input's ``-min`` is the top's earliest arrival at the pin, less a
+  margin of 10 ps. The top's fastest path to a partition input, from a
+  spine register through its wire and the partition's port buffer, took
+  51.4 ps at FF (``dsp_valid``), 51.5 ps (``dsp_data``) and 55.6 ps
+  (``ret_credit``) in release 1.1, so every data input gets 40 ps, and
+  ``rst_n`` and ``scan_in``, whose earliest paths took 108 ps and 167 ps,
+  get the same. With a ``-min`` of 0 the partition padded its inputs for
+  the whole 49 ps that their hold needs at FF.
+- ``scan_in`` comes from the tester's pin across the die under the top's
+  300 ps scan budget, and its flat path took 680 ps at SS with the wire, so
+  in shift mode its ``-max`` is 720 ps. Shift mode's 10 ns period leaves the
+  partition's side ample room. ``scan_out`` ends at a top port, not at a
+  register, so it keeps 562 ps and 0.
+
 The table below gives the budgets as input and output delays of the
 partition's constraints, with the pins in their order on the east edge.
 
-.. table:: Port budgets and pin order
+.. table:: Port budgets and pin order, release 1.2 (release 1.1 in brackets)
 
-   ============== ===== ========== ========== ==================================
-   Port           Dir   -max (ps)  -min (ps)  Place on the east edge, from south
-   ============== ===== ========== ========== ==================================
-   ret_valid      out   562        0          lower half, first
-   ret_data       out   562        0          lower half, bits 0 to 127
-   ret_credit     in    562        0          lower half, last
-   clk            in    clock      clock      middle, first
-   rst_n          in    562        0          middle
-   scan_en        in    300        0          middle
-   scan_in        in    562        0          middle, bits 0 to 2
-   scan_out       out   562        0          middle, bits 0 to 2
-   dsp_valid      in    562        0          upper half, first
-   dsp_data       in    562        0          upper half, bits 0 to 255
-   dsp_credit     out   562        0          upper half, last
-   ============== ===== ========== ========== ==================================
+   ============== ===== ============ =========== ==================================
+   Port           Dir   -max (ps)    -min (ps)   Place on the east edge, from south
+   ============== ===== ============ =========== ==================================
+   ret_valid      out   622 (562)    40 (0)      lower half, first
+   ret_data       out   622 (562)    40 (0)      lower half, bits 0 to 127
+   ret_credit     in    562          40 (0)      lower half, last
+   clk            in    clock        clock       middle, first
+   rst_n          in    562          40 (0)      middle
+   scan_en        in    300          0           middle
+   scan_in        in    720 (562)    40 (0)      middle, bits 0 to 2
+   scan_out       out   562          0           middle, bits 0 to 2
+   dsp_valid      in    562          40 (0)      upper half, first
+   dsp_data       in    562          40 (0)      upper half, bits 0 to 255
+   dsp_credit     out   622 (562)    40 (0)      upper half, last
+   ============== ===== ============ =========== ==================================
 
 Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and outputs carry 5 fF.
 ``scan_en`` has a budget only in layout, where it is left free so that
 shift paths are timed and repaired. Sign-off holds it at 0 in ``func`` and
 at 1 in ``shift``.
 
-The budgets are a first proposal, to be fixed before partition closure
-against the placed top's spine registers.
+Every port's flat slack, the worst over the four copies, must be at least
+its budgeted slack at SS and at FF in both modes. ``make flat-timing``
+judges this for every bit, with no tolerance.
 
 2 Budgets Against Flat Timing
 =============================
@@ -347,8 +379,9 @@ the outputs that end at a top register.
 2.3 Budgets Found Wrong
 -----------------------
 
-The following budgets misstate the layout and stand as pending changes to
-Section 1, whose figures are left as they are.
+The following budgets misstated the layouts of releases 1.0 and 1.1. From
+release 1.2 Section 1 gives every output budget the derates of its flat
+path, and ``ret_valid``'s top side is judged against 622 ps.
 
 .. table:: Pending budget changes
 
@@ -440,42 +473,34 @@ The port budgets of Section 1 count from the mean clock arrival at the
 registers of each level, so the partition's insertion delay cancels at a
 boundary only if the top's registers are clocked as late as the
 partition's. The top's tree therefore balances its registers to the
-partition's clock tree arcs, and both levels are held to the targets
-below, set at clock tree synthesis from the layouts of runs/closure_clock.rst.
+partition's clock tree arcs. From release 1.2 the trees are planned as in
+the design specification, section 6.5, and the targets below replace
+those of release 1.1.
 
 3.1 Targets
 -----------
 
-The table below gives the targets and the figures of the final layouts
-(``make clock-table``, runs/clock_hold_after.txt). Insertion is the clock
-arrival at the register clock pins, from the level's clock pin, SRAMs and
-partitions left out.
+The table below gives the targets of release 1.2, with the figures of
+release 1.1's final layouts for comparison (runs/clock_hold_1.1.txt).
+Insertion is the clock arrival at the register clock pins, from the
+level's clock pin, SRAMs and partitions left out.
 
-.. table:: Insertion targets and measured insertion, ps
+.. table:: Insertion targets, ps
 
-   ========================================== ======= ============= ======= =============
-   Figure                                     SS      SS            FF      FF
-                                              target  final         target  final
-   ========================================== ======= ============= ======= =============
-   partition registers, mean                  330     325.8         185     178.9
-   partition registers, max less min          40      37.7          35      30.4
-   top clock port to partition clock pins     200     208.0 - 210.8 120     120.3 - 127.6
-   top registers, mean                        510     507.8         295     291.3
-   top registers, max less min                40      33.5          35      20.6
-   ========================================== ======= ============= ======= =============
+   ========================================== ============ ========= ============ =========
+   Figure                                     SS target    SS, 1.1   FF target    FF, 1.1
+   ========================================== ============ ========= ============ =========
+   partition registers, mean                  at most 260  325.8     about 150    178.9
+   partition registers, max less min          at most 37   37.7      at most 30   30.4
+   top clock port to partition clock pins     150 +/- 5    208-211   108 +/- 5    120-128
+   top registers, mean                        at most 420  507.8     about 260    291.3
+   top registers, max less min, no offset     at most 33   33.5      at most 25   20.6
+   ========================================== ============ ========= ============ =========
 
-The top's clock reaches the partition clock pins 8 to 11 ps later than its
-target at SS and up to 8 ps later at FF on the final layout. The layout
-before it, with the grid and ECO of the earlier flow, met the target
-(186.3 to 195.6 ps at SS). The two layouts differ in placement and tree,
-and the target stands as missed on the final one. Sign-off's clock and
-level checks and flat timing pass on this layout.
-
-The top's registers sit about 27 ps ahead of the partitions' mean at SS
-(507.8 against 209 + 325.8 ps). A partition's tree is built with its
-clock gates copied next to their register groups (8 levels at SS), and the
-top's with the partitions on the register tree and the SRAMs on buffers of
-their own at their pin faces.
+The partition expects its clock pin at 150 ps at SS and 108 ps at FF from
+the top's clock port. The top's registers then come within 15 ps of the
+partitions' mean arrival (150 + 245 ps at SS), and the budgets of Section
+1 count on no more than that between the two levels.
 
 3.2 The View's Insertion
 ------------------------

@@ -339,8 +339,9 @@ partition has three chains and the top has eight. Chain *j* of partition
 hold the top's flops.
 
 Clock gates are ``ICGx*`` cells behind ``rfd_clock_gate``, with the test
-enable on ``scan_en``. Flops and clock buffers are RVT, logic is LVT, and
-SLVT is kept below 28% of the cells at each level.
+enable on ``scan_en``. Flops and clock gates are RVT, the clock tree's
+buffers SLVT (section 6.5), logic is LVT, and SLVT is kept below 28% of the
+cells at each level.
 
 6 Floorplan and Clocking Summary
 ================================
@@ -429,14 +430,152 @@ Layers are assigned to the two levels as follows.
 6.5 Clock tree
 --------------
 
-``clk`` enters at the south edge. The top's tree runs up the spine and
-feeds each partition at its pin edge, and each partition has a tree
-below its clock pin. Port budgets count from the mean clock arrival at the
-registers, so insertion delay cancels out of a port path and only the skew
-of the port registers against the mean remains. Insertion-delay targets
-for both levels are set at clock tree synthesis, and the flops behind
-``mc_req_ready`` are given an early branch of the tree to help the tightest
-port.
+``clk`` enters at the south edge of the die (x = 250 um). The top's tree
+feeds each partition at its clock pin, in the middle of the partition's
+pin edge, and each partition has a tree of its own below that pin. Port
+budgets count from the mean clock arrival at the registers of a level, so
+insertion delay cancels out of a port path, and what remains is the skew
+of the two registers and the 5% derates on the clock paths that they do
+not share. An input or output budget has no shared path, so its derates
+grow with the insertion delay of both levels. The trees are therefore
+kept short, and hold is met by placing the clock where the data flow
+allows rather than by padding. The sections below give the plan of
+release 1.2. Release 1.1's trees are described in runs/clock_hold_1.1.rst.
+
+6.5.1 Cells and layers
+~~~~~~~~~~~~~~~~~~~~~~
+
+Tree buffers are ``BUFx4`` to ``BUFx16f`` of the SLVT library. At SS a
+stage of them takes 20 to 35 ps, against 35 to 45 ps for the RVT cells of
+release 1.1, and the partition's tree of eight stages comes to about
+245 ps instead of 326 ps. The clock gates stay RVT ``ICGx*`` cells, and
+the flops RVT. The tree cells are about 330 in a partition and 900 at the
+top, 2% of the cells, so the SLVT share stays far below 28%. The slew aim
+at the registers is 60 ps at SS. Clock wires run on M4 and M5 in the
+partition and on M4 to M7 at the top, with the root nets on a double
+spacing rule.
+
+6.5.2 Partition tree
+~~~~~~~~~~~~~~~~~~~~
+
+The root buffer stands at the clock pin and drives a trunk to the middle
+of the lane area. Below it the tree builder clusters the registers into
+leaves of up to 64 pins, about 20 on average. The 22 clock gates of the
+RTL (four in each of the five lanes, for its two segment slots, its sample
+packer and its word register, one on the input register and one on the
+return stage) are copied next to their register groups, so that each copy is the
+leaf driver of its group, at the same stage as the buffers that drive the
+free-running leaves. A gate copied at the leaf needs no subtree of its
+own, and the free branches need no padding to match it.
+
+6.5.3 Top tree and partition entry
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's root buffer stands at the clock pin. The four partition clock
+pins hang on the third stage, each on a buffer of its own, so that the
+partition entry comes as early as the distance allows: the north
+partitions' pins lie about 300 um from the clock pin and the south ones
+about 180 um. The tree builder reads each partition's insertion from the
+``max_clock_tree_path`` arc of its Liberty view and balances the top's
+registers to it, so the top's register insertion is the partition pin
+arrival plus the partition's latest register, less what the derates and
+the builder's reserve take back. Shortening the partition's tree therefore
+shortens the top's tree by the same amount.
+
+6.5.4 SRAM clock taps
+~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM clock pins are taken off the net before the tree is built, so
+that the builder does not put them on a tree of their own. Each SRAM then
+gets a buffer of its own at its pin face, fed from the free-running net
+whose arrival, with that buffer and its wire, comes nearest the register
+mean less the SRAM's planned offset at SS. An earlier clock eases the
+SRAM's 55 ps hold time (50 ps with its 10% derate) and costs its input
+paths the same setup. The offsets are chosen from the setup that each
+SRAM's inputs keep.
+
+.. table:: SRAM clock offsets, ahead of the register mean at SS
+
+   ============================ ======= =========================================================
+   SRAM                         Offset  Reason
+   ============================ ======= =========================================================
+   partition segment queue      40 ps   inputs keep over 200 ps of setup at SS, outputs 326 ps
+   partition reconstruction     0       write data keep 14 ps (bank 0) and 47 ps (bank 1) at SS
+   top staging macros           0       write data of the early response registers, below
+   ============================ ======= =========================================================
+
+6.5.5 Port capture registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An input's hold is checked from the reference register of its budget,
+read early, to its capture register, read late, with no credit for the
+stages that they share. At the top's FF corner this took 44 ps in release
+1.1, and the inputs carried about five hold cells each. The capture
+registers of ``fab_rsp_data``, ``fab_rsp_tag`` and ``cfg_in_data`` are
+therefore clocked one tree stage ahead of the mean, 20 to 35 ps at SS and
+12 to 20 ps at FF. Where a leaf clocks capture registers alone, its driver
+(a buffer or a copy of the response register's clock gate) is fed from the
+stage above its parent, and where a buffer leaf clocks other registers
+too, the capture registers move to its input net. Sign-off allows a port
+register 5% of the period (46.9 ps) off the mean at every corner, so any
+register that the estimate puts more than 35 ps ahead at SS or FF keeps
+its leaf. These inputs have 937.4 - 420 - 28 = 489 ps (fabric) and
+534 ps (configuration) for their paths, and use under 100 ps of it, so the
+offset costs them nothing that they need. It moves the hold of the paths
+that the capture registers launch by the same amount. The response data
+go to the staging macros, whose hold is 55 ps, and to the dispatcher's
+bypass, and those paths take the difference.
+
+The MC request inputs keep 299 ps of the cycle, so their capture
+registers take no offset. They are held within 15 ps of the mean at SS,
+and one that the tree brings earlier gets a delay buffer on its clock, as
+in release 1.1.
+
+6.5.6 Scan order
+~~~~~~~~~~~~~~~~
+
+A scan hop runs from QN to SI with no logic between, so it meets the skew
+and the unshared derates of its two registers whole. Right after the tree
+is built, each chain keeps its flops and its ends and is reordered: the
+flops of one leaf follow each other, and the leaves follow a depth-first
+walk of the tree from the clock pin, so that two consecutive leaves share
+every stage but their last wherever the tree allows. The walk takes
+branches in the order of their drivers' places, west to east and south to
+north, so the chain stays local.
+
+6.5.7 Targets
+~~~~~~~~~~~~~
+
+The targets below are those of release 1.2, measured on the final
+databases by ``make clock-table`` with the flow's extraction. Insertion
+is the clock arrival at the register clock pins, SRAMs and partitions left
+out, and skew its spread (max less min) over the registers without a
+planned offset. The derivation follows the table.
+
+.. table:: Clock targets of release 1.2 (release 1.1 in brackets)
+
+   ==================================== ============= ============= ========================
+   Figure                               SS            FF            Release 1.1 (SS, FF)
+   ==================================== ============= ============= ========================
+   partition registers, mean            at most 260   about 150     325.8, 178.9
+   partition registers, skew            at most 37    at most 30    37.7, 30.4
+   top clock at each partition pin      150 +/- 5     108 +/- 5     208.0 to 210.8, 120 to 128
+   top registers, mean                  at most 420   about 260     507.8, 291.3
+   top registers, skew (no offset)      at most 33    at most 25    33.5, 20.6
+   top port capture registers, offset   -12 to -40    -5 to -25     none
+   partition queue SRAM, offset         -30 to -50    -15 to -30    none
+   ==================================== ============= ============= ========================
+
+The partition's mean follows from eight stages of SLVT buffers and copied
+gates at 30 ps each at SS, with 5 ps of wire at the root. The top's
+partition entry is three stages over up to 300 um of M5 to M7, 150 ps at
+SS. The top's registers are balanced to the partitions' latest registers,
+so their mean is the pin arrival plus the partition's latest register
+(about 265 ps at SS), less the 5% derate that the builder allows the
+view's arc and its own reserve, about 380 ps at SS, which leaves 40 ps
+under the 420 ps bound. The top's registers then sit within 15 ps of the
+partitions' mean (150 + 245 = 395 ps), which the boundary paths of the
+partition port budgets count on.
 
 7 Power
 =======
