@@ -543,6 +543,108 @@ whose windows flow, a base or pitch write after the first read, a
 watermark lowered after a start, and requests offered while their core's
 ready is low, and found no fault in them.
 
+2.5 Review of the Release 1.2 Clock and Budget Plan
+---------------------------------------------------
+
+Release 1.2 plans both clock trees and the partition's port budgets anew
+(Gwalior-RFD Design Specification, section 6.5, and Gwalior-RFD Partition
+Port Budgets, sections 1 and 3). The plan was reviewed before it was built,
+against the requirements, the design specification and the partition
+budget document alone, by working a scan hop across two leaves at FF hold,
+an ``mc_req_data`` bit at SS setup and FF hold, SRAM address inputs at FF
+hold, a partition input at its new minimum and ``ret_valid`` into a top
+register at SS and FF, a clock gate's enable at SS setup where the gate
+moved nearer the root, shift mode at 100 MHz and the supply drop near the
+new clock roots, and by recomputing the targets and budgets from the
+documents' own figures. The findings below were fixed in the plan before
+the flow changed.
+
+.. list-table:: Findings on the release 1.2 clock and budget plan
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Resolution
+     - Covered by
+   * - R5-1
+     - An output's hold slack is its arrival plus the ``-min`` output
+       delay, so the planned ``-min`` of +40 ps loosened every output's
+       hold by 40 ps. With the figures of the earlier pair, ``ret_valid``
+       read 93.5 ps less flat than budgeted at SS and 71.7 ps at FF.
+     - critical
+     - The outputs take ``-min`` -55 ps, so that the partition holds each
+       output 55 ps past its mean and pads its own outputs, on each
+       output's own path. The top's return spine then needs no hold cells
+       behind its multiplexers, which had lengthened ``ret_valid``'s path.
+     - ``make flat-timing`` judges every bit, hold cells by class
+   * - R5-2
+     - ``dsp_data`` at a ``-min`` of 40 ps: the top's earliest arrival of
+       51.5 ps at FF less the reference (-10.7 ps) and derate (-2.7 ps)
+       terms leaves 39.5 ps, 0.5 ps under the budget.
+     - major
+     - The data inputs (``dsp_valid``, ``dsp_data``, ``ret_credit``) take
+       30 ps, and ``rst_n`` and ``scan_in``, whose earliest paths took 108
+       and 167 ps, keep 40 ps.
+     - ``make flat-timing`` judges every bit
+   * - R5-3
+     - ``ret_valid``'s top side took 570 to 597 ps at SS in release 1.1,
+       three hold cells of ``ret_data`` behind the spine multiplexer among
+       them, so with 60 ps of derates a ``-max`` of 622 ps left the flat
+       slack 6 to 25 ps under the budgeted.
+     - major
+     - The ``-max`` is 612 ps, 562 ps and the 46 ps that the derates take
+       on the shorter trees of release 1.2, rounded up. The fix of R5-1
+       takes the return spine's hold cells out of the enable path, whose
+       top side then comes to about 400 ps.
+     - ``make flat-timing`` judges every bit
+   * - R5-4
+     - No target bounded the offset between the two levels. With every
+       target met, the top's registers could sit 35 ps ahead of the
+       partitions' or 30 ps behind them, where the budgets count on 15 ps.
+     - major
+     - The partition pin target is the arrival that puts the partition's
+       register mean on the top's, and each partition's clock pin gets a
+       buffer of its own, tapped by arrival at the tree and again on the
+       global routes. The reference term of every boundary class in flat
+       timing must stay within 15 ps.
+     - ``make clock-table`` (PARTITION target), ``make flat-timing``
+   * - R5-5
+     - The FF target of 108 ps at the partition pins had no derivation,
+       and release 1.1's SS to FF ratio (0.58 to 0.61) gave 87 to 92 ps.
+       The east partitions' pins lie about 245 and 127 um from the clock
+       pin, not 300 and 180 um.
+     - major
+     - The pin targets at both corners are the balance of the two levels'
+       register means, and the distances are corrected.
+     - ``make clock-table``
+   * - R5-6
+     - The copied gates were RVT and the tree's buffers SLVT, so a gated
+       leaf would come 0 to 25 ps after a free one at SS, which would put
+       the partition's skew near 41 ps, over 37 ps.
+     - major
+     - The clock gates take the SLVT threshold before the tree is built,
+       so that their copies do too. They are 22 gates and their copies in
+       a partition, well within the SLVT share.
+     - ``make clock-table``: partition skew
+   * - R5-7
+     - The offset target allowed -40 ps at SS, 6.9 ps inside the 46.9 ps
+       bar, while the flow's rule stopped at 35 ps.
+     - minor
+     - The target is -12 to -35 ps at SS, the flow checks the arrivals
+       that the built tree gives, and sign-off's port-skew check judges
+       the final layout.
+     - sign-off ``clocks``, ``make clock-table`` (OFFSET)
+   * - R5-8
+     - The plan cited run records by file name, gave the SRAM setup
+       figures without saying that they rest on typical-only models, and
+       had the SRAM's 50 ps hold time and its derated 55 ps the wrong way
+       round.
+     - minor
+     - Corrected in the design specification, section 6.5.
+     - this document
+
 3 Status
 ========
 

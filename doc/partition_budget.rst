@@ -25,27 +25,37 @@ output that ends at a top register loses 59 to 61 ps at SS and 32 to 34 ps
 at FF to the derates of its two clocks (release 1.1, section 2). From
 release 1.2 each budget therefore carries the flat path's derates itself:
 
-- An output's ``-max`` is the top's 562 ps plus the 60 ps that the flat
-  path loses at SS, 622 ps, which leaves the partition 937.4 - 28 - 622 =
-  287 ps. Its slowest output path, ``ret_data`` from its register through
-  one inverter and the port buffer, takes 239 ps at SS.
-- An output's ``-min`` is 40 ps, the 35.3 ps by which the flat hold of
-  ``ret_valid`` fell short of its budgeted hold at SS with a ``-min`` of 0,
-  rounded up. The partition's outputs keep 38 to 78 ps of hold at FF
-  against it.
-- An input's ``-min`` is the top's earliest arrival at the pin, less a
-  margin of 10 ps. The top's fastest path to a partition input, from a
-  spine register through its wire and the partition's port buffer, took
-  51.4 ps at FF (``dsp_valid``), 51.5 ps (``dsp_data``) and 55.6 ps
-  (``ret_credit``) in release 1.1, so every data input gets 40 ps, and
-  ``rst_n`` and ``scan_in``, whose earliest paths took 108 ps and 167 ps,
-  get the same. With a ``-min`` of 0 the partition padded its inputs for
-  the whole 49 ps that their hold needs at FF.
+- An output's ``-max`` is the top's 562 ps plus the derates of the flat
+  path at SS. These took 59 to 61 ps on release 1.1's trees, and scaled to
+  the shorter trees of release 1.2 (section 3) they come to about 46 ps, so
+  the outputs get 50 ps more, 612 ps, which leaves the partition 937.4 - 28
+  - 612 = 297 ps. Its slowest output path, ``ret_data`` from its register
+  through one inverter and the port buffer, took 239 ps at SS in release
+  1.1.
+- An output's hold slack is its arrival plus its ``-min`` output delay, so
+  a negative ``-min`` is the one that asks more of the partition. Each
+  output gets ``-min`` -55 ps: the partition holds its outputs 55 ps past
+  its mean, about the 53.5 ps by which the flat hold of ``ret_valid`` fell
+  short of its budgeted hold at SS with a ``-min`` of 0. The partition pads
+  its outputs for it, each on its own path, and the top needs no hold cells
+  behind the return spine's multiplexers, which in release 1.1 also
+  lengthened the ``ret_valid`` enable.
+- An input's ``-min`` is the top's earliest arrival at the pin less the
+  reference and derate terms of the flat path and a margin. The top's
+  fastest path to a data input, from a spine register through its wire and
+  the partition's port buffer, took 51.4 ps at FF (``dsp_valid``), 51.5 ps
+  (``dsp_data``) and 55.6 ps (``ret_credit``) in release 1.1, and the
+  reference and derate terms took up to 13.4 ps of it, so the data inputs
+  get 30 ps. ``rst_n`` and ``scan_in``, whose earliest paths took 108 ps and
+  167 ps, get 40 ps. With a ``-min`` of 0 the partition padded its inputs
+  for the whole 49 ps that their hold needs at FF.
 - ``scan_in`` comes from the tester's pin across the die under the top's
   300 ps scan budget, and its flat path took 680 ps at SS with the wire, so
   in shift mode its ``-max`` is 720 ps. Shift mode's 10 ns period leaves the
-  partition's side ample room. ``scan_out`` ends at a top port, not at a
-  register, so it keeps 562 ps and 0.
+  partition's side ample room. Layout times the scan paths at the
+  functional period, where ``scan_in`` keeps the data ports' 562 ps.
+  ``scan_out`` ends at a top port, not at a register, so it keeps 562 ps
+  and 0.
 
 The table below gives the budgets as input and output delays of the
 partition's constraints, with the pins in their order on the east edge.
@@ -55,17 +65,17 @@ partition's constraints, with the pins in their order on the east edge.
    ============== ===== ============ =========== ==================================
    Port           Dir   -max (ps)    -min (ps)   Place on the east edge, from south
    ============== ===== ============ =========== ==================================
-   ret_valid      out   622 (562)    40 (0)      lower half, first
-   ret_data       out   622 (562)    40 (0)      lower half, bits 0 to 127
-   ret_credit     in    562          40 (0)      lower half, last
+   ret_valid      out   612 (562)    -55 (0)     lower half, first
+   ret_data       out   612 (562)    -55 (0)     lower half, bits 0 to 127
+   ret_credit     in    562          30 (0)      lower half, last
    clk            in    clock        clock       middle, first
    rst_n          in    562          40 (0)      middle
    scan_en        in    300          0           middle
    scan_in        in    720 (562)    40 (0)      middle, bits 0 to 2
    scan_out       out   562          0           middle, bits 0 to 2
-   dsp_valid      in    562          40 (0)      upper half, first
-   dsp_data       in    562          40 (0)      upper half, bits 0 to 255
-   dsp_credit     out   622 (562)    40 (0)      upper half, last
+   dsp_valid      in    562          30 (0)      upper half, first
+   dsp_data       in    562          30 (0)      upper half, bits 0 to 255
+   dsp_credit     out   612 (562)    -55 (0)     upper half, last
    ============== ===== ============ =========== ==================================
 
 Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and outputs carry 5 fF.
@@ -381,7 +391,7 @@ the outputs that end at a top register.
 
 The following budgets misstated the layouts of releases 1.0 and 1.1. From
 release 1.2 Section 1 gives every output budget the derates of its flat
-path, and ``ret_valid``'s top side is judged against 622 ps.
+path, and ``ret_valid``'s top side is judged against 612 ps.
 
 .. table:: Pending budget changes
 
@@ -481,26 +491,30 @@ those of release 1.1.
 -----------
 
 The table below gives the targets of release 1.2, with the figures of
-release 1.1's final layouts for comparison (runs/clock_hold_1.1.txt).
+release 1.1's final layouts for comparison, from the run record Clock
+Trees, Hold Padding and Power, Release 1.1.
 Insertion is the clock arrival at the register clock pins, from the
 level's clock pin, SRAMs and partitions left out.
 
 .. table:: Insertion targets, ps
 
-   ========================================== ============ ========= ============ =========
-   Figure                                     SS target    SS, 1.1   FF target    FF, 1.1
-   ========================================== ============ ========= ============ =========
-   partition registers, mean                  at most 260  325.8     about 150    178.9
-   partition registers, max less min          at most 37   37.7      at most 30   30.4
-   top clock port to partition clock pins     150 +/- 5    208-211   108 +/- 5    120-128
-   top registers, mean                        at most 420  507.8     about 260    291.3
-   top registers, max less min, no offset     at most 33   33.5      at most 25   20.6
-   ========================================== ============ ========= ============ =========
+   ========================================== ============== ========= ============== =========
+   Figure                                     SS target      SS, 1.1   FF target      FF, 1.1
+   ========================================== ============== ========= ============== =========
+   partition registers, mean                  at most 260    325.8     about 145      178.9
+   partition registers, max less min          at most 37     37.7      at most 30     30.4
+   top clock port to partition clock pins     balance +/- 5  208-211   balance +/- 10 120-128
+   top registers, mean                        at most 420    507.8     about 230      291.3
+   top registers, max less min, no offset     at most 33     33.5      at most 25     20.6
+   ========================================== ============== ========= ============== =========
 
-The partition expects its clock pin at 150 ps at SS and 108 ps at FF from
-the top's clock port. The top's registers then come within 15 ps of the
-partitions' mean arrival (150 + 245 ps at SS), and the budgets of Section
-1 count on no more than that between the two levels.
+The balance is the arrival at a partition's clock pin that puts the
+partition's register mean, which its views carry, on the top's register
+mean. The partition thus expects its clock pin at the top's register mean
+less its own, and ``make clock-table`` gives both figures for each copy.
+Every boundary class of ``make flat-timing`` must then show a reference
+term, the mean arrival at capture less that at launch, within 15 ps at SS
+and at FF, which is what the budgets of Section 1 count on.
 
 3.2 The View's Insertion
 ------------------------

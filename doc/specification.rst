@@ -440,20 +440,20 @@ not share. An input or output budget has no shared path, so its derates
 grow with the insertion delay of both levels. The trees are therefore
 kept short, and hold is met by placing the clock where the data flow
 allows rather than by padding. The sections below give the plan of
-release 1.2. Release 1.1's trees are described in runs/clock_hold_1.1.rst.
+release 1.2. Release 1.1's trees and padding are described in the run
+record Clock Trees, Hold Padding and Power, Release 1.1.
 
 6.5.1 Cells and layers
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Tree buffers are ``BUFx4`` to ``BUFx16f`` of the SLVT library. At SS a
-stage of them takes 20 to 35 ps, against 35 to 45 ps for the RVT cells of
-release 1.1, and the partition's tree of eight stages comes to about
-245 ps instead of 326 ps. The clock gates stay RVT ``ICGx*`` cells, and
-the flops RVT. The tree cells are about 330 in a partition and 900 at the
-top, 2% of the cells, so the SLVT share stays far below 28%. The slew aim
-at the registers is 60 ps at SS. Clock wires run on M4 and M5 in the
-partition and on M4 to M7 at the top, with the root nets on a double
-spacing rule.
+Tree buffers are ``BUFx4`` to ``BUFx16f`` of the SLVT library, and the
+clock gates, copies included, take the SLVT ``ICGx*`` cell of their size
+before the tree is built, so that a gated leaf arrives with a free one.
+At SS a stage of these takes 20 to 35 ps, against 35 to 45 ps for the RVT
+cells of release 1.1. Flops stay RVT. The tree cells and gates are about
+350 in a partition and 900 at the top, near 2% of the cells, so the SLVT
+share stays far below 28%. The slew aim at the registers is 60 ps at SS.
+Clock wires run on M4 and M5 in the partition and on M4 to M7 at the top.
 
 6.5.2 Partition tree
 ~~~~~~~~~~~~~~~~~~~~
@@ -463,46 +463,61 @@ of the lane area. Below it the tree builder clusters the registers into
 leaves of up to 64 pins, about 20 on average. The 22 clock gates of the
 RTL (four in each of the five lanes, for its two segment slots, its sample
 packer and its word register, one on the input register and one on the
-return stage) are copied next to their register groups, so that each copy is the
-leaf driver of its group, at the same stage as the buffers that drive the
-free-running leaves. A gate copied at the leaf needs no subtree of its
-own, and the free branches need no padding to match it.
+return stage) are copied next to their register groups, so that each copy
+is the leaf driver of its group. A gate copied at the leaf needs no subtree
+of its own, and the builder balances the gated leaves against the free
+ones, which take one more buffer stage.
 
 6.5.3 Top tree and partition entry
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top's root buffer stands at the clock pin. The four partition clock
-pins hang on the third stage, each on a buffer of its own, so that the
-partition entry comes as early as the distance allows: the north
-partitions' pins lie about 300 um from the clock pin and the south ones
-about 180 um. The tree builder reads each partition's insertion from the
-``max_clock_tree_path`` arc of its Liberty view and balances the top's
-registers to it, so the top's register insertion is the partition pin
-arrival plus the partition's latest register, less what the derates and
-the builder's reserve take back. Shortening the partition's tree therefore
-shortens the top's tree by the same amount.
+The top's root buffer stands at the clock pin. The tree builder reads
+each partition's insertion from the ``max_clock_tree_path`` arc of its
+Liberty view and balances the top's registers to it, so that shortening
+the partition's tree shortens the top's by the same amount. The west
+partitions' clock pins lie about 180 um (south) and 300 um (north) from the
+clock pin, and the east ones about 127 um and 245 um.
+
+Each partition's clock pin then gets an entry buffer of its own, just off
+its pin face, in place of the tree's stage that drove the pin and fed from
+that stage's input, so that the pin keeps about the arrival that the
+builder balanced the top's registers to. The entry buffer takes the size
+(``BUFx2`` to ``BUFx16f``) and threshold that bring the partition's clock
+pin nearest the balance at SS: the top's register mean less the
+partition's own register mean, which the partition's views carry. It is
+sized at the tree on placement estimates, before repair, so that hold and
+setup repair see the partitions where they will be, and again in the ECO
+stage on the routed and extracted top, where a change of size is placed
+and its two nets routed again.
 
 6.5.4 SRAM clock taps
 ~~~~~~~~~~~~~~~~~~~~~
 
 The SRAM clock pins are taken off the net before the tree is built, so
 that the builder does not put them on a tree of their own. Each SRAM then
-gets a buffer of its own at its pin face, fed from the free-running net
-whose arrival, with that buffer and its wire, comes nearest the register
-mean less the SRAM's planned offset at SS. An earlier clock eases the
-SRAM's 55 ps hold time (50 ps with its 10% derate) and costs its input
-paths the same setup. The offsets are chosen from the setup that each
-SRAM's inputs keep.
+gets a buffer of its own at its pin face, fed from the free-running net on
+its pin side whose arrival, with the buffer's own delay and 0.25 ps a
+micron of wire, comes nearest the register mean less the SRAM's planned
+offset at SS, distance weighed at 0.1 ps a micron. The offsets are set on
+the tree's placement estimate, and routing takes the registers some
+20 ps earlier and the SRAMs' long feeds later, so the final offsets come
+about 20 ps smaller. An earlier clock eases the SRAM's hold time of 50 ps,
+55 ps with its 10% derate, and costs its input paths the same setup. The
+offsets are chosen from the setup that each SRAM's inputs keep. These
+setup figures, like every SRAM figure, rest on typical-only models and are
+estimates.
 
 .. table:: SRAM clock offsets, ahead of the register mean at SS
 
-   ============================ ======= =========================================================
-   SRAM                         Offset  Reason
-   ============================ ======= =========================================================
-   partition segment queue      40 ps   inputs keep over 200 ps of setup at SS, outputs 326 ps
-   partition reconstruction     0       write data keep 14 ps (bank 0) and 47 ps (bank 1) at SS
-   top staging macros           0       write data of the early response registers, below
-   ============================ ======= =========================================================
+   ============================ ========== ======================================================
+   SRAM                         Offset,    Reason
+                                estimate
+   ============================ ========== ======================================================
+   partition segment queue      60 ps      inputs keep over 200 ps of setup at SS, outputs 326 ps
+   partition reconstruction     15 ps      write data keep 14 ps (bank 0) and 47 ps (bank 1) at
+                                           SS, so they come to about the mean
+   top staging macros           none       nearest leaf, written by the early response registers
+   ============================ ========== ======================================================
 
 6.5.5 Port capture registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -512,19 +527,21 @@ read early, to its capture register, read late, with no credit for the
 stages that they share. At the top's FF corner this took 44 ps in release
 1.1, and the inputs carried about five hold cells each. The capture
 registers of ``fab_rsp_data``, ``fab_rsp_tag`` and ``cfg_in_data`` are
-therefore clocked one tree stage ahead of the mean, 20 to 35 ps at SS and
-12 to 20 ps at FF. Where a leaf clocks capture registers alone, its driver
+therefore clocked one tree stage ahead of the mean, 12 to 35 ps at SS and
+5 to 25 ps at FF. Where a leaf clocks capture registers alone, its driver
 (a buffer or a copy of the response register's clock gate) is fed from the
 stage above its parent, and where a buffer leaf clocks other registers
 too, the capture registers move to its input net. Sign-off allows a port
 register 5% of the period (46.9 ps) off the mean at every corner, so any
-register that the estimate puts more than 35 ps ahead at SS or FF keeps
+register that the built tree puts more than 35 ps ahead at SS or FF keeps
 its leaf. These inputs have 937.4 - 420 - 28 = 489 ps (fabric) and
 534 ps (configuration) for their paths, and use under 100 ps of it, so the
-offset costs them nothing that they need. It moves the hold of the paths
-that the capture registers launch by the same amount. The response data
-go to the staging macros, whose hold is 55 ps, and to the dispatcher's
-bypass, and those paths take the difference.
+offset costs them nothing that they need. The response register's clock
+gate takes its enable from ``fab_rsp_valid`` under a 420 ps budget, which
+leaves over 300 ps for the enable logic once the gate's clock comes a
+stage earlier. The offset moves the hold of the paths that the capture
+registers launch by the same amount: the response data go to the staging
+macros and the dispatcher's bypass, and those paths take the difference.
 
 The MC request inputs keep 299 ps of the cycle, so their capture
 registers take no offset. They are held within 15 ps of the mean at SS,
@@ -554,28 +571,29 @@ planned offset. The derivation follows the table.
 
 .. table:: Clock targets of release 1.2 (release 1.1 in brackets)
 
-   ==================================== ============= ============= ========================
-   Figure                               SS            FF            Release 1.1 (SS, FF)
-   ==================================== ============= ============= ========================
-   partition registers, mean            at most 260   about 150     325.8, 178.9
-   partition registers, skew            at most 37    at most 30    37.7, 30.4
-   top clock at each partition pin      150 +/- 5     108 +/- 5     208.0 to 210.8, 120 to 128
-   top registers, mean                  at most 420   about 260     507.8, 291.3
-   top registers, skew (no offset)      at most 33    at most 25    33.5, 20.6
-   top port capture registers, offset   -12 to -40    -5 to -25     none
-   partition queue SRAM, offset         -30 to -50    -15 to -30    none
-   ==================================== ============= ============= ========================
+   ==================================== ============== ============== ========================
+   Figure                               SS             FF             Release 1.1 (SS, FF)
+   ==================================== ============== ============== ========================
+   partition registers, mean            at most 260    about 145      325.8, 178.9
+   partition registers, skew            at most 37     at most 30     37.7, 30.4
+   top clock at each partition pin      balance +/- 5  balance +/- 10 208.0 to 210.8, 120 to 128
+   top registers, mean                  at most 420    about 230      507.8, 291.3
+   top registers, skew (no offset)      at most 33     at most 25     33.5, 20.6
+   top port capture registers, offset   -12 to -35     -5 to -25      none
+   partition queue SRAM, offset         -25 to -50     -15 to -30     none
+   ==================================== ============== ============== ========================
 
-The partition's mean follows from eight stages of SLVT buffers and copied
-gates at 30 ps each at SS, with 5 ps of wire at the root. The top's
-partition entry is three stages over up to 300 um of M5 to M7, 150 ps at
-SS. The top's registers are balanced to the partitions' latest registers,
-so their mean is the pin arrival plus the partition's latest register
-(about 265 ps at SS), less the 5% derate that the builder allows the
-view's arc and its own reserve, about 380 ps at SS, which leaves 40 ps
-under the 420 ps bound. The top's registers then sit within 15 ps of the
-partitions' mean (150 + 245 = 395 ps), which the boundary paths of the
-partition port budgets count on.
+The balance is the arrival at a partition's clock pin that puts the
+partition's register mean on the top's: the top's register mean less the
+partition's own, from its views, about 130 to 160 ps at SS. The partition's
+mean follows from eight stages of SLVT buffers and gates at 25 to 30 ps
+each at SS. The top's registers are balanced by the builder to the
+partitions' latest registers, about 20 ps past their mean, so their mean
+comes to the partition entry (120 to 160 ps at SS, three stages over up to
+300 um) plus the partition's mean (205 to 230 ps) and those 20 ps, 345 to
+410 ps at SS, under the 420 ps bound. The FF figures scale with the
+measured ratio of the SLVT trees, 0.62 to 0.72, which is higher than
+release 1.1's 0.58 to 0.61 because more of each stage is wire.
 
 7 Power
 =======
