@@ -214,6 +214,34 @@ reset-paths-run:
 	$(call reset_paths,$(DATABASE),$(CHECKS_DIR)/reset_paths_$(RUN),,)
 
 # ----------------------------------------------------------------------------
+# Cells without a load
+# ----------------------------------------------------------------------------
+
+# One laypnr session a level on its final database; the kept bad netlist
+# has a buffer that drives nothing and must fail
+define check_loads
+	@mkdir -p $(CHECKS_DIR)/loads
+	LEVEL=$(1) BUILD_DIR=$(dir $(2)) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) DATABASE=$(2) \
+	  BLOCK_LEFS="$(3)" BLOCK_LIBS="$(4)" \
+	  $(LAYOUT) -exit scripts/check_loads.tcl > $(CHECKS_DIR)/loads/$(5).log 2>&1; \
+	  status=$$?; grep -h '^FAIL\|^PASS' $(CHECKS_DIR)/loads/$(5).log | head -20; \
+	  [ $$status -eq 0 ] && grep -q '^PASS' $(CHECKS_DIR)/loads/$(5).log
+endef
+
+.PHONY: check-loads check-loads-bad
+check-loads: $(BUILD)/rfd_decode/final.odb $(BUILD)/rfd_top/final.odb
+	$(call check_loads,rfd_decode,$(BUILD)/rfd_decode/final.odb,,,rfd_decode)
+	$(call check_loads,rfd_top,$(BUILD)/rfd_top/final.odb,$(BOX_LEFS_rfd_top),$(BOX_LIBS_rfd_top),rfd_top)
+
+check-loads-bad:
+	@mkdir -p $(CHECKS_DIR)/loads
+	$(call refuse,$(MAKE) --no-print-directory check-loads-run,$(CHECKS_DIR)/loads/bad.make.log,idle_buffer (BUFx2_ASAP7_75t_L) drives no load)
+
+.PHONY: check-loads-run
+check-loads-run:
+	$(call check_loads,rfd_decode,tests/cases/loads_bad.v,,,bad)
+
+# ----------------------------------------------------------------------------
 # Port slacks on sign-off's parasitics
 # ----------------------------------------------------------------------------
 

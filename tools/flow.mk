@@ -86,7 +86,7 @@ $(BUILD)/%/stamps/scan_stitch.sha: $(BUILD)/%/global_place.odb flow/scan_stitch.
 	$(content_stamp)
 $(BUILD)/%/stamps/place.sha: $(BUILD)/%/scan_stitch.odb flow/place.tcl FORCE
 	$(content_stamp)
-$(BUILD)/%/stamps/cts.sha: $(BUILD)/%/place.odb flow/cts.tcl FORCE
+$(BUILD)/%/stamps/cts.sha: $(BUILD)/%/place.odb flow/cts.tcl flow/clock_taps.tcl FORCE
 	$(content_stamp)
 $(BUILD)/%/stamps/route.sha: $(BUILD)/%/cts.odb flow/route.tcl tools/hooks/routed_repair.tcl FORCE
 	$(content_stamp)
@@ -94,7 +94,7 @@ $(BUILD)/%/stamps/final.sha: $(BUILD)/%/route.odb flow/final.tcl tools/hooks/fin
 	$(content_stamp)
 $(BUILD)/%/stamps/route_rc.sha: $(BUILD)/%/route.odb flow/route_rc.tcl FORCE
 	$(content_stamp)
-$(BUILD)/%/stamps/eco.sha: $(BUILD)/%/route.odb $(BUILD)/%/route.spef flow/eco.tcl FORCE
+$(BUILD)/%/stamps/eco.sha: $(BUILD)/%/route.odb $(BUILD)/%/route.spef flow/eco.tcl flow/clock_taps.tcl FORCE
 	$(content_stamp)
 
 # The top's last repairs are an ECO on its routed database
@@ -107,7 +107,7 @@ $(BUILD)/%/stamps/views.sha: $(BUILD)/%/final.odb flow/views.tcl constraints/%.f
 # Every stamp also covers the shared scripts and the level's settings
 $(foreach level,$(LEVELS),$(foreach stage,floorplan pdn scan_swap global_place scan_stitch place cts route route_rc eco final report views,\
   $(eval $(BUILD)/$(level)/stamps/$(stage).sha: flow/common.tcl flow/$(level)/settings.tcl \
-    constraints/$(level).flow.sdc constraints/rfd_common.sdc)))
+    $(SDC_$(level)))))
 
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/stamps/floorplan.sha
 	$(call layout_stage,$*,floorplan)
