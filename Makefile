@@ -125,10 +125,11 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 # bench repeats sign-off's twelve bench runs in the team's simulator, whose
 # process order differs. check-reset-paths-bad shows that check refusing a
-# kept netlist in which rst_n reaches an output.
+# kept netlist in which rst_n reaches an output. check-loads finds no
+# buffer or logic cell without a load in either final database.
 OWN_CHECKS   := bench check-scan check-xprop check-targets flat-timing \
                 check-floorplan-rfd_decode check-floorplan-rfd_top \
-                check-reset-paths check-reset-paths-bad
+                check-reset-paths check-reset-paths-bad check-loads
 
 .PHONY: signoff
 signoff:

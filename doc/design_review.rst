@@ -574,9 +574,11 @@ the flow changed.
        hold by 40 ps. With the figures of the earlier pair, ``ret_valid``
        read 93.5 ps less flat than budgeted at SS and 71.7 ps at FF.
      - critical
-     - The outputs take ``-min`` -55 ps, so that the partition holds each
-       output 55 ps past its mean and pads its own outputs, on each
-       output's own path. The top's return spine then needs no hold cells
+     - The outputs take ``-min`` -45 ps, the 53.5 ps of the earlier pair
+       scaled to the shorter trees of release 1.2, so that the partition
+       holds each output 45 ps past its mean and pads its own outputs, on
+       each output's own path. A trial at -55 ps cost the partition's
+       ``ret_data`` and ``dsp_credit`` paths 10 ps of setup. The top's return spine then needs no hold cells
        behind its multiplexers, which had lengthened ``ret_valid``'s path.
      - ``make flat-timing`` judges every bit, hold cells by class
    * - R5-2

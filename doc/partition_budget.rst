@@ -33,10 +33,11 @@ release 1.2 each budget therefore carries the flat path's derates itself:
   through one inverter and the port buffer, took 239 ps at SS in release
   1.1.
 - An output's hold slack is its arrival plus its ``-min`` output delay, so
-  a negative ``-min`` is the one that asks more of the partition. Each
-  output gets ``-min`` -55 ps: the partition holds its outputs 55 ps past
-  its mean, about the 53.5 ps by which the flat hold of ``ret_valid`` fell
-  short of its budgeted hold at SS with a ``-min`` of 0. The partition pads
+  a negative ``-min`` is the one that asks more of the partition. The flat
+  hold of ``ret_valid`` fell 53.5 ps short of its budgeted hold at SS with a
+  ``-min`` of 0 on release 1.1's trees, almost all of it derates, which the
+  shorter trees of release 1.2 take to about three quarters. Each output
+  gets ``-min`` -45 ps: the partition holds its outputs 45 ps past its mean. The partition pads
   its outputs for it, each on its own path, and the top needs no hold cells
   behind the return spine's multiplexers, which in release 1.1 also
   lengthened the ``ret_valid`` enable.
@@ -65,8 +66,8 @@ partition's constraints, with the pins in their order on the east edge.
    ============== ===== ============ =========== ==================================
    Port           Dir   -max (ps)    -min (ps)   Place on the east edge, from south
    ============== ===== ============ =========== ==================================
-   ret_valid      out   612 (562)    -55 (0)     lower half, first
-   ret_data       out   612 (562)    -55 (0)     lower half, bits 0 to 127
+   ret_valid      out   612 (562)    -45 (0)     lower half, first
+   ret_data       out   612 (562)    -45 (0)     lower half, bits 0 to 127
    ret_credit     in    562          30 (0)      lower half, last
    clk            in    clock        clock       middle, first
    rst_n          in    562          40 (0)      middle
@@ -75,7 +76,7 @@ partition's constraints, with the pins in their order on the east edge.
    scan_out       out   562          0           middle, bits 0 to 2
    dsp_valid      in    562          30 (0)      upper half, first
    dsp_data       in    562          30 (0)      upper half, bits 0 to 255
-   dsp_credit     out   612 (562)    -55 (0)     upper half, last
+   dsp_credit     out   612 (562)    -45 (0)     upper half, last
    ============== ===== ============ =========== ==================================
 
 Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and outputs carry 5 fF.

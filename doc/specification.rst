@@ -526,25 +526,27 @@ An input's hold is checked from the reference register of its budget,
 read early, to its capture register, read late, with no credit for the
 stages that they share. At the top's FF corner this took 44 ps in release
 1.1, and the inputs carried about five hold cells each. The capture
-registers of ``fab_rsp_data``, ``fab_rsp_tag`` and ``cfg_in_data`` are
-therefore clocked one tree stage ahead of the mean, 12 to 35 ps at SS and
-5 to 25 ps at FF. Where a leaf clocks capture registers alone, its driver
+registers of ``fab_rsp_data`` and ``fab_rsp_tag``, 265 of the top's 370
+inputs, are therefore clocked one tree stage ahead of the mean, 12 to
+35 ps at SS and 5 to 25 ps at FF. Where a leaf clocks capture registers alone, its driver
 (a buffer or a copy of the response register's clock gate) is fed from the
 stage above its parent, and where a buffer leaf clocks other registers
 too, the capture registers move to its input net. Sign-off allows a port
 register 5% of the period (46.9 ps) off the mean at every corner, so any
 register that the built tree puts more than 35 ps ahead at SS or FF keeps
-its leaf. These inputs have 937.4 - 420 - 28 = 489 ps (fabric) and
-534 ps (configuration) for their paths, and use under 100 ps of it, so the
-offset costs them nothing that they need. The response register's clock
+its leaf. These inputs have 937.4 - 420 - 28 = 489 ps for their paths, and use
+under 100 ps of it, so the offset costs them nothing that they need. The response register's clock
 gate takes its enable from ``fab_rsp_valid`` under a 420 ps budget, which
 leaves over 300 ps for the enable logic once the gate's clock comes a
 stage earlier. The offset moves the hold of the paths that the capture
 registers launch by the same amount: the response data go to the staging
 macros and the dispatcher's bypass, and those paths take the difference.
 
-The MC request inputs keep 299 ps of the cycle, so their capture
-registers take no offset. They are held within 15 ps of the mean at SS,
+The configuration inputs take no offset: their capture registers share
+leaves with the configuration output registers, whose load enable comes
+from ``cfg_out_ready`` under 375 ps, and a trial layout that lifted those
+leaves left that enable 8 ps of setup at SS. The MC request inputs keep
+299 ps of the cycle, so their capture registers take no offset either. They are held within 15 ps of the mean at SS,
 and one that the tree brings earlier gets a delay buffer on its clock, as
 in release 1.1.
 

@@ -38,6 +38,7 @@ proc corner_libs {tag} {
   global lib_dir
   list \
     $lib_dir/asap7sc7p5t_SEQ_RVT_${tag}_nldm_220123.lib \
+    $lib_dir/asap7sc7p5t_SEQ_SLVT_${tag}_nldm_220123.lib \
     $lib_dir/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_220122.lib.gz \
     $lib_dir/asap7sc7p5t_INVBUF_LVT_${tag}_nldm_220122.lib.gz \
     $lib_dir/asap7sc7p5t_AO_LVT_${tag}_nldm_211120.lib.gz \
@@ -67,10 +68,28 @@ set tag [dict get {slow SS fast FF typical TT} $corner]
 # Same cell bars as synthesis
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDF* DHL* DLL*}
 
+# The SLVT sequential library is read for its clock gates alone, which the
+# tree stage swaps in. Its flops stay barred, since flops are RVT.
+set_dont_use {DFF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
+
 # Hold repair may use the delay cells that a level names, which the bar on
-# *xp* names takes too. One of them stands for two to four buffers.
+# *xp* names takes too. One of them stands for two to four buffers. A level
+# may free them for every repair (hold_delay_cells) or for the hold repair
+# of the tree and route stages alone (hold_repair_cells).
 if {[info exists hold_delay_cells]} {
   unset_dont_use [get_lib_cells [lmap cell $hold_delay_cells { string cat */ $cell }]]
+}
+
+proc repair_hold {margin} {
+  global hold_repair_cells
+  if {![info exists hold_repair_cells]} {
+    repair_timing -hold -hold_margin $margin
+    return
+  }
+  set cells [get_lib_cells [lmap cell $hold_repair_cells { string cat */ $cell }]]
+  unset_dont_use $cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $cells
 }
 
 # Steps that only the layout tool in use provides stand in its hook folder

@@ -4,6 +4,7 @@
 
 set repair_stage 1
 source flow/common.tcl
+source flow/clock_taps.tcl
 read_stage place
 read_constraints
 
@@ -35,6 +36,21 @@ foreach inst [$block getInsts] {
 # Tree
 # ----------------------------------------------------------------------------
 
+# Clock gates take the threshold of the tree's buffers before the tree is
+# built, so that their copies do too and a gated leaf comes with a free one
+if {[info exists clock_gate_flavor]} {
+  set db [ord::get_db]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(ICG.*_ASAP7_75t_)R$} [[$inst getMaster] getName] all base]} continue
+    set faster [$db findMaster $base$clock_gate_flavor]
+    if {$faster eq "NULL"} { error "no $base$clock_gate_flavor for [$inst getName]" }
+    $inst swapMaster $faster
+    incr swapped
+  }
+  puts "clock gates set to $clock_gate_flavor: $swapped"
+}
+
 # Built without regard to the data paths, so that no skew is spent on
 # purpose and the registers on port paths stay near the mean. Each clock
 # gate drives 126 to 240 registers spread over its lane, and a gate kept
@@ -44,41 +60,11 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -max_skew $cts_max_skew -max_slew $cts_max_slew -no_timing \
   -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] -clone_clock_gates
 
-# Buffers of the free-running clock, ahead of every gate, each with the net
-# that the SRAM buffer would take: a register leaf's parent net, so that
-# the SRAM is clocked with the registers, or another buffer's own output
-proc free_buffers {} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
-    set output [[$inst findITerm Y] getNet]
-    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
-    set stage [net_driver [[$inst findITerm A] getNet]]
-    while {$stage ne "" && [string match BUF* [[$stage getMaster] getName]]} {
-      set stage [net_driver [[$stage findITerm A] getNet]]
-    }
-    if {$stage ne ""} continue
-    set leaf 0
-    foreach iterm [$output getITerms] {
-      if {[regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} { set leaf 1 }
-    }
-    lappend found [list $inst [expr {$leaf ? [[$inst findITerm A] getNet] : $output}]]
-  }
-  return $found
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-  }
-  return ""
-}
-
-# Each SRAM gets a strong buffer of its own at its pin face, fed from the
-# nearest free-running buffer on that side. On a leaf net its 25 fF clock
-# pin would slow that leaf's registers by some 35 ps, and a wire from the
-# far side runs round the macro, which blocks M1 to M4. Where only clock
-# gates are near, the SRAM is clocked early, which eases its 50 ps of hold.
+# Each SRAM gets a strong buffer of its own at its pin face, first fed from
+# the nearest free-running buffer on that side and then tapped by arrival
+# below. On a leaf net its 25 fF clock pin would slow that leaf's registers
+# by some 35 ps, and a wire from the far side runs round the macro, which
+# blocks M1 to M4.
 set candidates [free_buffers]
 set db [ord::get_db]
 foreach iterm $sram_clocks {
@@ -173,22 +159,46 @@ proc leaf_changes {members} {
   return $changes
 }
 
-proc unloaded_buffers {block} {
-  set removed 1
-  while {$removed} {
-    set removed 0
-    foreach inst [$block getInsts] {
-      if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
-      set net [[$inst findITerm Y] getNet]
-      if {$net ne "NULL" && ([llength [$net getBTerms]] ||
-          [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]])} continue
-      odb::dbInst_destroy $inst
-      if {$net ne "NULL"} { odb::dbNet_destroy $net }
-      set removed 1
+# Leaf nets in depth-first order of the tree from the clock pin, so that
+# consecutive leaves of a chain share every stage but their last wherever
+# the tree allows. Branches are taken in the order of their drivers'
+# places, west to east and south to north.
+proc tree_ranks {} {
+  set block [ord::get_db_block]
+  set ranks [dict create]
+  set stack [list [[$block findBTerm clk] getNet]]
+  while {[llength $stack]} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    if {[dict exists $ranks [$net getName]]} continue
+    dict set ranks [$net getName] [dict size $ranks]
+    set children {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV|CKINV|ICG|HB)} [[$inst getMaster] getName]]} continue
+      if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] ne "CLK"} continue
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        lassign [$inst getLocation] x y
+        lappend children [list $x $y [$output getNet]]
+      }
+    }
+    # Pushed in reverse, so that the first child is walked first
+    foreach child [lreverse [lsort -real -index 0 [lsort -real -index 1 $children]]] {
+      lappend stack [lindex $child 2]
     }
   }
+  return $ranks
 }
 
+proc by_tree_rank {ranks a b} {
+  set rank_a [expr {[dict exists $ranks $a] ? [dict get $ranks $a] : 1e9}]
+  set rank_b [expr {[dict exists $ranks $b] ? [dict get $ranks $b] : 1e9}]
+  expr {$rank_a < $rank_b ? -1 : ($rank_a > $rank_b ? 1 : [string compare $a $b])}
+}
+
+set tree_rank [tree_ranks]
 set stitched 0
 foreach chain $scan_chains {
   set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -210,7 +220,8 @@ foreach chain $scan_chains {
   foreach flop $members {
     dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
   }
-  set ordered [concat {*}[dict values $groups]]
+  set leaves [lsort -command [list by_tree_rank $tree_rank] [dict keys $groups]]
+  set ordered [concat {*}[lmap leaf $leaves { dict get $groups $leaf }]]
   set before [leaf_changes $members]
 
   # The first flop's feed may run through the scan_in port buffer, which stays
@@ -223,7 +234,7 @@ foreach chain $scan_chains {
   }
   set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   set out_buffer [net_driver $out_net]
-  if {$out_buffer eq "" || ![string match BUF* [[$out_buffer getMaster] getName]]} {
+  if {$out_buffer eq "" || ![regexp {^(BUF|HB)} [[$out_buffer getMaster] getName]]} {
     error "scan_out\[$chain\] is not driven by a port buffer"
   }
   set out_input [$out_buffer findITerm A]
@@ -300,35 +311,171 @@ estimate_parasitics -placement
 report_latencies $reports/cts.tree.latency.rpt
 
 # ----------------------------------------------------------------------------
-# Capture registers of the tightest inputs at the mean arrival
+# SRAM and partition clock taps by arrival
 # ----------------------------------------------------------------------------
 
-# An input budget counts from the mean clock arrival, so a capture register
-# clocked ahead of the mean loses that time at SS, and the hold padding that
-# the input then needs at FF costs it again. The capture registers of the
-# named inputs that come more than port_early ps ahead of the mean at SS are
-# taken off their leaf onto a delay buffer of their own.
-proc capture_clock_pins {ports} {
-  set found {}
-  set block [ord::get_db_block]
-  foreach port [get_ports $ports] {
-    set nets [list [[$block findBTerm [get_full_name $port]] getNet]]
-    for {set index 0} {$index < [llength $nets]} {incr index} {
-      foreach iterm [[lindex $nets $index] getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|HB)} $master]} {
-          lappend nets [[$inst findITerm Y] getNet]
-        } elseif {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "D"} {
-          lappend found [$inst findITerm CLK]
-        }
-      }
+# Each SRAM's buffer is fed from the free-running net, among the nearest
+# on its pin side, that brings its clock pin nearest the register mean less
+# its planned offset at SS.
+if {[info exists sram_clock_offsets]} {
+  set mean [::clock_arrival::mean [dict get [::clock_arrival::sinks clk] slow]]
+  set taps [clock_taps]
+  set moved 0
+  foreach iterm $sram_clocks {
+    set macro [$iterm getInst]
+    set offset 0
+    foreach {pattern value} $sram_clock_offsets {
+      if {[string match $pattern [$macro getName]]} { set offset $value; break }
     }
+    incr moved [tap_by_arrival [net_driver [$iterm getNet]] $iterm [expr {$mean - $offset}] \
+      [expr {[$macro getOrient] eq "MY"}] $taps]
   }
-  return [lsort -unique $found]
+  unloaded_buffers $block
+  detailed_placement
+  estimate_parasitics -placement
+  puts "SRAM clock taps moved: $moved"
 }
 
+# Each partition's clock pin gets a buffer of its own just off its pin
+# face, which the ECO stage sets on the extracted arrivals.
+if {[info exists partition_entry]} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition_master} continue
+    set iterm [$inst findITerm clk]
+    set net [$iterm getNet]
+    set name [$inst getName]_clock
+    set buffer [odb::dbInst_create $block [$db findMaster $partition_entry] ${name}_buffer]
+    set entry [odb::dbNet_create $block $name]
+    $entry setSigType CLOCK
+    # The entry buffer takes the place of the stage that drove the pin, fed
+    # from that stage's own input, so that the pin keeps the arrival that
+    # the builder balanced the top's registers to
+    set driver [net_driver $net]
+    set above [expr {$driver eq "" ? "" : [clock_input $driver]}]
+    if {$above ne "" && [net_driver [$above getNet]] ne ""} { set net [$above getNet] }
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $entry
+    $iterm connect $entry
+    lassign [$iterm getAvgXY] found x y
+    set box [$inst getBBox]
+    set pins_east [expr {[$inst getOrient] eq "R0"}]
+    $buffer setLocation [expr {$pins_east ? [$box xMax] + $dbu : [$box xMin] - 3 * $dbu}] $y
+    $buffer setPlacementStatus PLACED
+  }
+  unloaded_buffers $block
+  detailed_placement
+  estimate_parasitics -placement
+
+  # Sized here on placement estimates, so that repair sees the partitions
+  # about where the ECO stage will set them
+  set entry_edits [open $reports/cts.entry.rpt w]
+  size_entries $entry_masters $entry_edits
+  close $entry_edits
+  detailed_placement
+  estimate_parasitics -placement
+  report_latencies $reports/cts.entry.latency.rpt
+}
+report_latencies $reports/cts.taps.latency.rpt
+
+# ----------------------------------------------------------------------------
+# Capture registers of the input ports one stage ahead
+# ----------------------------------------------------------------------------
+
+# An input's -min delay counts from the reference register read early, and
+# its capture register is read late, with no credit for the stages they
+# share. Its hold needs some 45 ps at FF and 75 ps at SS of delay, which
+# the port must otherwise get from hold cells. The capture registers of the
+# named inputs are clocked one tree stage ahead of the registers, 20 to
+# 35 ps at SS, which their setup can spare and which stays within the 5% of
+# the period that sign-off allows a port register off the mean. Where a
+# leaf clocks capture registers alone, the leaf's driver moves up one
+# stage; where it clocks others too, the capture registers move to the
+# leaf's input net. A gated leaf with other registers stays.
+if {[info exists early_inputs]} {
+  set capture [capture_clock_pins $early_inputs]
+  set leaves [dict create]
+  foreach iterm $capture {
+    dict lappend leaves [[$iterm getNet] getName] $iterm
+  }
+  set lifted 0
+  set moved 0
+  set kept 0
+  set changes {}
+  dict for {leaf pins} $leaves {
+    set net [$block findNet $leaf]
+    set driver [net_driver $net]
+    set input [expr {$driver eq "" ? "" : [clock_input $driver]}]
+    if {$input eq ""} { incr kept [llength $pins]; continue }
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && $iterm ni $pins} { incr others }
+    }
+    if {!$others} {
+      # The leaf's driver takes its parent's input
+      set parent [net_driver [$input getNet]]
+      set above [expr {$parent eq "" ? "" : [clock_input $parent]}]
+      if {$above eq "" || [string match ICG* [[$parent getMaster] getName]]} { incr kept [llength $pins]; continue }
+      lappend changes [list $input [$input getNet] $pins]
+      $input disconnect
+      $input connect [$above getNet]
+      incr lifted [llength $pins]
+    } elseif {[regexp {^(BUF|CKBUF)} [[$driver getMaster] getName]]} {
+      foreach iterm $pins {
+        lappend changes [list $iterm [$iterm getNet] [list $iterm]]
+        $iterm disconnect
+        $iterm connect [$input getNet]
+      }
+      incr moved [llength $pins]
+    } else {
+      incr kept [llength $pins]
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+
+  # A change that takes a register further ahead than port_ahead_limit at
+  # any corner is taken back, since routing can move it a few ps more and
+  # sign-off allows 5% of the period
+  set arrivals [::clock_arrival::sinks clk]
+  set means [dict map {corner times} $arrivals { ::clock_arrival::mean $times }]
+  set undone 0
+  foreach change $changes {
+    lassign $change iterm net pins
+    set early 0
+    foreach pin $pins {
+      set name [string map {[ \\[ ] \\]} "[[$pin getInst] getName]/CLK"]
+      dict for {corner times} $arrivals {
+        if {[dict get $times [get_pins $name]] < [dict get $means $corner] - $port_ahead_limit} { set early 1 }
+      }
+    }
+    if {!$early} continue
+    $iterm disconnect
+    $iterm connect $net
+    incr undone [llength $pins]
+  }
+  # A parent whose only load was a lifted leaf is left without one
+  unloaded_buffers $block
+  estimate_parasitics -placement
+  puts "capture registers taken back for the port skew limit: $undone"
+  set arrivals [::clock_arrival::sinks clk]
+  foreach corner [dict keys $arrivals] {
+    set times [dict get $arrivals $corner]
+    set mean [::clock_arrival::mean $times]
+    set offsets {}
+    foreach iterm $capture {
+      set name [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/CLK"]
+      lappend offsets [expr {[dict get $times [get_pins $name]] - $mean}]
+    }
+    puts [format "capture registers at %s: %d, from %.1f to %.1f ps off the %.1f ps mean" $corner \
+      [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean]
+  }
+  puts "capture registers one stage ahead: $lifted on lifted leaves, $moved moved up, $kept left"
+  report_latencies $reports/cts.capture.latency.rpt
+}
+# The MC request inputs, whose setup is tightest, stay within port_early ps
+# of the mean at SS: those that come earlier get a delay buffer on their
+# clock.
 if {[info exists aligned_inputs]} {
   set block [ord::get_db_block]
   set arrivals [dict get [::clock_arrival::sinks clk] slow]
@@ -354,6 +501,7 @@ if {[info exists aligned_inputs]} {
     $mean $delayed [dict size $early]]
   report_latencies $reports/cts.aligned.latency.rpt
 }
+
 write_db $build/cts_tree.odb
 report_clock_skew -digits 1 > $reports/cts.pre_repair.skew.rpt
 report_worst_slack -max -digits 1 >> $reports/cts.pre_repair.skew.rpt
@@ -365,7 +513,7 @@ report_worst_slack -min -digits 1 >> $reports/cts.pre_repair.skew.rpt
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 pad_register_holds $hold_margin
 buffer_logic_ports
 detailed_placement

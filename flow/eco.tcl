@@ -199,17 +199,31 @@ proc pin_slacks {d} {
 # input's capture register misses the setup target at SS and its hold at FF
 # keeps more than a BUFx2's delay over the margin, the BUFx2 next to the
 # register is taken out, once or twice per input.
+# The routed database's own extraction, made in a session of its own
+# because an extraction here would drop the router's patches from the
+# database that this stage writes. It comes ahead of the constraints, so
+# that the reference register of the port budgets is picked on extracted
+# wires, as in sign-off.
+foreach stage_corner $stage_corners {
+  read_spef -corner $stage_corner $build/route.spef
+}
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+
+# ----------------------------------------------------------------------------
+# Partition entry buffers at the extracted arrivals
+# ----------------------------------------------------------------------------
+
+# The tree stage gave each partition's clock pin an entry buffer in place
+# of the stage that drove it and sized it on placement estimates. On the
+# extraction each is sized again, and a new size is placed and its two nets
+# routed again with the other edits.
+if {[info exists partition_entry]} {
+  source flow/clock_taps.tcl
+  lappend touched {*}[size_entries $entry_masters $edits]
+}
+
 if {[info exists aligned_inputs]} {
-  # The routed database's own extraction, made in a session of its own
-  # because an extraction here would drop the router's patches from the
-  # database that this stage writes. It comes ahead of the constraints, so
-  # that the reference register of the port budgets is picked on extracted
-  # wires, as in sign-off.
-  foreach stage_corner $stage_corners {
-    read_spef -corner $stage_corner $build/route.spef
-  }
-  set ::clock_tree_built 1
-  read_sdc constraints/$level.func.sdc
 
   set trimmed 0
   for {set round 0} {$round < 2} {incr round} {

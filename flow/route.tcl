@@ -31,7 +31,7 @@ report_worst_slack -min -digits 1        >> $reports/route.global.wns.rpt
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 buffer_logic_ports
 detailed_placement
 check_placement -verbose

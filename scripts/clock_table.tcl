@@ -26,12 +26,40 @@ set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
 puts [format "INSERTION %s %s registers %d min %.1f mean %.1f max %.1f ps" $level $corner \
   [llength $latencies] [tcl::mathfunc::min {*}$latencies] $mean [tcl::mathfunc::max {*}$latencies]]
 
-# Partition clock pins at the top, with the view's own insertion behind them
+# Registers clocked ahead on purpose, and the rest
+if {[info exists early_inputs]} {
+  source flow/clock_taps.tcl
+  set shifted [lmap iterm [capture_clock_pins $early_inputs] { get_full_name [pin_of $iterm] }]
+  set rest {}
+  set ahead {}
+  dict for {pin time} [lindex [dict values [::clock_arrival::sinks clk]] 0] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+    if {[get_full_name $pin] in $shifted} { lappend ahead [expr {$time - $mean}] } else { lappend rest $time }
+  }
+  puts [format "INSERTION %s %s unshifted %d min %.1f mean %.1f max %.1f ps" $level $corner [llength $rest] \
+    [tcl::mathfunc::min {*}$rest] [expr {[tcl::mathop::+ {*}$rest] / [llength $rest]}] [tcl::mathfunc::max {*}$rest]]
+  puts [format "OFFSET %s %s capture registers %d from %.1f to %.1f ps off the mean" $level $corner \
+    [llength $ahead] [tcl::mathfunc::min {*}$ahead] [tcl::mathfunc::max {*}$ahead]]
+}
+
+# Partition clock pins at the top, with the target that puts the
+# partition's register mean, from its views, on the top's
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] || [string match fakeram* [[$inst getMaster] getName]]} continue
   set pin [get_pins [$inst getName]/clk]
   set arrival [get_property $pin arrival_max_rise]
-  puts [format "PARTITION %s %s %s clk arrival %.1f ps" $level $corner [$inst getName] $arrival]
+  set view [file join [file dirname [lindex $block_libs 0]] [[$inst getMaster] getName]_$corner.insertion]
+  if {[file exists $view]} {
+    set handle [open $view]
+    set inside [lindex [read $handle] 1]
+    close $handle
+    with_output_to_variable text [list report_arrival -digits 3 $pin]
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text all early late]} { error "no arrival at [$inst getName]/clk" }
+    puts [format "PARTITION %s %s %s clk arrival %.1f ps mid %.1f ps target %.1f ps" $level $corner [$inst getName] \
+      $arrival [expr {($early + $late) / 2}] [expr {$mean - $inside}]]
+  } else {
+    puts [format "PARTITION %s %s %s clk arrival %.1f ps" $level $corner [$inst getName] $arrival]
+  }
 }
 
 # ----------------------------------------------------------------------------

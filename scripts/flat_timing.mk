@@ -120,7 +120,9 @@ define flat_refused
 	fi
 endef
 
-# Three top SDCs that must be refused, or the check has lost its teeth. A
+# Four kept cases that must be refused, or the check has lost its teeth.
+# Partition constraints with the output budgets of release 1.1, under which
+# flat slack falls short of budgeted slack. A
 # functional scan budget that leaves the chains' entry into each partition
 # no time. Functional constraints without the scan budgets or the false
 # paths, whose untimed scan pins have no exception to excuse them. A shift
@@ -138,3 +140,7 @@ flat-timing-bad: flat-spef
 	$(call flat_session,partition,shift,slow,$(FLAT_BAD_DIR)/shift/slow,$(FLAT_SDC.partition.shift))
 	$(call flat_session,flat,shift,slow,$(FLAT_BAD_DIR)/shift/slow,tests/cases/flat_bad_shift.sdc)
 	$(call flat_refused,$(FLAT_BAD_DIR)/shift,shift,^FAIL slow shift: u_decode./scan_in\[.\]: setup slack)
+	$(call flat_session,partition,func,slow,$(FLAT_BAD_DIR)/output/slow,tests/cases/flat_bad_partition_budget.sdc)
+	$(call flat_session,flat,func,slow,$(FLAT_BAD_DIR)/output/slow,$(FLAT_SDC.flat.func))
+	$(call flat_refused,$(FLAT_BAD_DIR)/output,func,^FAIL slow func: u_decode./(ret_valid|ret_data\[[0-9]+\]|dsp_credit): flat (setup|hold) slack .* under the budgeted)
+

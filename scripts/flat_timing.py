@@ -100,6 +100,14 @@ def check_corner(folder, corner, mode, modes):
         hold_owner = next((row["instance"] for row in entry["flat"] if row["hold_ps"] == flat_hold), "")
         record = [base["setup_ps"], flat_setup, difference(flat_setup, base["setup_ps"]),
                   base["hold_ps"], flat_hold, difference(flat_hold, base["hold_ps"])]
+        # Every bit's flat slack must reach its budgeted slack, with no
+        # tolerance, or the budget misstates the layout
+        for label, gap, owner_side in (("setup", record[2], "setup_ps"), ("hold", record[5], "hold_ps")):
+            if gap is not None and gap < 0:
+                owner = next((row["instance"] for row in entry["flat"]
+                              if row[owner_side] == (flat_setup if label == "setup" else flat_hold)), "")
+                faults.append((gap, f"{owner}/{port}: flat {label} slack {record[1 if label == 'setup' else 4]:.1f} ps "
+                                    f"under the budgeted {record[0 if label == 'setup' else 3]:.1f} ps"))
         lines.append("\t".join([port, base["direction"]]
                                + ["" if value is None else f"{value:.1f}" for value in record]
                                + [setup_owner if flat_setup is not None else "",

@@ -61,30 +61,42 @@ names  = [
 ]
 reason = "bits 255 to 231 of a segment are reserved and ignored (Interface Specification, section 2.1 Segment)"
 
-# Port budgets, the partition's own (doc/partition_budget.rst): the top's
-# spine registers get 60% of the period on every data port
+# Port budgets, the partition's own (Gwalior-RFD Partition Port Budgets,
+# section 1): the top's spine registers get 60% of the period on every data
+# port, outputs also the derates of the flat path, and inputs a minimum
+# from the top's earliest arrival
 [[timing.port]]
 name      = "dsp_*"
-input_ns  = [0.0, 0.562]
-output_ns = [0.0, 0.562]
+input_ns  = [0.030, 0.562]
+output_ns = [-0.045, 0.612]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5.0
 
 [[timing.port]]
 name      = "ret_*"
-input_ns  = [0.0, 0.562]
-output_ns = [0.0, 0.562]
+input_ns  = [0.030, 0.562]
+output_ns = [-0.045, 0.612]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5.0
 
 [[timing.port]]
 name      = "rst_n"
-input_ns  = [0.0, 0.562]
+input_ns  = [0.040, 0.562]
 driver    = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name      = "scan_*"
-input_ns  = [0.0, 0.562]
+modes     = ["func"]
+input_ns  = [0.040, 0.562]
+output_ns = [0.0, 0.562]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+# In shift mode a scan input also crosses the die from the tester's pin
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.040, 0.720]
 output_ns = [0.0, 0.562]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5.0

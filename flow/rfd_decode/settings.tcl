@@ -107,9 +107,20 @@ set repair_corners  {slow fast}
 # the slow corner keeps the typical corner under its 60 ps limit.
 set cts_max_skew    30
 set cts_max_slew    60
-set cts_buffers     {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set cts_buffers     {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_layer     M5
+# Clock gates take the buffers' SLVT threshold after the tree is built
+set clock_gate_flavor SL
 set clock_layers    M4-M5
+
+# SRAM clock arrival ahead of the register mean at SS (ps). The queue's
+# inputs and outputs keep over 200 ps of setup, and its write data need
+# about 55 ps of hold. The reconstruction banks' write paths keep 14 ps and
+# stay at the mean. Delay of a tap's wire at SS, and the weight of
+# distance in the choice of a tap (ps a micron).
+set sram_clock_offsets {u_queue* 60 u_recon* 15}
+set tap_wire        0.25
+set tap_weight      0.1
 
 # Every SRAM input needs about 50 ps of hold. The margin covers the 4 to
 # 6 ps by which flat timing of the top reads hold inside a partition worse.

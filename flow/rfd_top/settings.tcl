@@ -160,24 +160,43 @@ set repair_corners  {slow fast}
 # the partition's own.
 set cts_max_skew    30
 set cts_max_slew    60
-set cts_buffers     {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set cts_buffers     {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_layer     M5
+# Clock gates take the buffers' SLVT threshold after the tree is built
+set clock_gate_flavor SL
 set clock_layers    M4-M7
+
+# Each partition's clock pin gets a buffer of its own, tapped where the
+# partition's registers come with the top's, set by size and threshold in
+# the ECO stage on the extracted arrivals (flow/eco.tcl).
+set partition_entry  BUFx16f_ASAP7_75t_SL
+set entry_masters    {BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_R
+                      BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_R
+                      BUFx6f_ASAP7_75t_SL BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_R
+                      BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+
+# Inputs whose capture registers are clocked one tree stage ahead of the
+# mean (flow/cts.tcl), and how far ahead a register may come at any corner
+# at the tree's estimate (ps). Sign-off allows 46.9.
+set early_inputs     {fab_rsp_data* fab_rsp_tag*}
+set port_ahead_limit 35
 
 # The MC request inputs keep 299 ps of the cycle. Their capture registers
 # are held within port_early ps of the mean arrival at SS, by a delay
-# buffer on their clock where the tree brings them earlier.
+# buffer on their clock where the tree brings them earlier. The ECO stage
+# may take their hold buffers out where their setup at SS falls short.
 set aligned_inputs  {mc_req_valid mc_req_data*}
 set port_early      15
-set port_clock_buffer BUFx4_ASAP7_75t_R
+set port_clock_buffer BUFx4_ASAP7_75t_SL
 
 # Extracted wires read hold some 5 ps worse than global routes, and the
 # routed repair takes up the rest
 set hold_margin     5
 
-# Hold repair uses buffers alone here. A delay cell takes about three times
-# its FF delay at SS, a buffer about twice, and the MC request inputs lost
-# their setup at SS to two delay cells each.
+# RVT delay cells for the hold repair of the tree and route stages alone.
+# Freed for every repair, they were also taken for slow buffers on the
+# configuration inputs, which then missed setup at SS.
+set hold_repair_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ----------------------------------------------------------------------------
 # Routing and fill
