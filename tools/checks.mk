@@ -29,10 +29,12 @@ endef
 # ----------------------------------------------------------------------------
 
 # The PDK models only its RVT cells. The LVT and SLVT cells have the same
-# functions, so they run as renamed copies in the build folder.
+# functions, so they run as renamed copies in the build folder. The clock
+# tree's gates are SLVT, so the sequential cells get an SLVT copy too.
 SCAN_CELLS := $(CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(CELL_DIR)/empty.v \
               $(addprefix $(CELL_DIR)/asap7sc7p5t_,$(addsuffix .v,$(CELL_GROUPS))) \
-              $(foreach vt,L SL,$(addprefix $(CHECKS_DIR)/cells/$(vt)/,$(addsuffix .v,$(CELL_GROUPS) empty)))
+              $(foreach vt,L SL,$(addprefix $(CHECKS_DIR)/cells/$(vt)/,$(addsuffix .v,$(CELL_GROUPS) empty))) \
+              $(CHECKS_DIR)/cells/SL/SEQ_RVT_TT_220101.v
 
 $(CHECKS_DIR)/cells/L/%.v: $(CELL_DIR)/asap7sc7p5t_%.v
 	@mkdir -p $(dir $@)
