@@ -193,10 +193,9 @@ set port_clock_buffer BUFx4_ASAP7_75t_SL
 # routed repair takes up the rest
 set hold_margin     5
 
-# RVT delay cells for the hold repair of the tree and route stages alone.
-# Freed for every repair, they were also taken for slow buffers on the
-# configuration inputs, which then missed setup at SS.
-set hold_repair_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# Hold repair uses buffers alone here. A delay cell takes about three times
+# its FF delay at SS, a buffer about twice, and the MC request inputs lost
+# their setup at SS to delay cells in trials of both release 1.1 and 1.2.
 
 # ----------------------------------------------------------------------------
 # Routing and fill
