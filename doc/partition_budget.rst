@@ -55,8 +55,11 @@ release 1.2 each budget therefore carries the flat path's derates itself:
   in shift mode its ``-max`` is 720 ps. Shift mode's 10 ns period leaves the
   partition's side ample room. Layout times the scan paths at the
   functional period, where ``scan_in`` keeps the data ports' 562 ps.
-  ``scan_out`` ends at a top port, not at a register, so it keeps 562 ps
-  and 0.
+  ``scan_out`` crosses the die to the tester's pin the same way, so in
+  shift mode its ``-max`` is 720 ps too: at 562 ps the flat slack of
+  ``u_decode3/scan_out[0]`` at SS fell 59.6 ps under its budgeted slack on
+  the 1.2 layouts. It ends at a top port, not at a register, so its
+  ``-min`` stays 0.
 
 The table below gives the budgets as input and output delays of the
 partition's constraints, with the pins in their order on the east edge.
@@ -73,7 +76,7 @@ partition's constraints, with the pins in their order on the east edge.
    rst_n          in    562          40 (0)      middle
    scan_en        in    300          0           middle
    scan_in        in    720 (562)    40 (0)      middle, bits 0 to 2
-   scan_out       out   562          0           middle, bits 0 to 2
+   scan_out       out   720 (562)    0           middle, bits 0 to 2
    dsp_valid      in    562          30 (0)      upper half, first
    dsp_data       in    562          30 (0)      upper half, bits 0 to 255
    dsp_credit     out   612 (562)    -45 (0)     upper half, last

@@ -92,12 +92,12 @@ output_ns = [0.0, 0.562]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5.0
 
-# In shift mode a scan input also crosses the die from the tester's pin
+# In shift mode a scan port also crosses the die to or from the tester's pin
 [[timing.port]]
 name      = "scan_*"
 modes     = ["shift"]
 input_ns  = [0.040, 0.720]
-output_ns = [0.0, 0.562]
+output_ns = [0.0, 0.720]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5.0
 
