@@ -34,6 +34,8 @@ The table below lists the targets.
    ``check-reset-paths``      no timing path from ``rst_n`` to an output, at SS     final database of the top
                               and FF in both modes
    ``check-reset-paths-bad``  the same check must fail                              ``tests/cases/reset_paths_bad.v``
+   ``check-loads``            no buffer or logic cell without a load                final databases of both levels
+   ``check-loads-bad``        the same check must fail                              ``tests/cases/loads_bad.v``
    ``bench``                  the twelve bench runs pass in the team's simulator    RTL and bench
    ========================== ===================================================== ===================================
 

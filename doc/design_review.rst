@@ -691,6 +691,19 @@ the runs named, at LANES = 5.
                  difference between the simulators
    R4-3 to R4-11 the request checks of section 4.2 pass in every run of the
                  probe and of ``make signoff`` on a clean clone of 6e9f865
+   R5-1 to R5-3  ``make flat-timing`` on the final 1.2 pair passes at SS and FF
+                 in both modes, every bit's flat slack at or above its
+                 budgeted slack (``ret_valid`` at SS: +191.4 ps flat against
+                 +92.2 ps budgeted); the top's other
+                 hold class holds 24 cells (1,802 in 1.1)
+   R5-4, R5-5    each partition's clock pin within 1.8 ps of the balance at SS
+                 and 9.2 ps at FF (``make clock-table``); the reference term
+                 of every boundary class of flat timing is at most 14.9 ps
+   R5-6          partition register skew 30.1 ps at SS and 26.1 ps at FF
+   R5-7          sign-off's port-skew check passes; the capture registers
+                 came 0.9 to 5.9 ps after the mean at SS instead of ahead of
+                 it, which stands in signoff/pending
+   R5-8          the design specification, section 6.5, as fixed
    ============= ================================================================
 
 DR-17 is resolved by standing the two reconstruction banks as a facing

@@ -39,3 +39,6 @@ rfd_top,route,8,10.3,0,5.7,0,0,9223.6,57722,sign-off whole run (top flow 3498de1
 rfd_top_eco,eco,9,15.6,0,5.3,0,0,9223.6,57722,sign-off whole run (ECO flow ea68a74) SIGNOFF PASS 31 checks; rst_n taken off 11 gate pins by wire alone and 3 hold buffers set to lower Vt; frozen: 0 added 0 removed 3 resized 0 moved 11 nets rerouted; ir 1.40% / 0.99%
 rfd_top_eco,release,10,15.6,0,5.3,0,0,9223.6,57722,make signoff SIGNOFF_FLAGS=--release in a clean clone of 3828b32: SIGNOFF PASS for rfd_decode (30) rfd_top (31) rfd_top_eco (32) and every own check in 8452 s; layouts byte-identical to the main build; 1.0 stream rebuilt with its released SHA-256
 rfd_top_eco,signoff,11,15.6,0,5.3,0,0,9223.6,57722,make signoff in a clean clone of 6e9f865 (corrected bench): SIGNOFF PASS for rfd_decode (30) rfd_top (31) rfd_top_eco (32) and every own check including the twelve bench runs in the team's simulator on 1.0 and 1.1 in 5921 s; streams of both tops byte-identical to the released ones
+rfd_decode,route,6,43.1,0,13.3,0,0,2649.4,14422,release 1.2 sign-off whole run (flow ce29f8d) SIGNOFF PASS 29 checks; SLVT tree and gates; SRAM taps by arrival; outputs at 612 ps and -45 ps; 733 hold cells (1758 in 1.1); insertion 220.0 ps at SS; 32.52 mW
+rfd_top,route,9,14.1,0,9.3,0,0,8897.2,55049,release 1.2 sign-off whole run (flow ce29f8d) SIGNOFF PASS 30 checks but setup 14.1 ps under 1.1's 15.6: MC request inputs behind two delay cells each; 885 hold cells
+rfd_top,route,10,40.2,0,7.8,0,0,9083.8,56913,release 1.2 sign-off whole run (flow 9cb99ac) SIGNOFF PASS 30 checks; hold repair with buffers alone; 1868 hold cells (4698 in 1.1); insertion 339.9 ps at SS; partition pins within 1.8 ps of the balance; 186.79 mW; flat timing passes with every port at or above its budget

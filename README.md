@@ -15,55 +15,84 @@ partition `rfd_decode`; there are 16 SRAM macros.
 ## Status
 
 Main builds release 1.2, a new implementation of the 1.1 function at both
-levels, and is a candidate: no 1.2 layout has been signed off yet, and the
-figures below are those of release 1.1. The 1.1 reset change is folded
-into the sources: `rtl/` is the 1.0 RTL with the reset-port patch applied,
-and `tb/` is the corrected bench with the 1.1 bench and four-state changes
-applied. `rfd_decode` and `rfd_top` are built from them, so the ECO stage
-of release 1.1, its patches, its constraints and its sign-off
-configuration have left main. The 1.1 port budgets, with `rst_n` under the
-south edge's 610 ps, are now the top's own (`constraints/rfd_top.ports.sdc`),
-and `make check-reset-paths` runs on the top built from `rtl/`, with a kept
-netlist in which `rst_n` gates an output to show it refusing
-(`tests/cases/reset_paths_bad.v`).
+levels with shorter clock trees, far less hold padding and partition port
+budgets that carry the derates of the flat path. Both levels of commit
+`5a29ff5` gave SIGNOFF PASS in whole runs with `--record`: `rfd_decode`
+with 29 checks and `rfd_top` with 30 (`runs/signoff_1.2.txt`).
+Release 1.2 is a candidate: it has had no release run in a clean clone and
+carries no tag, and two of its own clock targets are missed (below). The
+released 1.0 and 1.1 are kept as tags (Releases, below).
 
-Release 1.1 was signed off with its clock and hold figures as they stand
-in `runs/clock_hold_1.1.rst`: 11,730 hold cells in the chip, register
-insertion of 325.8 ps in the partition and 507.8 ps at the top at SS, and
-the top's clock at the partition pins 8 to 11 ps later than its own
-target. Release 1.2 aims to halve the hold padding and shorten both trees
-without giving up setup slack or power.
+The 1.1 reset change is folded into the sources: `rtl/` is the 1.0 RTL
+with the reset-port patch applied, and `tb/` is the corrected bench with
+the 1.1 bench and four-state changes applied. `rfd_decode` and `rfd_top`
+are built from them, so the ECO stage of release 1.1, its patches, its
+constraints and its sign-off configuration have left main. The 1.1 port
+budgets, with `rst_n` under the south edge's 610 ps, are the top's own.
 
-The figures below are those of release 1.1 (the make targets named `-eco`
-are those of its tag): the partition built with the
-flow of `730f2bd`, rebuilt byte-identical since, and the 1.1 top built by
-the ECO on the 1.0 top of flow `3498de1`. Where 1.0 differs, its figure
-follows in parentheses (`runs/signoff_rfd_top.txt`,
-`doc/release_notes.rst`).
+Release 1.1's clock and hold figures were diagnosed first
+(`runs/clock_hold_1.1.rst`). The plan of release 1.2 was written into the
+design specification (section 6.5) and the partition budget document
+(sections 1 and 3), reviewed before it was built (`doc/design_review.rst`,
+section 2.5, findings R5-1 to R5-8), tried in layouts of both levels
+(`runs/clock_trials_1.2.rst`) and built. The tree buffers and clock gates
+are SLVT at both levels, each partition's clock pin has an entry buffer
+sized to put the partition's registers on the top's, the SRAMs are tapped
+by arrival, scan chains follow the tree depth first, and the partition's
+outputs hold 45 ps past its mean on their own paths. The results against
+release 1.1 are in `runs/clock_hold_1.2.rst`:
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Setup, partition | 0.9374 ns at SS, 5% OCV, 28 ps uncertainty | +14.3 ps | partition whole run |
-| Hold, partition | SS and FF, 8 ps | +12.7 ps | same run |
-| Setup, top | as above | +15.6 ps on the MC request inputs (1.0: +10.3 ps, `rst_n` to `mc_req_ready[0]`) | 1.1 top whole run |
-| Hold, top | as above | +5.3 ps at FF, `mc_req_data[13]` (1.0: +5.7 ps) | same run |
-| `rst_n` to outputs (1.1) | no timing path, SS and FF, both modes | none; `rst_n` reaches `u_reset.stage1_n` alone (1.0: 9 outputs and 195 registers) | `make check-reset-paths`, refused on 1.0 |
-| `rst_n` budget (1.1) | 610 ps, setup at SS and hold at FF | +20.1 ps setup at SS, +26.4 ps hold at FF | `runs/port_slacks_1.1.txt` |
-| Power | (SRAMs at 6 mW each, typical models) | 33.2 mW a partition, 191.0 mW in all at TT | whole runs |
-| Flat timing, boundary paths of all four copies | setup and hold at SS and FF | setup +67.5 ps (`ret_valid`), hold +100.9 ps at SS; setup +487.9 ps, hold +48.0 ps at FF; shift mode at least +85.4 ps (1.0: +85.5 ps) | `make flat-timing-eco`, `runs/flat_timing_1.1_*.txt` |
-| Sustained throughput | at least 19.4 samples a cycle (4 x LANES = 20 peak) | 20.01 on the corrected bench (19.99 before), measured over the middle 80% of windows | bench, test=workload |
-| Latency | at most 83 cycles | 79 | bench, test=latency |
-| Size | about 115,000 cells as placed, 16 SRAMs | 4 x 15,707 + 57,714 = 120,542 routed cells without taps or fill (97,418 at placement, 86,796 at synthesis); 16 SRAMs, 3 per partition and 4 at the top | `doc/specification.rst`, section 8.9 |
-| Outline | 2:1, long edges north and south | 447.12 x 223.56 um (goal passes) | top whole run |
-| Channels | at most 12 um | 11.856 um | top floorplan |
-| Layers | M1-M5 partition, M1-M7 top, M8/M9 power | held by the routing check of both runs | whole runs |
-| SLVT share | at most 28% per level | 7.7% partition, 6.8% top | `make check-targets-eco` |
-| Static IR drop | at most 2% per rail (0.3% partition + 1.7% top) | partition 0.230% / 0.242% (VDD / VSS), top 1.404% / 0.985%; sums 1.634% / 1.227% | whole runs |
-| Clock insertion at SS | targets in `doc/partition_budget.rst`, section 3 | partition 325.8 ps, top 507.8 ps (means, unchanged by the ECO) | `runs/clock_hold_after.txt` |
-| Coverage | 90% lines and branches | 99.9% lines, 99.7% branches | 1.1 top whole run |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 at the 1.1 top; partition survivors in `doc/checks.rst`, section 5 | whole runs |
-| Scan shift, every chain | shift through at 100 MHz | 3 x 1,459 flops a partition, 7 x 1,610 + 1 x 1,603 at the top, on the routed netlists | `make check-scan`, `make check-scan-eco` |
-| Four-state | no control output unknown after reset | passes on the 1.1 netlist, with every ready and valid known from F + 2 of the power-up reset | `make check-xprop-eco` |
+- hold cells in the chip 4,800 (4 x 733 + 1,868) against 11,730;
+- register insertion at SS 220.0 ps in the partition and 339.9 ps at the
+  top, against 325.8 and 507.8 ps;
+- the top's clock at each partition pin within 1.8 ps of the balance of
+  the two levels at SS, against 8 to 11 ps off target in 1.1;
+- setup slack at SS +43.1 ps in the partition and +40.2 ps at the top,
+  against +14.3 and +15.6 ps; hold at FF +13.3 and +7.8 ps;
+- power 32.52 mW a partition and 186.79 mW in all, against 33.18 and
+  191.03 mW, with the clock network and the hold padding lower at both
+  levels;
+- flat timing passes at SS and FF in both modes, and every partition
+  port's flat slack reaches its budgeted slack, so the `ret_valid` budget
+  row has left `signoff/pending`.
+
+Missed: the top's register skew is 39.4 ps at SS against 33.5 ps, and the
+fabric response capture registers, planned a tree stage ahead of the
+mean, came 0.9 to 5.9 ps after it. Both stand in `signoff/pending`.
+
+The table below gives the targets with the figures of release 1.1 and of
+the 1.2 candidate. The 1.1 figures are those of its release (the partition
+built with the flow of `730f2bd`, the 1.1 top by its ECO on the 1.0 top of
+`3498de1`; make targets named `-eco` are those of its tag), the 1.2
+figures those of the whole runs of commit `5a29ff5`
+(`runs/signoff_1.2.txt`, `runs/clock_hold_1.2.rst`).
+
+| Target | Specification | Release 1.1 | 1.2 candidate | Source of 1.2 |
+|---|---|---|---|---|
+| Setup, partition | 0.9374 ns at SS, 5% OCV, 28 ps uncertainty | +14.3 ps | +43.1 ps | partition whole run |
+| Hold, partition | SS and FF, 8 ps | +12.7 ps | +13.3 ps at FF | same run |
+| Setup, top | as above | +15.6 ps | +40.2 ps | top whole run |
+| Hold, top | as above | +5.3 ps at FF | +7.8 at FF | same run |
+| `rst_n` to outputs | no timing path, SS and FF, both modes | none | none; `rst_n` reaches `u_reset.stage1_n` alone | `make check-reset-paths` |
+| Power | (SRAMs at 6 mW each, typical models) | 33.18 mW a partition, 191.03 mW in all at TT | 32.52 mW, 186.79 mW | whole runs |
+| Flat timing, boundary paths of all four copies | setup and hold at SS and FF, flat slack at or above budgeted | passes; `ret_valid` 65.8 ps under its budget | passes, every bit at or above its budget; boundary setup +191.4 ps (`ret_valid`), hold +117.0 ps at SS; +527.9 ps, +41.8 ps at FF; shift mode hold at least +94.9 ps | `make flat-timing`, `runs/flat_timing_1.2_*.txt` |
+| Hold cells in the chip | (release goal: at most 5,865) | 11,730 | 4,800 | `make clock-table` |
+| Clock insertion at SS, means | (release goal: 260 ps partition, 420 ps top) | 325.8 ps, 507.8 ps | 220.0 ps, 339.9 ps | `make clock-table` |
+| Register skew at SS | (release goal: no larger than 1.1's) | 37.7 ps, 33.5 ps | 30.1 ps, 39.4 ps (top missed) | `make clock-table` |
+| Top clock at the partition pins | (release goal: within 5 ps of the plan) | 208.0 to 210.8 ps against 200 ps | within 1.8 ps of the balance at SS | `make clock-table` |
+| Sustained throughput | at least 19.4 samples a cycle (4 x LANES = 20 peak) | 20.01 | 20.01 | bench, test=workload |
+| Latency | at most 83 cycles | 79 | 79 | bench, test=latency |
+| Size | about 115,000 cells as placed, 16 SRAMs | 4 x 15,707 + 57,714 = 120,542 routed | 4 x 14,422 + 56,913 = 114,601 routed, without taps and fill | `make clock-table` |
+| Outline | 2:1, long edges north and south | 447.12 x 223.56 um | the same, and the same pins | top whole run |
+| Channels | at most 12 um | 11.856 um | 11.856 um | top floorplan |
+| Layers | M1-M5 partition, M1-M7 top, M8/M9 power | held | held | whole runs |
+| SLVT share | at most 28% per level | 7.7%, 6.8% | 10.1% partition, 5.1% top | `make check-targets` |
+| Static IR drop | at most 2% per rail (0.3% partition + 1.7% top) | sums 1.634% / 1.227% | partition 0.230% / 0.242% (VDD / VSS), top 1.376% / 0.977%; sums 1.606% / 1.219% | whole runs |
+| Coverage | 90% lines and branches | 99.9%, 99.7% | 99.86% lines, 99.68% branches | top whole run |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 at the top | 30 of 30 and 20 of 20 at the top; the partition as in 1.1 | whole runs |
+| Scan shift, every chain | shift through at 100 MHz | 3 x 1,459, 7 x 1,610 + 1 x 1,603 | the same chains, passing | `make check-scan` |
+| Four-state | no control output unknown after reset | passes | passes on RTL and on both routed netlists | `make check-xprop` |
+| Idle cells | no buffer or logic cell without a load | six in the 1.1 top | none | `make check-loads` |
 
 ## Releases
 
@@ -84,43 +113,42 @@ commit `6e9f865`, with the corrected bench (`runs/make_signoff_bench.txt`).
 ## Closed and open
 
 Closed: the specification, interface and review table (findings DR-1 to
-DR-17, R2-1, R2-2, R2-3, R2-6, the reset review R11-1 to R11-7, and R3-1,
-R3-2, and the request port review R4-1 to R4-11); the protocol models; the
-full RTL at LANES = 5; the self-checking bench, which prints the same lines
-in both simulators and checks the request bounds of the interface
-specification in every run, with coverage and mutation checks in CI and the partition's four
+DR-17, R2-1, R2-2, R2-3, R2-6, the reset review R11-1 to R11-7, R3-1,
+R3-2, the request port review R4-1 to R4-11, and the clock and budget
+plan review R5-1 to R5-8); the protocol models; the full RTL at LANES = 5;
+the self-checking bench, which prints the same lines in both simulators
+and checks the request bounds of the interface specification in every
+run, with coverage and mutation checks in CI and the partition's four
 mutation survivors proved unreachable (`formal/`, `doc/checks.rst`,
 section 5); constraints of both levels and modes; the flow of both levels
 to routed GDS with the partition's four copies merged and the top's ECO
-stage; the clock trees of both levels rebuilt to insertion targets
-(`runs/closure_clock.rst`); the top's static drop, brought from 2.59% to
-1.40% (`runs/rfd_top_closure.rst`); the partition's views committed under
-`views/` and compared at every sign-off; release 1.1's reset ECO
-(`runs/rfd_top_eco.rst`), now folded into the sources; the hand-off targets of both releases
-(`doc/handoff.rst`), integration notes (`doc/integration.rst`), release
-notes (`doc/release_notes.rst`) and the size account
-(`doc/specification.rst`, section 8.9).
+stage; releases 1.0 and 1.1, kept as tags; the fold of 1.1 into the
+sources; the diagnosis of the 1.1 layouts (`runs/clock_hold_1.1.rst`); the
+1.2 clock trees, taps and partition budgets, signed off in whole runs of
+both levels, with flat timing judging every port against its budget and
+`make check-loads` finding no idle cell; the top's outline, pins, layers
+and positions unchanged from 1.1 (`runs/top_pins_1.1_1.2.txt`); the
+partition's views committed under `views/` and compared at every
+sign-off; the hand-off targets (`doc/handoff.rst`), integration notes
+(`doc/integration.rst`), release notes (`doc/release_notes.rst`) and the
+size account (`doc/specification.rst`, section 8.9).
 
 Open:
 
-- the `ret_valid` output budget, which the flat path reads 65.8 ps under
-  its budgeted slack in both releases, mostly through the OCV that an
-  output budget leaves out (`doc/partition_budget.rst`, section 2;
-  `signoff/pending`). The budgets stay as they are.
-- the top's clock reaches the partition clock pins 8 to 11 ps later than
-  the project's own target at SS (`doc/partition_budget.rst`, section 3.1);
-  the top's registers meet theirs, and sign-off and flat timing pass.
-- the DRC deck of each sign-off samples windows. Five draws of the 1.1
-  top, the whole run's and four more with `--seed` 1 to 4, covered about
-  423 of its 1,035 windows, and five of the partition 71 of its 143, with
-  no judged marker in any (`runs/drc_draws_*.txt`); neither stream has been
-  checked whole.
+- release 1.2 has had no release run in a clean clone, no hand-off stream
+  and no tag; its release notes and hand-off notes are still those of 1.1.
+- the top's register skew, 39.4 ps at SS against release 1.1's 33.5 ps,
+  and the fabric response capture registers, planned 12 to 35 ps ahead of
+  the mean at SS and measured 0.9 to 5.9 ps after it, miss their own
+  targets (`runs/clock_hold_1.2.rst`, section 3; `signoff/pending`). Sign-off
+  and flat timing pass.
+- the DRC deck of each sign-off samples windows. Five draws of the 1.2
+  partition, the whole run's and four more with `--seed` 1 to 4, covered
+  71 of its 143 windows with no judged marker (`runs/drc_draws_rfd_decode.txt`);
+  the 1.2 top has had only its whole run's draw, and neither stream has
+  been checked whole.
 - the six buffers and inverters of the old reset tree stay in the 1.1
-  layout with no load, since the frozen placement keeps every 1.0 cell.
-  The 1.2 layouts are built anew and must have none.
-- release 1.2 (hold padding, clock trees, partition port budgets): the
-  1.1 layouts are diagnosed (`runs/clock_hold_1.1.rst`); the plan, its
-  review and the new layouts are still to come.
+  layout, which remains as released.
 - the bench cannot see the room in the request front end, so a start later
   than section 4.2 of the interface specification allows is caught only by
   the stall limit and the cycles in which a ready bit must be high; the
