@@ -69,64 +69,67 @@ lengthens the insertion below and has not been timed.
 
 Insertion is the clock arrival at the register clock pins, SRAMs and
 partitions left out. The clock table gives it per level and corner as
-below, each level from its own clock pin, from the flow's extraction.
+below, each level from its own clock pin, from the flow's extraction, for
+the 1.2 candidate, with release 1.1 in brackets.
 
 .. table:: Register insertion, clock table, ps
 
-   ============ ======== ========== ======= ======= =======
-   Level        Corner   Registers  Min     Mean    Max
-   ============ ======== ========== ======= ======= =======
-   rfd_decode   SS       4,377      309.5   325.8   347.2
-   rfd_decode   FF       4,377      167.0   178.9   197.4
-   rfd_top      SS       12,873     493.8   507.8   527.3
-   rfd_top      FF       12,873     281.2   291.3   301.8
-   ============ ======== ========== ======= ======= =======
+   ============ ======== ========== =============== =============== ===============
+   Level        Corner   Registers  Min             Mean            Max
+   ============ ======== ========== =============== =============== ===============
+   rfd_decode   SS       4,377      208.1 (309.5)   220.0 (325.8)   238.2 (347.2)
+   rfd_decode   FF       4,377      132.2 (167.0)   141.9 (178.9)   158.3 (197.4)
+   rfd_top      SS       12,873     321.3 (493.8)   339.9 (507.8)   360.7 (527.3)
+   rfd_top      FF       12,873     222.6 (281.2)   233.6 (291.3)   246.2 (301.8)
+   ============ ======== ========== =============== =============== ===============
 
 Sign-off reads the mean arrival with its own extraction, as the table
 below gives. It also holds every port register within 46.87 ps (5% of the
-period) of the mean, and reads at most 11.6 ps in the top and 17.1 ps in
+period) of the mean, and reads at most 12.4 ps in the top and 20.4 ps in
 the partition.
 
 .. table:: Mean register arrival and skew in sign-off, ps
 
-   ============ ======= ======= ======= =========== ====================
-   Level        SS      TT      FF      Clock skew  Run
-   ============ ======= ======= ======= =========== ====================
-   rfd_decode   325.2   232.1   179.6   40.6        partition sign-off
-   rfd_top      511.0   374.9   295.5   30.6        top sign-off
-   ============ ======= ======= ======= =========== ====================
+   ============ =============== =============== =============== =========== ====================
+   Level        SS              TT              FF              Clock skew  Run
+   ============ =============== =============== =============== =========== ====================
+   rfd_decode   219.2 (325.2)   168.9 (232.1)   142.0 (179.6)   33.6 (40.6) partition sign-off
+   rfd_top      344.4 (511.0)   274.8 (374.9)   238.0 (295.5)   36.3 (30.6) top sign-off
+   ============ =============== =============== =============== =========== ====================
 
-The top's tree reaches each partition's clock pin at the arrival below.
-Added to the partition's own mean insertion it puts the partition
-registers 534 to 537 ps behind the port at SS and 299 to 307 ps at FF,
-up to 10 ps after the top's latest registers.
+The top's tree reaches each partition's clock pin through an entry buffer
+sized so that the partition's registers come with the top's (Gwalior-RFD
+Design Specification, section 6.5.3). The table below gives the arrival
+at each pin, midway between early and late, and the balance that puts the
+partition's register mean on the top's.
 
 .. table:: Partition clock pin arrival at the top, clock table, ps
 
-   ============ ======== ========
-   Instance     SS       FF
-   ============ ======== ========
-   u_decode0    208.5    127.6
-   u_decode1    208.0    127.0
-   u_decode2    210.8    120.3
-   u_decode3    210.8    120.3
-   ============ ======== ========
+   ============ ======== ========== ======== ==========
+   Instance     SS       SS balance FF       FF balance
+   ============ ======== ========== ======== ==========
+   u_decode0    137.0    135.6      102.9    99.0
+   u_decode1    135.0    135.6      101.0    99.0
+   u_decode2    135.9    135.6      91.6     99.0
+   u_decode3    133.8    135.6      89.8     99.0
+   ============ ======== ========== ======== ==========
 
-The insertion targets of both levels are given in the Gwalior-RFD
-Partition Port Budgets, section 3. The partition clock pins miss theirs by
-up to 11 ps at SS on this layout.
+Release 1.1 reached the pins at 208.0 to 210.8 ps at SS and 120.3 to
+127.6 ps at FF (late arrival), up to 11 ps after its target.
 
 2.3 Clock at the neighbours
 ---------------------------
 
 The port budgets of section 3 count from the mean clock arrival at the
 block's registers. The chip must therefore clock the registers that face
-the block at that time, which the top sign-off reads as 511.0 ps after the
-``clk`` port at SS, 374.9 ps at TT and 295.5 ps at FF. Any offset counts
-against the budgets of section 3. A neighbour clocked late takes it from
-the setup side of the inputs and the hold side of the outputs, and one
-clocked early from the hold side of the inputs and the setup side of the
-outputs.
+the block at that time, which the top sign-off of the 1.2 candidate reads
+as 344.4 ps after the ``clk`` port at SS, 274.8 ps at TT and 238.0 ps at
+FF, 166.6 ps, 100.1 ps and 57.5 ps earlier than release 1.1. A chip that
+replaces 1.1 by 1.2 must move those clocks by these amounts, or count the
+difference against the budgets. Any offset counts against the budgets of
+section 3. A neighbour clocked late takes it from the setup side of the
+inputs and the hold side of the outputs, and one clocked early from the
+hold side of the inputs and the setup side of the outputs.
 
 3 Ports
 =======
@@ -148,10 +151,9 @@ time, and a minimum of 0 means that the neighbour may ask no more than 0 ps
 of hold from the same reference. Inputs are timed behind a
 ``BUFx2_ASAP7_75t_R`` and outputs drive 5 fF.
 
-The table below gives the budgets of ``constraints/rfd_top_eco.ports.sdc``
-(release 1.1) and ``constraints/rfd_top.scan.sdc``. Release 1.0
-(``constraints/rfd_top.ports.sdc``) differs only on ``rst_n``, which had
-200 ps.
+The table below gives the budgets of ``constraints/rfd_top.ports.sdc`` and
+``constraints/rfd_top.scan.sdc``, those of releases 1.1 and 1.2. Release
+1.0 differs only on ``rst_n``, which had 200 ps.
 
 .. table:: Port budgets, ps
 
