@@ -11,14 +11,14 @@ Gwalior-RFD Hand-off
 
 The partition ``rfd_decode`` is handed off as a hard macro, and the top
 ``rfd_top`` as a routed block whose stream holds the four copies
-``u_decode0`` to ``u_decode3``. Two releases are built from one checkout.
-Release 1.0 is written by ``make handoff`` from the final databases of both
-levels into ``build/handoff/`` (``HANDOFF`` names another folder). Release
-1.1 is written by ``make handoff-eco`` into ``build/handoff_1.1/``
-(``HANDOFF_ECO``): its top files come from the database of the reset ECO
-(``build/rfd_top_eco/``) and its constraints carry 610 ps on ``rst_n``,
-while its partition files are copies of the 1.0 hand-off's, since the ECO
-leaves the partition as 1.0 released it. The targets depend on the layout
+``u_decode0`` to ``u_decode3``. ``make handoff`` writes the release that
+the checkout builds, from the final databases of both levels, into
+``build/handoff/`` (``HANDOFF`` names another folder). Releases 1.0 and 1.1
+are rebuilt from their tags (README, Releases): 1.0 by ``make handoff`` and
+1.1 by ``make handoff-eco``, whose top files came from the database of the
+reset ECO and whose partition files were copies of the 1.0 hand-off's.
+From release 1.2 the 1.1 function is built directly, so ``make handoff``
+writes both levels anew. The targets depend on the layout
 stages through the flow's own rules, so a stage runs first only where its
 content stamp shows changed inputs. Scratch files go to
 ``build/handoff_work/``.
@@ -120,9 +120,8 @@ top do not see them.
 2.3 Constraints
 ---------------
 
-``constraints/rfd_top.func.sdc`` and ``constraints/rfd_top.shift.sdc`` (in
-release 1.1 ``constraints/rfd_top_eco.*.sdc``, which give ``rst_n`` 610 ps
-in place of 200 ps) source other files and a helper that places the port
+``constraints/rfd_top.func.sdc`` and ``constraints/rfd_top.shift.sdc``
+(from release 1.1 with 610 ps on ``rst_n`` in place of 200 ps) source other files and a helper that places the port
 budgets at the mean clock arrival of the registers. The hand-off SDC is resolved by OpenSTA, which
 reads the slow libraries, the partition's slow view, ``rfd_top.v`` and
 ``rfd_top.slow.spef`` of the hand-off folder, takes the clock tree as built,
@@ -262,6 +261,18 @@ clone's ``MANIFEST`` as ``runs/handoff_1.1_MANIFEST.txt``. The main build
 folder gave the same files, but for the checksum file's commit and tree
 line and that file's line in ``MANIFEST``. The 1.1 folder's partition files
 are the 1.0 folder's, byte for byte.
+
+The 1.2 candidate was rebuilt the same way: ``make signoff
+SIGNOFF_FLAGS=--release`` in a clean clone of commit c39c81a, then ``make
+handoff HANDOFF_RELEASE=1`` in the same clone (runs/release_1.2.txt), which
+took 326 s and rebuilt the layout stages from scan stitching first, to the
+same bytes. Its compressed stream is 23,236,477 bytes with SHA-256
+``d133a685131943fc37fa7b409d48cb1a0cf4861e8e66d646542a971512c55fb1``, from a
+stream of 193,013,974 bytes with SHA-256
+``091b1bb25d52b8446ab828b62c2fb41441bfa882797a31c8a44089e5feded471``, the same
+as the main build's. Its checksum file is committed as
+``runs/rfd_top_1.2.gds.gz.sha256`` and the clone's ``MANIFEST`` as
+``runs/handoff_1.2_MANIFEST.txt``. The candidate carries no tag.
 
 4 What Is Committed
 ===================

@@ -1,15 +1,104 @@
 .. ===========================================================================
-.. release_notes.rst : contents and verdicts of releases 1.1 and 1.0
+.. release_notes.rst : contents and verdicts of releases 1.2, 1.1 and 1.0
 .. ===========================================================================
 
 =====================================
 Gwalior-RFD Release Notes
 =====================================
 
-1 Corrected Bench
-=================
+1 Release 1.2
+=============
 
 1.1 Change
+----------
+
+Release 1.2 is a new implementation of both levels from the 1.1 function:
+no RTL, bench or reference model changed, and the 1.1 reset change is
+folded into ``rtl/`` and ``tb/``. The clock trees of both levels, the
+partition's port budgets and the hold repair were planned anew
+(Gwalior-RFD Design Specification, section 6.5, and Gwalior-RFD Partition
+Port Budgets, sections 1 and 3), reviewed before they were built
+(Gwalior-RFD Design Review, section 2.5) and built.
+
+For the chip, the top's outline, pin names, layers and positions are those
+of release 1.1 (runs/top_pins_1.1_1.2.txt), so 1.2 replaces 1.1 in place in
+the chip's floorplan, and the top's port budgets are unchanged. The
+registers that face the block must be clocked at the top's new mean
+arrival, 344.4 ps after the ``clk`` port at SS, 274.8 ps at TT and
+238.0 ps at FF, which is 166.6, 100.1 and 57.5 ps earlier than for release
+1.1 (Gwalior-RFD Integration Notes, section 2.3). The partition's budgets
+are internal to the block. Its outputs now carry 50 ps of derates at SS
+(612 ps) and are held 45 ps past its mean, its data inputs take a minimum
+of 30 ps, and its scan ports 720 ps in shift mode.
+
+1.2 Against Release 1.1
+-----------------------
+
+The table below gives the main figures of the two releases, from their
+whole sign-off runs and their clock tables (runs/signoff_1.2.txt,
+runs/clock_hold_1.2.rst, and for 1.1 the run record Clock Trees, Hold
+Padding and Power, Release 1.1).
+
+.. table:: Release 1.2 against 1.1
+
+   ==================================== ==================== ====================
+   Figure                               Release 1.1          Release 1.2
+   ==================================== ==================== ====================
+   setup slack at SS, partition, top    +14.3, +15.6 ps      +43.1, +40.2 ps
+   hold slack, partition, top           +12.7, +5.3 ps       +13.3, +7.8 ps
+   hold cells in the chip               11,730               4,800
+   register insertion at SS, mean       325.8, 507.8 ps      220.0, 339.9 ps
+   register skew at SS                  37.7, 33.5 ps        30.1, 39.4 ps
+   partition pins at SS                 208.0 to 210.8 ps    within 1.8 ps of
+                                                             the balance
+   power at TT, partition, chip         33.18, 191.03 mW     32.52, 186.79 mW
+   routed cells in the chip             120,542              114,601
+   SLVT share, partition, top           7.7%, 6.8%           10.1%, 5.1%
+   static drop, sums of both levels     1.634%, 1.227%       1.606%, 1.219%
+   idle buffers and inverters           6                    0
+   ==================================== ==================== ====================
+
+Two of the release's own targets are missed and stand in signoff/pending:
+the top's register skew (39.4 ps against 33.5 ps) and the offset of the
+fabric response capture registers, which came 0.9 to 5.9 ps after the
+mean at SS instead of 12 to 35 ps ahead of it.
+
+1.3 Sign-off Verdicts
+---------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` rebuilt both levels in a clean
+clone of commit c39c81a, with an empty build folder and an empty HOME,
+applied the release bars with the record of runs/signoff.csv, and passed
+every own check in 3,523 s (59 minutes, runs/release_1.2.txt). Its verdict
+lines are below.
+
+::
+
+   SIGNOFF PASS rfd_decode: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS rfd_top: 31 passed; not applicable: frozen, antenna, faults
+
+The clone's streams are byte-identical to those of the main build, and
+``make handoff HANDOFF_RELEASE=1`` there wrote the hand-off folder of
+section 1.4. No tag was set: the two own targets above were missed
+without three attempts each at their causes, so the candidate stays on main
+until they are worked on.
+
+1.4 Stream
+----------
+
+The compressed 1.2 stream is 23,236,477 bytes with SHA-256
+``d133a685131943fc37fa7b409d48cb1a0cf4861e8e66d646542a971512c55fb1``
+(runs/rfd_top_1.2.gds.gz.sha256), from a stream of 193,013,974 bytes with
+SHA-256 ``091b1bb2...d471``. It passes ``sha256sum -c`` in the clone's
+hand-off folder. The DRC deck's draws of it, the whole run's and four more
+with ``--seed`` 1 to 4, covered 423 of its 1,035 windows and those of the
+partition 71 of its 143, with no judged marker in any
+(runs/drc_draws_rfd_top.txt, runs/drc_draws_rfd_decode.txt).
+
+2 Corrected Bench
+=================
+
+2.1 Change
 ----------
 
 Releases 1.0 and 1.1 are unchanged: no RTL, constraint, flow script or
@@ -31,7 +120,7 @@ own generator, the request checks of section 4.2 run in every test, and
 The twelve runs print the same lines in both simulators, and
 ``make signoff`` and CI now also run them in the team's simulator.
 
-1.2 Sign-off on the Corrected Bench
+2.2 Sign-off on the Corrected Bench
 -----------------------------------
 
 Each configuration was run with the new bench by the sign-off command's
@@ -65,10 +154,10 @@ is that of the release run. The power figures, which take their activity from th
 read 33.18 mW for the partition and 191.08 mW for the top, against 33.18
 and 191.03 mW before.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 1.1 is release 1.0 with one functional ECO on the routed top.
@@ -91,7 +180,7 @@ hold buffers of the reset register to a lower threshold, and adds, moves
 or removes no cell (runs/rfd_top_eco.rst). The partition is the 1.0
 partition, with its stream and views unchanged.
 
-2.2 Against Release 1.0
+3.2 Against Release 1.0
 -----------------------
 
 The table below compares the two releases' top-level figures.
@@ -112,7 +201,7 @@ The table below compares the two releases' top-level figures.
    sign-off checks passed        30                                           31, the frozen check included
    ============================= ============================================ ============================================
 
-2.3 Sign-off Verdicts
+3.3 Sign-off Verdicts
 ---------------------
 
 Each configuration was judged by the installed sign-off command,
@@ -135,7 +224,7 @@ of the main build folder.
    SIGNOFF PASS rfd_top: 31 passed; not applicable: frozen, antenna, faults
    SIGNOFF PASS rfd_top_eco: 32 passed; not applicable: antenna, faults
 
-2.4 Streams
+3.4 Streams
 -----------
 
 The 1.1 hand-off (``make handoff-eco``, Gwalior-RFD Hand-off) holds the
@@ -149,7 +238,7 @@ in the same clean clone by ``make handoff``, has exactly the SHA-256 of
 release 1.0, ``7864c4a7782508446dc5041022554b8cdc07a8aab022b91ec101c1441d9555af``
 (``sha256sum -c runs/rfd_top.gds.gz.sha256`` passes on it).
 
-2.5 Flat Timing
+3.5 Flat Timing
 ---------------
 
 ``make flat-timing-eco`` timed the 1.1 top flat with the four copies of
@@ -160,14 +249,14 @@ path from ``rst_n`` to an output. ``rst_n`` reaches ``stage1_n`` with
 +24.4 ps of setup and +63.2 ps of hold at SS, +155.3 and +25.3 ps at FF
 (runs/flat_timing_1.1_*.txt).
 
-2.6 Pending
+3.6 Pending
 -----------
 
 The pending row of release 1.0 (section 3.5) stands unchanged in 1.1: the
 ECO does not touch the ``ret_valid`` path, and the flat run of the 1.1 top
 reads it as 1.0 did. No other row is pending.
 
-2.7 Limits of the Figures
+3.7 Limits of the Figures
 -------------------------
 
 The six buffers and inverters of the old reset tree stay in the 1.1 layout
@@ -177,10 +266,10 @@ top covered about 423 of its 1,035 windows and five of the partition 71 of
 its 143, with no judged marker (Gwalior-RFD Design Review, section 2.3).
 The SRAM figures are estimates from typical-only models, as in 1.0.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.0 of Gwalior-RFD is the reference-frame decompressor at its
@@ -192,7 +281,7 @@ constraints, flow scripts and sign-off configurations are those of commit
 to the tag add the release option of ``make signoff``, the figures of the
 pending row, the run records and the documents.
 
-3.2 Contents
+4.2 Contents
 ------------
 
 The repository holds the RTL and testbench, the constraints of both modes,
@@ -223,7 +312,7 @@ writes each of them with a comment line that names its generator
 The partition's LEF and Liberty views are also committed under ``views/``,
 and each sign-off compares them with the views just built.
 
-3.3 Sign-off Verdicts
+4.3 Sign-off Verdicts
 ---------------------
 
 Each level was judged by the installed sign-off command, ``signoff`` 1.6d.
@@ -256,7 +345,7 @@ with the record, and then ran the project's own checks
 The rebuilt layouts are the layouts of the whole runs above, byte for byte
 in their DEF, netlists and streams.
 
-3.3.1 Stream
+4.3.1 Stream
 ~~~~~~~~~~~~
 
 The hand-off stream ``rfd_top.gds.gz`` holds the routed top with the
@@ -267,7 +356,7 @@ the same bytes were built in the clean clone and in the main build folder
 (Gwalior-RFD Hand-off, section 3). Its checksum file is committed as
 ``runs/rfd_top.gds.gz.sha256``.
 
-3.4 Flat Timing
+4.4 Flat Timing
 ---------------
 
 ``make flat-timing`` timed the final pair flat, the top with each of its
@@ -285,7 +374,7 @@ below gives the worst boundary slack over the four copies
    FF           +487.9    +48.0     +9352.4     +85.5
    ============ ========= ========= =========== ==========
 
-3.5 Pending
+4.5 Pending
 -----------
 
 One row stands in ``signoff/pending``. It is a row of the project's own
@@ -303,7 +392,7 @@ flat-timing comparison and no item of the sign-off command.
                       partition closure (Gwalior-RFD Partition Port Budgets, section 2).
    ================== ===========================================================================
 
-3.6 Limits of the Figures
+4.6 Limits of the Figures
 -------------------------
 
 The DRC deck of each sign-off runs on a sample of windows, 207 of the top's

@@ -19,9 +19,15 @@ levels with shorter clock trees, far less hold padding and partition port
 budgets that carry the derates of the flat path. Both levels of commit
 `5a29ff5` gave SIGNOFF PASS in whole runs with `--record`: `rfd_decode`
 with 29 checks and `rfd_top` with 30 (`runs/signoff_1.2.txt`).
-Release 1.2 is a candidate: it has had no release run in a clean clone and
-carries no tag, and two of its own clock targets are missed (below). The
-released 1.0 and 1.1 are kept as tags (Releases, below).
+`make signoff SIGNOFF_FLAGS=--release` then passed in a clean clone of
+commit `c39c81a` with an empty build folder and HOME, both levels and every
+own check, in 3,523 s (`runs/release_1.2.txt`), and `make handoff
+HANDOFF_RELEASE=1` there wrote a compressed stream of 23,236,477 bytes with
+SHA-256 `d133a685131943fc37fa7b409d48cb1a0cf4861e8e66d646542a971512c55fb1`
+(`runs/rfd_top_1.2.gds.gz.sha256`), from the same stream as the main
+build's. Release 1.2 is still a candidate and carries no tag: two of its
+own clock targets are missed (below) without three attempts each at their
+causes. The released 1.0 and 1.1 are kept as tags (Releases, below).
 
 The 1.1 reset change is folded into the sources: `rtl/` is the 1.0 RTL
 with the reset-port patch applied, and `tb/` is the corrected bench with
@@ -109,6 +115,8 @@ against the current lock, while every layout rebuilds unchanged.
 
 Both streams were rebuilt byte-identical once more in a clean clone of
 commit `6e9f865`, with the corrected bench (`runs/make_signoff_bench.txt`).
+The 1.2 candidate is no release yet; its release run and stream are given
+under Status.
 
 ## Closed and open
 
@@ -135,18 +143,18 @@ size account (`doc/specification.rst`, section 8.9).
 
 Open:
 
-- release 1.2 has had no release run in a clean clone, no hand-off stream
-  and no tag; its release notes and hand-off notes are still those of 1.1.
+- release 1.2 is not tagged, since its two missed targets below have not
+  had three attempts each.
 - the top's register skew, 39.4 ps at SS against release 1.1's 33.5 ps,
   and the fabric response capture registers, planned 12 to 35 ps ahead of
   the mean at SS and measured 0.9 to 5.9 ps after it, miss their own
   targets (`runs/clock_hold_1.2.rst`, section 3; `signoff/pending`). Sign-off
   and flat timing pass.
-- the DRC deck of each sign-off samples windows. Five draws of the 1.2
-  partition, the whole run's and four more with `--seed` 1 to 4, covered
-  71 of its 143 windows with no judged marker (`runs/drc_draws_rfd_decode.txt`);
-  the 1.2 top has had only its whole run's draw, and neither stream has
-  been checked whole.
+- the DRC deck of each sign-off samples windows. Five draws of each 1.2
+  stream, the whole run's and four more with `--seed` 1 to 4, covered 423
+  of the top's 1,035 windows and 71 of the partition's 143, with no judged
+  marker in any (`runs/drc_draws_rfd_top.txt`,
+  `runs/drc_draws_rfd_decode.txt`); neither stream has been checked whole.
 - the six buffers and inverters of the old reset tree stay in the 1.1
   layout, which remains as released.
 - the bench cannot see the room in the request front end, so a start later
