@@ -88,7 +88,7 @@ $(BUILD)/%/stamps/place.sha: $(BUILD)/%/scan_stitch.odb flow/place.tcl FORCE
 	$(content_stamp)
 $(BUILD)/%/stamps/cts.sha: $(BUILD)/%/place.odb flow/cts.tcl flow/clock_taps.tcl FORCE
 	$(content_stamp)
-$(BUILD)/%/stamps/route.sha: $(BUILD)/%/cts.odb flow/route.tcl tools/hooks/routed_repair.tcl FORCE
+$(BUILD)/%/stamps/route.sha: $(BUILD)/%/cts.odb flow/route.tcl flow/clock_taps.tcl tools/hooks/routed_repair.tcl FORCE
 	$(content_stamp)
 $(BUILD)/%/stamps/final.sha: $(BUILD)/%/route.odb flow/final.tcl tools/hooks/final_checks.tcl FORCE
 	$(content_stamp)
