@@ -647,6 +647,92 @@ the flow changed.
      - Corrected in the design specification, section 6.5.
      - this document
 
+2.6 Review of the Release 1.2 Clock Amendment
+---------------------------------------------
+
+The first 1.2 layout missed two of the plan's own targets: the top's
+register skew and the offset of the fabric response capture registers.
+The amendment that met them (Gwalior-RFD Design Specification, sections
+6.5.3 to 6.5.5: tree buffers sized to the register mean, the capture
+registers' clock gate and the staging macros on taps chosen by arrival)
+was reviewed against the requirements, the design specification and the
+partition budget document alone, with the figures of its first layout.
+The review worked a staging macro's write data at FF hold and its address
+at SS setup, its read data into the dispatcher, the response gate's enable
+at SS setup on its new tap, the port-skew bar against the capture
+offsets, threshold changes of tree buffers from SS to FF, and the
+partition clock pins. The findings below were fixed before the layout
+that was signed off.
+
+.. list-table:: Findings on the release 1.2 clock amendment
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Resolution
+     - Covered by
+   * - R6-1
+     - The staging macros do not follow the capture registers. At FF three
+       of the four came 8 to 12 ps ahead of the register mean against
+       capture registers 15 to 20 ps ahead, so the write data lost up to
+       11 ps of hold to them, and those inputs took 232 hold cells. The
+       figures given to the review had compared the macros' late arrival
+       with the registers' mean, and at SS the macros were in fact 25 to
+       41 ps ahead.
+     - major
+     - The staging taps aim 50 ps ahead of the mean on the tree's
+       estimate instead of 35. The macros came 34 to 63 ps ahead at SS and
+       15 to 30 ps at FF, ahead of the capture registers at both corners,
+       and their inputs took 3 hold cells. Their inputs keep 35 ps of
+       setup or more at SS in sign-off.
+     - ``make clock-table``, hold cells by class and SRAM clock pins
+   * - R6-2
+     - The 35 ps guard was read on the tree's estimate, and the capture
+       registers ended 34.6 ps ahead at SS, 0.4 ps inside the target,
+       with no allowance for routing.
+     - major
+     - The taps are tried in order of cost, and the first that keeps every
+       capture register within 32 ps of the mean at SS and 22 ps at FF on
+       the estimate is taken. The buffers above the tapped gate keep their
+       size in the sizing step that follows. The registers came 22.6 to
+       28.0 ps ahead at SS and 6.1 to 10.9 ps at FF.
+     - ``make clock-table``; sign-off's port-skew check
+   * - R6-3
+     - The take-back bound was 35 ps at FF too, where the target is 25 ps,
+       and taking a tap back left the registers after the mean, outside
+       the target at both corners.
+     - minor
+     - Bounds by corner as in R6-2, and the next tap in order of cost
+       instead of a take-back. The specification gives one planned figure.
+     - this document, ``make clock-table``
+   * - R6-4
+     - The sizing step judged SS alone, and an LVT or RVT stage scales by
+       about 0.6 from SS to FF against 0.62 to 0.72 for SLVT, so a changed
+       group could sit several ps early at FF, which a scan hop meets
+       whole.
+     - minor
+     - Each choice is judged by its larger distance from the mean over SS
+       and FF. The top's FF skew came to 16.4 ps (19.7 ps when judged at
+       SS alone), and 5 scan hops took hold cells.
+     - ``make clock-table``; sign-off's hold at FF
+   * - R6-5
+     - The amendment put LVT and RVT tree buffers against the specification's
+       sections 5.3 and 6.5.1, which named SLVT alone, and against the
+       SLVT ratio of the FF derivation.
+     - minor
+     - Both sections and the derivation were amended. Sizes stay within
+       ``BUFx4`` to ``BUFx16f``.
+     - this document
+   * - R6-6
+     - The amendment said that the top's clock crosses a staging macro on
+       M4 to M7, but a fakeram blocks M1 to M4.
+     - minor
+     - Corrected to M5 to M7. The top routed with no overflow and no
+       violation after detailed routing.
+     - the top's route stage
+
 3 Status
 ========
 
@@ -693,17 +779,24 @@ the runs named, at LANES = 5.
                  probe and of ``make signoff`` on a clean clone of 6e9f865
    R5-1 to R5-3  ``make flat-timing`` on the final 1.2 pair passes at SS and FF
                  in both modes, every bit's flat slack at or above its
-                 budgeted slack (``ret_valid`` at SS: +191.4 ps flat against
+                 budgeted slack (``ret_valid`` at SS: +233.0 ps flat against
                  +92.2 ps budgeted); the top's other
-                 hold class holds 24 cells (1,802 in 1.1)
+                 hold class holds 19 cells (1,802 in 1.1)
    R5-4, R5-5    each partition's clock pin within 1.8 ps of the balance at SS
-                 and 9.2 ps at FF (``make clock-table``); the reference term
-                 of every boundary class of flat timing is at most 14.9 ps
+                 and 5.4 ps at FF (``make clock-table``); the reference term
+                 of every boundary class of flat timing is at most 14.5 ps
    R5-6          partition register skew 30.1 ps at SS and 26.1 ps at FF
-   R5-7          sign-off's port-skew check passes; the capture registers
-                 came 0.9 to 5.9 ps after the mean at SS instead of ahead of
-                 it, which stands in signoff/pending
+   R5-7          sign-off's port-skew check passes, at most 27.8 ps off the
+                 mean at SS; the capture registers come 22.6 to 28.0 ps
+                 ahead of the mean at SS and 6.1 to 10.9 ps at FF
    R5-8          the design specification, section 6.5, as fixed
+   R6-1          the top's SRAM inputs hold 3 hold cells (232 before the fix)
+   R6-2, R6-3    capture registers within the plan's bounds at both corners,
+                 as R5-7; sign-off's port-skew check passes
+   R6-4          the top's register skew 24.6 ps at SS and 16.4 ps at FF; 5
+                 scan hops padded; sign-off's hold at FF +4.6 ps
+   R6-5, R6-6    the design specification, sections 5.3 and 6.5, as fixed;
+                 the top routed with no overflow and no violation
    ============= ================================================================
 
 DR-17 is resolved by standing the two reconstruction banks as a facing

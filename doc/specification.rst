@@ -339,9 +339,9 @@ partition has three chains and the top has eight. Chain *j* of partition
 hold the top's flops.
 
 Clock gates are ``ICGx*`` cells behind ``rfd_clock_gate``, with the test
-enable on ``scan_en``. Flops and clock gates are RVT, the clock tree's
-buffers SLVT (section 6.5), logic is LVT, and SLVT is kept below 28% of the
-cells at each level.
+enable on ``scan_en``. Flops are RVT, the clock gates and the clock tree's
+buffers SLVT (section 6.5, where some of the top's tree buffers take LVT or
+RVT), logic is LVT, and SLVT is kept below 28% of the cells at each level.
 
 6 Floorplan and Clocking Summary
 ================================
@@ -448,7 +448,9 @@ record Clock Trees, Hold Padding and Power, Release 1.1.
 
 Tree buffers are ``BUFx4`` to ``BUFx16f`` of the SLVT library, and the
 clock gates, copies included, take the SLVT ``ICGx*`` cell of their size
-before the tree is built, so that a gated leaf arrives with a free one.
+before the tree is built, so that a gated leaf arrives with a free one. At
+the top, the sizing step of section 6.5.3 sets some tree buffers to LVT or
+RVT, within the same sizes.
 At SS a stage of these takes 20 to 35 ps, against 35 to 45 ps for the RVT
 cells of release 1.1. Flops stay RVT. The tree cells and gates are about
 350 in a partition and 900 at the top, near 2% of the cells, so the SLVT
@@ -490,6 +492,24 @@ setup repair see the partitions where they will be, and again in the ECO
 stage on the routed and extracted top, where a change of size is placed
 and its two nets routed again.
 
+The builder balances the branches behind the top's 22 clock gates against
+the free-running ones only coarsely. In the first 1.2 layout the gated
+registers came 9 ps later than the free ones on average, and the top's
+registers spread 39.4 ps at SS. Each top tree buffer is therefore set,
+from the root down, to the size (one step either way, within ``BUFx4`` to
+``BUFx16f``) and threshold (SLVT, LVT or RVT) that bring the mean arrival
+of its registers nearest the register mean, wherever it lies more than
+3 ps off at SS or FF. Thresholds scale apart from SS to FF, so a choice is
+judged by its larger distance over the two corners. The slew at the
+buffer's loads stays within the tree's 60 ps. This is done after the SRAM
+and capture taps below, whose long wires slow the other branches of their
+nets, and again on the first global routes, which put the clock wires on
+their layers. The placement estimate alone left the latest branches 10 to
+15 ps later once routed. The capture registers of section 6.5.5 are left
+out of the means, and the buffers above them, a partition or an SRAM keep
+their size, so that the taps stand. The partition's tree keeps the
+builder's sizes, since its skew met its target without this step.
+
 6.5.4 SRAM clock taps
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -516,8 +536,21 @@ estimates.
    partition segment queue      60 ps      inputs keep over 200 ps of setup at SS, outputs 326 ps
    partition reconstruction     15 ps      write data keep 14 ps (bank 0) and 47 ps (bank 1) at
                                            SS, so they come to about the mean
-   top staging macros           none       nearest leaf, written by the early response registers
+   top staging macros           50 ps      written by the response capture registers, which
+                                           come ahead of the mean (section 6.5.5); the macros'
+                                           inputs keep 35 ps of setup or more at SS
    ============================ ========== ======================================================
+
+A fakeram blocks M1 to M4, and the top's clock routes on M4 to M7, so a
+wire to a top SRAM's buffer can cross the macro on M5 to M7 and the buffer
+may take its tap on either side of the macro. On the nearest leaf, as
+first built, the staging macros came within 7 ps of the register mean at
+SS and FF, and their write data from the early capture registers took 583
+hold cells. With taps aimed 35 ps ahead, three macros still came after
+the capture registers at FF and their inputs took 232 hold cells. Aimed
+50 ps ahead, the macros come 34 to 63 ps ahead of the mean at SS and 15
+to 30 ps at FF, ahead of the capture registers at both corners, and their
+inputs take 3 hold cells. Their feeds run 40 to 150 um.
 
 6.5.5 Port capture registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -527,18 +560,25 @@ read early, to its capture register, read late, with no credit for the
 stages that they share. At the top's FF corner this took 44 ps in release
 1.1, and the inputs carried about five hold cells each. The capture
 registers of ``fab_rsp_data`` and ``fab_rsp_tag``, 265 of the top's 370
-inputs, are therefore clocked one tree stage ahead of the mean, 12 to
-35 ps at SS and 5 to 25 ps at FF. Where a leaf clocks capture registers alone, its driver
-(a buffer or a copy of the response register's clock gate) is fed from the
-stage above its parent, and where a buffer leaf clocks other registers
-too, the capture registers move to its input net. Sign-off allows a port
-register 5% of the period (46.9 ps) off the mean at every corner, so any
-register that the built tree puts more than 35 ps ahead at SS or FF keeps
-its leaf. These inputs have 937.4 - 420 - 28 = 489 ps for their paths, and use
+inputs, are therefore clocked ahead of the mean, 12 to 35 ps at SS and 5
+to 25 ps at FF. Where a buffer leaf clocks other registers too, the
+capture registers move to its input net. Then the highest tree cell whose
+registers are all capture registers, the response register's clock gate
+in the built tree, is fed from a free-running tap, as the SRAMs are. The
+taps are ranked by how near their arrival, with the cell's own delay to
+its registers and 0.25 ps a micron of wire, brings the registers' mean to
+24 ps ahead of the register mean at SS, distance weighed at 0.1 ps a
+micron, and the first of them that keeps every capture register within
+32 ps of the mean at SS and 22 ps at FF is taken. These bounds are the
+targets' 35 and 25 ps less the 3 ps that routing moved the registers.
+Lifting the gate's leaves one stage, as first planned, left them 1 to
+6 ps after the mean, because the gated branches came late (section
+6.5.3). Sign-off allows a port register 5% of the period (46.9 ps) off
+the mean at every corner. These inputs have 937.4 - 420 - 28 = 489 ps for their paths, and use
 under 100 ps of it, so the offset costs them nothing that they need. The response register's clock
 gate takes its enable from ``fab_rsp_valid`` under a 420 ps budget, which
-leaves over 300 ps for the enable logic once the gate's clock comes a
-stage earlier. The offset moves the hold of the paths that the capture
+leaves over 300 ps for the enable logic once the gate's clock comes some
+40 to 100 ps earlier, one or two stages ahead of its registers. The offset moves the hold of the paths that the capture
 registers launch by the same amount: the response data go to the staging
 macros and the dispatcher's bypass, and those paths take the difference.
 
@@ -595,7 +635,10 @@ comes to the partition entry (120 to 160 ps at SS, three stages over up to
 300 um) plus the partition's mean (205 to 230 ps) and those 20 ps, 345 to
 410 ps at SS, under the 420 ps bound. The FF figures scale with the
 measured ratio of the SLVT trees, 0.62 to 0.72, which is higher than
-release 1.1's 0.58 to 0.61 because more of each stage is wire.
+release 1.1's 0.58 to 0.61 because more of each stage is wire. The top's
+buffers that the sizing step sets to LVT or RVT scale nearer release 1.1's
+ratio, so that step judges every choice at SS and FF together (section
+6.5.3), and the top's FF skew target stands for the mixed tree.
 
 7 Power
 =======
