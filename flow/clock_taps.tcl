@@ -57,44 +57,54 @@ proc slow_arrival {pin} {
   error "no clock arrival at [get_full_name $pin]"
 }
 
+# Mean of the early and late arrival at a corner
+proc corner_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text all early late]} { return [expr {($early + $late) / 2}] }
+  error "no clock arrival at [get_full_name $pin] at $corner"
+}
+
 # The timing pin of a database pin
 proc pin_of {iterm} {
   get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
 # Moves a buffer's input to the tap nearest the target at SS: the buffer,
-# the clock pin that it serves, the target (ps), the side of the pin face
-# and the taps. A tap's arrival, the buffer's own delay as it stands and
-# tap_wire ps a micron of wire to the buffer give the pin's arrival, and
-# tap_weight ps a micron weighs distance as well.
-proc tap_by_arrival {buffer iterm target pins_east taps} {
+# the clock pins that it serves, the target for their mean (ps), the side
+# of the pin face and the taps. A tap's arrival, the buffer's own delay as
+# it stands and tap_wire ps a micron of wire to the buffer give the pins'
+# arrival, and tap_weight ps a micron weighs distance as well. A side of
+# "any" takes taps on both sides, for a clock routed above the macro or a
+# buffer or gate that serves registers.
+proc tap_choices {buffer iterms target pins_east taps} {
   global tap_wire tap_weight
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set input [$buffer findITerm A]
-  set feed [$input getNet]
-  set own [expr {[slow_arrival [pin_of $iterm]] - [slow_arrival [pin_of $input]]}]
+  set input [clock_input $buffer]
+  set own [expr {[mean_arrival $iterms] - [slow_arrival [pin_of $input]]}]
   lassign [$buffer getLocation] bx by
-  set box [[$iterm getInst] getBBox]
-  set best ""
-  set best_cost 1e18
+  set box [[[lindex $iterms 0] getInst] getBBox]
+  set choices {}
   foreach tap $taps {
     lassign $tap net arrival x y
-    if {$pins_east ? $x < [$box xMax] : $x > [$box xMin]} continue
+    if {$pins_east ne "any" && ($pins_east ? $x < [$box xMax] : $x > [$box xMin])} continue
     set distance [expr {(abs($x - $bx) + abs($y - $by)) / double($dbu)}]
     set cost [expr {abs($arrival + $own + $tap_wire * $distance - $target) + $tap_weight * $distance}]
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best [list $net $arrival $distance]
-    }
+    lappend choices [list $cost $net $arrival $distance $own]
   }
-  if {$best eq ""} { error "no clock tap on the pin side of [[$iterm getInst] getName]" }
-  lassign $best net arrival distance
+  if {![llength $choices]} { error "no clock tap on the pin side of [[[lindex $iterms 0] getInst] getName]" }
+  lsort -real -index 0 $choices
+}
+
+proc tap_by_arrival {buffer iterms target pins_east taps} {
+  set input [clock_input $buffer]
+  set feed [$input getNet]
+  lassign [lindex [tap_choices $buffer $iterms $target $pins_east $taps] 0] cost net arrival distance own
   if {$net ne $feed} {
     $input disconnect
     $input connect $net
   }
   puts [format "%s: target %.1f ps, tap %s at %.1f ps with %.1f ps of its own, %.1f um" \
-    [[$iterm getInst] getName] $target [$net getName] $arrival $own $distance]
+    [[[lindex $iterms 0] getInst] getName] $target [$net getName] $arrival $own $distance]
   return [expr {$net ne $feed}]
 }
 
@@ -193,4 +203,136 @@ proc size_entries {masters edits} {
       [$buffer getName] $before $choice $arrival $target]
   }
   return $changed
+}
+
+# Registers below a net of the tree, through buffers and clock gates. Each
+# tree cell below gets its registers in tree_below, its stage in
+# tree_depth, and tree_macros marks the cells with a macro or partition
+# clock pin below.
+proc tree_walk {net depth} {
+  set registers {}
+  set macros 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} { set macros 1; continue }
+    if {[regexp {^(DFF|SDF)} [$master getName]]} { lappend registers $iterm; continue }
+    set input [clock_input $inst]
+    if {$input eq "" || $input ne $iterm} continue
+    set output [$inst findITerm [expr {[string match ICG* [$master getName]] ? "GCLK" : "Y"}]]
+    if {[$output getNet] eq "NULL"} continue
+    lassign [tree_walk [$output getNet] [expr {$depth + 1}]] below below_macros
+    set ::tree_below($inst) $below
+    set ::tree_macros($inst) $below_macros
+    set ::tree_depth($inst) $depth
+    lappend registers {*}$below
+    if {$below_macros} { set macros 1 }
+  }
+  list $registers $macros
+}
+
+proc tree_index {} {
+  array unset ::tree_below
+  array unset ::tree_macros
+  array unset ::tree_depth
+  tree_walk [[[ord::get_db_block] findBTerm clk] getNet] 1
+}
+
+proc mean_arrival {iterms {corner slow}} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set pin [pin_of $iterm]
+    set sum [expr {$sum + ($corner eq "slow" ? [slow_arrival $pin] : [corner_arrival $pin $corner])}]
+  }
+  expr {$sum / [llength $iterms]}
+}
+
+# Largest distance of the registers' mean from the targets, over the corners
+proc mean_error {iterms targets} {
+  set error 0.0
+  dict for {corner target} $targets {
+    set error [expr {max($error, abs([mean_arrival $iterms $corner] - $target))}]
+  }
+  return $error
+}
+
+# The clock gates leave their registers later than the free branches, and
+# the builder's leaves spread about the mean. From the root down, each tree
+# buffer takes, from the masters that the proc candidates gives for it, the
+# one that brings the mean arrival of its registers nearest the register
+# mean at every corner of the session, where it lies more than tolerance ps
+# off at any, while the slew at its loads stays within the tree's limit.
+# Thresholds scale apart from SS to FF, so a choice is judged by its worse
+# corner. Registers in skip (clock pin names) keep a planned offset. They
+# are left out of the means, and the buffers above them keep their size,
+# as do the buffers above a macro or partition, whose taps are set.
+# Returns the nets of buffers whose footprint changed.
+proc balance_tree {candidates tolerance skip edits} {
+  global cts_max_slew
+  set db [ord::get_db]
+  set skip_set [dict create]
+  foreach name $skip { dict set skip_set $name 1 }
+  set kept {apply {{skip_set iterms} {
+    lmap iterm $iterms { expr {[dict exists $skip_set "[[$iterm getInst] getName]/CLK"] ? [continue] : $iterm} }
+  }}}
+  set all [{*}$kept $skip_set [lindex [tree_index] 0]]
+  foreach inst [array names ::tree_below] {
+    set registers [{*}$kept $skip_set $::tree_below($inst)]
+    if {[llength $registers] < [llength $::tree_below($inst)]} { set ::tree_macros($inst) 1 }
+    set ::tree_below($inst) $registers
+  }
+  set targets [dict create]
+  foreach corner [lmap scene [sta::scenes] { $scene name }] {
+    dict set targets $corner [mean_arrival $all $corner]
+  }
+  set order [lsort -command {apply {{a b} { expr {$::tree_depth($a) - $::tree_depth($b)} }}} [array names ::tree_below]]
+  set changed {}
+  set resized 0
+  foreach inst $order {
+    if {$::tree_macros($inst) || ![llength $::tree_below($inst)]} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {^BUF} $master]} continue
+    set registers $::tree_below($inst)
+    set before [mean_error $registers $targets]
+    if {$before <= $tolerance} continue
+    set best $master
+    set best_error $before
+    set loads [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {
+      expr {[$iterm isInputSignal] ? [pin_of $iterm] : [continue]} }]
+    foreach choice [$candidates $master] {
+      if {$choice eq $master} continue
+      $inst swapMaster [$db findMaster $choice]
+      set slew [tcl::mathfunc::max {*}[lmap pin $loads { get_property $pin slew_max }]]
+      if {$slew > $cts_max_slew} continue
+      set error [mean_error $registers $targets]
+      if {$error < $best_error - 0.5} {
+        set best $choice
+        set best_error $error
+      }
+    }
+    $inst swapMaster [$db findMaster $best]
+    if {$best eq $master} continue
+    incr resized
+    if {[[$db findMaster $best] getWidth] != [[$db findMaster $master] getWidth]} {
+      lappend changed [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]
+    }
+    puts $edits [format "%s: %s -> %s, %d registers from %.1f to %.1f ps off the mean at the worse corner" \
+      [$inst getName] $master $best [llength $registers] $before $best_error]
+  }
+  puts "tree buffers resized to the register mean: $resized, means [dict values $targets] ps"
+  return $changed
+}
+
+# Tree buffers of the kit by size and threshold
+proc tree_buffer_sizes {master} {
+  if {![regexp {^BUF(x[0-9]+f?)_ASAP7_75t_(R|L|SL)$} $master all size flavor]} { return {} }
+  set sizes {x4 x6f x8 x12 x16f}
+  set at [lsearch $sizes $size]
+  if {$at < 0} { return {} }
+  set found {}
+  foreach near [lrange $sizes [expr {max(0, $at - 1)}] [expr {$at + 1}]] {
+    foreach flavor {SL L R} { lappend found BUF${near}_ASAP7_75t_$flavor }
+  }
+  return $found
 }

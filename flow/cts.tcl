@@ -316,7 +316,8 @@ report_latencies $reports/cts.tree.latency.rpt
 
 # Each SRAM's buffer is fed from the free-running net, among the nearest
 # on its pin side, that brings its clock pin nearest the register mean less
-# its planned offset at SS.
+# its planned offset at SS. Where the clock routes above the macros
+# (sram_taps_over), a tap on the far side serves as well.
 if {[info exists sram_clock_offsets]} {
   set mean [::clock_arrival::mean [dict get [::clock_arrival::sinks clk] slow]]
   set taps [clock_taps]
@@ -327,8 +328,8 @@ if {[info exists sram_clock_offsets]} {
     foreach {pattern value} $sram_clock_offsets {
       if {[string match $pattern [$macro getName]]} { set offset $value; break }
     }
-    incr moved [tap_by_arrival [net_driver [$iterm getNet]] $iterm [expr {$mean - $offset}] \
-      [expr {[$macro getOrient] eq "MY"}] $taps]
+    set side [expr {[info exists sram_taps_over] ? "any" : [$macro getOrient] eq "MY"}]
+    incr moved [tap_by_arrival [net_driver [$iterm getNet]] $iterm [expr {$mean - $offset}] $side $taps]
   }
   unloaded_buffers $block
   detailed_placement
@@ -379,26 +380,27 @@ if {[info exists partition_entry]} {
 report_latencies $reports/cts.taps.latency.rpt
 
 # ----------------------------------------------------------------------------
-# Capture registers of the input ports one stage ahead
+# Capture registers of the input ports ahead of the mean
 # ----------------------------------------------------------------------------
 
 # An input's -min delay counts from the reference register read early, and
 # its capture register is read late, with no credit for the stages they
 # share. Its hold needs some 45 ps at FF and 75 ps at SS of delay, which
 # the port must otherwise get from hold cells. The capture registers of the
-# named inputs are clocked one tree stage ahead of the registers, 20 to
-# 35 ps at SS, which their setup can spare and which stays within the 5% of
-# the period that sign-off allows a port register off the mean. Where a
-# leaf clocks capture registers alone, the leaf's driver moves up one
-# stage; where it clocks others too, the capture registers move to the
-# leaf's input net. A gated leaf with other registers stays.
+# named inputs are therefore clocked capture_offset ps ahead of the
+# register mean at SS, which their setup can spare and which stays within
+# the 5% of the period that sign-off allows a port register off the mean.
+# Where a buffer leaf clocks other registers too, the capture registers
+# move to the leaf's input net. Then the highest tree cell whose registers
+# are all capture registers (a leaf buffer, or the response register's
+# clock gate) is fed from the free-running tap that brings their mean
+# nearest the target, as the SRAMs are.
 if {[info exists early_inputs]} {
   set capture [capture_clock_pins $early_inputs]
   set leaves [dict create]
   foreach iterm $capture {
     dict lappend leaves [[$iterm getNet] getName] $iterm
   }
-  set lifted 0
   set moved 0
   set kept 0
   set changes {}
@@ -406,37 +408,93 @@ if {[info exists early_inputs]} {
     set net [$block findNet $leaf]
     set driver [net_driver $net]
     set input [expr {$driver eq "" ? "" : [clock_input $driver]}]
-    if {$input eq ""} { incr kept [llength $pins]; continue }
+    if {$input eq ""} continue
     set others 0
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal] && $iterm ni $pins} { incr others }
     }
-    if {!$others} {
-      # The leaf's driver takes its parent's input
-      set parent [net_driver [$input getNet]]
-      set above [expr {$parent eq "" ? "" : [clock_input $parent]}]
-      if {$above eq "" || [string match ICG* [[$parent getMaster] getName]]} { incr kept [llength $pins]; continue }
-      lappend changes [list $input [$input getNet] $pins]
-      $input disconnect
-      $input connect [$above getNet]
-      incr lifted [llength $pins]
-    } elseif {[regexp {^(BUF|CKBUF)} [[$driver getMaster] getName]]} {
+    if {$others && [regexp {^(BUF|CKBUF)} [[$driver getMaster] getName]]} {
       foreach iterm $pins {
         lappend changes [list $iterm [$iterm getNet] [list $iterm]]
         $iterm disconnect
         $iterm connect [$input getNet]
       }
       incr moved [llength $pins]
-    } else {
-      incr kept [llength $pins]
     }
   }
   detailed_placement
   estimate_parasitics -placement
 
-  # A change that takes a register further ahead than port_ahead_limit at
-  # any corner is taken back, since routing can move it a few ps more and
-  # sign-off allows 5% of the period
+  tree_index
+  set capture_set [dict create]
+  foreach iterm $capture { dict set capture_set $iterm 1 }
+  set only_capture {apply {{capture_set cell} {
+    if {![info exists ::tree_below($cell)] || $::tree_macros($cell)} { return 0 }
+    foreach iterm $::tree_below($cell) {
+      if {![dict exists $capture_set $iterm]} { return 0 }
+    }
+    return 1
+  }}}
+  set groups [dict create]
+  foreach iterm $capture {
+    set cell [net_driver [$iterm getNet]]
+    if {$cell eq "" || ![{*}$only_capture $capture_set $cell]} { incr kept; continue }
+    while 1 {
+      set parent [net_driver [[clock_input $cell] getNet]]
+      if {$parent eq "" || [clock_input $parent] eq "" || ![{*}$only_capture $capture_set $parent]} break
+      set cell $parent
+    }
+    dict set groups $cell 1
+  }
+  # No register may come further ahead than port_ahead_limit at its corner,
+  # so the taps are tried in order of cost until one keeps every register
+  # of the group within it
+  proc ahead_within {pins} {
+    global port_ahead_limit
+    set arrivals [::clock_arrival::sinks clk]
+    dict for {corner limit} $port_ahead_limit {
+      set times [dict get $arrivals $corner]
+      set mean [::clock_arrival::mean $times]
+      foreach pin $pins {
+        if {[dict get $times [pin_of $pin]] < $mean - $limit} { return 0 }
+      }
+    }
+    return 1
+  }
+  set taps [clock_taps]
+  set mean [::clock_arrival::mean [dict get [::clock_arrival::sinks clk] slow]]
+  set tapped 0
+  foreach cell [dict keys $groups] {
+    set input [clock_input $cell]
+    set feed [$input getNet]
+    set pins $::tree_below($cell)
+    set found ""
+    foreach choice [lrange [tap_choices $cell $pins [expr {$mean - $capture_offset}] any $taps] 0 9] {
+      lassign $choice cost net arrival distance own
+      $input disconnect
+      $input connect $net
+      estimate_parasitics -placement
+      if {[ahead_within $pins]} {
+        set found $net
+        break
+      }
+    }
+    if {$found eq ""} {
+      $input disconnect
+      $input connect $feed
+      estimate_parasitics -placement
+      puts "[$cell getName]: no tap keeps its registers within the limits, left on [$feed getName]"
+      continue
+    }
+    puts [format "%s: target %.1f ps, tap %s at %.1f ps with %.1f ps of its own, %.1f um" \
+      [$cell getName] [expr {$mean - $capture_offset}] [$found getName] $arrival $own $distance]
+    incr tapped [llength $pins]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+
+  # A capture register that moved up to its leaf's input and came further
+  # ahead than port_ahead_limit at its corner moves back
   set arrivals [::clock_arrival::sinks clk]
   set means [dict map {corner times} $arrivals { ::clock_arrival::mean $times }]
   set undone 0
@@ -446,7 +504,7 @@ if {[info exists early_inputs]} {
     foreach pin $pins {
       set name [string map {[ \\[ ] \\]} "[[$pin getInst] getName]/CLK"]
       dict for {corner times} $arrivals {
-        if {[dict get $times [get_pins $name]] < [dict get $means $corner] - $port_ahead_limit} { set early 1 }
+        if {[dict get $times [get_pins $name]] < [dict get $means $corner] - [dict get $port_ahead_limit $corner]} { set early 1 }
       }
     }
     if {!$early} continue
@@ -454,7 +512,7 @@ if {[info exists early_inputs]} {
     $iterm connect $net
     incr undone [llength $pins]
   }
-  # A parent whose only load was a lifted leaf is left without one
+  # A buffer whose only load was a tapped cell is left without one
   unloaded_buffers $block
   estimate_parasitics -placement
   puts "capture registers taken back for the port skew limit: $undone"
@@ -470,9 +528,31 @@ if {[info exists early_inputs]} {
     puts [format "capture registers at %s: %d, from %.1f to %.1f ps off the %.1f ps mean" $corner \
       [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean]
   }
-  puts "capture registers one stage ahead: $lifted on lifted leaves, $moved moved up, $kept left"
+  puts "capture registers ahead: $tapped on [dict size $groups] tapped cells, $moved moved up, $kept left"
   report_latencies $reports/cts.capture.latency.rpt
 }
+
+# ----------------------------------------------------------------------------
+# Tree buffers sized to the register mean
+# ----------------------------------------------------------------------------
+
+# The builder balances gated branches against free ones coarsely, and the
+# top's gated branches came 9 ps later than its free ones on average. The
+# taps above load their nets with long wires, which slowed the nets' other
+# branches by up to 7 ps, so this comes after them.
+if {[info exists balance_tolerance]} {
+  set offset_pins {}
+  if {[info exists early_inputs]} {
+    set offset_pins [lmap iterm [capture_clock_pins $early_inputs] { string cat [[$iterm getInst] getName] /CLK }]
+  }
+  set balance_edits [open $reports/cts.balance.rpt w]
+  balance_tree tree_buffer_sizes $balance_tolerance $offset_pins $balance_edits
+  close $balance_edits
+  detailed_placement
+  estimate_parasitics -placement
+  report_latencies $reports/cts.balance.latency.rpt
+}
+
 # The MC request inputs, whose setup is tightest, stay within port_early ps
 # of the mean at SS: those that come earlier get a delay buffer on their
 # clock.

@@ -29,6 +29,22 @@ report_worst_slack -max -digits 1        > $reports/route.global.wns.rpt
 report_tns -digits 1                     >> $reports/route.global.wns.rpt
 report_worst_slack -min -digits 1        >> $reports/route.global.wns.rpt
 
+# Tree buffers sized to the register mean once more, now that the global
+# routes put the clock wires on their layers. On the tree's estimate the
+# top's latest branches came 10 to 15 ps later once routed.
+if {[info exists balance_tolerance]} {
+  source flow/clock_taps.tcl
+  set offset_pins {}
+  if {[info exists early_inputs]} {
+    set offset_pins [lmap iterm [capture_clock_pins $early_inputs] { string cat [[$iterm getInst] getName] /CLK }]
+  }
+  set balance_edits [open $reports/route.balance.rpt w]
+  balance_tree tree_buffer_sizes $balance_tolerance $offset_pins $balance_edits
+  close $balance_edits
+  detailed_placement
+  estimate_parasitics -global_routing
+}
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin

@@ -175,11 +175,29 @@ set entry_masters    {BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t
                       BUFx6f_ASAP7_75t_SL BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_R
                       BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 
-# Inputs whose capture registers are clocked one tree stage ahead of the
-# mean (flow/cts.tcl), and how far ahead a register may come at any corner
-# at the tree's estimate (ps). Sign-off allows 46.9.
+# Tree buffers whose registers lie more than this off the register mean
+# at SS or FF take another size or threshold (ps)
+set balance_tolerance 3
+
+# Inputs whose capture registers are clocked ahead of the mean at SS, by
+# how much, and how far ahead a register may come by corner at the tree's
+# estimate (ps): the plan's 35 and 25 less the 3 ps that routing moved
+# them. Sign-off allows 46.9. The taps are chosen as in the partition, with
+# 0.25 ps a micron of wire and distance weighed at 0.1.
 set early_inputs     {fab_rsp_data* fab_rsp_tag*}
-set port_ahead_limit 35
+set capture_offset   24
+set port_ahead_limit {slow 32 fast 22}
+set tap_wire         0.25
+set tap_weight       0.1
+
+# The staging macros are written by those capture registers, so their
+# clock taps are chosen by arrival too, ahead of the register mean at SS
+# on the tree's estimate (ps). Aimed 35 ps ahead, three of them came after
+# the capture registers at FF, and their inputs took 232 hold cells. The
+# top's clock crosses a macro on M5 to M7, so a tap beyond it reaches its
+# buffer over it.
+set sram_clock_offsets {u_stage* 50}
+set sram_taps_over    1
 
 # The MC request inputs keep 299 ps of the cycle. Their capture registers
 # are held within port_early ps of the mean arrival at SS, by a delay
