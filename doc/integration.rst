@@ -70,7 +70,10 @@ lengthens the insertion below and has not been timed.
 Insertion is the clock arrival at the register clock pins, SRAMs and
 partitions left out. The clock table gives it per level and corner as
 below, each level from its own clock pin, from the flow's extraction, for
-the 1.2 candidate, with release 1.1 in brackets.
+release 1.2, with release 1.1 in brackets. The top's minimum is over the
+registers without a planned offset, since the 265 fabric response capture
+registers are clocked 22.6 to 28.0 ps ahead of the mean at SS and 6.1 to
+10.9 ps at FF.
 
 .. table:: Register insertion, clock table, ps
 
@@ -79,14 +82,15 @@ the 1.2 candidate, with release 1.1 in brackets.
    ============ ======== ========== =============== =============== ===============
    rfd_decode   SS       4,377      208.1 (309.5)   220.0 (325.8)   238.2 (347.2)
    rfd_decode   FF       4,377      132.2 (167.0)   141.9 (178.9)   158.3 (197.4)
-   rfd_top      SS       12,873     321.3 (493.8)   339.9 (507.8)   360.7 (527.3)
-   rfd_top      FF       12,873     222.6 (281.2)   233.6 (291.3)   246.2 (301.8)
+   rfd_top      SS       12,873     334.7 (493.8)   344.3 (507.8)   359.3 (527.3)
+   rfd_top      FF       12,873     228.1 (281.2)   235.1 (291.3)   244.5 (301.8)
    ============ ======== ========== =============== =============== ===============
 
 Sign-off reads the mean arrival with its own extraction, as the table
 below gives. It also holds every port register within 46.87 ps (5% of the
-period) of the mean, and reads at most 12.4 ps in the top and 20.4 ps in
-the partition.
+period) of the mean, and reads at most 27.8 ps in the top, on a capture
+register with its planned offset, and 20.4 ps in the partition. Its clock
+skew takes in those capture registers too.
 
 .. table:: Mean register arrival and skew in sign-off, ps
 
@@ -94,7 +98,7 @@ the partition.
    Level        SS              TT              FF              Clock skew  Run
    ============ =============== =============== =============== =========== ====================
    rfd_decode   219.2 (325.2)   168.9 (232.1)   142.0 (179.6)   33.6 (40.6) partition sign-off
-   rfd_top      344.4 (511.0)   274.8 (374.9)   238.0 (295.5)   36.3 (30.6) top sign-off
+   rfd_top      348.6 (511.0)   277.0 (374.9)   239.1 (295.5)   42.6 (30.6) top sign-off
    ============ =============== =============== =============== =========== ====================
 
 The top's tree reaches each partition's clock pin through an entry buffer
@@ -108,10 +112,10 @@ partition's register mean on the top's.
    ============ ======== ========== ======== ==========
    Instance     SS       SS balance FF       FF balance
    ============ ======== ========== ======== ==========
-   u_decode0    137.0    135.6      102.9    99.0
-   u_decode1    135.0    135.6      101.0    99.0
-   u_decode2    135.9    135.6      91.6     99.0
-   u_decode3    133.8    135.6      89.8     99.0
+   u_decode0    141.3    140.0      103.9    100.5
+   u_decode1    141.0    140.0      101.7    100.5
+   u_decode2    141.8    140.0      97.0     100.5
+   u_decode3    139.5    140.0      95.1     100.5
    ============ ======== ========== ======== ==========
 
 Release 1.1 reached the pins at 208.0 to 210.8 ps at SS and 120.3 to
@@ -122,9 +126,9 @@ Release 1.1 reached the pins at 208.0 to 210.8 ps at SS and 120.3 to
 
 The port budgets of section 3 count from the mean clock arrival at the
 block's registers. The chip must therefore clock the registers that face
-the block at that time, which the top sign-off of the 1.2 candidate reads
-as 344.4 ps after the ``clk`` port at SS, 274.8 ps at TT and 238.0 ps at
-FF, 166.6 ps, 100.1 ps and 57.5 ps earlier than release 1.1. A chip that
+the block at that time, which the top sign-off of release 1.2 reads as
+348.6 ps after the ``clk`` port at SS, 277.0 ps at TT and 239.1 ps at FF,
+162.4 ps, 97.9 ps and 56.4 ps earlier than release 1.1. A chip that
 replaces 1.1 by 1.2 must move those clocks by these amounts, or count the
 difference against the budgets. Any offset counts against the budgets of
 section 3. A neighbour clocked late takes it from the setup side of the

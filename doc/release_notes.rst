@@ -18,14 +18,16 @@ folded into ``rtl/`` and ``tb/``. The clock trees of both levels, the
 partition's port budgets and the hold repair were planned anew
 (Gwalior-RFD Design Specification, section 6.5, and Gwalior-RFD Partition
 Port Budgets, sections 1 and 3), reviewed before they were built
-(Gwalior-RFD Design Review, section 2.5) and built.
+(Gwalior-RFD Design Review, section 2.5) and built. The first layout of the
+top missed two of the plan's own clock targets, and the top's tree was
+amended and reviewed again (section 2.6 of the review) until it met them.
 
 For the chip, the top's outline, pin names, layers and positions are those
 of release 1.1 (runs/top_pins_1.1_1.2.txt), so 1.2 replaces 1.1 in place in
 the chip's floorplan, and the top's port budgets are unchanged. The
 registers that face the block must be clocked at the top's new mean
-arrival, 344.4 ps after the ``clk`` port at SS, 274.8 ps at TT and
-238.0 ps at FF, which is 166.6, 100.1 and 57.5 ps earlier than for release
+arrival, 348.6 ps after the ``clk`` port at SS, 277.0 ps at TT and
+239.1 ps at FF, which is 162.4, 97.9 and 56.4 ps earlier than for release
 1.1 (Gwalior-RFD Integration Notes, section 2.3). The partition's budgets
 are internal to the block. Its outputs now carry 50 ps of derates at SS
 (612 ps) and are held 45 ps past its mean, its data inputs take a minimum
@@ -44,24 +46,26 @@ Padding and Power, Release 1.1).
    ==================================== ==================== ====================
    Figure                               Release 1.1          Release 1.2
    ==================================== ==================== ====================
-   setup slack at SS, partition, top    +14.3, +15.6 ps      +43.1, +40.2 ps
-   hold slack, partition, top           +12.7, +5.3 ps       +13.3, +7.8 ps
-   hold cells in the chip               11,730               4,800
-   register insertion at SS, mean       325.8, 507.8 ps      220.0, 339.9 ps
-   register skew at SS                  37.7, 33.5 ps        30.1, 39.4 ps
+   setup slack at SS, partition, top    +14.3, +15.6 ps      +43.1, +35.2 ps
+   hold slack, partition, top           +12.7, +5.3 ps       +13.3, +4.6 ps
+   hold cells in the chip               11,730               4,627
+   register insertion at SS, mean       325.8, 507.8 ps      220.0, 344.3 ps
+   register skew at SS                  37.7, 33.5 ps        30.1, 24.6 ps
+   capture registers ahead at SS        none                 22.6 to 28.0 ps
    partition pins at SS                 208.0 to 210.8 ps    within 1.8 ps of
                                                              the balance
-   power at TT, partition, chip         33.18, 191.03 mW     32.52, 186.79 mW
-   routed cells in the chip             120,542              114,601
-   SLVT share, partition, top           7.7%, 6.8%           10.1%, 5.1%
-   static drop, sums of both levels     1.634%, 1.227%       1.606%, 1.219%
+   power at TT, partition, chip         33.18, 191.03 mW     32.52, 186.88 mW
+   routed cells in the chip             120,542              113,023
+   SLVT share, partition, top           7.7%, 6.8%           10.1%, 3.9%
+   static drop, sums of both levels     1.634%, 1.227%       1.606%, 1.222%
    idle buffers and inverters           6                    0
    ==================================== ==================== ====================
 
-Two of the release's own targets are missed and stand in signoff/pending:
-the top's register skew (39.4 ps against 33.5 ps) and the offset of the
-fabric response capture registers, which came 0.9 to 5.9 ps after the
-mean at SS instead of 12 to 35 ps ahead of it.
+Every own target of the release is met. The top's hold at FF, +4.6 ps, is
+0.7 ps under release 1.1's, on a ``cfg_in_data`` input whose capture
+register takes no offset. The first layout of the top, before the clock
+amendment, had its registers spread 39.4 ps at SS and the capture
+registers 0.9 to 5.9 ps after the mean.
 
 1.3 Sign-off Verdicts
 ---------------------
@@ -79,9 +83,9 @@ lines are below.
 
 The clone's streams are byte-identical to those of the main build, and
 ``make handoff HANDOFF_RELEASE=1`` there wrote the hand-off folder of
-section 1.4. No tag was set: the two own targets above were missed
-without three attempts each at their causes, so the candidate stays on main
-until they are worked on.
+section 1.4. That run judged the first layout of the top, which the clock
+amendment replaced, and no tag was set on it. The release run of the
+amended layout follows.
 
 1.4 Stream
 ----------

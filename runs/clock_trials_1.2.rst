@@ -95,7 +95,87 @@ leaves with the configuration output registers, whose load enable from
 ``cfg_out_ready`` then kept 7.7 ps of setup at SS. Trial 16 leaves the
 configuration inputs at the mean, and is the layout that was signed off.
 
-3 Not Checked
+3 Attempts on the Missed Targets
+================================
+
+The layout of trial 16 missed two of the plan's own targets: the top's
+registers spread 39.4 ps at SS against 33.5 ps, and the 265 fabric
+response capture registers came 0.9 to 5.9 ps after the mean instead of
+12 to 35 ps ahead. The clock table of its final database, leaf by leaf,
+gave the causes. The branches behind the top's clock gates came 9.2 ps
+later than the free ones on average (344.7 against 335.5 ps), and the
+latest were the 128 registers of one assembler word gate, three stages
+below its gate where the others have two. The capture registers hang on
+the response register's clock gate, a late branch itself, so lifting its
+leaves one stage left them near the mean.
+
+Each attempt below ran the top from the floorplan to the final database
+in the scratch copy with four threads, the partition unchanged byte for
+byte, and was judged on ``make clock-table`` (the flow's extraction).
+Skew is over the registers without a planned offset. "Pins" is the
+largest distance of a partition clock pin from the balance, SS and FF.
+The setup figure is the flow's worst slack at SS on the final database,
+where its report was run.
+
+.. table:: Attempts, in order
+
+   ======= ========================================== ========= ============= ============= ============ ========= ======================
+   Attempt Change                                     Skew, SS  Capture       Hold cells,   Pins (ps)    Setup,    Outcome
+                                                      and FF    offset, SS    top (SRAM     SS, FF       SS (ps)
+                                                      (ps)      and FF (ps)   inputs)
+   ======= ========================================== ========= ============= ============= ============ ========= ======================
+   A1      tree buffers sized to the mean at SS on    23.0,     -34.1..-28.8, 2,118 (583)   4.4, 7.3     not run   targets met; staging
+           the tree's estimate; the capture gate on   17.9      -19.1..-13.7                                       macros at the mean
+           a tap chosen by arrival
+   A2      staging macros on taps 35 ps ahead, their  22.9,     -34.2..-29.4, 1,666 (358)   3.2, 6.6     not run   one macro left at the
+           pin side only                              18.0      -19.2..-14.2                                       mean by the side rule
+   A3      taps on either side of a staging macro     23.9,     -34.6..-30.0, 1,621 (232)   4.4, 7.8     45.0      whole sign-off PASS;
+                                                      19.7      -19.6..-14.7                                       reviewed (R6-1 to R6-6)
+   A4      review fixes: sizing judged at SS and FF,  26.4,     -26.1..-21.0, 1,671 (2)     2.9, 11.2    44.6      taps' long wires slowed
+           capture bounds 32 and 22 ps by corner,     22.7      -10.9..-6.0                                        their nets' branches;
+           staging taps 50 ps ahead                                                                               FF pin missed
+   A5      sizing after the taps                      31.9,     -27.8..-22.5, 1,639 (2)     2.5, 6.2     55.3      one gated branch 14 ps
+                                                      16.6      -11.0..-6.2                                        late once routed
+   A6      sizing again on the first global routes    24.6,     -28.0..-22.6, 1,695 (3)     1.8, 5.4     21.8      kept
+                                                      16.4      -10.9..-6.1
+   A7      A6 with the clock gates also fed from      33.7,     -28.3..-24.1, 2,146 (1)     4.5, 8.4     29.0      worse once routed,
+           taps chosen on the tree's estimate         15.1      -12.0..-7.6                                        undone
+   ======= ========================================== ========= ============= ============= ============ ========= ======================
+
+Sizing the tree buffers to the register mean (A1) met the skew target at
+once, from 39.4 to 23.0 ps, and the capture gate on a tap chosen by
+arrival met the offset target. The capture registers then launched the
+staging macros' write data 30 ps early into macros clocked at the mean,
+which took 583 hold cells. Taps chosen by arrival for the staging macros
+(A2, A3) brought that to 232 cells, since three macros still came after
+the capture registers at FF (8 to 12 ps ahead of the mean against 15 to
+20 ps). The review of A3 found the capture offset 0.4 ps inside its bound
+at SS and the staging macros behind the capture registers (design
+review, section 2.6). Its figures for the macros compared their late
+arrival with the registers' mean, midway between early and late, which
+made them look later than they were at SS. The finding held at FF.
+
+A4 took in the review's fixes. Its staging taps, 50 ps ahead, put the
+macros 15 to 30 ps ahead of the mean at FF, ahead of the capture
+registers, and their inputs took 2 hold cells. The taps ran 150 um to the
+macros of bank 1 on the nets that also fed the latest branches, which
+slowed those branches by 7 ps after they had been sized. A5 sized
+the tree after the taps. Its latest registers, the 128 behind the word
+gate with three stages, read 9.3 ps late at SS on the tree's estimate and
+12.3 ps on the global routes, but sizing on the estimate had left them,
+since a change of one size step brought them no nearer at both corners.
+A6 sizes the tree once more on the first global routes, before the
+route stage's repair, which brought the earliest registers from 327.5 to
+334.7 ps and the skew to 24.6 ps.
+
+In A6 the flow's setup at SS fell to 21.8 ps, on the configuration output
+registers' load enable from ``cfg_out_ready`` (375 ps budget), whose
+capture registers came 57 ps before the reference register on the early
+side. A7 also fed each clock gate from the tap that brought its registers
+nearest the mean on the tree's estimate. Once routed, that made the
+skew 33.7 ps and took 451 more hold cells, so it was undone.
+
+4 Not Checked
 =============
 
 The trials were judged on the flow's extraction, not on sign-off's. Each

@@ -42,3 +42,5 @@ rfd_top_eco,signoff,11,15.6,0,5.3,0,0,9223.6,57722,make signoff in a clean clone
 rfd_decode,route,6,43.1,0,13.3,0,0,2649.4,14422,release 1.2 sign-off whole run (flow ce29f8d) SIGNOFF PASS 29 checks; SLVT tree and gates; SRAM taps by arrival; outputs at 612 ps and -45 ps; 733 hold cells (1758 in 1.1); insertion 220.0 ps at SS; 32.52 mW
 rfd_top,route,9,14.1,0,9.3,0,0,8897.2,55049,release 1.2 sign-off whole run (flow ce29f8d) SIGNOFF PASS 30 checks but setup 14.1 ps under 1.1's 15.6: MC request inputs behind two delay cells each; 885 hold cells
 rfd_top,route,10,40.2,0,7.8,0,0,9083.8,56913,release 1.2 sign-off whole run (flow 9cb99ac) SIGNOFF PASS 30 checks; hold repair with buffers alone; 1868 hold cells (4698 in 1.1); insertion 339.9 ps at SS; partition pins within 1.8 ps of the balance; 186.79 mW; flat timing passes with every port at or above its budget
+rfd_top,route,11,44.6,0,8.5,0,0,8957.6,54784,clock amendment attempt A3 (runs/clock_trials_1.2.rst) sign-off whole run SIGNOFF PASS 30 checks; skew 23.9 ps at SS; capture registers 30.0 to 34.6 ps ahead at SS; staging SRAM inputs 232 hold cells; 186.73 mW; superseded after review R6-1 to R6-6
+rfd_top,route,12,35.2,0,4.6,0,0,9003.1,55335,release 1.2 sign-off whole run (flow e4609a8) SIGNOFF PASS 30 checks; tree sized to the register mean after the taps and on the global routes; skew 24.6 ps at SS and 16.4 ps at FF; capture registers 22.6 to 28.0 ps ahead at SS; 1695 hold cells (SRAM inputs 3); 186.88 mW; flat timing passes

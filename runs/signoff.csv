@@ -15,15 +15,15 @@ rfd_decode,timed_endpoints,18848
 rfd_decode,wire_length_um,180596
 rfd_top,bench_latency_cycles,79
 rfd_top,bench_samples_per_cycle,20.01
-rfd_top,cell_area_um2,9083.78
+rfd_top,cell_area_um2,9003.11
 rfd_top,core_area_um2,44981.2
 rfd_top,die_area_um2,99958.1
 rfd_top,excepted_endpoints,40
 rfd_top,exceptions,4
-rfd_top,hold_slack_ns,0.007802
+rfd_top,hold_slack_ns,0.004562
 rfd_top,period_ns,0.9374
-rfd_top,power_mw,186.793
-rfd_top,setup_slack_ns,0.04024
+rfd_top,power_mw,186.883
+rfd_top,setup_slack_ns,0.035166
 rfd_top,synth_cells,40126
 rfd_top,timed_endpoints,55278
-rfd_top,wire_length_um,655107
+rfd_top,wire_length_um,653781

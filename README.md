@@ -16,18 +16,11 @@ partition `rfd_decode`; there are 16 SRAM macros.
 
 Main builds release 1.2, a new implementation of the 1.1 function at both
 levels with shorter clock trees, far less hold padding and partition port
-budgets that carry the derates of the flat path. Both levels of commit
-`5a29ff5` gave SIGNOFF PASS in whole runs with `--record`: `rfd_decode`
-with 29 checks and `rfd_top` with 30 (`runs/signoff_1.2.txt`).
-`make signoff SIGNOFF_FLAGS=--release` then passed in a clean clone of
-commit `c39c81a` with an empty build folder and HOME, both levels and every
-own check, in 3,523 s (`runs/release_1.2.txt`), and `make handoff
-HANDOFF_RELEASE=1` there wrote a compressed stream of 23,236,477 bytes with
-SHA-256 `d133a685131943fc37fa7b409d48cb1a0cf4861e8e66d646542a971512c55fb1`
-(`runs/rfd_top_1.2.gds.gz.sha256`), from the same stream as the main
-build's. Release 1.2 is still a candidate and carries no tag: two of its
-own clock targets are missed (below) without three attempts each at their
-causes. The released 1.0 and 1.1 are kept as tags (Releases, below).
+budgets that carry the derates of the flat path. In whole runs with
+`--record`, `rfd_decode` gave SIGNOFF PASS with 29 checks (commit
+`5a29ff5`, its layout unchanged since) and `rfd_top` with 30 checks on
+the layout of commit `e4609a8` (`runs/signoff_1.2.txt`). Every own target
+of release 1.2 is met on those layouts (table below).
 
 The 1.1 reset change is folded into the sources: `rtl/` is the 1.0 RTL
 with the reset-port patch applied, and `tb/` is the corrected bench with
@@ -45,55 +38,62 @@ section 2.5, findings R5-1 to R5-8), tried in layouts of both levels
 are SLVT at both levels, each partition's clock pin has an entry buffer
 sized to put the partition's registers on the top's, the SRAMs are tapped
 by arrival, scan chains follow the tree depth first, and the partition's
-outputs hold 45 ps past its mean on their own paths. The results against
-release 1.1 are in `runs/clock_hold_1.2.rst`:
+outputs hold 45 ps past its mean on their own paths. The first layout of
+the top missed two of the plan's own targets, its register skew and the
+offset of the fabric response capture registers. The plan was amended
+(the top's tree buffers sized to the register mean at SS and FF, the
+capture registers' clock gate and the staging macros on taps chosen by
+arrival), reviewed again (section 2.6, findings R6-1 to R6-6), and met both
+after seven attempts (`runs/clock_trials_1.2.rst`, section 3). The
+results against release 1.1 are in `runs/clock_hold_1.2.rst`:
 
-- hold cells in the chip 4,800 (4 x 733 + 1,868) against 11,730;
-- register insertion at SS 220.0 ps in the partition and 339.9 ps at the
-  top, against 325.8 and 507.8 ps;
+- hold cells in the chip 4,627 (4 x 733 + 1,695) against 11,730;
+- register insertion at SS 220.0 ps in the partition and 344.3 ps at the
+  top, against 325.8 and 507.8 ps; register skew 30.1 and 24.6 ps at SS,
+  against 37.7 and 33.5 ps;
+- the fabric response capture registers 22.6 to 28.0 ps ahead of the mean
+  at SS and 6.1 to 10.9 ps at FF, as planned;
 - the top's clock at each partition pin within 1.8 ps of the balance of
-  the two levels at SS, against 8 to 11 ps off target in 1.1;
-- setup slack at SS +43.1 ps in the partition and +40.2 ps at the top,
-  against +14.3 and +15.6 ps; hold at FF +13.3 and +7.8 ps;
-- power 32.52 mW a partition and 186.79 mW in all, against 33.18 and
+  the two levels at SS and 5.4 ps at FF, against 8 to 11 ps off target in
+  1.1;
+- setup slack at SS +43.1 ps in the partition and +35.2 ps at the top,
+  against +14.3 and +15.6 ps; hold at FF +13.3 and +4.6 ps;
+- power 32.52 mW a partition and 186.88 mW in all, against 33.18 and
   191.03 mW, with the clock network and the hold padding lower at both
   levels;
 - flat timing passes at SS and FF in both modes, and every partition
   port's flat slack reaches its budgeted slack, so the `ret_valid` budget
-  row has left `signoff/pending`.
-
-Missed: the top's register skew is 39.4 ps at SS against 33.5 ps, and the
-fabric response capture registers, planned a tree stage ahead of the
-mean, came 0.9 to 5.9 ps after it. Both stand in `signoff/pending`.
+  row has left `signoff/pending`, which holds no row.
 
 The table below gives the targets with the figures of release 1.1 and of
-the 1.2 candidate. The 1.1 figures are those of its release (the partition
+release 1.2. The 1.1 figures are those of its release (the partition
 built with the flow of `730f2bd`, the 1.1 top by its ECO on the 1.0 top of
 `3498de1`; make targets named `-eco` are those of its tag), the 1.2
-figures those of the whole runs of commit `5a29ff5`
-(`runs/signoff_1.2.txt`, `runs/clock_hold_1.2.rst`).
+figures those of the whole runs named above (`runs/signoff_1.2.txt`,
+`runs/clock_hold_1.2.rst`).
 
-| Target | Specification | Release 1.1 | 1.2 candidate | Source of 1.2 |
+| Target | Specification | Release 1.1 | Release 1.2 | Source of 1.2 |
 |---|---|---|---|---|
 | Setup, partition | 0.9374 ns at SS, 5% OCV, 28 ps uncertainty | +14.3 ps | +43.1 ps | partition whole run |
 | Hold, partition | SS and FF, 8 ps | +12.7 ps | +13.3 ps at FF | same run |
-| Setup, top | as above | +15.6 ps | +40.2 ps | top whole run |
-| Hold, top | as above | +5.3 ps at FF | +7.8 at FF | same run |
+| Setup, top | as above | +15.6 ps | +35.2 ps | top whole run |
+| Hold, top | as above | +5.3 ps at FF | +4.6 ps at FF | same run |
 | `rst_n` to outputs | no timing path, SS and FF, both modes | none | none; `rst_n` reaches `u_reset.stage1_n` alone | `make check-reset-paths` |
-| Power | (SRAMs at 6 mW each, typical models) | 33.18 mW a partition, 191.03 mW in all at TT | 32.52 mW, 186.79 mW | whole runs |
-| Flat timing, boundary paths of all four copies | setup and hold at SS and FF, flat slack at or above budgeted | passes; `ret_valid` 65.8 ps under its budget | passes, every bit at or above its budget; boundary setup +191.4 ps (`ret_valid`), hold +117.0 ps at SS; +527.9 ps, +41.8 ps at FF; shift mode hold at least +94.9 ps | `make flat-timing`, `runs/flat_timing_1.2_*.txt` |
-| Hold cells in the chip | (release goal: at most 5,865) | 11,730 | 4,800 | `make clock-table` |
-| Clock insertion at SS, means | (release goal: 260 ps partition, 420 ps top) | 325.8 ps, 507.8 ps | 220.0 ps, 339.9 ps | `make clock-table` |
-| Register skew at SS | (release goal: no larger than 1.1's) | 37.7 ps, 33.5 ps | 30.1 ps, 39.4 ps (top missed) | `make clock-table` |
-| Top clock at the partition pins | (release goal: within 5 ps of the plan) | 208.0 to 210.8 ps against 200 ps | within 1.8 ps of the balance at SS | `make clock-table` |
+| Power | (SRAMs at 6 mW each, typical models) | 33.18 mW a partition, 191.03 mW in all at TT | 32.52 mW, 186.88 mW | whole runs |
+| Flat timing, boundary paths of all four copies | setup and hold at SS and FF, flat slack at or above budgeted | passes; `ret_valid` 65.8 ps under its budget | passes, every bit at or above its budget; `ret_valid` setup +233.0 ps against +92.2 ps budgeted | `make flat-timing`, `runs/flat_timing_1.2_*.txt` |
+| Hold cells in the chip | (release goal: at most 5,865) | 11,730 | 4,627 | `make clock-table` |
+| Clock insertion at SS, means | (release goal: 260 ps partition, 420 ps top) | 325.8 ps, 507.8 ps | 220.0 ps, 344.3 ps | `make clock-table` |
+| Register skew at SS | (release goal: no larger than 1.1's) | 37.7 ps, 33.5 ps | 30.1 ps, 24.6 ps | `make clock-table` |
+| Capture register offset | (release goal: 12 to 35 ps ahead at SS, 5 to 25 ps at FF) | none | 22.6 to 28.0 ps, 6.1 to 10.9 ps | `make clock-table` |
+| Top clock at the partition pins | (release goal: within 5 ps of the plan at SS, 10 ps at FF) | 208.0 to 210.8 ps against 200 ps | within 1.8 ps of the balance at SS, 5.4 ps at FF | `make clock-table` |
 | Sustained throughput | at least 19.4 samples a cycle (4 x LANES = 20 peak) | 20.01 | 20.01 | bench, test=workload |
 | Latency | at most 83 cycles | 79 | 79 | bench, test=latency |
-| Size | about 115,000 cells as placed, 16 SRAMs | 4 x 15,707 + 57,714 = 120,542 routed | 4 x 14,422 + 56,913 = 114,601 routed, without taps and fill | `make clock-table` |
-| Outline | 2:1, long edges north and south | 447.12 x 223.56 um | the same, and the same pins | top whole run |
+| Size | about 115,000 cells as placed, 16 SRAMs | 4 x 15,707 + 57,714 = 120,542 routed | 4 x 14,422 + 55,335 = 113,023 routed, without taps and fill | `make clock-table` |
+| Outline | 2:1, long edges north and south | 447.12 x 223.56 um | the same, and the same pins | top whole run, `runs/top_pins_1.1_1.2.txt` |
 | Channels | at most 12 um | 11.856 um | 11.856 um | top floorplan |
 | Layers | M1-M5 partition, M1-M7 top, M8/M9 power | held | held | whole runs |
-| SLVT share | at most 28% per level | 7.7%, 6.8% | 10.1% partition, 5.1% top | `make check-targets` |
-| Static IR drop | at most 2% per rail (0.3% partition + 1.7% top) | sums 1.634% / 1.227% | partition 0.230% / 0.242% (VDD / VSS), top 1.376% / 0.977%; sums 1.606% / 1.219% | whole runs |
+| SLVT share | at most 28% per level | 7.7%, 6.8% | 10.1% partition, 3.9% top | `make check-targets` |
+| Static IR drop | at most 2% per rail (0.3% partition + 1.7% top) | sums 1.634% / 1.227% | partition 0.230% / 0.242% (VDD / VSS), top 1.376% / 0.980%; sums 1.606% / 1.222% | whole runs |
 | Coverage | 90% lines and branches | 99.9%, 99.7% | 99.86% lines, 99.68% branches | top whole run |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 at the top | 30 of 30 and 20 of 20 at the top; the partition as in 1.1 | whole runs |
 | Scan shift, every chain | shift through at 100 MHz | 3 x 1,459, 7 x 1,610 + 1 x 1,603 | the same chains, passing | `make check-scan` |
@@ -115,15 +115,14 @@ against the current lock, while every layout rebuilds unchanged.
 
 Both streams were rebuilt byte-identical once more in a clean clone of
 commit `6e9f865`, with the corrected bench (`runs/make_signoff_bench.txt`).
-The 1.2 candidate is no release yet; its release run and stream are given
-under Status.
+Release 1.2 gets its row once its release run has passed in a clean clone.
 
 ## Closed and open
 
 Closed: the specification, interface and review table (findings DR-1 to
 DR-17, R2-1, R2-2, R2-3, R2-6, the reset review R11-1 to R11-7, R3-1,
-R3-2, the request port review R4-1 to R4-11, and the clock and budget
-plan review R5-1 to R5-8); the protocol models; the full RTL at LANES = 5;
+R3-2, the request port review R4-1 to R4-11, the clock and budget plan
+review R5-1 to R5-8 and the clock amendment review R6-1 to R6-6); the protocol models; the full RTL at LANES = 5;
 the self-checking bench, which prints the same lines in both simulators
 and checks the request bounds of the interface specification in every
 run, with coverage and mutation checks in CI and the partition's four
@@ -143,13 +142,13 @@ size account (`doc/specification.rst`, section 8.9).
 
 Open:
 
-- release 1.2 is not tagged, since its two missed targets below have not
-  had three attempts each.
-- the top's register skew, 39.4 ps at SS against release 1.1's 33.5 ps,
-  and the fabric response capture registers, planned 12 to 35 ps ahead of
-  the mean at SS and measured 0.9 to 5.9 ps after it, miss their own
-  targets (`runs/clock_hold_1.2.rst`, section 3; `signoff/pending`). Sign-off
-  and flat timing pass.
+- release 1.2 has had no release run of this layout in a clean clone, no
+  hand-off stream and no tag yet. The earlier release run and stream in
+  `runs/release_1.2.txt` and `runs/rfd_top_1.2.gds.gz.sha256` are those of
+  the first 1.2 layout of the top (commit `c39c81a`), which the clock
+  amendment replaced.
+- the top's hold at FF is +4.6 ps in sign-off, under release 1.1's +5.3 ps,
+  on an input from `cfg_in_data` whose capture register takes no offset.
 - the DRC deck of each sign-off samples windows. Five draws of each 1.2
   stream, the whole run's and four more with `--seed` 1 to 4, covered 423
   of the top's 1,035 windows and 71 of the partition's 143, with no judged
