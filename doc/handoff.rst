@@ -262,17 +262,17 @@ folder gave the same files, but for the checksum file's commit and tree
 line and that file's line in ``MANIFEST``. The 1.1 folder's partition files
 are the 1.0 folder's, byte for byte.
 
-The 1.2 candidate was rebuilt the same way: ``make signoff
-SIGNOFF_FLAGS=--release`` in a clean clone of commit c39c81a, then ``make
+Release 1.2 was rebuilt the same way: ``make signoff
+SIGNOFF_FLAGS=--release`` in a clean clone of commit 653695d, then ``make
 handoff HANDOFF_RELEASE=1`` in the same clone (runs/release_1.2.txt), which
-took 326 s and rebuilt the layout stages from scan stitching first, to the
-same bytes. Its compressed stream is 23,236,477 bytes with SHA-256
-``d133a685131943fc37fa7b409d48cb1a0cf4861e8e66d646542a971512c55fb1``, from a
-stream of 193,013,974 bytes with SHA-256
-``091b1bb25d52b8446ab828b62c2fb41441bfa882797a31c8a44089e5feded471``, the same
+took 696 s and rebuilt the layout stages from scan stitching first, to the
+same bytes. Its compressed stream is 23,296,484 bytes with SHA-256
+``8ab20689f9c343de528d688d6c3cf4bf2f91f2fe09caedf2642e539f640e90f6``, from a
+stream of 193,800,534 bytes with SHA-256
+``afe00810b07a6bc35a1ec74dc69eca40e8e8fcfa27413660df452c766c7265da``, the same
 as the main build's. Its checksum file is committed as
 ``runs/rfd_top_1.2.gds.gz.sha256`` and the clone's ``MANIFEST`` as
-``runs/handoff_1.2_MANIFEST.txt``. The candidate carries no tag.
+``runs/handoff_1.2_MANIFEST.txt``. The release carries the tag ``v1.2``.
 
 4 What Is Committed
 ===================

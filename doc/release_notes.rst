@@ -71,10 +71,10 @@ registers 0.9 to 5.9 ps after the mean.
 ---------------------
 
 ``make signoff SIGNOFF_FLAGS=--release`` rebuilt both levels in a clean
-clone of commit c39c81a, with an empty build folder and an empty HOME,
-applied the release bars with the record of runs/signoff.csv, and passed
-every own check in 3,523 s (59 minutes, runs/release_1.2.txt). Its verdict
-lines are below.
+clone of commit 653695d, with an empty build folder and an empty HOME,
+compared the lock, applied the release bars with the record of
+runs/signoff.csv, and passed every own check in 3,708 s (62 minutes,
+runs/release_1.2.txt). Its verdict lines are below.
 
 ::
 
@@ -83,20 +83,19 @@ lines are below.
 
 The clone's streams are byte-identical to those of the main build, and
 ``make handoff HANDOFF_RELEASE=1`` there wrote the hand-off folder of
-section 1.4. That run judged the first layout of the top, which the clock
-amendment replaced, and no tag was set on it. The release run of the
-amended layout follows.
+section 1.4 in 696 s. The release is tagged ``v1.2`` on commit 653695d.
+An earlier release run of the first layout of the top (commit c39c81a),
+which the clock amendment replaced, also passed and carries no tag.
 
 1.4 Stream
 ----------
 
-The compressed 1.2 stream is 23,236,477 bytes with SHA-256
-``d133a685131943fc37fa7b409d48cb1a0cf4861e8e66d646542a971512c55fb1``
-(runs/rfd_top_1.2.gds.gz.sha256), from a stream of 193,013,974 bytes with
-SHA-256 ``091b1bb2...d471``. It passes ``sha256sum -c`` in the clone's
-hand-off folder. The DRC deck's draws of it, the whole run's and four more
-with ``--seed`` 1 to 4, covered 423 of its 1,035 windows and those of the
-partition 71 of its 143, with no judged marker in any
+The compressed 1.2 stream is 23,296,484 bytes with SHA-256
+``8ab20689f9c343de528d688d6c3cf4bf2f91f2fe09caedf2642e539f640e90f6``
+(runs/rfd_top_1.2.gds.gz.sha256), from a stream of 193,800,534 bytes with
+SHA-256 ``afe00810...65da``. The DRC deck's draws of it, the release run's
+and four more with ``--seed`` 1 to 4, covered 425 of its 1,035 windows
+and those of the partition 71 of its 143, with no judged marker in any
 (runs/drc_draws_rfd_top.txt, runs/drc_draws_rfd_decode.txt).
 
 2 Corrected Bench

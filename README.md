@@ -20,7 +20,11 @@ budgets that carry the derates of the flat path. In whole runs with
 `--record`, `rfd_decode` gave SIGNOFF PASS with 29 checks (commit
 `5a29ff5`, its layout unchanged since) and `rfd_top` with 30 checks on
 the layout of commit `e4609a8` (`runs/signoff_1.2.txt`). Every own target
-of release 1.2 is met on those layouts (table below).
+of release 1.2 is met on those layouts (table below). Release 1.2 is
+tagged `v1.2` on commit `653695d`: `make signoff SIGNOFF_FLAGS=--release`
+passed there in a clean clone with an empty build folder and HOME in
+3,708 s (`runs/release_1.2.txt`), and `make handoff HANDOFF_RELEASE=1` in
+the same clone wrote the stream whose SHA-256 is in the Releases table.
 
 The 1.1 reset change is folded into the sources: `rtl/` is the 1.0 RTL
 with the reset-port patch applied, and `tb/` is the corrected bench with
@@ -112,10 +116,11 @@ against the current lock, while every layout rebuilds unchanged.
 |---|---|---|---|---|
 | 1.0 | `v1.0` (`1c00916`) | `make signoff SIGNOFF_FLAGS=--release && make handoff HANDOFF_RELEASE=1` | `7864c4a7782508446dc5041022554b8cdc07a8aab022b91ec101c1441d9555af` (`runs/rfd_top.gds.gz.sha256`) | `runs/release_1.0.txt`, clean clone of `1c00916` |
 | 1.1 | `v1.1` (`3828b32`) | `make signoff SIGNOFF_FLAGS=--release && make handoff-eco HANDOFF_RELEASE=1` | `7c5f087898f2ad7359e6131ff72fb33ad401155ad88340398dd50af398d0503b` (`runs/rfd_top_1.1.gds.gz.sha256`) | `runs/release_1.1.txt`, clean clone of `3828b32`, 8,452 s |
+| 1.2 | `v1.2` (`653695d`) | `make signoff SIGNOFF_FLAGS=--release && make handoff HANDOFF_RELEASE=1` | `8ab20689f9c343de528d688d6c3cf4bf2f91f2fe09caedf2642e539f640e90f6` (`runs/rfd_top_1.2.gds.gz.sha256`) | `runs/release_1.2.txt`, clean clone of `653695d`, 3,708 s |
 
 Both streams were rebuilt byte-identical once more in a clean clone of
 commit `6e9f865`, with the corrected bench (`runs/make_signoff_bench.txt`).
-Release 1.2 gets its row once its release run has passed in a clean clone.
+The 1.2 clone's streams are byte-identical to those of the main build.
 
 ## Closed and open
 
@@ -142,16 +147,11 @@ size account (`doc/specification.rst`, section 8.9).
 
 Open:
 
-- release 1.2 has had no release run of this layout in a clean clone, no
-  hand-off stream and no tag yet. The earlier release run and stream in
-  `runs/release_1.2.txt` and `runs/rfd_top_1.2.gds.gz.sha256` are those of
-  the first 1.2 layout of the top (commit `c39c81a`), which the clock
-  amendment replaced.
 - the top's hold at FF is +4.6 ps in sign-off, under release 1.1's +5.3 ps,
   on an input from `cfg_in_data` whose capture register takes no offset.
 - the DRC deck of each sign-off samples windows. Five draws of each 1.2
-  stream, the whole run's and four more with `--seed` 1 to 4, covered 423
-  of the top's 1,035 windows and 71 of the partition's 143, with no judged
+  stream, the whole run's of the release run and four more with `--seed`
+  1 to 4, covered 425 of the top's 1,035 windows and 71 of the partition's 143, with no judged
   marker in any (`runs/drc_draws_rfd_top.txt`,
   `runs/drc_draws_rfd_decode.txt`); neither stream has been checked whole.
 - the six buffers and inverters of the old reset tree stay in the 1.1
