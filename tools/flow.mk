@@ -243,3 +243,9 @@ equiv-rfd_decode: equiv-%: $(BUILD)/%/scan_stitch.odb tools/eqcheck.yaml tools/s
 ci-flow: $(BUILD)/rfd_decode/scan_stitch.odb
 	python3 tools/flow_checks.py $(BUILD)/rfd_decode
 	$(MAKE) --no-print-directory equiv-rfd_decode
+
+# Failing endpoints of one stage by class (STAGE, CORNER, RFD_GRADE, MODE)
+.PHONY: grade-paths
+grade-paths:
+	$(call layout_stage,$(LEVEL),grade_paths)
+	@mv $(BUILD)/$(LEVEL)/grade_paths.log $(BUILD)/$(LEVEL)/grade_paths.$(STAGE).$(CORNER).log
