@@ -19,8 +19,8 @@ RTL_rfd_decode := rtl/rfd_pkg.sv rtl/rfd_clock_gate.sv rtl/rfd_sram_256x128.sv \
                   rtl/rfd_recon_buf.sv rtl/rfd_return.sv rtl/rfd_decode.sv
 RTL_rfd_top    := $(RTL_ALL)
 
-SDC_rfd_decode := $(wildcard constraints/rfd_common.sdc constraints/rfd_decode.*.sdc)
-SDC_rfd_top    := $(wildcard constraints/rfd_common.sdc constraints/rfd_top.*.sdc)
+SDC_rfd_decode := $(wildcard constraints/rfd_common.sdc constraints/rfd_grade.sdc constraints/rfd_decode.*.sdc)
+SDC_rfd_top    := $(wildcard constraints/rfd_common.sdc constraints/rfd_grade.sdc constraints/rfd_top.*.sdc)
 
 # ----------------------------------------------------------------------------
 # Content stamps

@@ -2,7 +2,9 @@
 # rfd_decode.flow.sdc : decode partition, layout constraints of both modes
 # ============================================================================
 
-create_clock -name clk -period 937.4 [get_ports clk]
+source constraints/rfd_grade.sdc
+
+create_clock -name clk -period $clock_period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]
 

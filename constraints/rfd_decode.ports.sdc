@@ -9,9 +9,8 @@
 # setup, and a -min of -45 ps, so that the partition holds its outputs
 # 45 ps past the mean. An input's -min is the top's earliest arrival at the
 # pin less the reference and derate terms and a margin (Gwalior-RFD
-# Partition Port Budgets, section 1).
-set top_share       562
-set output_ocv      50
+# Partition Port Budgets, section 1). The period, the top's share and the
+# derates follow the speed grade (constraints/rfd_grade.sdc).
 set output_hold     45
 set input_earliest  30
 set service_earliest 40

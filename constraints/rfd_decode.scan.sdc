@@ -5,7 +5,7 @@
 # Scan inputs and outputs hop from one partition chain to the next through
 # the top, so they get the same share as the data ports, and shift mode
 # gives the inputs more (constraints/rfd_decode.shift.sdc).
-set scan_share    562
+set scan_share    $top_share
 
 set_input_delay  {*}$outside -max $scan_share       [get_ports {scan_in[*]}]
 set_input_delay  {*}$outside -min $service_earliest [get_ports {scan_in[*]}]

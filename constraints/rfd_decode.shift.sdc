@@ -2,6 +2,8 @@
 # rfd_decode.shift.sdc : decode partition, scan shift mode
 # ============================================================================
 
+source constraints/rfd_grade.sdc
+
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]

@@ -2,6 +2,8 @@
 # rfd_top.shift.sdc : top level, scan shift mode
 # ============================================================================
 
+source constraints/rfd_grade.sdc
+
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]

@@ -1,0 +1,20 @@
+# ============================================================================
+# rfd_top_1200.toml : sign-off of the top level at 1.2 GHz
+# ============================================================================
+
+# The supply sources come from the bump plan, a file of their own that make
+# bump-sources writes. Bumps of 16 um stand at 40 um pitch per rail, VDD
+# rows from y 31.78 um and VSS rows 20 um lower, so that neighbouring pads
+# of the two rails stand apart.
+include = ["signoff/rfd_top_1200.limits.toml", "signoff/rfd_top.bumps.toml", "signoff/rfd_top.common.toml"]
+
+# Modes, with the speed grade that sets the period
+[[mode]]
+name = "func"
+sdc  = ["constraints/rfd_top.func.sdc"]
+vars = { RFD_GRADE = "1200" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rfd_top.shift.sdc"]
+vars = { RFD_GRADE = "1200" }
