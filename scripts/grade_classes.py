@@ -54,25 +54,28 @@ def main():
         print(args.title)
     print(f"{len(rows)} endpoints with a {check} check, {len(failing)} failing")
 
-    if args.ends and failing:
+    if args.ends:
         classes = read_classes(args.ends)
-        totals = defaultdict(lambda: [0, 0.0, 0.0])
-        missing = []
-        for slack, kind, endpoint, startpoint in failing:
-            name = classes.get(endpoint)
-            if name is None:
-                missing.append(endpoint)
-                continue
-            total = totals[name]
-            total[0] += 1
-            total[1] = min(total[1], slack)
-            total[2] += slack
+        slack_of = {endpoint: slack for slack, kind, endpoint, startpoint in rows}
+        missing = [endpoint for slack, kind, endpoint, startpoint in failing if endpoint not in classes]
         if missing:
             sys.exit(f"{len(missing)} failing endpoints have no class, first {missing[0]}: widen CLASS_MARGIN")
+        totals = {}
+        for endpoint, name in classes.items():
+            if endpoint not in slack_of:
+                continue
+            slack = slack_of[endpoint]
+            total = totals.setdefault(name, [0, 0.0, 0.0, slack])
+            total[3] = min(total[3], slack)
+            if slack < 0.0:
+                total[0] += 1
+                total[1] = min(total[1], slack)
+                total[2] += slack
         print()
-        print(f"{'class':34} {'endpoints':>9} {'WNS (ps)':>9} {'TNS (ps)':>10}")
-        for name, (count, wns, tns) in sorted(totals.items(), key=lambda item: item[1][1]):
-            print(f"{name:34} {count:9d} {wns:9.1f} {tns:10.1f}")
+        print("classes of the endpoints within the listing's margin; worst is the least slack of the class")
+        print(f"{'class':34} {'failing':>7} {'WNS (ps)':>9} {'TNS (ps)':>10} {'worst (ps)':>10}")
+        for name, (count, wns, tns, worst) in sorted(totals.items(), key=lambda item: item[1][3]):
+            print(f"{name:34} {count:7d} {wns:9.1f} {tns:10.1f} {worst:10.1f}")
 
     print()
     print(f"worst {args.worst} endpoints, slack in ps")
