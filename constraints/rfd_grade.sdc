@@ -9,9 +9,8 @@ set speed_grade [expr {[info exists ::env(RFD_GRADE)] ? $::env(RFD_GRADE) : "106
 
 # Period and partition budgets in ps. The partition's data ports give the
 # top's side 60% of the period, and its outputs also the derates of the
-# flat path (Gwalior-RFD Partition Port Budgets, section 1). The 1.2 GHz
-# figures are the 1.0667 GHz ones scaled with the period, a trial until
-# the grade's own budgets are derived.
+# flat path, which follow the insertion delays and not the period
+# (Gwalior-RFD Partition Port Budgets, sections 1 and 4).
 switch -- $speed_grade {
   1067 {
     set clock_period 937.4
@@ -21,7 +20,7 @@ switch -- $speed_grade {
   1200 {
     set clock_period 833.3
     set top_share    500
-    set output_ocv   44
+    set output_ocv   50
   }
   default {
     error "rfd_grade.sdc: no speed grade $speed_grade"

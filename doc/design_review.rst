@@ -733,6 +733,128 @@ that was signed off.
        violation after detailed routing.
      - the top's route stage
 
+2.7 Review of the 1.2 GHz Speed Grade
+-------------------------------------
+
+Release 2.0 adds a 1.2 GHz grade on the layouts of both grades
+(Gwalior-RFD Design Specification, section 11, and Gwalior-RFD Partition
+Port Budgets, section 4). The plan was reviewed before the RTL changed,
+against the requirements, the design specification, the interface
+specification and the partition budget document alone, by working
+``mc_req_data`` to its capture register at SS setup and FF hold,
+``mc_req_ready`` from its register to the pin at SS, ``cfg_out_ready`` to
+the configuration output registers' load enable, a lane's add, clip and
+feedback at SS, a staging SRAM read to the dispatch bus, a return bus into
+the assembler, the stage rules and the 83-cycle bound, scan shift at
+100 MHz and a partition's drop at 1.2 GHz, and by recomputing the budgets.
+R7-1 and R7-2 were found on the release 1.2 records before the plan. The
+second layout of the grade (trial T2, with the padding recovery of section
+11.5) gave the figures that the resolutions quote.
+
+.. list-table:: Findings on the 1.2 GHz grade
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Resolution
+     - Covered by
+   * - R7-1
+     - The release 1.2 records name only the flow's worst top path, so
+       the paths that set each level's slack at 1.0667 GHz are not known.
+     - minor
+     - Sign-off's ten worst setup endpoints at SS and hold endpoints at FF
+       of each level are listed, and kept for each release.
+     - run record Diagnosis at 1.2 GHz of the 1.2 Layouts, section 5
+   * - R7-2
+     - The top's hold of +4.6 ps at FF sits on ``cfg_in_data``, whose
+       capture registers take no offset, and the records give no hold by
+       port group.
+     - minor
+     - Hold at FF is given per port group in the records of release 2.0.
+     - the release 2.0 records of hold by port group
+   * - R7-3
+     - The outputs' derate term of 50 ps (section 4) is scaled from 46 ps,
+       which does not follow from release 1.1's 59 to 61 ps and the tree
+       ratio (40 to 41 ps). On release 1.1's pair the top side of
+       ``ret_valid`` took 570 ps, which at 1.2 GHz would leave -36.6 ps
+       flat. The -45 ps ``-min`` failed hold at SS on an earlier pair
+       (``ret_valid`` by 8.5 ps) and section 4 checks minimums at FF only.
+     - major
+     - Section 4 takes the derate term from the flat run of the grade's
+       pair and keeps 50 ps only where that run reads less. The top side
+       of ``ret_valid`` is no longer the release 1.1 path: on release 1.2
+       its flat setup slack was +233.0 ps at SS against +92.2 ps
+       budgeted, so about +129 ps at 1.2 GHz. Every ``-min`` is checked at
+       SS and FF.
+     - ``make flat-timing`` at both grades, SS and FF, both modes
+   * - R7-4
+     - The MC request window leaves about 35 ps of SS delay to share
+       between setup and hold, the trial's worst bits read +10.3 ps and
+       +2.4 ps against targets of 15 and 3 ps, and the ECO step only
+       removes cells. A clock offset gains 0.24 times its size, not
+       nothing: 7.2 ps at 30 ps.
+     - major
+     - The capture registers of ``mc_req_valid``, ``mc_req_data`` and
+       ``rst_n`` are clocked ahead of the mean like the fabric response's,
+       within sign-off's 41.7 ps at this grade. The ECO step trades a hold
+       cell's size and threshold in both directions, as it already swaps
+       thresholds. The targets become +5 ps of setup at SS and +2 ps of
+       hold at FF on every bit, both checked by sign-off.
+     - sign-off setup and hold of the port group; ``make clock-table``
+       offsets
+   * - R7-5
+     - The folded ready register matches the old gate only if it is
+       written in every cycle with no reset and no enable. Reset to 0 it
+       is low in L + 12; reset to 1 it is high from F + 4 to L + 11; under
+       an enable an idle core's bit stays high in F + 2 and F + 3.
+     - major
+     - Each ready register has no reset and no enable and is loaded in
+       every cycle (sections 5.2, 8.1 and 11.3). The RTL writes it so.
+     - test=reset and test=reset_short, with the bench's check that no
+       handshake occurs in reset; the four-state run
+   * - R7-6
+     - The trial's top register skew was 47.4 ps at SS against 33.5 ps,
+       and the plan keeps the step that produced it with no fix. The port
+       register allowance is 41.7 ps at this grade, not 46.9 ps.
+     - major
+     - The skew is a class of section 11.2. The second trial, with the
+       padding recovery, read 20.0 ps at SS and 21.5 ps at FF on the
+       registers without offset; the cause of the first figure was not
+       isolated. The allowance is given as 41.7 ps at 1.2 GHz.
+     - ``make clock-table`` at SS and FF on the final layouts
+   * - R7-7
+     - Section 6.5.4 gives the reconstruction banks' write data 14 ps of
+       setup at 0.9374 ns, which would be -90 ps at 0.8333 ns, while the
+       partition missed by 30.2 ps in all.
+     - minor
+     - Those figures were the plan's on release 1.1's layout. On the
+       release 1.2 layout at 0.8333 ns the SRAM inputs kept +18.3 ps in the
+       partition and +11.4 ps at the top; section 11.2 gives them, as
+       estimates on typical-only models.
+     - sign-off setup of the SRAM inputs
+   * - R7-8
+     - The sustained rate of 20.01 exceeds the peak of 20, 79 cycles
+       matches no derivation of section 3.2, a 500 ps lane loop could not
+       fail with 805 ps, and the VSS drop sum is 1.42%, not under 1.4%.
+     - minor
+     - The workload run divides the samples of the windows that complete
+       between its 10th and 90th percentile by those cycles, so a window
+       that began before the first counts whole. 79 cycles is the latency
+       run's measured worst segment, unchanged since release 1.0. The
+       failing lane paths run from the sample into the word register, not
+       round the feedback. The drop sum is corrected.
+     - bench, test=workload and test=latency
+   * - R7-9
+     - The expected 4,700 hold cells do not follow from the figures given.
+     - minor
+     - The second trial's counts replace the estimate: 781 a partition
+       (231 port inputs, 269 SRAM inputs, 10 outputs, 1 scan hop, 270
+       other) and 1,458 at the top (1,325 port inputs, 42 SRAM inputs, 3
+       scan hops, 88 other), 4,582 in the chip.
+     - ``make clock-table``, hold cells by class
+
 3 Status
 ========
 

@@ -544,3 +544,57 @@ partition's sign-off reads its clock latency as 325.2 ps at SS, in step
 with the mean above. On the first layouts the partition's sign-off read
 341 ps and the top's view 431 to 445 ps (runs/rfd_top_route.rst), on a
 partition tree 11 levels deep.
+
+4 Budgets of the 1.2 GHz Grade
+==============================
+
+The partition's budgets at 0.8333 ns are derived as those of section 1.
+The top's side of every data port gets 60% of the period, 500 ps, and the
+partition the rest less the 28 ps of uncertainty, 305.3 ps for an input.
+The terms that do not scale with the period stay as they are:
+
+- An output's ``-max`` carries the derates of the flat path at SS on top
+  of the top's share. They follow the two levels' insertion delays, not
+  the period. Release 1.1's 59 to 61 ps, scaled by the trees of the
+  grade's first trial (means of 231 ps and 353 ps against 325.8 ps and
+  507.8 ps), come to about 42 ps, and section 1's 46 ps is not that
+  scaling. The outputs keep 50 ps, so their ``-max`` is 550 ps and the
+  partition's side of an output has 833.3 - 28 - 550 = 255.3 ps. The term
+  is read again from the flat run of the grade's layout pair, and an
+  output whose flat derates exceed 50 ps takes its ``-max`` from that run.
+  In the second trial the slowest output, ``ret_data`` from its register
+  through the port buffer, kept +26.1 ps at sign-off.
+- An output's ``-min`` of -45 ps and the inputs' minimums (30 ps for data,
+  40 ps for ``rst_n`` and ``scan_in``) come from hold, which the period
+  does not move. Flat timing checks them again at SS and at FF on the
+  layout pair of the grade.
+- ``scan_in`` and ``scan_out`` keep 720 ps in shift mode, whose period is
+  10 ns at both grades, and the top's share in the functional mode, where
+  layout times them.
+
+The table below gives the budgets of the 1.2 GHz grade, with those of the
+1.0667 GHz grade in brackets. The pins and their order are those of
+section 1.
+
+.. table:: Port budgets at 1.2 GHz
+
+   ============== ===== ============ ===========
+   Port           Dir   -max (ps)    -min (ps)
+   ============== ===== ============ ===========
+   ret_valid      out   550 (612)    -45
+   ret_data       out   550 (612)    -45
+   ret_credit     in    500 (562)    30
+   rst_n          in    500 (562)    40
+   scan_in        in    720          40
+   scan_out       out   720          0
+   dsp_valid      in    500 (562)    30
+   dsp_data       in    500 (562)    30
+   dsp_credit     out   550 (612)    -45
+   ============== ===== ============ ===========
+
+``scan_in`` and ``scan_out`` take the top's share, 500 ps (562 ps), in
+the functional mode. ``constraints/rfd_grade.sdc`` holds the share and the
+derate term of each grade, and the sign-off configurations of the grade,
+``rfd_decode_1200`` and ``rfd_top_1200``, state the same budgets. Flat
+timing judges every port's flat slack against its budgeted slack at each
+grade with no tolerance.

@@ -34,7 +34,9 @@ The targets that the block is signed off against are listed below.
    ======================== ===================================================
    Item                     Target
    ======================== ===================================================
-   Clock                    1.0667 GHz, period 0.9374 ns, the only clock
+   Clock                    1.0667 GHz, period 0.9374 ns, the only clock; a
+                            1.2 GHz grade (0.8333 ns) on the same layouts,
+                            section 11
    Peak throughput          4 x LANES samples a cycle, 16 at LANES = 4
    Sustained throughput     as given in the interface specification, section 7
    Latency                  at most 83 cycles, fabric beat to last output beat
@@ -314,8 +316,11 @@ ends.
 Every ready and valid output is cut by a register of its edge
 (``block_north``, ``block_south``, ``block_west``) from the second cycle
 after ``rst_n`` falls, a cycle before the top's internal reset, so no port
-accepts a transfer while the logic behind it is in reset. ``rst_n`` reaches
-the first pipeline register and nothing else. In release 1.0 ``rst_n`` also
+accepts a transfer while the logic behind it is in reset. From release 2.0
+``mc_req_ready`` is one register a bit, loaded in every cycle with the next
+values of its queue's ready register and of ``block_south``, with no reset
+and no enable of its own (section 11.3). ``rst_n`` reaches the first
+pipeline register and nothing else. In release 1.0 ``rst_n`` also
 cut every output through one gate from its first low cycle. Every clock gate is forced open while the internal
 reset is asserted, so gated registers are reset too. No internal state
 survives a reset. The port-visible timing of a reset is given in the
@@ -573,7 +578,7 @@ micron, and the first of them that keeps every capture register within
 targets' 35 and 25 ps less the 3 ps that routing moved the registers.
 Lifting the gate's leaves one stage, as first planned, left them 1 to
 6 ps after the mean, because the gated branches came late (section
-6.5.3). Sign-off allows a port register 5% of the period (46.9 ps) off
+6.5.3). Sign-off allows a port register 5% of the period (46.9 ps, 41.7 ps at 1.2 GHz) off
 the mean at every corner. These inputs have 937.4 - 420 - 28 = 489 ps for their paths, and use
 under 100 ps of it, so the offset costs them nothing that they need. The response register's clock
 gate takes its enable from ``fab_rsp_valid`` under a 420 ps budget, which
@@ -713,7 +718,8 @@ to the pin. The capture registers and the flops that drive ``mc_req_ready``
 must therefore sit within a few microns of the south pins.
 
 ``mc_req_ready`` is driven by a flop through one gate, which
-``block_south`` forces low in a reset. In release 1.0 that gate also took
+``block_south`` forces low in a reset. From release 2.0 each bit is a
+register of its own with the gate folded into its input (section 11.3). In release 1.0 that gate also took
 ``rst_n``, which made ``rst_n`` to ``mc_req_ready`` a path from pin to pin
 that had to fit in the same 299 ps together with the 200 ps input delay of
 ``rst_n``. From release 1.1 ``rst_n`` reaches only the reset pipeline's
@@ -929,6 +935,7 @@ The locked limits use the names below, so they must not change.
    ==================== ================================================================
    Levels               ``rfd_top``, ``rfd_decode``
    Limits               ``signoff/rfd_top.limits.toml``, ``signoff/rfd_decode.limits.toml``
+   1.2 GHz grade        ``rfd_top_1200``, ``rfd_decode_1200``, on the same layouts
    Partition instances  ``u_decode0`` to ``u_decode3``
    Sizing parameter     ``LANES`` in ``rfd_pkg``
    Modes                ``func``, ``shift``
@@ -1021,3 +1028,195 @@ Scripts of the project cover the checks listed below.
                               pin sides, macro orientation, chains, routing layers
    Vt mix                     SLVT share at each level
    ========================== ===================================================
+
+11 Speed Grade 1.2 GHz
+======================
+
+The block is also sold at 1.2 GHz (0.8333 ns), one eighth of the
+LPDDR5X-9600 data rate. The function, the ports and their cycle
+behaviour, the outline, the top's pins, the layers and LANES = 5 are those
+of the 1.0667 GHz grade. One layout of each level is built for 0.8333 ns
+and signed off at both grades, each grade with configurations of its own
+(section 9), so a die that meets 1.2 GHz is also sold at 1.0667 GHz. Every
+setup path gains 104 ps at the lower grade, and no hold check depends on
+the period.
+
+The neighbours' delays at the ports stay as they are in picoseconds, so
+the block's share of the cycle at every interface shrinks by 104 ps. The
+table below gives that share after 28 ps of setup uncertainty.
+
+.. table:: The block's share of the cycle at each interface, ps
+
+   ================ ============== ============ ==========
+   Interface        Outside delay  1.0667 GHz   1.2 GHz
+   ================ ============== ============ ==========
+   fabric           420            489.4        385.3
+   MC request       610            299.4        195.3
+   MC data          470            439.4        335.3
+   configuration    375            534.4        430.3
+   ================ ============== ============ ==========
+
+11.1 Constraints
+----------------
+
+Both grades read one set of constraint files. ``constraints/rfd_grade.sdc``
+sets the period and the partition budgets of the grade that
+``RFD_GRADE`` names (1067 or 1200), each sign-off configuration sets it
+for its modes, and make passes the layout's grade to synthesis and every
+layout stage, which build at 1200. A reader that sets no grade gets the
+1.0667 GHz one.
+
+11.2 Fixes by class
+-------------------
+
+The release 1.2 layouts, timed at 0.8333 ns, missed setup at SS by
+30.2 ps in the partition and 68.9 ps at the top. A trial that built the
+unchanged RTL with the flow's period at 0.8333 ns passed sign-off's setup
+at both levels, by 27.2 ps and 10.3 ps, so no class needs more pipeline
+stages. The causes are given in the run record Diagnosis at 1.2 GHz of
+the 1.2 Layouts. The table below gives the fix of each class.
+
+.. table:: Fixes of the failing classes
+
+   ======================== ========== ================================= =====================================
+   Class                    Level      Cause                             Fix
+   ======================== ========== ================================= =====================================
+   lane loop                partition  sizing of the sample to word      layout at 0.8333 ns; the add, clip
+                                       register and residual paths       and feedback stay in one cycle
+   return stage logic       partition  LVT                               layout at 0.8333 ns
+   return outputs           partition  budget, output hold padding       budgets of the grade (Gwalior-RFD
+                                                                         Partition Port Budgets, section 4)
+   MC request inputs        top        hold padding against a late       padding sized per input against its
+                                       capture clock                     setup, section 11.4
+   reset input              top        as the MC request inputs          as the MC request inputs
+   configuration inputs     top        registers 147 um from the pins,   layout at 0.8333 ns sizes the
+                                       enable fan-out of 30              enable tree; fence unchanged
+   MC request outputs       top        port block gate after the ready   one register for each ready bit,
+                                       register                          section 11.3
+   front end, assembler,    top        LVT, 16 to 21 stages              layout at 0.8333 ns, SLVT by repair
+   staging logic
+   register skew            top        47.4 ps in the first trial        padding recovery (section 11.5),
+                                                                         sizing step of section 6.5.3
+   ======================== ========== ================================= =====================================
+
+The lane loop's failing paths run from the sample register into the
+word register and from the slot select into the residual term. The add,
+clip and feedback alone, about 500 ps (section 8.2), kept more. The SRAM
+inputs kept +18.3 ps in the partition and +11.4 ps at the top on the
+release 1.2 layouts at 0.8333 ns, figures that rest on typical-only
+models. The write-data figures of section 6.5.4 were the plan's on
+release 1.1's layout.
+
+The configuration registers cannot move nearer the pins: the channel
+that the pins face is 11.9 um wide, under the 14 um below which rows get
+no taps, so it holds no cells.
+
+11.3 RTL change and latency
+---------------------------
+
+``mc_req_ready`` was the AND of each core queue's ready register with the
+south port's block register, through an inverter and the gate ahead of
+the port buffer. Each bit becomes one register in the front end, loaded
+with the AND of the next values of those two registers, which stay for
+their other loads. The register has no reset and no enable, and is loaded
+in every cycle: reset to 0 it would be low in the first cycle after a
+reset, reset to 1 high while the front end is in reset, and under an
+enable an idle core's bit would stay high for two cycles after ``rst_n``
+falls. Written so, it holds in every cycle the value that the gate
+formed, so the port's cycle behaviour, reset included, is unchanged
+(Gwalior-RFD Interface Specification, sections 4.2 and 6), and the ready
+output is a register, its port buffer and the wire. The register stands
+in the MC request fence beside the south pins.
+
+No stage is added, so the latency run's worst segment stays at its
+measured 79 cycles against the bound of 83, and the workload run's rate
+at 20.01 samples a cycle. That run divides the samples of the windows that
+complete between its 10th and 90th percentile by those cycles, so a
+window begun before the first is counted whole and the figure can pass
+the peak of 20 by that much.
+
+11.4 MC request port
+--------------------
+
+Setup at SS starts from 195.3 ps after the mean clock arrival. The
+reference register of the budget is read late and the capture register
+early, which took 50.8 ps between them in the trial (35 ps of derates on
+the top's 353 ps mean, the rest the two registers' places in the tree),
+and the capture register's setup time is 14 ps. The pin-to-D path (port,
+hold cells, 4 um of wire) thus has about 130 ps at SS.
+
+Hold at FF needs the capture register's late arrival less the reference's
+early one, 36.3 ps in the trial, plus 8 ps of uncertainty and 8.4 ps of
+hold time, so the path needs about 53 ps at FF. The padding costs about
+1.8 times its FF delay at SS, some 95 ps, which leaves about 35 ps to
+share between the two checks. In the trial the worst bits read +10.3 ps
+of setup and +2.4 ps of hold.
+
+A clock offset ahead of the mean widens this window a little: a tap X ps
+ahead at SS comes about X / 1.45 ahead at FF, saves about 1.24 X of
+padding at SS and costs X of setup, a gain of 0.24 X, some 7 ps at 30 ps.
+The capture registers of ``mc_req_valid``, ``mc_req_data`` and ``rst_n``
+are therefore tapped ahead of the mean with the fabric response's
+(section 6.5.5), within the 41.7 ps (5% of the period) that sign-off
+allows a port register at this grade. The rest of the window is shared
+in the top's ECO stage on the routed and extracted database, where a hold
+cell of an input that is short of setup at SS takes a faster threshold
+or size, and one that is short of hold at FF a slower one, as long as
+the other check keeps its target. The targets are setup of 5 ps or more
+at SS and hold of 2 ps or more at FF on every bit.
+
+``mc_req_ready`` has the same 195.3 ps at SS less the derates of its two
+clock paths, about 35 ps. The ready register's clock-to-output into its
+port buffer took 117 ps at SS on an ``SDFHx1``, and the buffer and wire
+some 35 ps, which leaves about 10 ps before the change. Without the
+inverter and the gate it keeps 40 to 50 ps. Its hold at FF against the
+``-min`` of 0 is over 100 ps.
+
+11.5 Hold padding and clocks
+----------------------------
+
+The trees and taps of section 6.5 are kept and built at the grade. In the
+trial the chip took 7,101 hold cells against the target of 5,865. The top's
+inputs took 2,592, of which 2,139 on ``fab_rsp_data``, whose bits kept more
+than 30 ps of hold at FF with eight or nine hold cells each: the padding is
+placed at the tree on placement estimates, before routing takes the
+registers earlier, and no later stage takes padding back. Both levels
+therefore recover padding on the global routes, after their repair: a hold
+cell whose removal leaves every path through it at least the level's hold
+margin at FF, with its own delay and a 3 ps guard taken off, is removed,
+one cell of a chain a round. The routed repair adds back what extraction
+asks for. The second trial, built so, took 781 hold cells a partition
+(231 port inputs, 269 SRAM inputs, 10 outputs, 1 scan hop, 270 other) and
+1,458 at the top (1,325 port inputs, 42 SRAM inputs, 3 scan hops, 88
+other), 4,582 in the chip.
+
+The top's register skew came to 47.4 ps at SS in the first trial against
+33.5 ps, and to 20.0 ps at SS and 21.5 ps at FF in the second, with the
+tree-buffer sizing of section 6.5.3 unchanged. The cause of the first
+figure was not isolated, so the skew is judged on every layout of the
+grade. The partitions' clock pins came within 1.0 ps of the balance at SS
+on the west and 6.8 ps on the east, and within 8.9 ps at FF, against
+5 ps and 10 ps.
+
+11.6 Threshold voltage
+----------------------
+
+Flops and clock buffers stay as in section 6.5.1, synthesis maps logic to
+LVT, and timing repair may use SLVT. The trial came to 9.2% SLVT in the
+partition and 13.4% at the top, against 28% at each level. The plan is at
+most 15% at each level.
+
+11.7 Power and IR drop
+----------------------
+
+Every SRAM is taken at 6.75 mW at 1.2 GHz, the specification's 6 mW
+scaled with the clock. The dynamic power of the rest also scales with the
+clock, and leakage, 0.42 mW a partition at TT, does not. From release
+1.2's figures a partition comes to about 36.6 mW and the chip to about
+210 mW at 1.2 GHz, estimates that rest on typical-only SRAM models. The
+static drop scales with the current: the partition's 0.230% and 0.242%
+(VDD, VSS) come to about 0.26% and 0.27% against its share of 0.3%, and
+the top's 1.376% and 0.980% to about 1.55% and 1.10% against 1.7%, so the
+sums come to about 1.86% and 1.42% against 2%. At 1.0667 GHz the layout of
+the grade, with more SLVT and larger cells, is expected within 3% of
+release 1.2's power.

@@ -15,20 +15,21 @@ name = "shift"
 sdc  = ["constraints/rfd_decode.shift.sdc"]
 vars = { RFD_GRADE = "1200" }
 
-# Port budgets, the partition's own at this grade: the 1.0667 GHz budgets
-# scaled with the period (Gwalior-RFD Partition Port Budgets, section 1),
-# a trial until the grade's budgets are derived
+# Port budgets, the partition's own at this grade (Gwalior-RFD Partition
+# Port Budgets, section 4): the top's side gets 60% of the period, outputs
+# also the derates of the flat path, inputs a minimum from the top's
+# earliest arrival
 [[timing.port]]
 name      = "dsp_*"
 input_ns  = [0.030, 0.500]
-output_ns = [-0.045, 0.544]
+output_ns = [-0.045, 0.550]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5.0
 
 [[timing.port]]
 name      = "ret_*"
 input_ns  = [0.030, 0.500]
-output_ns = [-0.045, 0.544]
+output_ns = [-0.045, 0.550]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5.0
 
