@@ -29,11 +29,13 @@ BOX_LEFS_rfd_top   := $(BUILD)/rfd_decode/views/rfd_decode.lef
 BOX_GDS_rfd_top    := $(BUILD)/rfd_decode/final.gds
 TOP_METAL_rfd_top  := M7
 
-# Runs a layout stage: LEVEL, stage name; logs its time in seconds
+# Runs a layout stage: LEVEL, stage name and a speed grade other than the
+# layout's; logs its time in seconds
 define layout_stage
 	@mkdir -p $(BUILD)/$(1)
 	@start=$$(date +%s); \
 	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	  RFD_GRADE=$(if $(3),$(3),$(LAYOUT_GRADE)) \
 	  BLOCK_LEFS="$(BOX_LEFS_$(1))" BLOCK_LIBS="$(BOX_LIBS_$(1))" FLOW_HOOKS=tools/hooks \
 	  $(LAYOUT) -exit flow/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1; \
 	status=$$?; \
@@ -58,7 +60,7 @@ $(BUILD)/rfd_top/stamps/synth.sha: $(RTL_rfd_top) $(SDC_rfd_top) $(BOX_LIBS_rfd_
 $(BUILD)/%/synth.v: $(BUILD)/%/stamps/synth.sha
 	@mkdir -p $(BUILD)/$*
 	@start=$$(date +%s); \
-	SYNTH_TOP=$* SYNTH_RTL="$(RTL_$*)" SYNTH_SDC=constraints/$*.flow.sdc \
+	SYNTH_TOP=$* SYNTH_RTL="$(RTL_$*)" SYNTH_SDC=constraints/$*.flow.sdc RFD_GRADE=$(LAYOUT_GRADE) \
 	  SYNTH_OUT=$(BUILD)/$* SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(SYNTH_LIBS)" \
 	  SYNTH_MACRO_LIBS="$(MACRO_LIBS) $(BOX_LIBS_$*)" SYNTH_LEFS="$(SYNTH_LEFS) $(BOX_LEFS_$*)" \
 	  SYNTH_BLACKBOX="$(BLACKBOX_$*)" \
@@ -244,8 +246,8 @@ ci-flow: $(BUILD)/rfd_decode/scan_stitch.odb
 	python3 tools/flow_checks.py $(BUILD)/rfd_decode
 	$(MAKE) --no-print-directory equiv-rfd_decode
 
-# Failing endpoints of one stage by class (STAGE, CORNER, RFD_GRADE, MODE)
+# Failing endpoints of one stage by class (STAGE, CORNER, CHECK_GRADE, MODE)
 .PHONY: grade-paths
 grade-paths:
-	$(call layout_stage,$(LEVEL),grade_paths)
+	$(call layout_stage,$(LEVEL),grade_paths,$(CHECK_GRADE))
 	@mv $(BUILD)/$(LEVEL)/grade_paths.log $(BUILD)/$(LEVEL)/grade_paths.$(STAGE).$(CORNER).log
