@@ -5,6 +5,12 @@
 # Every run uses four threads, so that results repeat exactly
 THREADS      ?= 4
 BUILD        ?= build
+
+# Speed grades (constraints/rfd_grade.sdc): the layouts are built for
+# LAYOUT_GRADE, and the project's checks time them at CHECK_GRADE
+LAYOUT_GRADE ?= 1200
+CHECK_GRADE  ?= $(LAYOUT_GRADE)
+export RFD_GRADE := $(CHECK_GRADE)
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LEVELS       := rfd_decode rfd_top
@@ -19,8 +25,9 @@ RTL_rfd_decode := rtl/rfd_pkg.sv rtl/rfd_clock_gate.sv rtl/rfd_sram_256x128.sv \
                   rtl/rfd_recon_buf.sv rtl/rfd_return.sv rtl/rfd_decode.sv
 RTL_rfd_top    := $(RTL_ALL)
 
-SDC_rfd_decode := $(wildcard constraints/rfd_common.sdc constraints/rfd_grade.sdc constraints/rfd_decode.*.sdc)
-SDC_rfd_top    := $(wildcard constraints/rfd_common.sdc constraints/rfd_grade.sdc constraints/rfd_top.*.sdc)
+GRADE_STAMP    := $(BUILD)/grade/layout
+SDC_rfd_decode := $(wildcard constraints/rfd_common.sdc constraints/rfd_grade.sdc constraints/rfd_decode.*.sdc) $(GRADE_STAMP)
+SDC_rfd_top    := $(wildcard constraints/rfd_common.sdc constraints/rfd_grade.sdc constraints/rfd_top.*.sdc) $(GRADE_STAMP)
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -37,6 +44,13 @@ define content_stamp
 endef
 
 .PHONY: FORCE
+
+# The layout's grade as a file, rewritten only when it changes, so that a
+# new grade runs every stage again
+$(GRADE_STAMP): FORCE
+	@mkdir -p $(dir $@)
+	@echo $(LAYOUT_GRADE) > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 # Stage checkpoints stay, so that a later stage reruns alone
 .SECONDARY:

@@ -92,6 +92,56 @@ proc repair_hold {margin} {
   set_dont_use $cells
 }
 
+# Every hold cell joined to this one through nets of hold cells alone
+proc hold_chain {name held} {
+  set todo [list $name]
+  while {[llength $todo]} {
+    set todo [lassign $todo cell]
+    if {[dict exists $held $cell]} continue
+    dict set held $cell 1
+    foreach net [get_nets -quiet -of_objects [get_pins $cell/*]] {
+      foreach pin [get_pins -quiet -of_objects $net] {
+        set other [get_full_name [get_cells -of_objects $pin]]
+        if {[string match hold* $other] && ![dict exists $held $other]} { lappend todo $other }
+      }
+    }
+  }
+  return $held
+}
+
+# Hold cells are placed at the tree on placement estimates, and routing
+# takes some registers earlier, so that inputs keep more hold than their
+# padding was sized for. A hold cell whose removal still leaves every path
+# through it the margin at the fast corner, with its own delay and a guard
+# taken off, is removed. Other hold cells of its chain, or of chains that
+# share a net with it, wait for the next round, since each was judged with
+# the others in place.
+proc recover_hold_padding {margin guard parasitics} {
+  set removed 0
+  for {set round 0} {$round < 8} {incr round} {
+    set taken {}
+    set held [dict create]
+    foreach inst [get_cells -quiet hold*] {
+      set name [get_full_name $inst]
+      if {[dict exists $held $name]} continue
+      if {![regexp {^(BUF|HB)} [get_property [get_property $inst liberty_cell] name]]} continue
+      set in  [get_pins $name/A]
+      set out [get_pins $name/Y]
+      set slack [get_property $out slack_min]
+      set delay [expr {min([get_property $out arrival_min_rise] - [get_property $in arrival_min_rise],
+                           [get_property $out arrival_min_fall] - [get_property $in arrival_min_fall])}]
+      if {$slack - $delay - $guard < $margin} continue
+      lappend taken $name
+      set held [hold_chain $name $held]
+    }
+    if {![llength $taken]} break
+    remove_buffers {*}$taken
+    incr removed [llength $taken]
+    estimate_parasitics $parasitics
+  }
+  puts "hold cells recovered: $removed"
+}
+
 # Steps that only the layout tool in use provides stand in its hook folder
 proc hook_files {name} {
   if {![info exists ::env(FLOW_HOOKS)]} { return {} }

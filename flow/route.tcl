@@ -48,6 +48,7 @@ if {[info exists balance_tolerance]} {
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
+recover_hold_padding $hold_margin $recovery_guard -global_routing
 buffer_logic_ports
 detailed_placement
 check_placement -verbose

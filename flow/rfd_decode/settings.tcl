@@ -126,6 +126,10 @@ set tap_weight      0.1
 # 6 ps by which flat timing of the top reads hold inside a partition worse.
 set hold_margin     10
 
+# A hold cell is taken back on the global routes only where its path keeps
+# the margin with its own delay and this guard off
+set recovery_guard  3
+
 # RVT delay cells for hold repair. A partition input needs some 40 ps at
 # FF, which one of them gives in place of four to six buffers.
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}

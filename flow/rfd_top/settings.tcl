@@ -211,6 +211,10 @@ set port_clock_buffer BUFx4_ASAP7_75t_SL
 # routed repair takes up the rest
 set hold_margin     5
 
+# A hold cell is taken back on the global routes only where its path keeps
+# the margin with its own delay and this guard off
+set recovery_guard  3
+
 # Hold repair uses buffers alone here. A delay cell takes about three times
 # its FF delay at SS, a buffer about twice, and the MC request inputs lost
 # their setup at SS to delay cells in trials of both release 1.1 and 1.2.

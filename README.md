@@ -15,18 +15,21 @@ partition `rfd_decode`; there are 16 SRAM macros.
 ## Status
 
 Release 2.0, a 1.2 GHz speed grade signed off together with the 1.0667
-GHz grade on one layout of each level, is in progress. Release 1.2 (tag
-`v1.2`) remains the signed-off release, and main's layouts and every
-figure below are still release 1.2's. The new grade has sign-off
-configurations of its own, `rfd_decode_1200` and `rfd_top_1200`, with the
-specification's 1.2 GHz limits (period 0.8333 ns, each SRAM at 6.75 mW).
-Both grades read the same constraint files, in which the period and the
-partition's port budgets follow the grade that each configuration sets
-(`constraints/rfd_grade.sdc`); the 1.2 GHz partition budgets are the
-1.0667 GHz ones scaled with the period, a trial until the grade's own are
-derived. Timed at 0.8333 ns, the release 1.2 layouts miss setup at SS,
-which `signoff/pending` lists; no whole sign-off run of the new
-configurations has been made yet.
+GHz grade on one layout of each level, is in progress, and main's layouts
+are its candidate. Release 1.2 (tag `v1.2`) remains the signed-off
+release, and the figures below are release 1.2's unless they are marked
+as the candidate's. The new grade has sign-off configurations of its own,
+`rfd_decode_1200` and `rfd_top_1200`, with the specification's 1.2 GHz
+limits (period 0.8333 ns, each SRAM at 6.75 mW). Both grades read the same
+constraint files, in which the period and the partition's port budgets
+follow the grade that each configuration sets (`constraints/rfd_grade.sdc`).
+The layouts are built for 1.2 GHz (`LAYOUT_GRADE`, 1200 by default); the
+release 1.2 layouts rebuild from the tag. The diagnosis of the release 1.2
+layouts at 1.2 GHz is `runs/grade_1200_diagnosis.rst`, and the plan of the
+grade, reviewed before the RTL changed (`doc/design_review.rst`, section
+2.7), is section 11 of the design specification and section 4 of the
+partition budget document. No whole sign-off run of the candidate has
+been made yet.
 
 Main builds release 1.2, a new implementation of the 1.1 function at both
 levels with shorter clock trees, far less hold padding and partition port
