@@ -8,6 +8,7 @@ module rfd_req_fe
   input  logic               clk,
   input  logic               reset,
   input  logic               port_block,
+  input  logic               port_block_next,
   input  logic               drain_active,
   input  logic               mc_req_valid,
   input  logic [63:0]        mc_req_data,
@@ -56,7 +57,7 @@ module rfd_req_fe
   logic [SLOTS-1:0][PITCH_W-1:5]     pitch;
   mc_request_t [CORES-1:0]           head;
   logic [CORES-1:0][2:0]             head_segs_m1;
-  logic [CORES-1:0]                  queue_ready;
+  logic [CORES-1:0]                  queue_ready_next;
   logic [CORES-1:0]                  release_ok;
   logic [CORES-1:0]                  grant;
 
@@ -76,14 +77,23 @@ module rfd_req_fe
       .grant        (grant[c]),
       .watermark    (watermark),
       .cfg_pending  (cfg_pending),
-      .ready        (queue_ready[c]),
+      .ready_next   (queue_ready_next[c]),
       .head         (head[c]),
       .head_segs_m1 (head_segs_m1[c]),
       .release_ok   (release_ok[c])
     );
   end
 
-  assign mc_req_ready = queue_ready & {CORES{!port_block}};
+  // Each ready bit is one register beside the pins, loaded with the AND of
+  // the next values of its queue's ready and the south port block, so that
+  // it holds in every cycle what the two registers hold
+  logic [CORES-1:0] port_ready;
+
+  always_ff @(posedge clk) begin
+    port_ready <= queue_ready_next & {CORES{!port_block_next}};
+  end
+
+  assign mc_req_ready = port_ready;
 
   // ==========================================================================
   // Round-robin start

@@ -12,7 +12,7 @@ module rfd_req_queue
   input  logic                              grant,
   input  logic [SLOTS-1:0][WATERMARK_W-1:0] watermark,
   input  logic                              cfg_pending,
-  output logic                              ready,
+  output logic                              ready_next,
   output mc_request_t                       head,
   output logic [2:0]                        head_segs_m1,
   output logic                              release_ok
@@ -81,13 +81,14 @@ module rfd_req_queue
 
   // Ready is a register, so it must leave room for a request taken at the
   // pins in this cycle and one taken in the next. An entry freed by a grant
-  // is seen three cycles later.
+  // is seen three cycles later. Its next value also goes to the front end,
+  // which keeps the port's own copy beside the pins.
+  logic ready;
+
+  assign ready_next = reset || ((count + 3'(push) + 3'(ready)) < 3'(CORE_QUEUE));
+
   always_ff @(posedge clk) begin
-    if (reset) begin
-      ready <= 1'b1;
-    end else begin
-      ready <= (count + 3'(push) + 3'(ready)) < 3'(CORE_QUEUE);
-    end
+    ready <= ready_next;
   end
 
   // ==========================================================================

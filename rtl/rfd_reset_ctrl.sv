@@ -11,6 +11,7 @@ module rfd_reset_ctrl
   output logic port_block_north,
   output logic port_block_south,
   output logic port_block_west,
+  output logic port_block_next,
   output logic drain_active
 );
 
@@ -18,6 +19,7 @@ module rfd_reset_ctrl
   logic        stage2_n;
   logic [3:0]  stretch_count;
   logic [12:0] drain_count;
+  logic        block_next;
   logic        block_north;
   logic        block_south;
   logic        block_west;
@@ -46,15 +48,18 @@ module rfd_reset_ctrl
   // reaches stage1_n and no other register, and no output. Each edge has its
   // own register, so the port path is one flop and one gate, never the
   // reset tree.
+  assign block_next = !stage1_n || !stage2_n || (stretch_count != '0);
+
   always_ff @(posedge clk) begin
-    block_north <= !stage1_n || !stage2_n || (stretch_count != '0);
-    block_south <= !stage1_n || !stage2_n || (stretch_count != '0);
-    block_west  <= !stage1_n || !stage2_n || (stretch_count != '0);
+    block_north <= block_next;
+    block_south <= block_next;
+    block_west  <= block_next;
   end
 
   assign port_block_north = block_north;
   assign port_block_south = block_south;
   assign port_block_west  = block_west;
+  assign port_block_next  = block_next;
 
   // Fabric drain window
   always_ff @(posedge clk) begin

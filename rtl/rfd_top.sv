@@ -50,6 +50,7 @@ module rfd_top
   logic port_block_north;
   logic port_block_south;
   logic port_block_west;
+  logic port_block_next;
   logic drain_active;
   logic partition_rst_n;
 
@@ -60,6 +61,7 @@ module rfd_top
     .port_block_north (port_block_north),
     .port_block_south (port_block_south),
     .port_block_west  (port_block_west),
+    .port_block_next  (port_block_next),
     .drain_active     (drain_active)
   );
 
@@ -104,23 +106,24 @@ module rfd_top
   window_t     window;
 
   rfd_req_fe u_req_fe (
-    .clk          (clk),
-    .reset        (reset),
-    .port_block   (port_block_south),
-    .drain_active (drain_active),
-    .mc_req_valid (mc_req_valid),
-    .mc_req_data  (mc_req_data),
-    .mc_req_ready (mc_req_ready),
-    .frame_table  (frame_table),
-    .cfg_pending  (cfg_pending),
-    .read_valid   (read_valid),
-    .read_ready   (read_ready),
-    .read_addr    (read_addr),
-    .read_tag     (read_tag),
-    .tag_free     (tag_free),
-    .window_valid (window_valid),
-    .window_ready (window_ready),
-    .window       (window)
+    .clk             (clk),
+    .reset           (reset),
+    .port_block      (port_block_south),
+    .port_block_next (port_block_next),
+    .drain_active    (drain_active),
+    .mc_req_valid    (mc_req_valid),
+    .mc_req_data     (mc_req_data),
+    .mc_req_ready    (mc_req_ready),
+    .frame_table     (frame_table),
+    .cfg_pending     (cfg_pending),
+    .read_valid      (read_valid),
+    .read_ready      (read_ready),
+    .read_addr       (read_addr),
+    .read_tag        (read_tag),
+    .tag_free        (tag_free),
+    .window_valid    (window_valid),
+    .window_ready    (window_ready),
+    .window          (window)
   );
 
   // ==========================================================================
