@@ -796,14 +796,16 @@ second layout of the grade (trial T2, with the padding recovery of section
        removes cells. A clock offset gains 0.24 times its size, not
        nothing: 7.2 ps at 30 ps.
      - major
-     - The capture registers of ``mc_req_valid``, ``mc_req_data`` and
-       ``rst_n`` are clocked ahead of the mean like the fabric response's,
-       within sign-off's 41.7 ps at this grade. The ECO step trades a hold
-       cell's size and threshold in both directions, as it already swaps
-       thresholds. The targets become +5 ps of setup at SS and +2 ps of
-       hold at FF on every bit, both checked by sign-off.
-     - sign-off setup and hold of the port group; ``make clock-table``
-       offsets
+     - The offset was tried in three layouts. Moved up a stage, the
+       capture registers' clock pins slewed 84 ps against 60; on a leaf of
+       their own tapped 24 ps ahead, routing took them 41.6 ps ahead and
+       one input missed setup by 0.9 ps; aimed 12 ps ahead, they kept no
+       more than on the tree. They stay on the tree. The ECO step trades a
+       hold cell's threshold in both directions, and the targets become
+       +5 ps of setup at SS and +2 ps of hold at FF on every bit. The
+       layout of the grade keeps +7.3 ps and +5.6 ps in sign-off.
+     - sign-off setup and hold of the port group; run record Layouts of
+       the 1.2 GHz Grade
    * - R7-5
      - The folded ready register matches the old gate only if it is
        written in every cycle with no reset and no enable. Reset to 0 it
@@ -819,10 +821,11 @@ second layout of the grade (trial T2, with the padding recovery of section
        and the plan keeps the step that produced it with no fix. The port
        register allowance is 41.7 ps at this grade, not 46.9 ps.
      - major
-     - The skew is a class of section 11.2. The second trial, with the
-       padding recovery, read 20.0 ps at SS and 21.5 ps at FF on the
-       registers without offset; the cause of the first figure was not
-       isolated. The allowance is given as 41.7 ps at 1.2 GHz.
+     - The skew is a class of section 11.2. With the padding recovery
+       the trials read 20.0 to 36.0 ps at SS, and the layout of the grade
+       31.2 ps at SS and 19.5 ps at FF on the registers without offset;
+       the cause of the first figure was not isolated. The allowance is
+       given as 41.7 ps at 1.2 GHz.
      - ``make clock-table`` at SS and FF on the final layouts
    * - R7-7
      - Section 6.5.4 gives the reconstruction banks' write data 14 ps of
@@ -849,10 +852,10 @@ second layout of the grade (trial T2, with the padding recovery of section
    * - R7-9
      - The expected 4,700 hold cells do not follow from the figures given.
      - minor
-     - The second trial's counts replace the estimate: 781 a partition
-       (231 port inputs, 269 SRAM inputs, 10 outputs, 1 scan hop, 270
-       other) and 1,458 at the top (1,325 port inputs, 42 SRAM inputs, 3
-       scan hops, 88 other), 4,582 in the chip.
+     - Measured counts replace the estimate. The layout of the grade
+       takes 781 a partition (231 port inputs, 269 SRAM inputs, 10
+       outputs, 1 scan hop, 270 other) and 1,119 at the top (1,010 port
+       inputs, 48 SRAM inputs, 8 scan hops, 53 other), 4,243 in the chip.
      - ``make clock-table``, hold cells by class
 
 3 Status

@@ -1152,18 +1152,20 @@ hold time, so the path needs about 53 ps at FF. The padding costs about
 share between the two checks. In the trial the worst bits read +10.3 ps
 of setup and +2.4 ps of hold.
 
-A clock offset ahead of the mean widens this window a little: a tap X ps
-ahead at SS comes about X / 1.45 ahead at FF, saves about 1.24 X of
-padding at SS and costs X of setup, a gain of 0.24 X, some 7 ps at 30 ps.
-The capture registers of ``mc_req_valid``, ``mc_req_data`` and ``rst_n``
-are therefore tapped ahead of the mean with the fabric response's
-(section 6.5.5), within the 41.7 ps (5% of the period) that sign-off
-allows a port register at this grade. The rest of the window is shared
-in the top's ECO stage on the routed and extracted database, where a hold
-cell of an input that is short of setup at SS takes a faster threshold
-or size, and one that is short of hold at FF a slower one, as long as
-the other check keeps its target. The targets are setup of 5 ps or more
-at SS and hold of 2 ps or more at FF on every bit.
+A clock offset ahead of the mean widens this window a little on paper: a
+tap X ps ahead at SS comes about X / 1.45 ahead at FF, saves about 1.24 X
+of padding at SS and costs X of setup, a gain of 0.24 X. In the layouts of
+the grade the routed offset spread over 18 ps across the port's registers,
+which took more than that gain, and 41.6 ps ahead one input missed setup
+by 0.9 ps (run record Layouts of the 1.2 GHz Grade). The capture registers
+of ``mc_req_valid``, ``mc_req_data`` and ``rst_n`` therefore stay on the
+tree. The window is shared in the top's ECO stage on the routed and
+extracted database, where a hold cell of an input that is short of setup
+at SS takes a faster threshold or size, and one that is short of hold at
+FF a slower one, as long as the other check keeps its target. The targets
+are setup of 5 ps or more at SS and hold of 2 ps or more at FF on every
+bit. On the layout of the grade the inputs kept +7.3 ps and +5.6 ps in
+sign-off, and ``rst_n`` +6.8 ps and +13.7 ps.
 
 ``mc_req_ready`` has the same 195.3 ps at SS less the derates of its two
 clock paths, about 35 ps. The ready register's clock-to-output into its
@@ -1185,18 +1187,20 @@ therefore recover padding on the global routes, after their repair: a hold
 cell whose removal leaves every path through it at least the level's hold
 margin at FF, with its own delay and a 3 ps guard taken off, is removed,
 one cell of a chain a round. The routed repair adds back what extraction
-asks for. The second trial, built so, took 781 hold cells a partition
-(231 port inputs, 269 SRAM inputs, 10 outputs, 1 scan hop, 270 other) and
-1,458 at the top (1,325 port inputs, 42 SRAM inputs, 3 scan hops, 88
-other), 4,582 in the chip.
+asks for. The layout of the grade takes 781 hold cells a partition (231
+port inputs, 269 SRAM inputs, 10 outputs, 1 scan hop, 270 other) and
+1,119 at the top (1,010 port inputs, 48 SRAM inputs, 8 scan hops, 53
+other), 4,243 in the chip.
 
 The top's register skew came to 47.4 ps at SS in the first trial against
-33.5 ps, and to 20.0 ps at SS and 21.5 ps at FF in the second, with the
-tree-buffer sizing of section 6.5.3 unchanged. The cause of the first
-figure was not isolated, so the skew is judged on every layout of the
-grade. The partitions' clock pins came within 1.0 ps of the balance at SS
-on the west and 6.8 ps on the east, and within 8.9 ps at FF, against
-5 ps and 10 ps.
+33.5 ps, and to 31.2 ps at SS and 19.5 ps at FF on the layout of the
+grade, with the tree-buffer sizing of section 6.5.3 unchanged. The cause
+of the first figure was not isolated, so the skew is judged on every
+layout. The west partitions' clock pins come within 1.1 ps of the balance
+at SS, but the east ones 5.4 ps and 10.3 ps ahead, since their entry
+buffers' feeds arrive early for any size of buffer; three attempts to
+move them (run record Layouts of the 1.2 GHz Grade) left the other targets
+worse. At FF every pin is within 8.7 ps.
 
 11.6 Threshold voltage
 ----------------------

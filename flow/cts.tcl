@@ -391,10 +391,10 @@ report_latencies $reports/cts.taps.latency.rpt
 # register mean at SS, which their setup can spare and which stays within
 # the 5% of the period that sign-off allows a port register off the mean.
 # Where a buffer leaf clocks other registers too, the capture registers
-# move to the leaf's input net. Then the highest tree cell whose registers
-# are all capture registers (a leaf buffer, or the response register's
-# clock gate) is fed from the free-running tap that brings their mean
-# nearest the target, as the SRAMs are.
+# get a copy of the leaf buffer of their own. Then the highest tree cell
+# whose registers are all capture registers (a leaf buffer, or the
+# response register's clock gate) is fed from the free-running tap that
+# brings their mean nearest the target, as the SRAMs are.
 if {[info exists early_inputs]} {
   set capture [capture_clock_pins $early_inputs]
   set leaves [dict create]
@@ -413,12 +413,28 @@ if {[info exists early_inputs]} {
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal] && $iterm ni $pins} { incr others }
     }
+    # A leaf that clocks other registers too is split: its capture
+    # registers get a copy of the leaf buffer of their own, which the taps
+    # below then feed. Hung on the leaf's input net without one, the MC
+    # request capture registers' clock pins slewed 84 ps at TT.
     if {$others && [regexp {^(BUF|CKBUF)} [[$driver getMaster] getName]]} {
+      set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_capture]
+      set copy_net [odb::dbNet_create $block ${leaf}_capture]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect [$input getNet]
+      [$copy findITerm Y] connect $copy_net
+      set x 0
+      set y 0
       foreach iterm $pins {
         lappend changes [list $iterm [$iterm getNet] [list $iterm]]
         $iterm disconnect
-        $iterm connect [$input getNet]
+        $iterm connect $copy_net
+        lassign [[$iterm getInst] getLocation] px py
+        incr x $px
+        incr y $py
       }
+      $copy setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
+      $copy setPlacementStatus PLACED
       incr moved [llength $pins]
     }
   }
@@ -493,7 +509,7 @@ if {[info exists early_inputs]} {
   detailed_placement
   estimate_parasitics -placement
 
-  # A capture register that moved up to its leaf's input and came further
+  # A capture register that moved to a leaf of its own and came further
   # ahead than port_ahead_limit at its corner moves back
   set arrivals [::clock_arrival::sinks clk]
   set means [dict map {corner times} $arrivals { ::clock_arrival::mean $times }]
@@ -528,7 +544,7 @@ if {[info exists early_inputs]} {
     puts [format "capture registers at %s: %d, from %.1f to %.1f ps off the %.1f ps mean" $corner \
       [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean]
   }
-  puts "capture registers ahead: $tapped on [dict size $groups] tapped cells, $moved moved up, $kept left"
+  puts "capture registers ahead: $tapped on [dict size $groups] tapped cells, $moved on leaves of their own, $kept left"
   report_latencies $reports/cts.capture.latency.rpt
 }
 
@@ -551,35 +567,6 @@ if {[info exists balance_tolerance]} {
   detailed_placement
   estimate_parasitics -placement
   report_latencies $reports/cts.balance.latency.rpt
-}
-
-# The MC request inputs, whose setup is tightest, stay within port_early ps
-# of the mean at SS: those that come earlier get a delay buffer on their
-# clock.
-if {[info exists aligned_inputs]} {
-  set block [ord::get_db_block]
-  set arrivals [dict get [::clock_arrival::sinks clk] slow]
-  set mean [::clock_arrival::mean $arrivals]
-  set early {}
-  foreach iterm [capture_clock_pins $aligned_inputs] {
-    set name [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/CLK"]
-    set time [dict get $arrivals [get_pins $name]]
-    if {$time < $mean - $port_early} { dict lappend early [[$iterm getNet] getName] $name }
-  }
-  set delayed 0
-  dict for {net pins} $early {
-    set buffer [insert_buffer -buffer_cell $port_clock_buffer -load_pins [get_pins $pins] \
-      -buffer_name port_clock_delay -net_name port_clock]
-    incr delayed [llength $pins]
-  }
-  foreach net [$block getNets] {
-    if {[string match port_clock* [$net getName]]} { $net setSigType CLOCK }
-  }
-  detailed_placement
-  estimate_parasitics -placement
-  puts [format "capture registers ahead of the %.1f ps mean at SS: %d, delayed on %d leaves" \
-    $mean $delayed [dict size $early]]
-  report_latencies $reports/cts.aligned.latency.rpt
 }
 
 write_db $build/cts_tree.odb

@@ -223,12 +223,12 @@ if {[info exists partition_entry]} {
   lappend touched {*}[size_entries $entry_masters $edits]
 }
 
-if {[info exists aligned_inputs]} {
+if {[info exists traded_inputs]} {
 
   set trimmed 0
   for {set round 0} {$round < 2} {incr round} {
     set cut {}
-    foreach port [get_ports $aligned_inputs] {
+    foreach port [get_ports $traded_inputs] {
       set chain [input_chain $port]
       foreach buffer [lrange $chain 1 end] {
         if {[string match hold* [$buffer getName]] && [string match BUFx2_* [[$buffer getMaster] getName]]} {
@@ -270,7 +270,7 @@ if {[info exists aligned_inputs]} {
   set swapped 0
   for {set round 0} {$round < $eco_swap_rounds} {incr round} {
     set swaps_round 0
-    foreach port [get_ports $aligned_inputs] {
+    foreach port [get_ports $traded_inputs] {
       set chain [input_chain $port]
       if {![llength $chain]} continue
       set d [lindex $chain 0]
@@ -292,6 +292,36 @@ if {[info exists aligned_inputs]} {
     if {!$swaps_round} break
   }
   puts "eco: $swapped hold buffers set to a lower threshold"
+
+  # The other way round, an input short of hold at FF whose setup keeps
+  # room at SS takes the next higher threshold on one hold buffer a round,
+  # nearest the port first
+  set higher {SL L L R}
+  set slowed 0
+  for {set round 0} {$round < $eco_swap_rounds} {incr round} {
+    set swaps_round 0
+    foreach port [get_ports $traded_inputs] {
+      set chain [input_chain $port]
+      if {![llength $chain]} continue
+      set d [lindex $chain 0]
+      lassign [pin_slacks $d] setup hold
+      if {$hold >= $eco_hold_target || $setup < $eco_setup_target + $eco_swap_setup} continue
+      foreach buffer [lreverse [lrange $chain 1 end]] {
+        set master [[$buffer getMaster] getName]
+        if {![string match hold* [$buffer getName]]
+            || ![regexp {^(BUFx2_ASAP7_75t_)(SL|L)$} $master all base flavor]} continue
+        set slower $base[dict get $higher $flavor]
+        puts $edits [format "%s: %s %s -> %s, setup %.1f ps at SS, hold %.1f ps" \
+          [[$d getInst] getName] [$buffer getName] $master $slower $setup $hold]
+        $buffer swapMaster [$db findMaster $slower]
+        incr swaps_round
+        break
+      }
+    }
+    incr slowed $swaps_round
+    if {!$swaps_round} break
+  }
+  puts "eco: $slowed hold buffers set to a higher threshold"
 }
 
 # ----------------------------------------------------------------------------

@@ -53,7 +53,7 @@ set register_regions {
   return2     {match {{g_spine\[2\].u_ret_spine.*} {edge_ret_credit\[2\]*}} box {310.162 130.2 324.162 158.2}}
   dispatch3   {match {{g_spine\[3\].u_dsp_spine.*} {dispatch_credit\[3\]*}} box {310.162 57.4 324.162 101.4}}
   return3     {match {{g_spine\[3\].u_ret_spine.*} {edge_ret_credit\[3\]*}} box {310.162 12.5 324.162 40.5}}
-  mc_request  {match {u_req_fe.capture_* u_reset.block_south*}      box {180.0 0.0 200.0 6.0}}
+  mc_request  {match {u_req_fe.capture_* u_req_fe.port_ready* u_reset.block_south*} box {180.0 0.0 200.0 6.0}}
   mc_response {match {u_assemble.out_data* u_assemble.out_valid*}   box {203.0 0.0 244.0 8.0}}
   fab_response {match {u_stage.response_* u_reset.block_north*}     box {203.0 215.56 244.0 223.56}}
   fab_request {match {u_stage.fab_req_* u_stage.request_valid*}     box {183.0 214.0 203.0 223.56}}
@@ -182,8 +182,12 @@ set balance_tolerance 3
 # Inputs whose capture registers are clocked ahead of the mean at SS, by
 # how much, and how far ahead a register may come by corner at the tree's
 # estimate (ps): the plan's 35 and 25 less the 3 ps that routing moved
-# them. Sign-off allows 46.9. The taps are chosen as in the partition, with
-# 0.25 ps a micron of wire and distance weighed at 0.1.
+# them. Sign-off allows 46.9, and 41.7 at 1.2 GHz. The MC request inputs
+# and rst_n stay on the tree: taken ahead with the fabric response's, their
+# setup at SS fell to -0.9 ps in sign-off, and aimed 12 ps ahead they kept
+# no more in the flow's timing than on the tree (runs/grade_1200_layouts.rst).
+# The taps are chosen as in the partition, with 0.25 ps a micron of wire
+# and distance weighed at 0.1.
 set early_inputs     {fab_rsp_data* fab_rsp_tag*}
 set capture_offset   24
 set port_ahead_limit {slow 32 fast 22}
@@ -199,13 +203,10 @@ set tap_weight       0.1
 set sram_clock_offsets {u_stage* 50}
 set sram_taps_over    1
 
-# The MC request inputs keep 299 ps of the cycle. Their capture registers
-# are held within port_early ps of the mean arrival at SS, by a delay
-# buffer on their clock where the tree brings them earlier. The ECO stage
-# may take their hold buffers out where their setup at SS falls short.
-set aligned_inputs  {mc_req_valid mc_req_data*}
-set port_early      15
-set port_clock_buffer BUFx4_ASAP7_75t_SL
+# The MC request inputs keep 195 ps of the cycle at 1.2 GHz, which their
+# setup at SS and hold at FF share. The ECO stage trades the hold buffers
+# of these inputs between the two checks.
+set traded_inputs   {mc_req_valid mc_req_data*}
 
 # Extracted wires read hold some 5 ps worse than global routes, and the
 # routed repair takes up the rest
@@ -244,3 +245,9 @@ set eco_buffer_hold  12
 # one such step may cost, on top of the hold margin (ps)
 set eco_swap_rounds  4
 set eco_swap_hold    3
+
+# Hold at FF under which a hold buffer of these inputs takes the next
+# higher threshold, and the setup at SS over the target that such a step
+# must leave (ps)
+set eco_hold_target  2
+set eco_swap_setup   4
