@@ -130,8 +130,8 @@ check-floorplan-bad-top:
 # ----------------------------------------------------------------------------
 
 # Every level is rebuilt to GDS from the checkout, then judged by the
-# sign-off command (partition first, since the top's check of levels reads
-# its run) and by the project's own checks. Only SIGNOFF PASS counts. Every
+# sign-off command at both speed grades (partition first, since the top's
+# check of levels reads its run) and by the project's own checks. Only SIGNOFF PASS counts. Every
 # step runs, and the target fails at the end if any of them failed.
 SIGNOFF_JOBS ?= 8
 # A release run passes SIGNOFF_FLAGS=--release, which applies the release
@@ -141,19 +141,29 @@ SIGNOFF_FLAGS ?=
 # process order differs. check-reset-paths-bad shows that check refusing a
 # kept netlist in which rst_n reaches an output. check-loads finds no
 # buffer or logic cell without a load in either final database.
-OWN_CHECKS   := bench check-scan check-xprop check-targets flat-timing \
+OWN_CHECKS   := bench check-scan check-xprop check-targets flat-timing-grades \
                 check-floorplan-rfd_decode check-floorplan-rfd_top \
                 check-reset-paths check-reset-paths-bad check-loads
+
+# Flat timing of the layout pair at both speed grades, a folder each
+.PHONY: flat-timing-grades
+flat-timing-grades:
+	$(MAKE) --no-print-directory flat-timing CHECK_GRADE=1067 FLAT_DIR=$(BUILD)/flat_1067
+	$(MAKE) --no-print-directory flat-timing CHECK_GRADE=1200 FLAT_DIR=$(BUILD)/flat_1200
 
 .PHONY: signoff
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory gds-rfd_decode views-rfd_decode || failed="$$failed partition-layout"; \
-	signoff run signoff/rfd_decode.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rfd_decode | tee $(BUILD)/signoff_rfd_decode.log; \
-	tail -n 1 $(BUILD)/signoff_rfd_decode.log | grep -q "^SIGNOFF PASS" || failed="$$failed signoff-rfd_decode"; \
+	for config in rfd_decode rfd_decode_1200; do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$config | tee $(BUILD)/signoff_$$config.log; \
+	  tail -n 1 $(BUILD)/signoff_$$config.log | grep -q "^SIGNOFF PASS" || failed="$$failed signoff-$$config"; \
+	done; \
 	$(MAKE) --no-print-directory gds-rfd_top || failed="$$failed top-layout"; \
-	signoff run signoff/rfd_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rfd_top | tee $(BUILD)/signoff_rfd_top.log; \
-	tail -n 1 $(BUILD)/signoff_rfd_top.log | grep -q "^SIGNOFF PASS" || failed="$$failed signoff-rfd_top"; \
+	for config in rfd_top rfd_top_1200; do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$config | tee $(BUILD)/signoff_$$config.log; \
+	  tail -n 1 $(BUILD)/signoff_$$config.log | grep -q "^SIGNOFF PASS" || failed="$$failed signoff-$$config"; \
+	done; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \

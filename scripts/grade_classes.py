@@ -11,6 +11,18 @@ import sys
 from collections import defaultdict
 
 
+PORT_GROUPS = [
+    ("fab_", "fabric"),
+    ("mc_req_", "MC request"),
+    ("mc_rsp_", "MC data"),
+    ("cfg_", "configuration"),
+    ("rst_n", "reset"),
+    ("scan_", "scan"),
+    ("dsp_", "dispatch"),
+    ("ret_", "return"),
+]
+
+
 def read_classes(path):
     classes = {}
     with open(path) as listing:
@@ -45,6 +57,7 @@ def main():
     parser.add_argument("--check", choices=["max", "min"], default="max")
     parser.add_argument("--worst", type=int, default=10)
     parser.add_argument("--title", default="")
+    parser.add_argument("--ports", action="store_true", help="least slack of each port group")
     args = parser.parse_args()
 
     rows = read_slacks(args.tsv, args.check)
@@ -76,6 +89,23 @@ def main():
         print(f"{'class':34} {'failing':>7} {'WNS (ps)':>9} {'TNS (ps)':>10} {'worst (ps)':>10}")
         for name, (count, wns, tns, worst) in sorted(totals.items(), key=lambda item: item[1][3]):
             print(f"{name:34} {count:7d} {wns:9.1f} {tns:10.1f} {worst:10.1f}")
+
+    if args.ports:
+        groups = {}
+        for slack, kind, endpoint, startpoint in rows:
+            port = startpoint if "/" not in startpoint else endpoint if "/" not in endpoint else None
+            if port is None:
+                continue
+            side = "in" if port == startpoint else "out"
+            group = next((name for prefix, name in PORT_GROUPS if port.startswith(prefix)), "other")
+            key = f"{group} {side}"
+            worst = groups.get(key)
+            if worst is None or slack < worst[0]:
+                groups[key] = (slack, startpoint, endpoint)
+        print()
+        print(f"{'port group':24} {check + ' (ps)':>11}  worst path")
+        for key, (slack, startpoint, endpoint) in sorted(groups.items(), key=lambda item: item[1][0]):
+            print(f"{key:24} {slack:11.1f}  {startpoint} -> {endpoint}")
 
     print()
     print(f"worst {args.worst} endpoints, slack in ps")
