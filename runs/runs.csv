@@ -44,3 +44,5 @@ rfd_top,route,9,14.1,0,9.3,0,0,8897.2,55049,release 1.2 sign-off whole run (flow
 rfd_top,route,10,40.2,0,7.8,0,0,9083.8,56913,release 1.2 sign-off whole run (flow 9cb99ac) SIGNOFF PASS 30 checks; hold repair with buffers alone; 1868 hold cells (4698 in 1.1); insertion 339.9 ps at SS; partition pins within 1.8 ps of the balance; 186.79 mW; flat timing passes with every port at or above its budget
 rfd_top,route,11,44.6,0,8.5,0,0,8957.6,54784,clock amendment attempt A3 (runs/clock_trials_1.2.rst) sign-off whole run SIGNOFF PASS 30 checks; skew 23.9 ps at SS; capture registers 30.0 to 34.6 ps ahead at SS; staging SRAM inputs 232 hold cells; 186.73 mW; superseded after review R6-1 to R6-6
 rfd_top,route,12,35.2,0,4.6,0,0,9003.1,55335,release 1.2 sign-off whole run (flow e4609a8) SIGNOFF PASS 30 checks; tree sized to the register mean after the taps and on the global routes; skew 24.6 ps at SS and 16.4 ps at FF; capture registers 22.6 to 28.0 ps ahead at SS; 1695 hold cells (SRAM inputs 3); 186.88 mW; flat timing passes
+rfd_decode,route,7,26.0,0,12.6,0,0,2622.8,14183,release 2.0 candidate (flow 7576afd) whole run rfd_decode_1200 SIGNOFF PASS 29 checks at 0.8333 ns; 36.14 mW with SRAMs at 6.75 mW; drop 0.259/0.273%; at 1.0667 GHz rfd_decode SIGNOFF PASS setup +68.2 ps; 781 hold cells
+rfd_top,route,13,110.9,0,5.0,0,0,8954.4,55043,release 2.0 candidate (flow 7576afd) whole run rfd_top SIGNOFF PASS 30 checks at 0.9374 ns; 185.4 mW; 1119 hold cells; skew 31.2 ps at SS; east partition pins 5.4 and 10.3 ps ahead of the balance at SS; flat timing fails on 12 input holds by 0.1 to 1.3 ps

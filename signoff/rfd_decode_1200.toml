@@ -58,3 +58,8 @@ load_ff   = 5.0
 [[timing.port]]
 name      = "clk"
 driver    = "BUFx2_ASAP7_75t_R"
+
+# The workload runs the bench's clock at this grade's period, which the
+# bench takes first from its plusargs
+[power]
+workload = "test=workload +period_ns=0.8333"

@@ -23,13 +23,6 @@ model = ["sim/fakeram_256x128.sv"]
 name  = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.sv"]
 
-# Hardened partition
-[[macro]]
-name = "rfd_decode"
-lef  = "$build/rfd_decode/views/rfd_decode.lef"
-gds  = "$build/rfd_decode/final.gds"
-lib  = { slow = "$build/rfd_decode/views/rfd_decode_slow.lib", fast = "$build/rfd_decode/views/rfd_decode_fast.lib", typical = "$build/rfd_decode/views/rfd_decode_typical.lib" }
-
 # Hand-off views of the partition, committed, against those just built
 [[rebuilt]]
 committed = "views/rfd_decode/rfd_decode.lef"

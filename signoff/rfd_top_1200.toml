@@ -18,3 +18,17 @@ vars = { RFD_GRADE = "1200" }
 name = "shift"
 sdc  = ["constraints/rfd_top.shift.sdc"]
 vars = { RFD_GRADE = "1200" }
+
+# The workload runs the bench's clock at this grade's period, which the
+# bench takes first from its plusargs
+[power]
+workload = "test=workload +period_ns=0.8333"
+
+# Hardened partition, with its sign-off run at this grade, whose verdict
+# and power the top takes
+[[macro]]
+name   = "rfd_decode"
+lef    = "$build/rfd_decode/views/rfd_decode.lef"
+gds    = "$build/rfd_decode/final.gds"
+lib    = { slow = "$build/rfd_decode/views/rfd_decode_slow.lib", fast = "$build/rfd_decode/views/rfd_decode_fast.lib", typical = "$build/rfd_decode/views/rfd_decode_typical.lib" }
+report = "$build/signoff/rfd_decode_1200/report.json"

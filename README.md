@@ -14,112 +14,78 @@ partition `rfd_decode`; there are 16 SRAM macros.
 
 ## Status
 
-Release 2.0, a 1.2 GHz speed grade signed off together with the 1.0667
-GHz grade on one layout of each level, is in progress, and main's layouts
+Release 2.0 adds a 1.2 GHz speed grade, signed off with the 1.0667 GHz
+grade on one layout of each level. It is in progress, and main's layouts
 are its candidate. Release 1.2 (tag `v1.2`) remains the signed-off
-release, and the figures below are release 1.2's unless they are marked
-as the candidate's. The new grade has sign-off configurations of its own,
+release. The new grade has sign-off configurations of its own,
 `rfd_decode_1200` and `rfd_top_1200`, with the specification's 1.2 GHz
 limits (period 0.8333 ns, each SRAM at 6.75 mW). Both grades read the same
 constraint files, in which the period and the partition's port budgets
-follow the grade that each configuration sets (`constraints/rfd_grade.sdc`).
-The layouts are built for 1.2 GHz (`LAYOUT_GRADE`, 1200 by default); the
-release 1.2 layouts rebuild from the tag. The diagnosis of the release 1.2
-layouts at 1.2 GHz is `runs/grade_1200_diagnosis.rst`, and the plan of the
-grade, reviewed before the RTL changed (`doc/design_review.rst`, section
-2.7), is section 11 of the design specification and section 4 of the
-partition budget document. No whole sign-off run of the candidate has
-been made yet.
+follow the grade that each configuration sets (`constraints/rfd_grade.sdc`),
+and the layouts are built for 1.2 GHz (`LAYOUT_GRADE`, 1200 by default).
 
-Main builds release 1.2, a new implementation of the 1.1 function at both
-levels with shorter clock trees, far less hold padding and partition port
-budgets that carry the derates of the flat path. In whole runs with
-`--record`, `rfd_decode` gave SIGNOFF PASS with 29 checks (commit
-`5a29ff5`, its layout unchanged since) and `rfd_top` with 30 checks on
-the layout of commit `e4609a8` (`runs/signoff_1.2.txt`). Every own target
-of release 1.2 is met on those layouts (table below). Release 1.2 is
-tagged `v1.2` on commit `653695d`: `make signoff SIGNOFF_FLAGS=--release`
-passed there in a clean clone with an empty build folder and HOME in
-3,708 s (`runs/release_1.2.txt`), and `make handoff HANDOFF_RELEASE=1` in
-the same clone wrote the stream whose SHA-256 is in the Releases table.
+The release 1.2 layouts were timed at 1.2 GHz first
+(`runs/grade_1200_diagnosis.rst`): they missed setup at SS by 30.2 ps in
+the partition and 68.9 ps at the top, and a trial of the unchanged RTL
+laid out at 0.8333 ns showed that thresholds and sizing close every class
+without a new pipeline stage. The plan of the grade is section 11 of the
+design specification and section 4 of the partition budget document, and
+was reviewed before the RTL changed (`doc/design_review.rst`, section 2.7,
+findings R7-1 to R7-9). The one RTL change gives each bit of
+`mc_req_ready` a register of its own with the south port's reset block
+folded into its input (commit `168f834`), which keeps the port's cycle
+behaviour. **RTL freeze of release 2.0: commit `168f834`**, on placed
+timing at 0.8333 ns of +41.1 ps in the partition and +8.8 ps at the top
+(within 5% of the period, scan flops, clock gates, OCV and uncertainty in).
+The locked bench passes in both simulators, `make bench-probe` ran 440
+runs with no failure and no difference (`runs/bench_probe.txt`), and the
+top's mutants are 30 of 30 and 20 of 20. The layouts were settled in eight
+trials (`runs/grade_1200_layouts.rst`): hold cells are recovered on the
+global routes, and the MC request inputs stay on the tree with their hold
+buffers traded against setup in the ECO stage.
 
-The 1.1 reset change is folded into the sources: `rtl/` is the 1.0 RTL
-with the reset-port patch applied, and `tb/` is the corrected bench with
-the 1.1 bench and four-state changes applied. `rfd_decode` and `rfd_top`
-are built from them, so the ECO stage of release 1.1, its patches, its
-constraints and its sign-off configuration have left main. The 1.1 port
-budgets, with `rst_n` under the south edge's 610 ps, are the top's own.
+On the candidate, whole sign-off runs with `--record` gave SIGNOFF PASS
+for all four configurations: `rfd_decode` (29 checks), `rfd_decode_1200`
+(29), `rfd_top` (30) and `rfd_top_1200` (30) (`runs/signoff_2.0.txt`).
+These are runs of the main build, not the release run. Open items of
+the candidate are listed under Closed and open, and the two own targets
+that it misses stand in `signoff/pending`.
 
-Release 1.1's clock and hold figures were diagnosed first
-(`runs/clock_hold_1.1.rst`). The plan of release 1.2 was written into the
-design specification (section 6.5) and the partition budget document
-(sections 1 and 3), reviewed before it was built (`doc/design_review.rst`,
-section 2.5, findings R5-1 to R5-8), tried in layouts of both levels
-(`runs/clock_trials_1.2.rst`) and built. The tree buffers and clock gates
-are SLVT at both levels, each partition's clock pin has an entry buffer
-sized to put the partition's registers on the top's, the SRAMs are tapped
-by arrival, scan chains follow the tree depth first, and the partition's
-outputs hold 45 ps past its mean on their own paths. The first layout of
-the top missed two of the plan's own targets, its register skew and the
-offset of the fabric response capture registers. The plan was amended
-(the top's tree buffers sized to the register mean at SS and FF, the
-capture registers' clock gate and the staging macros on taps chosen by
-arrival), reviewed again (section 2.6, findings R6-1 to R6-6), and met both
-after seven attempts (`runs/clock_trials_1.2.rst`, section 3). The
-results against release 1.1 are in `runs/clock_hold_1.2.rst`:
+The table below gives the targets with release 1.2's figures and those of
+the 2.0 candidate at each grade. The 1.2 figures are those of its release
+(`runs/signoff_1.2.txt`, `runs/clock_hold_1.2.rst`); the candidate's come
+from the whole runs named above on the layouts of commit `6f292b0` (top
+DEF `74c1fd88...`, partition DEF `10a60f21...`), `make clock-table`
+(`runs/clock_hold_2.0.txt`) and the project's checks.
 
-- hold cells in the chip 4,627 (4 x 733 + 1,695) against 11,730;
-- register insertion at SS 220.0 ps in the partition and 344.3 ps at the
-  top, against 325.8 and 507.8 ps; register skew 30.1 and 24.6 ps at SS,
-  against 37.7 and 33.5 ps;
-- the fabric response capture registers 22.6 to 28.0 ps ahead of the mean
-  at SS and 6.1 to 10.9 ps at FF, as planned;
-- the top's clock at each partition pin within 1.8 ps of the balance of
-  the two levels at SS and 5.4 ps at FF, against 8 to 11 ps off target in
-  1.1;
-- setup slack at SS +43.1 ps in the partition and +35.2 ps at the top,
-  against +14.3 and +15.6 ps; hold at FF +13.3 and +4.6 ps;
-- power 32.52 mW a partition and 186.88 mW in all, against 33.18 and
-  191.03 mW, with the clock network and the hold padding lower at both
-  levels;
-- flat timing passes at SS and FF in both modes, and every partition
-  port's flat slack reaches its budgeted slack, so the `ret_valid` budget
-  row has left `signoff/pending`, which holds no row.
+| Target | Specification | Release 1.2 | 2.0 candidate, 1.0667 GHz | 2.0 candidate, 1.2 GHz | Source |
+|---|---|---|---|---|---|
+| Setup, partition | SS, 5% OCV, 28 ps uncertainty | +43.1 ps | +68.2 ps | +26.0 ps | whole runs |
+| Hold, partition | SS and FF, 8 ps | +13.3 ps at FF | +12.6 ps at FF | +12.6 ps at FF | whole runs |
+| Setup, top | as above | +35.2 ps | +110.9 ps | +6.8 ps (`rst_n`; MC request inputs +7.3 ps) | whole runs |
+| Hold, top | as above | +4.6 ps at FF | +5.0 ps at FF; by port group in `runs/hold_ports_2.0.txt` | as at 1.0667 GHz | whole runs |
+| Power at TT, workload | (2.0 goal at 1.0667 GHz: within 5% of 1.2) | 32.52 mW a partition, 186.88 mW in all | 32.18 mW, 185.4 mW | 36.14 mW a partition, 208.25 mW in all (SRAMs at 6.75 mW) | whole runs |
+| Flat timing | flat slack at or above budgeted, SS and FF, both modes | passes | fails: 12 partition inputs 0.1 to 1.3 ps under their budgeted hold at FF (`signoff/pending`) | the same 12 holds; every setup passes, `ret_valid` +115.6 ps flat against +66.2 ps budgeted | `make flat-timing-grades`, `runs/flat_timing_2.0_*` |
+| Hold cells in the chip | (goal: at most 5,865) | 4,627 (4 x 733 + 1,695) | 4,243 (4 x 781 + 1,119) | the same layout | `make clock-table` |
+| Clock insertion at SS, means | (goal: 260 ps, 420 ps) | 220.0 ps, 344.3 ps | 214.6 ps, 351.9 ps | the same | `make clock-table` |
+| Register skew at SS | (goal: 37.7 ps, 33.5 ps) | 30.1 ps, 24.6 ps | 32.6 ps, 31.2 ps (FF 23.9, 19.5) | the same | `make clock-table` |
+| Partition clock pins | (goal: balance +/- 5 ps at SS, 10 ps at FF) | within 1.8 ps, 5.4 ps | west within 1.1 ps, east 5.4 and 10.3 ps ahead at SS (`signoff/pending`); within 8.7 ps at FF | the same | `make clock-table` |
+| Sustained throughput | at least 19.4 samples a cycle | 20.01 | 20.01 | 20.01 (23.3 Gsamples/s at least) | bench, test=workload |
+| Latency | at most 83 cycles | 79 | 79 | 79 | bench, test=latency |
+| Size | about 115,000 cells, 16 SRAMs | 113,023 routed | 4 x 14,183 + 55,043 = 111,775 routed | the same | `make clock-table` |
+| Outline, pins | 2:1, pins unchanged | 447.12 x 223.56 um | the same, 765 signal pins identical to 1.2 | the same | `runs/top_pins_1.2_2.0.txt` |
+| SLVT share | at most 28% per level | 10.1%, 3.9% | 11.2%, 10.3% | the same | `make check-targets` |
+| Static IR drop | 0.3% partition + 1.7% top per rail | sums 1.606% / 1.222% | partition 0.231% / 0.243%, top 1.362% / 1.066% | partition 0.259% / 0.273%, top 1.530% / 1.198% | whole runs, `make check-targets` |
+| Coverage | 99.8% lines, 99.6% branches at the top | 99.86%, 99.68% | 99.86%, 99.68% | the same RTL | top whole run |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | the same RTL | top whole run |
+| Scan, four-state, reset paths, idle cells | own checks | pass | pass (top chains 7 x 1,610, 1,607) | the same layout | `make check-scan`, `check-xprop`, `check-reset-paths`, `check-loads` |
 
-The table below gives the targets with the figures of release 1.1 and of
-release 1.2. The 1.1 figures are those of its release (the partition
-built with the flow of `730f2bd`, the 1.1 top by its ECO on the 1.0 top of
-`3498de1`; make targets named `-eco` are those of its tag), the 1.2
-figures those of the whole runs named above (`runs/signoff_1.2.txt`,
-`runs/clock_hold_1.2.rst`).
-
-| Target | Specification | Release 1.1 | Release 1.2 | Source of 1.2 |
-|---|---|---|---|---|
-| Setup, partition | 0.9374 ns at SS, 5% OCV, 28 ps uncertainty | +14.3 ps | +43.1 ps | partition whole run |
-| Hold, partition | SS and FF, 8 ps | +12.7 ps | +13.3 ps at FF | same run |
-| Setup, top | as above | +15.6 ps | +35.2 ps | top whole run |
-| Hold, top | as above | +5.3 ps at FF | +4.6 ps at FF | same run |
-| `rst_n` to outputs | no timing path, SS and FF, both modes | none | none; `rst_n` reaches `u_reset.stage1_n` alone | `make check-reset-paths` |
-| Power | (SRAMs at 6 mW each, typical models) | 33.18 mW a partition, 191.03 mW in all at TT | 32.52 mW, 186.88 mW | whole runs |
-| Flat timing, boundary paths of all four copies | setup and hold at SS and FF, flat slack at or above budgeted | passes; `ret_valid` 65.8 ps under its budget | passes, every bit at or above its budget; `ret_valid` setup +233.0 ps against +92.2 ps budgeted | `make flat-timing`, `runs/flat_timing_1.2_*.txt` |
-| Hold cells in the chip | (release goal: at most 5,865) | 11,730 | 4,627 | `make clock-table` |
-| Clock insertion at SS, means | (release goal: 260 ps partition, 420 ps top) | 325.8 ps, 507.8 ps | 220.0 ps, 344.3 ps | `make clock-table` |
-| Register skew at SS | (release goal: no larger than 1.1's) | 37.7 ps, 33.5 ps | 30.1 ps, 24.6 ps | `make clock-table` |
-| Capture register offset | (release goal: 12 to 35 ps ahead at SS, 5 to 25 ps at FF) | none | 22.6 to 28.0 ps, 6.1 to 10.9 ps | `make clock-table` |
-| Top clock at the partition pins | (release goal: within 5 ps of the plan at SS, 10 ps at FF) | 208.0 to 210.8 ps against 200 ps | within 1.8 ps of the balance at SS, 5.4 ps at FF | `make clock-table` |
-| Sustained throughput | at least 19.4 samples a cycle (4 x LANES = 20 peak) | 20.01 | 20.01 | bench, test=workload |
-| Latency | at most 83 cycles | 79 | 79 | bench, test=latency |
-| Size | about 115,000 cells as placed, 16 SRAMs | 4 x 15,707 + 57,714 = 120,542 routed | 4 x 14,422 + 55,335 = 113,023 routed, without taps and fill | `make clock-table` |
-| Outline | 2:1, long edges north and south | 447.12 x 223.56 um | the same, and the same pins | top whole run, `runs/top_pins_1.1_1.2.txt` |
-| Channels | at most 12 um | 11.856 um | 11.856 um | top floorplan |
-| Layers | M1-M5 partition, M1-M7 top, M8/M9 power | held | held | whole runs |
-| SLVT share | at most 28% per level | 7.7%, 6.8% | 10.1% partition, 3.9% top | `make check-targets` |
-| Static IR drop | at most 2% per rail (0.3% partition + 1.7% top) | sums 1.634% / 1.227% | partition 0.230% / 0.242% (VDD / VSS), top 1.376% / 0.980%; sums 1.606% / 1.222% | whole runs |
-| Coverage | 90% lines and branches | 99.9%, 99.7% | 99.86% lines, 99.68% branches | top whole run |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 at the top | 30 of 30 and 20 of 20 at the top; the partition as in 1.1 | whole runs |
-| Scan shift, every chain | shift through at 100 MHz | 3 x 1,459, 7 x 1,610 + 1 x 1,603 | the same chains, passing | `make check-scan` |
-| Four-state | no control output unknown after reset | passes | passes on RTL and on both routed netlists | `make check-xprop` |
-| Idle cells | no buffer or logic cell without a load | six in the 1.1 top | none | `make check-loads` |
+Release 1.2 was a new implementation of the 1.1 function at both levels
+with shorter clock trees, far less hold padding and partition port budgets
+that carry the derates of the flat path; its plan, reviews and trials are
+in `runs/clock_hold_1.1.rst`, `runs/clock_trials_1.2.rst` and
+`runs/clock_hold_1.2.rst`. `rtl/` holds the 1.0 RTL with the 1.1 reset
+change folded in and the 2.0 ready register; `tb/` is the locked bench.
 
 ## Releases
 
@@ -144,14 +110,16 @@ The 1.2 clone's streams are byte-identical to those of the main build.
 Closed: the specification, interface and review table (findings DR-1 to
 DR-17, R2-1, R2-2, R2-3, R2-6, the reset review R11-1 to R11-7, R3-1,
 R3-2, the request port review R4-1 to R4-11, the clock and budget plan
-review R5-1 to R5-8 and the clock amendment review R6-1 to R6-6); the protocol models; the full RTL at LANES = 5;
+review R5-1 to R5-8, the clock amendment review R6-1 to R6-6 and the
+1.2 GHz grade review R7-1 to R7-9); the protocol models; the full RTL at
+LANES = 5;
 the self-checking bench, which prints the same lines in both simulators
 and checks the request bounds of the interface specification in every
 run, with coverage and mutation checks in CI and the partition's four
 mutation survivors proved unreachable (`formal/`, `doc/checks.rst`,
 section 5); constraints of both levels and modes; the flow of both levels
 to routed GDS with the partition's four copies merged and the top's ECO
-stage; releases 1.0 and 1.1, kept as tags; the fold of 1.1 into the
+stage; releases 1.0, 1.1 and 1.2, kept as tags; the fold of 1.1 into the
 sources; the diagnosis of the 1.1 layouts (`runs/clock_hold_1.1.rst`); the
 1.2 clock trees, taps and partition budgets, signed off in whole runs of
 both levels, with flat timing judging every port against its budget and
@@ -164,13 +132,26 @@ size account (`doc/specification.rst`, section 8.9).
 
 Open:
 
-- the top's hold at FF is +4.6 ps in sign-off, under release 1.1's +5.3 ps,
-  on an input from `cfg_in_data` whose capture register takes no offset.
-- the DRC deck of each sign-off samples windows. Five draws of each 1.2
-  stream, the whole run's of the release run and four more with `--seed`
-  1 to 4, covered 425 of the top's 1,035 windows and 71 of the partition's 143, with no judged
-  marker in any (`runs/drc_draws_rfd_top.txt`,
-  `runs/drc_draws_rfd_decode.txt`); neither stream has been checked whole.
+- release 2.0 is a candidate. The release run at both
+  grades (`make signoff SIGNOFF_FLAGS=--release` in a clean clone), DRC
+  draws of both streams with `--seed` 1 to 4, `make handoff` with an SDC
+  for each grade, and the 2.0 release, hand-off and integration notes
+  (the chip's clock arrival and partition budgets at each grade) are not
+  done, and there is no `v2.0` tag.
+- flat timing fails at both grades on hold alone: twelve partition inputs
+  keep a positive flat hold slack 0.1 to 1.3 ps under their budgeted hold
+  slack at FF (`signoff/pending`, `runs/flat_timing_2.0_*`). No fix has
+  been tried.
+- the east partitions' clock pins come 5.4 and 10.3 ps ahead of the
+  balance at SS against 5 ps, after three attempts
+  (`runs/grade_1200_layouts.rst`, `signoff/pending`).
+- the top's worst hold at FF is +5.0 ps on `cfg_in_data`, with the fabric
+  and MC request inputs at +5.2 and +5.6 ps (`runs/hold_ports_2.0.txt`);
+  the MC request inputs keep +7.3 ps of setup at SS at 1.2 GHz.
+- the DRC deck of each sign-off samples windows; the release 1.2 streams
+  were covered in 425 of the top's 1,035 windows and 71 of the
+  partition's 143 (`runs/drc_draws_rfd_top.txt`,
+  `runs/drc_draws_rfd_decode.txt`), and no stream has been checked whole.
 - the six buffers and inverters of the old reset tree stay in the 1.1
   layout, which remains as released.
 - the bench cannot see the room in the request front end, so a start later
@@ -179,7 +160,8 @@ Open:
   span of section 5.3 in which old or new base values may apply is never
   reached; and the protocol models start a request only while no other is
   issuing (`doc/checks.rst`, section 3.1; `doc/protocol.rst`, section 6).
-- every SRAM figure rests on typical-only models.
+- every SRAM figure rests on typical-only models, and the power and drop
+  at 1.2 GHz take each SRAM at the specification's 6.75 mW.
 
 ## Running
 
@@ -200,8 +182,9 @@ sources, with an empty build folder and HOME, it passed its 11 steps in
 832 s (14 min).
 
 Other targets: `make signoff` (both levels to GDS with the top's ECO
-stage, the sign-off command on both, then the project's own checks:
-`bench`, `check-scan`, `check-xprop`, `check-targets`, `flat-timing`, both
+stage, the sign-off command on both levels at both grades, then the
+project's own checks: `bench`, `check-scan`, `check-xprop`,
+`check-targets`, `flat-timing-grades` (flat timing at each grade), both
 floorplan checks, and `check-reset-paths` with its refusal of a kept bad
 netlist; `SIGNOFF_FLAGS=--release` applies the release bars), `make
 gds-rfd_decode` and `make gds-rfd_top`, `make bump-sources` (the top's
