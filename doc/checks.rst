@@ -283,8 +283,9 @@ assumptions.
    ====================== ================================================ ===============================================
    Input                  Assumption                                       Source
    ====================== ================================================ ===============================================
-   ``scan_en``,           held at 0                                        Interface Specification, section 3
-   ``scan_in``
+   ``scan_en``            held at 0                                        Interface Specification, section 3
+   ``scan_in``            held at 0, which excludes no behaviour, since    the partition's RTL (scan is inserted after
+                          the RTL does not read it                         synthesis)
    ``rst_n``              low in the first four cycles, then high, from    start of every run
                           an arbitrary state
    ``dsp_valid``          at most once in any four cycles                  Design Specification, section 2.2 (segment

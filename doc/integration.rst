@@ -244,8 +244,9 @@ it two cycles later, clear too. With cycle *F* the first cycle in which
    L + 12               ``mc_req_ready[3:0]``, ``cfg_in_ready`` and ``fab_rsp_ready``
                         high, a transfer in this cycle is taken
    L + 12 to L + 4107   drain window of 4,096 cycles. Every fabric response is taken
-                        and dropped uncounted, and no read is issued. Requests and
-                        configuration packets are taken and queued
+                        and dropped uncounted, and no read is issued. Requests are
+                        taken and queued, and configuration packets are processed
+                        as at any other time
    ==================== ===============================================================
 
 The drain window covers the responses to reads issued up to cycle F + 1,
@@ -415,12 +416,13 @@ paths to that budget. The chip's test logic must therefore drive
 ``scan_en`` like an input of that budget, changing it no earlier than the
 mean clock arrival and settled within 300 ps after it.
 
-In functional mode ``scan_en`` is held at 0, and ``scan_in`` and
-``scan_out`` are false paths (``constraints/rfd_top.func.sdc``), because
-scan data reaches only the SI pins of scan flops, which take D while
-``scan_en`` is low. The chip may therefore leave ``scan_in`` at any value
-in functional mode. Every functional run of the testbench drives random
-data on ``scan_in`` and checks the outputs against the reference model.
+In functional mode ``scan_en`` is held at 0 and ``scan_in`` may take any
+value (Gwalior-RFD Interface Specification, section 3). ``scan_in`` and
+``scan_out`` are then false paths (``constraints/rfd_top.func.sdc``),
+because scan data reaches only the SI pins of scan flops, which take D
+while ``scan_en`` is low. Every functional run of the testbench drives
+random data on ``scan_in`` and checks the outputs against the reference
+model.
 
 8 Layers
 ========

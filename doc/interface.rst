@@ -142,8 +142,8 @@ The ports are listed below by interface. Directions are those of
    scan_out             out   20     scan chain outputs
    ==================== ===== ====== ============================================
 
-In functional mode ``scan_en`` and ``scan_in`` are held at 0 and
-``scan_out`` carries no function.
+In functional mode ``scan_en`` is held at 0, ``scan_in`` may take any value
+and ``scan_out`` carries no function.
 
 4 Interfaces
 ============
@@ -193,26 +193,32 @@ the following hold:
   is none of the three cycles that follow the transfer of a write's data
   word. A header alone, and a write that section 4.4 counts as malformed,
   hold no start;
-* the drain window has ended (section 6);
+* the drain window has ended, and *S* is at least *L* + 4109 (section 6);
 * the front end has room. It holds at most two started windows in address
   setup ahead of the read path, and at most six window descriptors between
-  the start and the assembler's beat register. Room therefore runs out only
-  while reads or beats of earlier windows wait on the fabric or on
-  ``mc_rsp_ready``.
+  the start and the assembler's beat register. Room can also run out while
+  nothing waits on a neighbour, since a window keeps its descriptor until
+  its last beat and its place in address setup until its reads begin.
 
 A request starts in the first cycle in which these conditions hold and round
 robin selects its core among the cores that can start. At most one request
-starts in a cycle, so a core that can start waits for at most three starts
-of other cores. No order between cores is promised to the user. Writes
-delay starts, and a stream of write packets whose data words follow each
-other within three cycles holds every start while it lasts.
+starts in a cycle, and a core that can start waits for at most three starts
+of other cores. Room in address setup can space starts further apart. When
+one write releases full queues of one-segment windows on four cores, its
+data word transfers in cycle *W* and ``fab_req_ready`` is high, the cores'
+first windows start in *W* + 4, *W* + 5, *W* + 9 and *W* + 10, because the
+third start waits for the first window to leave address setup. No order
+between cores is promised to the user. Writes delay starts, and a stream of
+write packets whose data words follow each other within three cycles holds
+every start while it lasts.
 
 A start is not shown at the ports. Windows present their first reads on
 ``fab_req`` in the order in which they start, each no earlier than eight
 cycles after its start. The first read comes later while the reads of
-earlier windows are ahead of it and while the tag ring is full (section 4.1).
-Once a window presents its first read, its reads follow one another with
-consecutive tags, and no other window's read is issued between them.
+earlier windows are ahead of it and while the tag ring is full (section
+4.1), and otherwise in cycle *S* + 8. Once a window presents its first
+read, its reads follow one another with consecutive tags, and no other
+window's read is issued between them.
 
 A queue entry is free from the cycle after its request starts.
 ``mc_req_ready[c]`` comes from a register and counts a request that may be
@@ -290,8 +296,8 @@ counted as malformed, once for the packet. Such a write still consumes its
 data word, changes no register and does not hold the issue of requests
 (section 5.3), and such a read returns 0.
 
-``cfg_in_ready`` is high outside reset, except while a read response waits on
-``cfg_out`` and a further read could not be answered.
+``cfg_in_ready`` is high outside reset in every cycle in which
+``cfg_out_valid`` is low, and may be low while ``cfg_out_valid`` is high.
 
 5 Registers
 ===========
@@ -378,8 +384,9 @@ and cycle *L* the last. With ``scan_en`` low:
   ports in that cycle is accepted;
 * cycles L + 12 to L + 4107 are the drain window. Every fabric response in it
   is accepted and dropped without being counted, and no read is issued
-  (``fab_req_valid`` is low); requests and configuration packets are
-  accepted and queued;
+  (``fab_req_valid`` is low). Requests are accepted and queued, and
+  configuration packets take effect and reads are answered as at any
+  other time;
 * no state survives: the frame table, the counters, the queues, the tag ring
   and every window in flight are cleared, and no beat of a window accepted
   before the reset is returned after it.
@@ -427,16 +434,38 @@ the MC request port's budget of 610 ps.
 7 Performance
 =============
 
-The block decodes 4 x LANES samples a cycle at its peak, 16 at LANES = 4.
-With 64-aligned windows, mc_rsp_ready held high and reads answered promptly,
-the steady-state rate of window samples delivered is at least 15.5 a cycle.
+The block decodes 4 x LANES samples a cycle at its peak, 20 at the built
+LANES = 5. With every core's queue kept full of 64-aligned windows of at
+least eight segments, ``fab_req_ready`` and ``mc_rsp_ready`` held high and
+every read answered within 16 cycles, the steady-state rate of window
+samples delivered is at least 19.4 a cycle. At most six windows are on
+their way from start to last beat, so windows of fewer segments or later
+answers give less. Windows of eight segments whose reads are answered 16
+to 32 cycles after them give 19.3 to 19.5.
 
-Latency is counted from the cycle in which a segment's response transfers at
-the fabric port to the cycle in which the last output beat carrying any of its
-samples transfers. With no other traffic, ``mc_rsp_ready`` high and the fabric answering a
-window's reads in tag order, it is at most 83 cycles for any window of one
-row, the widest included. A segment answered ahead of an older tag waits in
-the staging buffer for that tag, and the wait is added to its latency.
+The table below gives the rate in samples a cycle for 64-aligned windows
+of one size, with every core's queue kept full, both ready inputs high and
+each read answered 8 to 16 cycles after it.
+
+.. table:: Steady-state rate by window size
+
+   ======== ====== ====== ====== ====== ====== ====== ======
+   Width    1 row  2 rows 3 rows 4 rows 5 rows 6 rows 8 rows
+   ======== ====== ====== ====== ====== ====== ====== ======
+   64       3.8    6.7    9.6    12.4   15.0   17.5   20.0
+   128      6.6    12.3   17.4   20.0   20.0   20.0   20.0
+   256      12.4   20.0   20.0   20.0   20.0   20.0   20.0
+   ======== ====== ====== ====== ====== ====== ====== ======
+
+Latency is counted from the cycle in which a segment's response transfers
+at the fabric port to the cycle in which the last output beat carrying any
+of its samples transfers. With no other traffic, ``mc_rsp_ready`` high and
+the fabric answering a window's reads in tag order, it is at most 83
+cycles for any window of one row, the widest included. In a window of more
+than one row a segment can also wait for lanes and output beats that the
+window's earlier segments hold, and that wait is added as well. A segment
+answered ahead of an older tag waits in the staging buffer for that tag,
+and the wait is added to its latency.
 
 8 Ordering cases
 ================

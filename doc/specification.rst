@@ -37,9 +37,10 @@ The targets that the block is signed off against are listed below.
    Clock                    1.0667 GHz, period 0.9374 ns, the only clock; a
                             1.2 GHz grade (0.8333 ns) on the same layouts,
                             section 11
-   Peak throughput          4 x LANES samples a cycle, 16 at LANES = 4
+   Peak throughput          4 x LANES samples a cycle, 20 at the built LANES = 5
    Sustained throughput     as given in the interface specification, section 7
-   Latency                  at most 83 cycles, fabric beat to last output beat
+   Latency                  at most 83 cycles, fabric beat to last output beat,
+                            in a window of one row (section 3.2)
    Setup corner             SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty
    Hold corners             SS and FF, 8 ps uncertainty
    Modes                    functional, scan shift at 100 MHz
@@ -197,10 +198,12 @@ a write is in flight.
 
 Peak throughput is 4 x LANES samples a cycle, which is 16 samples a cycle
 or 17.1 Gsamples/s at LANES = 4. The design is built at LANES = 5 (section
-8.8), which gives 20 samples a cycle or 21.3 Gsamples/s. The peak is set by
-the lanes, because all other stages have more capacity, as section 8
-shows. The workload run prints the
-sustained rate as ``FIGURE samples_per_cycle N``.
+8.8), which gives 20 samples a cycle or 21.3 Gsamples/s. For 64-aligned
+windows of at least eight segments the lanes set the rate, because the
+other stages have more capacity, as section 8 shows. Smaller windows are
+limited first by the six windows on their way from start to last beat
+(Gwalior-RFD Interface Specification, section 7). The workload run prints
+the sustained rate as ``FIGURE samples_per_cycle N``.
 
 3.2 Latency
 -----------
@@ -233,14 +236,23 @@ budget below is for an idle block and a single-segment window.
 A single-segment window therefore takes 77 cycles against the limit of 83.
 The queue bypass is required to reach this figure.
 
-The widest row is the worst case. A row 256 samples wide that starts at
-x0 mod 64 of 51 or more covers five segments, and its first beat needs the
-last word of its first segment. If the five segments arrive in consecutive
-cycles, the first beat leaves in cycle 77 and the eleventh in cycle 87,
-which is 83 cycles after the fifth segment's beat. The widest row thus has
-no margin. The RTL should win back two cycles, preferably with a staging
-bypass in which a segment whose tag is the next to dispatch is written
-straight into the dispatcher register.
+Of the windows of one row, the widest is the worst case. A row 256 samples
+wide that starts at x0 mod 64 of 51 or more covers five segments, and its
+first beat needs the last word of its first segment. If the five segments
+arrive in consecutive cycles, the first beat leaves in cycle 77 and the
+eleventh in cycle 87, which is 83 cycles after the fifth segment's beat.
+The widest row thus has no margin. The RTL should win back two cycles,
+preferably with a staging bypass in which a segment whose tag is the next
+to dispatch is written straight into the dispatcher register.
+
+A window of more than one row can take longer. Its reads leave one every
+two cycles, so a row of four segments is read in 8 cycles but leaves in 11
+beats, and the 20 lanes take a segment every 3.2 cycles. The later segments
+of a tall window therefore wait for lanes and output beats that its earlier
+segments hold. In an idle block with ``mc_rsp_ready`` high and the reads of
+a 256-wide window with x0 a multiple of 64 answered in tag order 24 cycles
+after each read, the worst segment takes 78 cycles at 2 rows, 84 at 4, 105
+at 8 and 147 at 16.
 
 The bound holds when the fabric answers a window's reads in tag order. A
 segment that arrives ahead of an earlier tag waits in the staging buffer,
@@ -743,6 +755,14 @@ fabric round trip and staging wait at full rate. At LANES = 5 it covers
 1,638 cycles. Any longer round trip limits the rate to 512 x 64 samples per
 round trip. At the fabric's worst case of 4,096 cycles this is 8 samples a
 cycle.
+
+The ring's reach applies while six windows hold 512 segments or more, 86
+segments a window (256 x 64 windows, for example). Smaller windows are
+limited first by the six windows on their way (Gwalior-RFD Interface
+Specification, section 7). With every core's queue kept full of windows
+of 16 segments (64 x 16 or 256 x 4) and each read answered 400 cycles
+after it transfers, the rate is 9.6 samples a cycle, and 4.4 at 1,000
+cycles.
 
 8.4 Memory busy fractions
 -------------------------

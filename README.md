@@ -70,8 +70,8 @@ DEF `74c1fd88...`, partition DEF `10a60f21...`), `make clock-table`
 | Clock insertion at SS, means | (goal: 260 ps, 420 ps) | 220.0 ps, 344.3 ps | 214.6 ps, 351.9 ps | the same | `make clock-table` |
 | Register skew at SS | (goal: 37.7 ps, 33.5 ps) | 30.1 ps, 24.6 ps | 32.6 ps, 31.2 ps (FF 23.9, 19.5) | the same | `make clock-table` |
 | Partition clock pins | (goal: balance +/- 5 ps at SS, 10 ps at FF) | within 1.8 ps, 5.4 ps | west within 1.1 ps, east 5.4 and 10.3 ps ahead at SS (`signoff/pending`); within 8.7 ps at FF | the same | `make clock-table` |
-| Sustained throughput | at least 19.4 samples a cycle | 20.01 | 20.01 | 20.01 (23.3 Gsamples/s at least) | bench, test=workload |
-| Latency | at most 83 cycles | 79 | 79 | 79 | bench, test=latency |
+| Sustained throughput | at least 19.4 samples a cycle for 64-aligned windows of at least eight segments, where the lanes set the rate | 20.01 | 20.01 | 20.01 (23.3 Gsamples/s at least) | bench, test=workload |
+| Latency | at most 83 cycles (windows of one row; a taller window adds the wait for its own earlier segments) | 79 | 79 | 79 | bench, test=latency |
 | Size | about 115,000 cells, 16 SRAMs | 113,023 routed | 4 x 14,183 + 55,043 = 111,775 routed | the same | `make clock-table` |
 | Outline, pins | 2:1, pins unchanged | 447.12 x 223.56 um | the same, 765 signal pins identical to 1.2 | the same | `runs/top_pins_1.2_2.0.txt` |
 | SLVT share | at most 28% per level | 10.1%, 3.9% | 11.2%, 10.3% | the same | `make check-targets` |
