@@ -5,9 +5,9 @@
 # Every data port of the partition ends or starts at a register on both
 # sides, so the top's side gets 60% of the period and the partition 40%.
 # An output's budget also carries the derates of the flat path, which a
-# budget read from one reference register leaves out: 60 ps more at SS for
-# setup, and a -min of -45 ps, so that the partition holds its outputs
-# 45 ps past the mean. An input's -min is the top's earliest arrival at the
+# budget read from one reference register leaves out: output_ocv more at
+# SS for setup, 50 ps at both grades, and a -min of -45 ps, so that the
+# partition holds its outputs 45 ps past the mean. An input's -min is the top's earliest arrival at the
 # pin less the reference and derate terms and a margin (Gwalior-RFD
 # Partition Port Budgets, section 1). The period, the top's share and the
 # derates follow the speed grade (constraints/rfd_grade.sdc).

@@ -336,3 +336,140 @@ proc tree_buffer_sizes {master} {
   }
   return $found
 }
+
+# Offsets of the capture registers from the register mean at each corner
+# of the session, macros and partitions left out of the mean, as in the
+# clock table
+proc capture_offsets {pins} {
+  set offsets [dict create]
+  dict for {corner times} [::clock_arrival::sinks clk] {
+    set registers {}
+    dict for {pin time} $times {
+      if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} { lappend registers $time }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+    dict set offsets $corner [lmap pin $pins { expr {[dict get $times $pin] - $mean} }]
+  }
+  return $offsets
+}
+
+# Least hold slack at the capture registers' D pins (ps)
+proc capture_hold {iterms} {
+  tcl::mathfunc::min {*}[lmap iterm $iterms {
+    get_property [get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/D"]] slack_min }]
+}
+
+# Of two choices (excess over the window, distance from the aim, cells
+# changed), the one less outside the window, then nearer the aim by over
+# half a picosecond, then with fewer changes
+proc better_aim {score best} {
+  lassign $score excess error changes
+  lassign $best best_excess best_error best_changes
+  if {$excess != $best_excess} { return [expr {$excess < $best_excess}] }
+  if {abs($error - $best_error) > 0.5} { return [expr {$error < $best_error}] }
+  expr {$changes < $best_changes}
+}
+
+# Largest slew at the clock pins that the cells drive (ps)
+proc load_slew {insts} {
+  set slews {}
+  foreach inst $insts {
+    set output [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} { lappend slews [get_property [pin_of $iterm] slew_max] }
+    }
+  }
+  tcl::mathfunc::max {*}$slews
+}
+
+# Routing moves the capture registers against the tree's estimate, by 10 ps
+# and more at SS, so the route and ECO stages set them again on their own
+# parasitics. The cells that clock every capture register and nothing else
+# (the tapped buffer, the response register's clock gate and its trunk)
+# take, by threshold alone, the flavours that bring the registers' mean
+# nearest capture_offset ahead of the register mean at SS while every
+# register stays within capture_window at each corner, and the slew at
+# their loads within the tree's limit. A threshold keeps
+# the cell's footprint and pins, so a routed database needs no new wires.
+# Where no hold repair follows, a choice may not take the hold slack at the
+# registers' D pins under hold_guard, or under what it was.
+proc aim_capture_clock {edits {hold_guard ""}} {
+  global early_inputs capture_offset capture_window cts_max_slew
+  set db [ord::get_db]
+  set capture [capture_clock_pins $early_inputs]
+  set pins [lmap iterm $capture { pin_of $iterm }]
+  set capture_set [dict create]
+  foreach iterm $capture { dict set capture_set $iterm 1 }
+  tree_index
+  set shared {}
+  foreach inst [array names ::tree_below] {
+    if {$::tree_macros($inst) || [llength $::tree_below($inst)] != [llength $capture]} continue
+    set only 1
+    foreach iterm $::tree_below($inst) {
+      if {![dict exists $capture_set $iterm]} { set only 0; break }
+    }
+    if {$only} { lappend shared $inst }
+  }
+  if {![llength $shared]} { error "no clock cell serves the capture registers of $early_inputs alone" }
+
+  # Flavours of each cell that have a timing view in the session
+  set choices {}
+  foreach inst $shared {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master all base flavor]} { error "$master has no flavour" }
+    set flavors {}
+    foreach candidate {SL L R} {
+      if {[llength [get_lib_cells -quiet */$base$candidate]]} { lappend flavors $base$candidate }
+    }
+    lappend choices $flavors
+  }
+  set combinations {{}}
+  foreach flavors $choices {
+    set grown {}
+    foreach combination $combinations {
+      foreach flavor $flavors { lappend grown [concat $combination [list $flavor]] }
+    }
+    set combinations $grown
+  }
+
+  set original [lmap inst $shared { [$inst getMaster] getName }]
+  set floor ""
+  if {$hold_guard ne ""} { set floor [expr {min($hold_guard, [capture_hold $capture])}] }
+  set slew_limit [expr {max($cts_max_slew, [load_slew $shared])}]
+  set best ""
+  foreach combination $combinations {
+    foreach inst $shared master $combination { $inst swapMaster [$db findMaster $master] }
+    set offsets [capture_offsets $pins]
+    set excess 0.0
+    dict for {corner window} $capture_window {
+      lassign $window near far
+      foreach offset [dict get $offsets $corner] {
+        set excess [expr {max($excess, -$far - $offset, $offset + $near)}]
+      }
+    }
+    set slow [dict get $offsets slow]
+    set error [expr {abs([tcl::mathop::+ {*}$slow] / [llength $slow] + $capture_offset)}]
+    set changes [llength [lmap master $combination before $original { expr {$master eq $before ? [continue] : 1} }]]
+    if {$floor ne "" && $changes && [capture_hold $capture] < $floor} continue
+    if {$changes && [load_slew $shared] > $slew_limit} continue
+    set score [list [expr {max($excess, 0.0)}] $error $changes]
+    if {$best eq "" || [better_aim $score [lindex $best 0]]} { set best [list $score $combination] }
+  }
+  lassign $best score combination
+  foreach inst $shared master $combination before $original {
+    $inst swapMaster [$db findMaster $master]
+    if {$master ne $before} { puts $edits "[$inst getName]: $before -> $master" }
+  }
+  set offsets [capture_offsets $pins]
+  dict for {corner window} $capture_window {
+    lassign $window near far
+    set values [dict get $offsets $corner]
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set verdict [expr {$low >= -$far && $high <= -$near ? "within" : "outside"}]
+    set line [format "capture registers at %s: %d, from %.1f to %.1f ps off the mean, %s -%s to -%s ps" \
+      $corner [llength $values] $low $high $verdict $far $near]
+    puts $line
+    puts $edits $line
+  }
+}

@@ -223,6 +223,17 @@ if {[info exists partition_entry]} {
   lappend touched {*}[size_entries $entry_masters $edits]
 }
 
+# ----------------------------------------------------------------------------
+# Capture registers of the early inputs on the extraction
+# ----------------------------------------------------------------------------
+
+# Judged against their window and set once more by threshold. No hold
+# repair follows, so a change keeps the hold margin at their D pins.
+if {[info exists capture_window]} {
+  source flow/clock_taps.tcl
+  aim_capture_clock $edits $hold_margin
+}
+
 if {[info exists traded_inputs]} {
 
   set trimmed 0

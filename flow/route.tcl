@@ -45,6 +45,16 @@ if {[info exists balance_tolerance]} {
   estimate_parasitics -global_routing
 }
 
+# Capture registers of the early inputs set again on the global routes,
+# which take them further ahead than the tree's estimate did
+if {[info exists capture_window]} {
+  source flow/clock_taps.tcl
+  set capture_edits [open $reports/route.capture.rpt w]
+  aim_capture_clock $capture_edits
+  close $capture_edits
+  estimate_parasitics -global_routing
+}
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin

@@ -180,17 +180,20 @@ set entry_masters    {BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t
 set balance_tolerance 3
 
 # Inputs whose capture registers are clocked ahead of the mean at SS, by
-# how much, and how far ahead a register may come by corner at the tree's
-# estimate (ps): the plan's 35 and 25 less the 3 ps that routing moved
-# them. Sign-off allows 46.9, and 41.7 at 1.2 GHz. The MC request inputs
-# and rst_n stay on the tree: taken ahead with the fabric response's, their
-# setup at SS fell to -0.9 ps in sign-off, and aimed 12 ps ahead they kept
-# no more in the flow's timing than on the tree (runs/grade_1200_layouts.rst).
-# The taps are chosen as in the partition, with 0.25 ps a micron of wire
-# and distance weighed at 0.1.
+# how much, how far ahead a register may come by corner at the tree's
+# estimate (the window's far ends less 3 ps), and the window by corner,
+# nearest and farthest, which the route and ECO stages hold on their own
+# parasitics (ps). Routing moved these registers 10 ps further ahead than
+# the tree's estimate. Sign-off allows 46.9, and 41.7 at 1.2 GHz. The MC
+# request inputs and rst_n stay on the tree: taken ahead with the fabric
+# response's, their setup at SS fell to -0.9 ps in sign-off, and aimed
+# 12 ps ahead they kept no more in the flow's timing than on the tree
+# (runs/grade_1200_layouts.rst). The taps are chosen as in the partition,
+# with 0.25 ps a micron of wire and distance weighed at 0.1.
 set early_inputs     {fab_rsp_data* fab_rsp_tag*}
 set capture_offset   24
 set port_ahead_limit {slow 32 fast 22}
+set capture_window   {slow {12 35} fast {5 25}}
 set tap_wire         0.25
 set tap_weight       0.1
 
