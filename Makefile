@@ -145,11 +145,14 @@ OWN_CHECKS   := bench check-scan check-xprop check-targets flat-timing-grades \
                 check-floorplan-rfd_decode check-floorplan-rfd_top \
                 check-reset-paths check-reset-paths-bad check-loads
 
-# Flat timing of the layout pair at both speed grades, a folder each
+# Flat timing of the layout pair at both speed grades, a folder each. The
+# second grade runs even when the first fails.
 .PHONY: flat-timing-grades
 flat-timing-grades:
-	$(MAKE) --no-print-directory flat-timing CHECK_GRADE=1067 FLAT_DIR=$(BUILD)/flat_1067
-	$(MAKE) --no-print-directory flat-timing CHECK_GRADE=1200 FLAT_DIR=$(BUILD)/flat_1200
+	@status=0; \
+	$(MAKE) --no-print-directory flat-timing CHECK_GRADE=1067 FLAT_DIR=$(BUILD)/flat_1067 || status=1; \
+	$(MAKE) --no-print-directory flat-timing CHECK_GRADE=1200 FLAT_DIR=$(BUILD)/flat_1200 || status=1; \
+	exit $$status
 
 .PHONY: signoff
 signoff:
