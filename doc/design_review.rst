@@ -803,7 +803,7 @@ second layout of the grade (trial T2, with the padding recovery of section
        more than on the tree. They stay on the tree. The ECO step trades a
        hold cell's threshold in both directions, and the targets become
        +5 ps of setup at SS and +2 ps of hold at FF on every bit. The
-       layout of the grade keeps +7.3 ps and +5.6 ps in sign-off.
+       layout of the grade keeps +5.5 ps and +4.3 ps in sign-off.
      - sign-off setup and hold of the port group; run record Layouts of
        the 1.2 GHz Grade
    * - R7-5
@@ -823,7 +823,7 @@ second layout of the grade (trial T2, with the padding recovery of section
      - major
      - The skew is a class of section 11.2. With the padding recovery
        the trials read 20.0 to 36.0 ps at SS, and the layout of the grade
-       31.2 ps at SS and 19.5 ps at FF on the registers without offset;
+       32.7 ps at SS and 19.7 ps at FF on the registers without offset;
        the cause of the first figure was not isolated. The allowance is
        given as 41.7 ps at 1.2 GHz.
      - ``make clock-table`` at SS and FF on the final layouts
@@ -854,8 +854,8 @@ second layout of the grade (trial T2, with the padding recovery of section
      - minor
      - Measured counts replace the estimate. The layout of the grade
        takes 781 a partition (231 port inputs, 269 SRAM inputs, 10
-       outputs, 1 scan hop, 270 other) and 1,119 at the top (1,010 port
-       inputs, 48 SRAM inputs, 8 scan hops, 53 other), 4,243 in the chip.
+       outputs, 1 scan hop, 270 other) and 1,145 at the top (1,071 port
+       inputs, 14 SRAM inputs, 10 scan hops, 50 other), 4,269 in the chip.
      - ``make clock-table``, hold cells by class
 
 3 Status

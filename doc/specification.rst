@@ -536,9 +536,9 @@ gets a buffer of its own at its pin face, fed from the free-running net on
 its pin side whose arrival, with the buffer's own delay and 0.25 ps a
 micron of wire, comes nearest the register mean less the SRAM's planned
 offset at SS, distance weighed at 0.1 ps a micron. The offsets are set on
-the tree's placement estimate, and routing takes the registers some
-20 ps earlier and the SRAMs' long feeds later, so the final offsets come
-about 20 ps smaller. An earlier clock eases the SRAM's hold time of 50 ps,
+the tree's placement estimate, and routing takes the registers earlier
+and the SRAMs' long feeds later, so the final offsets come 10 to 35 ps
+smaller. An earlier clock eases the SRAM's hold time of 50 ps,
 55 ps with its 10% derate, and costs its input paths the same setup. The
 offsets are chosen from the setup that each SRAM's inputs keep. These
 setup figures, like every SRAM figure, rest on typical-only models and are
@@ -555,19 +555,19 @@ estimates.
                                            SS, so they come to about the mean
    top staging macros           50 ps      written by the response capture registers, which
                                            come ahead of the mean (section 6.5.5); the macros'
-                                           inputs keep 35 ps of setup or more at SS
+                                           inputs keep 72.8 ps of setup or more at SS at 1.2 GHz
    ============================ ========== ======================================================
 
 A fakeram blocks M1 to M4, and the top's clock routes on M4 to M7, so a
 wire to a top SRAM's buffer can cross the macro on M5 to M7 and the buffer
-may take its tap on either side of the macro. On the nearest leaf, as
-first built, the staging macros came within 7 ps of the register mean at
-SS and FF, and their write data from the early capture registers took 583
-hold cells. With taps aimed 35 ps ahead, three macros still came after
-the capture registers at FF and their inputs took 232 hold cells. Aimed
-50 ps ahead, the macros come 34 to 63 ps ahead of the mean at SS and 15
-to 30 ps at FF, ahead of the capture registers at both corners, and their
-inputs take 3 hold cells. Their feeds run 40 to 150 um.
+may take its tap on either side of the macro. Taps nearer the mean left
+macros clocked after the capture registers, whose write data then took
+232 to 583 hold cells, so the staging taps are aimed 50 ps ahead. On the
+layout of the 1.2 GHz grade the macros come 30.4 to 40.0 ps ahead of the
+mean at SS and 12.1 to 24.3 ps at FF, and their feeds run 13 to 74 um.
+At SS they come 4.3 to 17.7 ps ahead of the capture registers of section
+6.5.5. At FF bank 1 comes 6.6 to 10.7 ps ahead of them and bank 0 0.8 to
+5.6 ps after them, and the top's SRAM inputs take 14 hold cells.
 
 6.5.5 Port capture registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -579,33 +579,49 @@ stages that they share. At the top's FF corner this took 44 ps in release
 registers of ``fab_rsp_data`` and ``fab_rsp_tag``, 265 of the top's 370
 inputs, are therefore clocked ahead of the mean, 12 to 35 ps at SS and 5
 to 25 ps at FF. Where a buffer leaf clocks other registers too, the
-capture registers move to its input net. Then the highest tree cell whose
-registers are all capture registers, the response register's clock gate
-in the built tree, is fed from a free-running tap, as the SRAMs are. The
-taps are ranked by how near their arrival, with the cell's own delay to
-its registers and 0.25 ps a micron of wire, brings the registers' mean to
-24 ps ahead of the register mean at SS, distance weighed at 0.1 ps a
-micron, and the first of them that keeps every capture register within
-32 ps of the mean at SS and 22 ps at FF is taken. These bounds are the
-targets' 35 and 25 ps less the 3 ps that routing moved the registers.
-Lifting the gate's leaves one stage, as first planned, left them 1 to
-6 ps after the mean, because the gated branches came late (section
-6.5.3). Sign-off allows a port register 5% of the period (46.9 ps, 41.7 ps at 1.2 GHz) off
-the mean at every corner. These inputs have 937.4 - 420 - 28 = 489 ps for their paths, and use
-under 100 ps of it, so the offset costs them nothing that they need. The response register's clock
-gate takes its enable from ``fab_rsp_valid`` under a 420 ps budget, which
-leaves over 300 ps for the enable logic once the gate's clock comes some
-40 to 100 ps earlier, one or two stages ahead of its registers. The offset moves the hold of the paths that the capture
-registers launch by the same amount: the response data go to the staging
-macros and the dispatcher's bypass, and those paths take the difference.
+capture registers get a copy of the leaf buffer of their own. Then the
+highest tree cell whose registers are all capture registers, the buffer
+ahead of the response register's clock gate in the built tree, is fed
+from a free-running tap, as the SRAMs are. The taps are ranked by how near
+their arrival, with the cell's own delay to its registers and 0.25 ps a
+micron of wire, brings the registers' mean to 24 ps ahead of the register
+mean at SS, distance weighed at 0.1 ps a micron, and the first of them
+that keeps every capture register within 32 ps of the mean at SS and
+22 ps at FF is taken. Lifting the gate's leaves one stage, as first
+planned, left them 1 to 6 ps after the mean, because the gated branches
+came late (section 6.5.3).
+
+Routing moves these registers against the tree's estimate, by 10 ps or
+more at SS, so the route stage sets them again on the global routes,
+ahead of its repairs, and the ECO stage once more on the extracted routed
+database. Each time, the cells that clock every capture register and
+nothing else (the tapped buffer, the clock gate and the buffer after it)
+take, by threshold alone, the flavours that bring the registers' mean
+nearest 24 ps ahead of the register mean at SS, with every register
+within the targets' window at both corners and the slew at their loads
+within 60 ps. A threshold keeps a cell's footprint and pins, so the
+routed database needs no new wires. No hold repair follows the ECO stage,
+so a change there must also keep the 5 ps hold margin at the registers'
+D pins. Both stages report the registers' span against the window, and
+the ECO stage's is the routed figure.
+
+Sign-off allows a port register 5% of the period (46.9 ps, 41.7 ps at
+1.2 GHz) off the mean at every corner. These inputs have 937.4 - 420 - 28
+= 489 ps for their paths (385 ps at 1.2 GHz) and use under 100 ps of it,
+so the offset costs them nothing that they need. The response register's
+clock gate takes its enable from ``fab_rsp_valid`` under a 420 ps budget,
+which leaves over 300 ps for the enable logic once the gate's clock comes
+some 40 to 100 ps earlier, one or two stages ahead of its registers. The
+offset moves the hold of the paths that the capture registers launch by
+the same amount: the response data go to the staging macros and the
+dispatcher's bypass, and those paths take the difference.
 
 The configuration inputs take no offset: their capture registers share
 leaves with the configuration output registers, whose load enable comes
 from ``cfg_out_ready`` under 375 ps, and a trial layout that lifted those
-leaves left that enable 8 ps of setup at SS. The MC request inputs keep
-299 ps of the cycle, so their capture registers take no offset either. They are held within 15 ps of the mean at SS,
-and one that the tree brings earlier gets a delay buffer on its clock, as
-in release 1.1.
+leaves left that enable 8 ps of setup at SS. The capture registers of the
+MC request inputs and ``rst_n`` take no offset either, for the reasons
+given in section 11.4, which states how their clock and padding are built.
 
 6.5.6 Scan order
 ~~~~~~~~~~~~~~~~
@@ -1184,8 +1200,8 @@ extracted database, where a hold cell of an input that is short of setup
 at SS takes a faster threshold or size, and one that is short of hold at
 FF a slower one, as long as the other check keeps its target. The targets
 are setup of 5 ps or more at SS and hold of 2 ps or more at FF on every
-bit. On the layout of the grade the inputs kept +7.3 ps and +5.6 ps in
-sign-off, and ``rst_n`` +6.8 ps and +13.7 ps.
+bit. On the layout of the grade the inputs kept +5.5 ps and +4.3 ps in
+sign-off, and ``rst_n`` +5.9 ps and +12.8 ps.
 
 ``mc_req_ready`` has the same 195.3 ps at SS less the derates of its two
 clock paths, about 35 ps. The ready register's clock-to-output into its
@@ -1209,18 +1225,18 @@ margin at FF, with its own delay and a 3 ps guard taken off, is removed,
 one cell of a chain a round. The routed repair adds back what extraction
 asks for. The layout of the grade takes 781 hold cells a partition (231
 port inputs, 269 SRAM inputs, 10 outputs, 1 scan hop, 270 other) and
-1,119 at the top (1,010 port inputs, 48 SRAM inputs, 8 scan hops, 53
-other), 4,243 in the chip.
+1,145 at the top (1,071 port inputs, 14 SRAM inputs, 10 scan hops, 50
+other), 4,269 in the chip.
 
 The top's register skew came to 47.4 ps at SS in the first trial against
-33.5 ps, and to 31.2 ps at SS and 19.5 ps at FF on the layout of the
+33.5 ps, and to 32.7 ps at SS and 19.7 ps at FF on the layout of the
 grade, with the tree-buffer sizing of section 6.5.3 unchanged. The cause
 of the first figure was not isolated, so the skew is judged on every
-layout. The west partitions' clock pins come within 1.1 ps of the balance
-at SS, but the east ones 5.4 ps and 10.3 ps ahead, since their entry
+layout. The west partitions' clock pins come within 0.8 ps of the balance
+at SS, but the east ones 5.8 ps and 10.7 ps ahead, since their entry
 buffers' feeds arrive early for any size of buffer; three attempts to
 move them (run record Layouts of the 1.2 GHz Grade) left the other targets
-worse. At FF every pin is within 8.7 ps.
+worse. At FF every pin is within 8.5 ps.
 
 11.6 Threshold voltage
 ----------------------

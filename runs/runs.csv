@@ -46,3 +46,4 @@ rfd_top,route,11,44.6,0,8.5,0,0,8957.6,54784,clock amendment attempt A3 (runs/cl
 rfd_top,route,12,35.2,0,4.6,0,0,9003.1,55335,release 1.2 sign-off whole run (flow e4609a8) SIGNOFF PASS 30 checks; tree sized to the register mean after the taps and on the global routes; skew 24.6 ps at SS and 16.4 ps at FF; capture registers 22.6 to 28.0 ps ahead at SS; 1695 hold cells (SRAM inputs 3); 186.88 mW; flat timing passes
 rfd_decode,route,7,26.0,0,12.6,0,0,2622.8,14183,release 2.0 candidate (flow 7576afd) whole run rfd_decode_1200 SIGNOFF PASS 29 checks at 0.8333 ns; 36.14 mW with SRAMs at 6.75 mW; drop 0.259/0.273%; at 1.0667 GHz rfd_decode SIGNOFF PASS setup +68.2 ps; 781 hold cells
 rfd_top,route,13,110.9,0,5.0,0,0,8954.4,55043,release 2.0 candidate (flow 7576afd) whole run rfd_top SIGNOFF PASS 30 checks at 0.9374 ns; 185.4 mW; 1119 hold cells; skew 31.2 ps at SS; east partition pins 5.4 and 10.3 ps ahead of the balance at SS; flat timing fails on 12 input holds by 0.1 to 1.3 ps
+rfd_top,route,14,109.6,0,4.3,0,0,9033.7,55686,release 2.0 candidate (flow dde694c) whole runs rfd_top and rfd_top_1200 SIGNOFF PASS 30 checks (setup +5.5 ps at 0.8333 ns); capture registers held to their window after routing: 22.3 to 26.1 ps ahead at SS and 13.6 to 17.7 ps at FF (35.6 to 39.5 ps at SS before); 1145 hold cells (SRAM inputs 14); skew 32.7 ps at SS; 185.52 and 208.39 mW; flat timing fails on 6 input holds by 0.1 to 0.5 ps

@@ -44,6 +44,14 @@ trials (`runs/grade_1200_layouts.rst`): hold cells are recovered on the
 global routes, and the MC request inputs stay on the tree with their hold
 buffers traded against setup in the ECO stage.
 
+The fabric response capture registers are held to their clock window
+after routing (commit `dde694c`): the route stage sets the thresholds of
+the cells that clock only those registers on the global routes, and the
+ECO stage once more on the extracted routed database, where the routed
+figure is judged against the window (design specification, section
+6.5.5; `runs/capture_offset_2.0.rst`). The earlier candidate had them 35.6
+to 39.5 ps ahead of the mean at SS, past the 35 ps bound.
+
 On the candidate, whole sign-off runs with `--record` gave SIGNOFF PASS
 for all four configurations: `rfd_decode` (29 checks), `rfd_decode_1200`
 (29), `rfd_top` (30) and `rfd_top_1200` (30) (`runs/signoff_2.0.txt`).
@@ -54,28 +62,29 @@ that it misses stand in `signoff/pending`.
 The table below gives the targets with release 1.2's figures and those of
 the 2.0 candidate at each grade. The 1.2 figures are those of its release
 (`runs/signoff_1.2.txt`, `runs/clock_hold_1.2.rst`); the candidate's come
-from the whole runs named above on the layouts of commit `6f292b0` (top
-DEF `74c1fd88...`, partition DEF `10a60f21...`), `make clock-table`
+from the whole runs named above on the layouts of commit `dde694c` (top
+DEF `64843c4f...`, partition DEF `10a60f21...`), `make clock-table`
 (`runs/clock_hold_2.0.txt`) and the project's checks.
 
 | Target | Specification | Release 1.2 | 2.0 candidate, 1.0667 GHz | 2.0 candidate, 1.2 GHz | Source |
 |---|---|---|---|---|---|
 | Setup, partition | SS, 5% OCV, 28 ps uncertainty | +43.1 ps | +68.2 ps | +26.0 ps | whole runs |
 | Hold, partition | SS and FF, 8 ps | +13.3 ps at FF | +12.6 ps at FF | +12.6 ps at FF | whole runs |
-| Setup, top | as above | +35.2 ps | +110.9 ps | +6.8 ps (`rst_n`; MC request inputs +7.3 ps) | whole runs |
-| Hold, top | as above | +4.6 ps at FF | +5.0 ps at FF; by port group in `runs/hold_ports_2.0.txt` | as at 1.0667 GHz | whole runs |
-| Power at TT, workload | (2.0 goal at 1.0667 GHz: within 5% of 1.2) | 32.52 mW a partition, 186.88 mW in all | 32.18 mW, 185.4 mW | 36.14 mW a partition, 208.25 mW in all (SRAMs at 6.75 mW) | whole runs |
-| Flat timing | flat slack at or above budgeted, SS and FF, both modes | passes | fails: 12 partition inputs 0.1 to 1.3 ps under their budgeted hold at FF (`signoff/pending`) | the same 12 holds; every setup passes, `ret_valid` +115.6 ps flat against +66.2 ps budgeted | `make flat-timing-grades`, `runs/flat_timing_2.0_*` |
-| Hold cells in the chip | (goal: at most 5,865) | 4,627 (4 x 733 + 1,695) | 4,243 (4 x 781 + 1,119) | the same layout | `make clock-table` |
-| Clock insertion at SS, means | (goal: 260 ps, 420 ps) | 220.0 ps, 344.3 ps | 214.6 ps, 351.9 ps | the same | `make clock-table` |
-| Register skew at SS | (goal: 37.7 ps, 33.5 ps) | 30.1 ps, 24.6 ps | 32.6 ps, 31.2 ps (FF 23.9, 19.5) | the same | `make clock-table` |
-| Partition clock pins | (goal: balance +/- 5 ps at SS, 10 ps at FF) | within 1.8 ps, 5.4 ps | west within 1.1 ps, east 5.4 and 10.3 ps ahead at SS (`signoff/pending`); within 8.7 ps at FF | the same | `make clock-table` |
+| Setup, top | as above | +35.2 ps | +109.6 ps | +5.5 ps (MC request inputs; `rst_n` +5.9 ps) | whole runs |
+| Hold, top | as above | +4.6 ps at FF | +4.3 ps at FF (MC request inputs); by port group in `runs/hold_ports_2.0.txt` | as at 1.0667 GHz | whole runs |
+| Power at TT, workload | (2.0 goal at 1.0667 GHz: within 5% of 1.2) | 32.52 mW a partition, 186.88 mW in all | 32.18 mW, 185.52 mW | 36.14 mW a partition, 208.39 mW in all (SRAMs at 6.75 mW) | whole runs |
+| Flat timing | flat slack at or above budgeted, SS and FF, both modes | passes | fails: 6 partition inputs 0.1 to 0.5 ps under their budgeted hold at FF (`signoff/pending`) | the same 6 holds; every setup passes, `ret_valid` +112.0 ps flat against +66.2 ps budgeted | `make flat-timing-grades`, `runs/flat_timing_2.0_*` |
+| Hold cells in the chip | (goal: at most 5,865) | 4,627 (4 x 733 + 1,695) | 4,269 (4 x 781 + 1,145) | the same layout | `make clock-table` |
+| Clock insertion at SS, means | (goal: 260 ps, 420 ps) | 220.0 ps, 344.3 ps | 214.6 ps, 352.2 ps | the same | `make clock-table` |
+| Register skew at SS | (goal: 37.7 ps, 33.5 ps) | 30.1 ps, 24.6 ps | 32.6 ps, 32.7 ps (FF 23.9, 19.7) | the same | `make clock-table` |
+| Partition clock pins | (goal: balance +/- 5 ps at SS, 10 ps at FF) | within 1.8 ps, 5.4 ps | west within 0.8 ps, east 5.8 and 10.7 ps ahead at SS (`signoff/pending`); within 8.5 ps at FF | the same | `make clock-table` |
+| Capture register offset (`fab_rsp_data`, `fab_rsp_tag`) | (goal: 12 to 35 ps ahead at SS, 5 to 25 ps at FF) | 22.6 to 28.0 ps, 6.1 to 10.9 ps | 22.3 to 26.1 ps at SS, 13.6 to 17.7 ps at FF | the same | `make clock-table` |
 | Sustained throughput | at least 19.4 samples a cycle for 64-aligned windows of at least eight segments, where the lanes set the rate | 20.01 | 20.01 | 20.01 (23.3 Gsamples/s at least) | bench, test=workload |
 | Latency | at most 83 cycles (windows of one row; a taller window adds the wait for its own earlier segments) | 79 | 79 | 79 | bench, test=latency |
-| Size | about 115,000 cells, 16 SRAMs | 113,023 routed | 4 x 14,183 + 55,043 = 111,775 routed | the same | `make clock-table` |
-| Outline, pins | 2:1, pins unchanged | 447.12 x 223.56 um | the same, 765 signal pins identical to 1.2 | the same | `runs/top_pins_1.2_2.0.txt` |
-| SLVT share | at most 28% per level | 10.1%, 3.9% | 11.2%, 10.3% | the same | `make check-targets` |
-| Static IR drop | 0.3% partition + 1.7% top per rail | sums 1.606% / 1.222% | partition 0.231% / 0.243%, top 1.362% / 1.066% | partition 0.259% / 0.273%, top 1.530% / 1.198% | whole runs, `make check-targets` |
+| Size | about 115,000 cells, 16 SRAMs | 113,023 routed | 4 x 14,183 + 55,686 = 112,418 routed | the same | `make clock-table` |
+| Outline, pins | 2:1, pins unchanged | 447.12 x 223.56 um | the same, 765 signal pins identical to 1.2 (floorplan DEF `dfbe0851...` unchanged) | the same | `runs/top_pins_1.2_2.0.txt` |
+| SLVT share | at most 28% per level | 10.1%, 3.9% | 11.2%, 12.1% | the same | `make check-targets` |
+| Static IR drop | 0.3% partition + 1.7% top per rail | sums 1.606% / 1.222% | partition 0.231% / 0.243%, top 1.362% / 0.989% | partition 0.259% / 0.273%, top 1.530% / 1.111% | whole runs, `make check-targets` |
 | Coverage | 99.8% lines, 99.6% branches at the top | 99.86%, 99.68% | 99.86%, 99.68% | the same RTL | top whole run |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | the same RTL | top whole run |
 | Scan, four-state, reset paths, idle cells | own checks | pass | pass (top chains 7 x 1,610, 1,607) | the same layout | `make check-scan`, `check-xprop`, `check-reset-paths`, `check-loads` |
@@ -138,16 +147,16 @@ Open:
   for each grade, and the 2.0 release, hand-off and integration notes
   (the chip's clock arrival and partition budgets at each grade) are not
   done, and there is no `v2.0` tag.
-- flat timing fails at both grades on hold alone: twelve partition inputs
-  keep a positive flat hold slack 0.1 to 1.3 ps under their budgeted hold
+- flat timing fails at both grades on hold alone: six partition inputs
+  keep a positive flat hold slack 0.1 to 0.5 ps under their budgeted hold
   slack at FF (`signoff/pending`, `runs/flat_timing_2.0_*`). No fix has
   been tried.
-- the east partitions' clock pins come 5.4 and 10.3 ps ahead of the
+- the east partitions' clock pins come 5.8 and 10.7 ps ahead of the
   balance at SS against 5 ps, after three attempts
   (`runs/grade_1200_layouts.rst`, `signoff/pending`).
-- the top's worst hold at FF is +5.0 ps on `cfg_in_data`, with the fabric
-  and MC request inputs at +5.2 and +5.6 ps (`runs/hold_ports_2.0.txt`);
-  the MC request inputs keep +7.3 ps of setup at SS at 1.2 GHz.
+- the top's worst hold at FF is +4.3 ps on `mc_req_data`, with the fabric
+  and configuration inputs at +5.7 and +7.7 ps (`runs/hold_ports_2.0.txt`);
+  the MC request inputs keep +5.5 ps of setup at SS at 1.2 GHz.
 - the DRC deck of each sign-off samples windows; the release 1.2 streams
   were covered in 425 of the top's 1,035 windows and 71 of the
   partition's 143 (`runs/drc_draws_rfd_top.txt`,
