@@ -203,11 +203,13 @@ the following hold:
 A request starts in the first cycle in which these conditions hold and round
 robin selects its core among the cores that can start. At most one request
 starts in a cycle, and a core that can start waits for at most three starts
-of other cores. Room in address setup can space starts further apart. When
-one write releases full queues of one-segment windows on four cores, its
-data word transfers in cycle *W* and ``fab_req_ready`` is high, the cores'
-first windows start in *W* + 4, *W* + 5, *W* + 9 and *W* + 10, because the
-third start waits for the first window to leave address setup. No order
+of other cores. Room in address setup can space starts further apart.
+For example, one write whose data word transfers in cycle *W* releases
+full queues of one-segment windows on four cores, with ``fab_req_ready``
+and ``mc_rsp_ready`` high and every read answered two cycles after it. The
+cores' first windows start in *W* + 4, *W* + 5, *W* + 9 and *W* + 10,
+because the third start waits for the first window to leave address
+setup. No order
 between cores is promised to the user. Writes delay starts, and a stream of
 write packets whose data words follow each other within three cycles holds
 every start while it lasts.
