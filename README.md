@@ -186,9 +186,8 @@ gates and the equivalence proof, holds the placed partition to the
 floorplan and scan targets (and shows that check refusing a bad
 floorplan), synthesizes the top, and runs the sign-off command's early
 constraint check on both levels. It ends with a line `N passed, N failed`.
-On a clean clone of commit `d73079f`, the fold of release 1.1 into the
-sources, with an empty build folder and HOME, it passed its 11 steps in
-832 s (14 min).
+On a clean clone of commit `6669227`, with an empty build folder and
+HOME, it passed its 11 steps in 993 s (17 min).
 
 Other targets: `make signoff` (both levels to GDS with the top's ECO
 stage, the sign-off command on both levels at both grades, then the
