@@ -195,10 +195,12 @@ the following hold:
   hold no start;
 * the drain window has ended, and *S* is at least *L* + 4109 (section 6);
 * the front end has room. It holds at most two started windows in address
-  setup ahead of the read path, and at most six window descriptors between
-  the start and the assembler's beat register. Room can also run out while
-  nothing waits on a neighbour, since a window keeps its descriptor until
-  its last beat and its place in address setup until its reads begin.
+  setup ahead of the read path, and at most five window descriptors ahead
+  of the assembler's beat register. A window keeps its place in address
+  setup until its reads begin, and its descriptor until its last beat
+  enters the beat register, once the beat before it has left that
+  register. Neither is shown at the ports, so a start can come later than
+  the other conditions allow while nothing waits on a neighbour.
 
 A request starts in the first cycle in which these conditions hold and round
 robin selects its core among the cores that can start. At most one request
@@ -441,7 +443,8 @@ LANES = 5. With every core's queue kept full of 64-aligned windows of at
 least eight segments, ``fab_req_ready`` and ``mc_rsp_ready`` held high and
 every read answered within 16 cycles, the steady-state rate of window
 samples delivered is at least 19.4 a cycle. At most six windows are on
-their way from start to last beat, so windows of fewer segments or later
+their way from start to last beat while ``mc_rsp_ready`` stays high, and
+eight while it holds beats back, so windows of fewer segments or later
 answers give less. Windows of eight segments whose reads are answered 16
 to 32 cycles after them give 19.3 to 19.5.
 

@@ -116,8 +116,9 @@ read requests travel north through two skid registers in the spine, and the
 freed tags travel south through two registers. At its start the front end
 passes a window descriptor (tag, offset, width, height and segments per
 row) to the assembler through two register slices of two windows each.
-With the assembler's walk and beat registers, six windows can be on their
-way, and a request starts only when there is room for its descriptor.
+With the assembler's walk register, five descriptors can wait ahead of its
+beat register, and a request starts only when there is room for its
+descriptor.
 
 2.2 Staging buffer and dispatcher
 ---------------------------------
@@ -201,7 +202,7 @@ or 17.1 Gsamples/s at LANES = 4. The design is built at LANES = 5 (section
 8.8), which gives 20 samples a cycle or 21.3 Gsamples/s. For 64-aligned
 windows of at least eight segments the lanes set the rate, because the
 other stages have more capacity, as section 8 shows. Smaller windows are
-limited first by the six windows on their way from start to last beat
+limited first by the windows on their way from start to last beat
 (Gwalior-RFD Interface Specification, section 7). The workload run prints
 the sustained rate as ``FIGURE samples_per_cycle N``.
 
@@ -772,13 +773,12 @@ fabric round trip and staging wait at full rate. At LANES = 5 it covers
 round trip. At the fabric's worst case of 4,096 cycles this is 8 samples a
 cycle.
 
-The ring's reach applies while six windows hold 512 segments or more, 86
-segments a window (256 x 64 windows, for example). Smaller windows are
-limited first by the six windows on their way (Gwalior-RFD Interface
-Specification, section 7). With every core's queue kept full of windows
-of 16 segments (64 x 16 or 256 x 4) and each read answered 400 cycles
-after it transfers, the rate is 9.6 samples a cycle, and 4.4 at 1,000
-cycles.
+The ring's reach applies to windows of 128 segments or more (256 x 32 or
+64 x 128, for example). Smaller windows are limited first by the windows
+on their way (Gwalior-RFD Interface Specification, section 7). With every
+core's queue kept full of windows of 16 segments (64 x 16 or 256 x 4) and
+each read answered 400 cycles after it transfers, the rate is 9.6 samples
+a cycle, and 4.4 at 1,000 cycles.
 
 8.4 Memory busy fractions
 -------------------------
