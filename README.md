@@ -49,8 +49,7 @@ after routing (commit `dde694c`): the route stage sets the thresholds of
 the cells that clock only those registers on the global routes, and the
 ECO stage once more on the extracted routed database, where the routed
 figure is judged against the window (design specification, section
-6.5.5; `runs/capture_offset_2.0.rst`). The earlier candidate had them 35.6
-to 39.5 ps ahead of the mean at SS, past the 35 ps bound.
+6.5.5; `runs/capture_offset_2.0.rst`).
 
 On the candidate, whole sign-off runs with `--record` gave SIGNOFF PASS
 for all four configurations: `rfd_decode` (29 checks), `rfd_decode_1200`
